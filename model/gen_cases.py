@@ -172,7 +172,7 @@ def symbol_starts(lengths):
 # ----------------------------------------------------------------------------
 def case_basic():
     rng = random.Random(1)
-    case = Case("basic")
+    case = Case("basic", shift=11)
     case.add_load(load_words(rng, random_weights(rng), junk=False), 0)
     case.samples = symbol_beats(rng, [70, 20], full_scale=256)
     return case
@@ -189,11 +189,39 @@ def case_workload():
     return case
 
 
+def coherent_beat(weights, beam, k, target):
+    """Beat whose products for one beam add up in one direction."""
+    data = 0
+    for element in range(cm.ELEMENTS):
+        weight = weights[cm.pair_of(element, beam)].exact(k)
+        sign_i = 1 if weight.real >= 0 else -1
+        sign_q = 1 if weight.imag >= 0 else -1
+        if target in ("+I", "-I"):
+            i, q = 511 * sign_i, -511 * sign_q
+        else:
+            i, q = 511 * sign_q, 511 * sign_i
+        if target[0] == "-":
+            i, q = -i, -q
+        data |= cm.pack_iq(i, q, 10) << (20 * element)
+    return data
+
+
 def case_wrap():
     rng = random.Random(3)
-    case = Case("wrap", shift=9)
-    case.add_load(load_words(rng, wrap_weights(rng), junk=True), 0)
-    case.samples = symbol_beats(rng, [130, 70])
+    case = Case("wrap")
+    weights = wrap_weights(rng)
+    case.add_load(load_words(rng, weights, junk=True), 0)
+
+    # Every fourth beat drives one beam into output saturation
+    targets = ("+I", "+Q", "-I", "-Q")
+    for length in (130, 70):
+        for k in range(length):
+            if k % 4 == 1:
+                turn = k // 4
+                data = coherent_beat(weights, turn % 4, k, targets[(turn // 4) % 4])
+            else:
+                data = random_beat(rng)
+            case.samples.append((data, k == 0))
     return case
 
 
@@ -270,10 +298,12 @@ def check_case(case):
         unsaturated, _ = case.run(operand_saturation=False)
         if unsaturated == beams:
             raise RuntimeError("wrap: beams do not depend on the operand saturation")
-        clipped = sum(1 for data, _ in beams for lane in range(8)
-                      if cm.to_signed(data >> (16 * lane), 16) in (32767, -32768))
-        if clipped == 0:
-            raise RuntimeError("wrap: no output reaches saturation")
+        for half in ("I", "Q"):
+            for bound in (32767, -32768):
+                lanes = range(0 if half == "I" else 1, 8, 2)
+                if not any(cm.to_signed(data >> (16 * lane), 16) == bound
+                           for data, _ in beams for lane in lanes):
+                    raise RuntimeError(f"wrap: no {half} output reaches {bound}")
     if case.name == "overflow" and not model.overflow:
         raise RuntimeError("overflow: the overflow flag was not set")
     if model.load_error:
