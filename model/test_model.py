@@ -197,9 +197,22 @@ def test_overflow_wraps_to_point_zero():
     assert model.overflow and model.k == 0
 
 
-if __name__ == "__main__":
+def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = []
     for test in tests:
-        test()
-        print(f"{test.__name__}: pass")
+        try:
+            test()
+            print(f"{test.__name__}: pass")
+        except AssertionError as error:
+            failed.append(test.__name__)
+            print(f"{test.__name__}: FAIL {error}")
+    if failed:
+        print(f"MODEL TEST FAIL ({len(failed)} of {len(tests)} tests)")
+        return 1
     print(f"MODEL TEST PASS ({len(tests)} tests)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
