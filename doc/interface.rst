@@ -1,0 +1,400 @@
+==========================================
+Chives-DBF Receive Beam Combiner Slice
+==========================================
+
+-----------------------
+Interface
+-----------------------
+
+1 Description
+=============
+
+This document gives what is seen at every port and register of
+``chives_dbf``, fully enough to build a testbench from. The function, the
+arithmetic and the sizes are in *Chives-DBF Specification* (doc/spec.rst),
+which this document cites by section. A beat "moves" on a rising ``core_clk``
+edge at which its valid and ready are both high. Edges are rising edges of the
+named clock unless stated otherwise.
+
+
+2 Ports
+=======
+
+The ports of ``chives_dbf`` are below. Every input must be driven to a known
+level at all times, including during reset.
+
+==================  ===  =====  ==========  ====================================================
+Port                Dir  Width  Clock       Function
+==================  ===  =====  ==========  ====================================================
+core_clk            in   1                  core clock, 1.0625 GHz
+core_rst_n          in   1      async       core reset, active low
+smp_valid           in   1      core_clk    sample beat offered
+smp_first           in   1      core_clk    beat is subcarrier 0 of a symbol
+smp_data            in   160    core_clk    eight elements, 10-bit I and Q each
+smp_ready           out  1      core_clk    block takes the beat offered
+ld_valid            in   1      core_clk    load word offered
+ld_last             in   1      core_clk    word is word 1,055 of a set
+ld_data             in   64     core_clk    load word
+ld_ready            out  1      core_clk    block takes the word offered
+bm_valid            out  1      core_clk    beam beat offered
+bm_first            out  1      core_clk    beams of a subcarrier 0
+bm_data             out  128    core_clk    four beams, 16-bit I and Q each
+bm_ready            in   1      core_clk    receiver takes the beam beat
+dlb_in_valid        in   1      core_clk    pass-through bus valid, west
+dlb_in_data         in   256    core_clk    pass-through bus data, west
+dlb_out_valid       out  1      core_clk    pass-through bus valid, east
+dlb_out_data        out  256    core_clk    pass-through bus data, east
+ring_clk            in   1                  ring clock, 100 MHz
+ring_rst_n          in   1      async       ring reset, active low
+ring_in_valid       in   1      ring_clk    ring byte arriving
+ring_in_data        in   8      ring_clk    ring byte
+ring_out_valid      out  1      ring_clk    ring byte leaving
+ring_out_data       out  8      ring_clk    ring byte
+tap_tck             in   1                  TAP clock, 50 MHz
+tap_trst_n          in   1      async       TAP reset, active low
+tap_tms             in   1      tap_tck     TAP mode select
+tap_tdi             in   1      tap_tck     TAP data in
+tap_tdo             out  1      tap_tck     TAP data out, falling edge
+tap_tdo_en          out  1      tap_tck     TAP data out enable, falling edge
+test_mode           in   1      static      0 in functional use
+scan_en             in   1      core_clk    0 in functional use
+scan_in             in   9      core/ring   scan chain inputs
+scan_out            out  9      core/ring   scan chain outputs, low in the RTL
+==================  ===  =====  ==========  ====================================================
+
+The sample, beam and load word layouts are given in *Chives-DBF
+Specification*, section 3.
+
+
+3 Streams
+=========
+
+3.1 Handshake
+-------------
+
+Each stream follows the same rules. A source raises valid with a beat and
+holds the beat and valid unchanged until the beat moves. A ready output may
+rise and fall in any cycle, whether or not valid is high. ``smp_ready`` and
+``ld_ready`` come from registers and are forced low asynchronously while
+``core_rst_n`` is low, so that no beat moves at any edge while the core reset
+is asserted. ``bm_valid`` holds its beat until it moves, except that the core
+reset clears it.
+
+3.2 Samples
+-----------
+
+With ``smp_valid`` and ``bm_ready`` held high, sample beats move exactly SLOTS
+edges apart (8 at 4 lanes), and the beams of a beat that moves at edge ``E``
+move at edge ``E + SLOTS + 9``. ``smp_ready`` is high only in the last cycle
+of the lanes' current subcarrier, or in any cycle while the lanes are idle.
+
+``smp_ready`` is held low while any of the conditions below holds.
+
+=============================================================  =============================================
+Condition                                                      Ends
+=============================================================  =============================================
+``core_rst_n`` low, or its release not yet synchronized        second ``core_clk`` edge after release
+No set active (after reset or BIST)                            a set load completes (section 3.4)
+CTRL enable 0, or not yet received after a core reset          ring writes enable 1, or its value arrives
+BIST requested or running                                      BIST done
+Output buffer has no room for every subcarrier in flight       beam beats move
+Lanes busy with a subcarrier before its last slot              last slot
+=============================================================  =============================================
+
+After a core reset or a BIST run, once a set is active, beats without
+``smp_first`` are taken and discarded until a beat with ``smp_first`` moves.
+A discarded beat gives no beams and leaves ``k`` unchanged. The first beat
+after such a reset may therefore come from the middle of a symbol without
+harm.
+
+3.3 Beams
+---------
+
+Each sample beat that is not discarded gives exactly one beam beat, in order.
+``bm_first`` is high on the beams of a beat that had ``smp_first``. The output
+buffer holds 4 beam beats. ``bm_ready`` may stay low for any time. The block
+then stops taking samples when the buffer has no room for the subcarriers in
+flight, and no beat is lost or reordered. The latency of every beat is at most
+SLOTS + 9 edges when ``bm_ready`` was high at every edge since its sample beat
+moved.
+
+3.4 Load stream
+---------------
+
+A load writes the set that is not active, which is set 0 when no set is active.
+It consists of 1,056 words in the order of *Chives-DBF Specification*,
+section 3.3, with ``ld_last`` on word 1,055 alone. Checkpoint words move at up
+to one word per cycle. Step words move only when their write to the step
+memories is assured (section 6, step write against step read).
+
+``ld_ready`` is held low while any of the conditions below holds.
+
+=============================================================  =============================================
+Condition                                                      Ends
+=============================================================  =============================================
+``core_rst_n`` low, or its release not yet synchronized        second ``core_clk`` edge after release
+A swap is pending (the inactive set is valid)                  next ``smp_first`` beat, or at once when no
+                                                               set is active
+After a swap, the old set's last checkpoint and step reads     those reads are done
+not yet done
+BIST requested or running                                      BIST done
+Next word is a step word and no step write cycle is assured    a free step cycle (at most 76 subcarriers at
+                                                               full rate with 3,276-subcarrier symbols)
+=============================================================  =============================================
+
+A set becomes valid, and ``ld_ready`` falls for the pending swap, on the edge
+at which word 1,055 moves with ``ld_last``. When no set is active the new set
+becomes active on that edge, and ``smp_ready`` can rise from the next cycle.
+
+``ld_last`` on another word, or word 1,055 without ``ld_last``, sets the
+``load_error`` flag. The set stays invalid and the next word moved is word 0 of
+a new load.
+
+3.5 Pass-through bus
+--------------------
+
+``dlb_out_valid`` and ``dlb_out_data`` repeat ``dlb_in_valid`` and
+``dlb_in_data`` exactly two ``core_clk`` edges later, in every cycle. The two
+stages have no reset, so the bus runs through a core reset, a ring reset and a
+BIST run without losing a word. After power-up the outputs are unknown until
+``core_clk`` has made two edges with known inputs.
+
+
+4 Register ring
+===============
+
+4.1 Frames
+----------
+
+The ring carries frames of three bytes, one byte per ``ring_clk`` cycle while
+``ring_in_valid`` is high. A node counts the bytes of a frame from the first
+byte after ``ring_in_valid`` was low, or after the third byte of the previous
+frame. Frames may follow each other without a gap. After ``ring_rst_n`` is
+released a node ignores ``ring_in_valid`` until it has seen it low for one
+cycle, so that the tail of a frame cut by the reset is neither executed nor
+forwarded. The bytes are below.
+
+======  ==============  ========================================================
+Byte    Bits            Content
+======  ==============  ========================================================
+0       7, 6:0          response flag, hop count
+1       7, 6:0          write flag, register address
+2       7:0             write data, or the read data on the way back
+======  ==============  ========================================================
+
+Every byte leaves on ``ring_out_data`` exactly two ``ring_clk`` edges after it
+arrives, and ``ring_out_valid`` is ``ring_in_valid`` delayed by two edges. A
+node treats a frame as below.
+
+====================  =====================================================================
+Frame                 Action
+====================  =====================================================================
+resp 0, hop not 0     forwarded with the hop count decremented
+resp 0, hop 0         executed here, forwarded with byte 0 = ``0x80``, and for a read with
+                      byte 2 replaced by the register value
+resp 1                forwarded unchanged
+====================  =====================================================================
+
+A write takes effect at the edge on which byte 2 arrives. A read returns the
+value at that edge.
+
+4.2 Registers
+-------------
+
+The registers of a node are below. Other addresses read 0 and ignore writes.
+
+=======  ======  ======  =====  =============================================================
+Addr     Name    Access  Reset  Fields
+=======  ======  ======  =====  =============================================================
+0x00     ID      RO      0xDB   node identifier
+0x01     CTRL    RW      0x01   bit 0 datapath enable
+0x02     SHIFT   RW      0x0A   bits 3:0 output shift
+0x03     STATUS  RO      0x00   bit 0 load_error, bit 1 overflow, bit 2 set0_valid,
+                                bit 3 set1_valid, bit 4 active_set, bit 5 bist_done,
+                                bit 6 bist_fail
+0x04     CLEAR   WO      0x00   write 1 to bit 0 to clear load_error, to bit 1 to clear
+                                overflow, reads 0
+=======  ======  ======  =====  =============================================================
+
+``bist_fail`` in STATUS is the OR of the fail flags of all memories. Bits not
+listed read 0. ``load_error`` and ``overflow`` are sticky until cleared
+through CLEAR or by a core reset.
+
+4.3 Transfer to the core
+------------------------
+
+CTRL, SHIFT and the clear requests reach the core through a handshake that
+runs continuously, so that the core always converges to the ring's current
+values. A write reaches the core within 6 ``ring_clk`` cycles of its byte 2.
+STATUS follows the core's flags in the same way, within 6 ``ring_clk`` cycles
+of a change. A clear request acts exactly once.
+
+When enable is 0, ``smp_ready`` is low from the edge at which the core takes
+the new value. Subcarriers in flight finish, and the load stream keeps
+running. A change of SHIFT applies to the beams that leave the rounding
+register after the core takes it, so a beat in flight at that time can be
+rounded with either value. SHIFT should be changed while no beat is in flight.
+
+
+5 TAP
+=====
+
+5.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads ``0001``, and Test-Logic-Reset or ``tap_trst_n`` selects IDCODE.
+``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tap_tck``, and
+``tap_tdo_en`` is high in Shift-IR and Shift-DR only. Data registers shift
+least significant bit first. The instructions are below.
+
+=========  ==============  ======  ================================================================
+Code       Instruction     Length  Data register
+=========  ==============  ======  ================================================================
+``0001``   IDCODE          32      ``0x0DB40001``, captured
+``1000``   MBIST_CTRL      1       start bit, captured from and updated into the TAP's start bit
+``1001``   MBIST_STATUS    14      status below, captured (2 + 8 + LANES bits)
+``1111``   BYPASS          1       captures 0
+others     as BYPASS       1       captures 0
+=========  ==============  ======  ================================================================
+
+The MBIST_STATUS bits are below, for 4 lanes.
+
+========  ============================================================================
+Bit       Content
+========  ============================================================================
+0         done, the last run has finished and its fail flags are valid
+1         running
+2 to 9    fail of checkpoint bank ``u_ckpt_b<beam>_s<set>``, bit ``2 + 2*beam + set``
+10 to 13  fail of the step memory of lane ``l``, bit ``10 + l``
+========  ============================================================================
+
+The fail bits read 0 while done is 0.
+
+5.2 Starting BIST
+-----------------
+
+A run is started by loading MBIST_CTRL and shifting in a 1, which the TAP
+takes at Update-DR. The core starts a run on a rise of the synchronized start
+bit that follows a low level seen since its last reset. To start another run
+the bit must be cleared and set again. The sequence of a run is in
+*Chives-DBF Specification*, section 6.4. March C- takes 2,560 core cycles after
+the drain, about 2.4 us. Completion is seen as done in MBIST_STATUS or as
+``bist_done`` in STATUS.
+
+
+6 Where requests meet
+=====================
+
+The outcome of each case in which two requests meet on one address, resource
+or cycle is below. Where the outcome is free, either result is correct and a
+testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Step write against step read
+     - The step memories are single-port. A step word moves only when a cycle
+       in which no lane reads a step is assured for it, and it is written in
+       that cycle. Lane reads are never delayed, and no beam changes.
+   * - Checkpoint write against checkpoint read
+     - A load writes only the banks of the inactive set, and lanes read only
+       the banks of a subcarrier's own set, so they never meet.
+   * - Load against a pending swap
+     - ``ld_ready`` stays low. The offered word waits and moves after the swap
+       and the old set's last reads, into the set that has just become
+       inactive.
+   * - ``ld_last`` and ``smp_first`` on the same edge
+     - The new set becomes valid at that edge but is not used for the symbol
+       that starts there. It is swapped in by the next ``smp_first`` beat.
+   * - Load completion with no set active
+     - The set becomes active on the ``ld_last`` edge. The first beat after it
+       must carry ``smp_first``, or it is discarded (section 3.2).
+   * - Symbol cut right after a reload, then a swap
+     - The reload of the old symbol finishes on the old set. ``ld_ready``
+       rises only after its last checkpoint and step reads.
+   * - BIST start against traffic
+     - ``smp_ready`` and ``ld_ready`` fall. A sample beat offered but not yet
+       moved stays with its source. Subcarriers in flight finish and their
+       beams leave through ``bm_ready``. A beam beat already offered is held
+       until it moves, and BIST waits for the output buffer to empty for as
+       long as ``bm_ready`` stays low. A partial load is aborted with
+       ``load_error`` and must be sent again from word 0 after the run.
+   * - BIST start while a run is in progress, or during a core reset
+     - Ignored. A start bit that rises during a core reset and stays high
+       starts nothing, and must be cleared and set again.
+   * - Start bit cleared during a run
+     - The run continues to its end.
+   * - Ring write against a core-side reset
+     - The write takes effect in the ring register. The core takes the ring's
+       current CTRL and SHIFT within 6 ``ring_clk`` cycles after the core
+       reset ends, and enable is 0 in the core until then. A clear request
+       written during the core reset has no further effect, since the reset
+       has cleared both flags.
+   * - Ring write against a ring reset
+     - A frame cut by ``ring_rst_n`` is lost, and a node forwards none of it.
+       After release the registers hold their reset values, which reach the
+       core within 6 ``ring_clk`` cycles. Until then the core keeps the values
+       it had.
+   * - Two ring writes to one register
+     - The core converges to the last value written. Values between can be
+       skipped.
+   * - CLEAR against a new flag event in the same core cycle
+     - The flag stays set.
+   * - Core reset at any cycle
+     - ``smp_ready`` and ``ld_ready`` fall at once. At the next ``core_clk``
+       edge the datapath, the output buffer and ``bm_valid`` clear, the sets
+       become invalid, the flags clear, and a BIST run in progress stops with
+       done 0. A beam beat offered before that edge moves if ``bm_ready`` is
+       high at it. A partial load is lost without ``load_error``. The bus,
+       the memories and the ring are not affected.
+   * - Ring reset at any cycle
+     - ``ring_out_valid`` falls at the next ``ring_clk`` edge, and the bytes
+       in the node are lost. The datapath keeps running with the values it
+       had until the ring's reset values arrive.
+   * - ``tap_trst_n`` with ``tap_tck`` stopped
+     - The TAP goes to Test-Logic-Reset at once, the instruction becomes
+       IDCODE, the start bit clears, and ``tap_tdo_en`` and ``tap_tdo`` go
+       low, without any ``tap_tck`` edge. A BIST run already started goes on.
+       The TAP takes TMS from the first ``tap_tck`` edge after release.
+   * - Sample beats after a core reset or a BIST run
+     - Discarded until a beat with ``smp_first`` moves (section 3.2).
+   * - Subcarrier 4,096 of a symbol
+     - ``overflow`` is set, ``k`` wraps to 0 and the weights reload from
+       point 0.
+
+
+7 Resets and power-up
+=====================
+
+The minimum length of each reset and what is seen at the ports after it are
+below. A reset shorter than its minimum has no specified effect.
+
+============  ===============================  ======================================================
+Reset         Minimum length                   After release
+============  ===============================  ======================================================
+core_rst_n    4 ``ring_clk`` cycles (40 ns,    ``smp_ready`` and ``ld_ready`` stay low for at least
+              43 ``core_clk`` cycles), with    two ``core_clk`` edges. ``smp_ready`` stays low
+              ``core_clk`` and ``ring_clk``    until a set is active and the ring's enable has
+              running                          arrived.
+ring_rst_n    2 ``ring_clk`` cycles (20 ns),   Bytes are taken from the first cycle with
+              with ``ring_clk`` and            ``ring_in_valid`` low after at least two
+              ``core_clk`` running             ``ring_clk`` edges. Reset values reach the core
+                                               within 6 ``ring_clk`` cycles.
+tap_trst_n    10 ns, with or without           TMS taken from the first ``tap_tck`` edge. Release
+              ``tap_tck``                      at most 9 ns after a rising edge of ``tap_tck``.
+============  ===============================  ======================================================
+
+The core reset must last long enough for the status handshake toward the ring
+to settle: a transfer already in flight is taken by the ring within two
+``ring_clk`` edges and acknowledged, before the core may start the next. The
+start synchronizer of BIST and the two bus stages have no reset and fill in
+two ``core_clk`` edges, which the minimum covers. The resets may be asserted
+in any cycle, alone or together.
+
+At power-up all three resets are asserted together with their clocks running.
+``tap_trst_n`` must be asserted before ``core_rst_n`` is released, so that the
+start bit is known when the core leaves reset.

@@ -1,0 +1,765 @@
+==========================================
+Chives-DBF Receive Beam Combiner Slice
+==========================================
+
+-----------------------
+Specification
+-----------------------
+
+1 Description
+=============
+
+Chives-DBF is one slice of the frequency-domain receive beam combiner of a
+wideband phased-array radio unit. It takes the samples of eight antenna
+elements of one carrier, one subcarrier at a time, and forms four partial
+beams, which are summed with those of the other slices downstream. For each
+subcarrier every element-beam weight is rotated by a fixed step phasor that is
+set by the element's delay. Every 64 subcarriers the weight is reloaded from a
+stored exact checkpoint, which keeps its error below -40 dB.
+
+The slice is one flat level, ``chives_dbf``, in the ASAP7 kit. It is timed at
+1.0625 GHz at the SS corner (0.63 V, 100 C) with 5% on-chip variation and
+contains about 53,000 standard cells and 12 SRAM macros at the planned lane
+count. A downlink bus of 256 bits passes through the block in two register
+stages.
+
+The main figures are below.
+
+===========================================  ==========================  ==========================
+Item                                         Value                       Source
+===========================================  ==========================  ==========================
+Core clock                                   1.0625 GHz (941 ps)         requirement
+Lanes (``LANES``)                            4 (3 to 6 supported)        section 4.2
+Subcarrier interval                          ``SLOTS`` = 8 cycles        section 4.4
+Subcarrier rate                              132.8 M/s                   section 4.4
+Latency, sample beat to beam beat            ``SLOTS`` + 9 = 17 cycles   section 4.4
+Worst weight error between reloads           -54.8 dB                    section 4.5
+Element delays checked                       0.5 to 50 ns, either sign   section 4.6
+Standard cells, estimate                     53,000                      section 10
+SRAM macros                                  8 x 256x64, 4 x 64x28       section 7
+===========================================  ==========================  ==========================
+
+The ports and registers, with the outcome wherever requests meet, are
+specified in *Chives-DBF Interface* (doc/interface.rst). The design review of
+the plan is kept in *Chives-DBF Design Review* (doc/design_review.rst).
+
+
+2 Names and parameters
+======================
+
+The names below are used by the sign-off limits and the constraints, and must
+be kept.
+
+=====================================  =============================================
+Item                                   Name
+=====================================  =============================================
+Level, top module                      ``chives_dbf``
+Clocks (port and SDC name)             ``core_clk``, ``ring_clk``, ``tap_tck``
+Resets, active low                     ``core_rst_n``, ``ring_rst_n``, ``tap_trst_n``
+Timing modes                           ``func``, ``shift``, ``mbist``
+Sizing parameter                       ``LANES`` in package ``chives_pkg``, 3 to 6
+Slots per subcarrier                   ``SLOTS = ceil(32 / LANES)``
+Checkpoint banks                       ``u_ckpt_b<beam>_s<set>``
+Bus stages                             ``u_dlb_stage1`` (west), ``u_dlb_stage2`` (east)
+=====================================  =============================================
+
+
+3 Data formats
+==============
+
+3.1 Streams
+-----------
+
+All three streams run on ``core_clk`` with valid/ready handshakes. A sample
+beat carries one subcarrier of the eight elements. Element ``e`` occupies
+``smp_data[20e+19:20e]``, with I in the low 10 bits and Q in the high 10 bits,
+both in two's complement. ``smp_first`` marks subcarrier 0 of a symbol. A beam
+beat carries the four beams of one subcarrier. Beam ``b`` occupies
+``bm_data[32b+31:32b]``, with I in the low 16 bits and Q in the high 16 bits.
+``bm_first`` marks the beams of a subcarrier 0.
+
+3.2 Weights and steps
+---------------------
+
+The stored and internal number formats are below. I sits in the low half of a
+packed word and Q in the high half.
+
+=================  ==========  =================  ====================================
+Quantity           Bits (I/Q)  Format             Use
+=================  ==========  =================  ====================================
+Sample ``x``       10          integer            input, full scale -512 to 511
+Checkpoint ``c``   14          Q1.13              stored, bits 13:0 and 27:14
+Step ``d = s-1``   14          LSB 2^-16          stored, bits 13:0 and 27:14
+Lane weight ``w``  18          Q1.17              lane register file
+MAC operand        14          Q1.13              multiplier input
+Beam sum           28          integer            adder tree
+Beam ``y``         16          integer            output
+=================  ==========  =================  ====================================
+
+A step is stored as its difference from one, so that the 14 bits carry only
+the small part of a phasor near one. The stored step covers step angles up to
+0.125 rad, which is an element delay of 660 ns at 30 kHz subcarrier spacing.
+
+3.3 Set load order
+------------------
+
+A set load is 1,056 words of 64 bits in a fixed order. Words 0 to 1,023 are
+checkpoints, beam-major: word ``n`` holds beam ``n / 256``, point
+``(n / 4) mod 64`` and element pair ``q = n mod 4``, with element ``2q`` in
+bits 27:0 and element ``2q+1`` in bits 59:32. Each checkpoint word is written
+unchanged to address ``n mod 256`` of bank ``u_ckpt_b<beam>_s<set>``. Words
+1,024 to 1,055 are the 32 steps in pair order, one per word in bits 27:0.
+``ld_last`` marks word 1,055. Bits 63:60 and 31:28 of a checkpoint word and
+bits 63:28 of a step word are ignored.
+
+
+4 Datapath
+==========
+
+4.1 Units
+---------
+
+Samples flow from the north edge through staging, the rotation and MAC lanes,
+the beam adder tree and the output rounding to the south edge. The units and
+their modules are below.
+
+===============================  ========================  ==================================================
+Unit                             Module                    Function
+===============================  ========================  ==================================================
+Sample staging                   ``smp_stage``             Input register, subcarrier count ``k``, reload
+                                                           flag, credit check, one sample copy per lane
+Rotation lanes                   ``rot_lane`` x LANES      Weight register file of SLOTS entries, rotation
+                                                           ``w + w*d``, step memory 64x28
+MAC lanes                        ``mac_lane`` x LANES      Element select, operand rounding, complex
+                                                           10x14 multiplier, four beam accumulators
+Beam adder tree                  ``beam_tree``             Sum of the LANES partial sums of each beam,
+                                                           two stages
+Checkpoint and step memories     ``coef_mem``              Eight 256x64 banks, read streamers, load
+                                                           sequencer, step-write arbitration, set swap
+Output rounding                  ``out_round``             Shift, round half up, saturation, output
+                                                           buffer of 4 entries
+Pass-through bus                 ``dlb_stage`` x 2         Two register stages without reset
+Register ring                    ``ring_node``             Ring node and register file on ``ring_clk``
+Memory BIST                      ``mbist_ctrl``            March C- on all 12 memories at core clock
+TAP                              ``tap_ctrl``              IEEE 1149.1 controller on ``tap_tck``
+Wrappers                         ``sram_ckpt``,            Macros, ICG cell, synchronizer and reset
+                                 ``sram_step``,            synchronizer
+                                 ``clk_gate``,
+                                 ``sync_2ff``,
+                                 ``rst_sync``
+===============================  ========================  ==================================================
+
+4.2 Pairs, slots and lanes
+--------------------------
+
+The 32 element-beam pairs are numbered ``p = 4e + j``. Pair ``p`` serves
+element ``e = p / 4`` and beam ``b = (j + e) mod 4``. In slot ``t`` of a
+subcarrier, lane ``l`` works on pair ``p = t * LANES + l`` and is idle where
+``p >= 32``. Because the beam index is rotated by the element, a lane adds to
+every beam accumulator within a subcarrier at every lane count, and each
+checkpoint bank is read by one lane at a time.
+
+The mapping at the planned 4 lanes is below. Slot ``t`` is element ``t``, and
+lane ``l`` serves beam ``(l + t) mod 4``.
+
+======  ===========  ===========  ===========  ===========
+Slot    Lane 0       Lane 1       Lane 2       Lane 3
+======  ===========  ===========  ===========  ===========
+0       e0 b0        e0 b1        e0 b2        e0 b3
+1       e1 b1        e1 b2        e1 b3        e1 b0
+2       e2 b2        e2 b3        e2 b0        e2 b1
+3       e3 b3        e3 b0        e3 b1        e3 b2
+4       e4 b0        e4 b1        e4 b2        e4 b3
+5       e5 b1        e5 b2        e5 b3        e5 b0
+6       e6 b2        e6 b3        e6 b0        e6 b1
+7       e7 b3        e7 b0        e7 b1        e7 b2
+======  ===========  ===========  ===========  ===========
+
+Each beam bank holds the checkpoints of one beam for all elements, two
+elements to a word. At 4 lanes the lane that serves beam ``b`` moves each
+slot, and each bank is read once in two slots.
+
+The supported lane counts are below. The subcarrier rate is the core clock
+over SLOTS. A 100 MHz carrier at 30 kHz spacing needs 3,276 subcarriers per
+symbol and 28,000 symbols per second, which is 91.7 M/s.
+
+======  =======  ===================  ==================  ==============  ===========
+LANES   SLOTS    Idle lane-slots      Subcarrier rate     Latency         Limit
+======  =======  ===================  ==================  ==============  ===========
+3       11       1 of 33              96.6 M/s            20 cycles       21 cycles
+4       8        0 of 32              132.8 M/s           17 cycles       18 cycles
+5       7        3 of 35              151.8 M/s           16 cycles       17 cycles
+6       6        4 of 36              177.1 M/s           15 cycles       16 cycles
+======  =======  ===================  ==================  ==============  ===========
+
+4.3 Arithmetic
+--------------
+
+The model in model/chives_model.py and the RTL agree bit for bit. In the
+equations below ``>>>`` is an arithmetic shift, ``rnd_n(x) = (x + 2^(n-1)) >>> n``
+rounds half up, and ``sat_n`` clips to the signed ``n``-bit range.
+
+On a reload subcarrier (``k mod 64 = 0``) each lane takes the checkpoint of
+point ``k / 64`` of the subcarrier's set, ``w = c << 4``. On any other
+subcarrier it takes the weight that it wrote back in the previous subcarrier.
+The write-back rotates the weight with one rounding of the exact complex
+product:
+
+.. code-block:: text
+
+   re  = wI*dI - wQ*dQ                     im  = wI*dQ + wQ*dI
+   wI' = sat18(wI + rnd16(re))             wQ' = sat18(wQ + rnd16(im))
+
+The MAC operand is the weight rounded to Q1.13 and saturated:
+
+.. code-block:: text
+
+   oI = sat14(rnd4(wI))                    oQ = sat14(rnd4(wQ))
+
+The saturation is needed because a weight near +1 rounds to 8,192, which a
+14-bit operand would read as -1. The checkpoint (8151, -818) with the step
+(-3, 655) reaches (131071, -10) after ten rotations and shows this case. Each
+product ``x * o`` is exact, and the beam sum adds the eight products of a beam
+exactly in 28 bits. The beam output is
+
+.. code-block:: text
+
+   y = sat16(rnd_shift(acc))               (y = sat16(acc) when shift = 0)
+
+per component, with ``shift`` taken from the ring register SHIFT (reset
+value 10).
+
+4.4 Throughput and latency
+--------------------------
+
+A sample beat that moves on edge ``E`` is held in the staging register. The
+lane copies load at ``E + 2``, which starts slot 0, and slot ``t`` is the cycle
+between edges ``E + 2 + t`` and ``E + 3 + t``. ``smp_ready`` is high in the
+cycle that ends at edge ``E + SLOTS``, so that with ``smp_valid`` and
+``bm_ready`` held high beats move exactly SLOTS edges apart and the lanes are
+never idle. The staging register never queues a beat, and the pipeline behind
+it never stalls.
+
+``smp_ready`` is also gated by a credit check. It is high only while the output
+buffer has room for every subcarrier in flight plus the new one, so that a beat
+that moves can always complete. With 4 buffer entries and ``bm_ready`` held
+high the check never holds a beat back.
+
+The latency budget is below, counted in ``core_clk`` edges from the edge on
+which a sample beat moves to the edge on which its beams move with
+``bm_ready`` high. The rounding register drives the beam port directly while
+the output buffer is empty.
+
+=====================================================  ===============  ==============
+Step                                                   Edges            Edge reached
+=====================================================  ===============  ==============
+Staging register, then lane copies and bank address    2                E + 2
+Slots 0 to SLOTS - 1                                   SLOTS - 1        E + SLOTS + 1
+Complex multiply, two stages                           2                E + SLOTS + 3
+Accumulate                                             1                E + SLOTS + 4
+Lane output register                                   1                E + SLOTS + 5
+Beam adder tree                                        2                E + SLOTS + 7
+Rounding and saturation, drives the port               1                E + SLOTS + 8
+Beams move                                             1                E + SLOTS + 9
+Total                                                  SLOTS + 9        17 at 4 lanes
+=====================================================  ===============  ==============
+
+The requirement is SLOTS + 10, so one edge of margin is left at every lane
+count. The rotation of a pair must write back within SLOTS cycles so that the
+next subcarrier's slot reads it, which is 6 cycles at 6 lanes.
+
+4.5 Weight error
+----------------
+
+The error of a weight is taken at the MAC operand, relative to the exact
+weight ``a * exp(j(phi + theta*k))``, and must be below -40 dB at every
+subcarrier between two reloads. The first plan held weights and steps in
+Q1.13. Its largest step magnitude below one is 0.99988, which alone loses
+7.7e-3 over 63 rotations, and a weight of magnitude 0.25 loses far more to
+rounding. Weights are therefore held at 18 bits and steps as ``d = s - 1``.
+
+The error sources are below, as bounds after 63 rotations for weights of
+magnitude 0.25 (the worst case) and 1.
+
+======================================  ==========================  ============  ============
+Source                                  Bound per event             At 0.25       At 1
+======================================  ==========================  ============  ============
+Checkpoint rounding to Q1.13            2^-14 x sqrt(2), once       3.5e-4        8.6e-5
+Step rounding (LSB 2^-16)               2^-17 x sqrt(2) x abs(w)    6.8e-4        6.8e-4
+Rotation rounding to Q1.17              2^-18 x sqrt(2)             1.4e-3        3.4e-4
+Operand rounding to Q1.13               2^-14 x sqrt(2), once       3.5e-4        8.6e-5
+Sum, relative                                                       2.7e-3        1.2e-3
+Sum, in dB                                                          -51.3 dB      -58.5 dB
+======================================  ==========================  ============  ============
+
+Operand saturation adds at most 1.2e-4 (-78 dB) to a unit weight on an axis.
+model/check_error.py evaluates the operand against the exact weight at every
+subcarrier 0 to 63 after a reload, over 1,152,000 weights (delays of 0.5 to
+50 ns in 0.5 ns steps with either sign, magnitudes 0.25 to 1 in steps of 0.05,
+and 360 phases) and 6,400 unit weights placed to reach an axis at chosen
+subcarriers. Its output on the design's formats is below.
+
+.. code-block:: text
+
+   sweep            1152000 weights  worst   -54.8 dB  at delay +1.5 ns, magnitude 0.25, phase 271.0 deg, subcarrier 60  misses 0
+   axis crossings      6400 weights  worst   -62.3 dB  at delay -21.0 ns, magnitude 1.00, phase 90.0 deg, subcarrier 62  misses 0
+   WEIGHT ERROR PASS
+
+The worst figure, -54.8 dB, leaves 14.8 dB of margin. The same script with
+``--step-format q1.13`` gives -31.5 dB and with ``--no-saturation`` gives
++6.0 dB, and both fail (runs/weight_error.rst).
+
+4.6 Delay range
+---------------
+
+The stated element delays of 0.5 to 50 ns, with either sign, are checked in
+full by model/check_error.py. The step format carries delays up to 660 ns,
+where the step's Q part reaches 8,191. The script run with
+``--max-delay-ns 660`` (100 delays from 0.5 to 660 ns) gave -55.8 dB, but
+that range is sampled more coarsely and is not part of the specification.
+Checkpoints and steps are computed by the host, which rounds each component
+half up and clips to the 14-bit range.
+
+
+5 Coefficient sets
+==================
+
+5.1 Loads and swaps
+-------------------
+
+Two sets of checkpoints and steps are held, one active and one that can be
+loaded while the active set runs. A load writes the set that is not active,
+which is set 0 after a reset or a BIST run. A set becomes valid on the edge on
+which its word 1,055 moves with ``ld_last``. A valid inactive set is swapped in
+by the first ``smp_first`` beat that moves on a later edge than that
+``ld_last``, or at once when no set is active. A ``smp_first`` beat that moves
+on the same edge as ``ld_last`` does not use the new set. The set travels with
+each subcarrier through the pipeline, so that the subcarriers of the old symbol
+still in the lanes finish on the old set. The swap makes the old set invalid.
+
+The banks are single-port. ``ld_ready`` therefore stays low while a swap is
+pending and after a swap until the last subcarrier of the old set has made its
+checkpoint and step reads. A symbol that ends just after a reload subcarrier
+(``k`` = 64 or 128) followed by ``smp_first`` is the tightest case, because the
+reload still reads the old banks for up to SLOTS cycles after the swap.
+
+5.2 Step writes
+---------------
+
+Every step memory holds all 32 steps of both sets, at address
+``set * 32 + p``, so that any lane count works. A step word is written to all
+step memories in one cycle in which no lane reads a step. Lanes read no step
+while they work a subcarrier with ``k mod 64 = 63`` (the next one reloads),
+in idle slots where every lane is idle, and while the lanes are idle. A step
+word is accepted (``ld_ready`` high) only when its write cycle is assured, so
+that a set is complete and usable from the edge on which its last word moves.
+
+At full rate, free cycles come once every 64 subcarriers within a symbol. With
+3,276-subcarrier symbols the last free subcarrier of a symbol is ``k`` = 3,263,
+and the next is ``k`` = 63 of the next symbol, 76 subcarriers later. A step
+word therefore waits at most 76 subcarriers (608 cycles at 4 lanes) at full
+rate. Symbols shorter than 64 subcarriers at full rate give no free cycle, and
+a load then completes only in a pause of the sample stream. The source must
+leave such a pause when it sends short symbols and a new set.
+
+5.3 Errors and flags
+--------------------
+
+``ld_last`` on any word other than word 1,055, or word 1,055 without
+``ld_last``, is a load error. The sticky ``load_error`` flag is set, the set
+stays invalid, and the next word is word 0 of a new load. Words already
+written by the failed load stay in the banks and are overwritten by the next
+load.
+
+The subcarrier count ``k`` is 12 bits. A beat without ``smp_first`` that
+arrives when ``k`` is 4,095 sets the sticky ``overflow`` flag, and ``k`` wraps
+to 0, which reloads from point 0. The beams of such a symbol are valid
+arithmetic but no longer match any checkpoint plan.
+
+5.4 Resynchronisation
+---------------------
+
+After a core reset or a BIST run no set is valid and ``smp_ready`` stays low
+until a set is active. The source may then still hold a beat from the middle of
+a symbol. Once a set is active, sample beats without ``smp_first`` are
+accepted and discarded, without beams and without a change of ``k``, until a
+beat with ``smp_first`` moves. The beams that follow are therefore always
+computed with the right reload points.
+
+
+6 Control and test
+==================
+
+6.1 Clock domains
+-----------------
+
+The block has three clocks, all asynchronous to each other. Their domains are
+below.
+
+============  ==========  ===========  ===========================================
+Clock         Period      Reset        Domain
+============  ==========  ===========  ===========================================
+core_clk      0.941 ns    core_rst_n   datapath, memories, BIST, bus stages
+ring_clk      10 ns       ring_rst_n   ring node and register file
+tap_tck       20 ns       tap_trst_n   TAP controller and its data registers
+============  ==========  ===========  ===========================================
+
+6.2 Crossings
+-------------
+
+Every signal that crosses between the domains uses one of the schemes below.
+No other path crosses, and the constraints treat these paths as asynchronous.
+
+============================  ==============  ==============  ===============================================
+Signal                        From            To              Scheme
+============================  ==============  ==============  ===============================================
+CTRL, SHIFT, clear requests   ring_clk        core_clk        toggle handshake, data held until acknowledged
+Status flags                  core_clk        ring_clk        toggle handshake, data held until acknowledged
+BIST start bit                tap_tck         core_clk        ``sync_2ff`` without reset, counted on a rise
+BIST done, running            core_clk        tap_tck         ``sync_2ff``
+BIST fail flags               core_clk        tap_tck         held stable, taken on the rise of synchronized
+                                                              done
+core_rst_n, ring_rst_n        pin             own clock       ``rst_sync``, asynchronous assertion
+============================  ==============  ==============  ===============================================
+
+Both ring handshakes run continuously. The sender launches its current value
+whenever the previous transfer has been acknowledged, so that a full transfer
+follows every reset of either side. After a reset of either domain alone the
+core therefore uses the ring's current values and the ring shows the core's
+current status, whatever the number of writes before the reset. A transfer
+that follows a sender reset and repeats old data is not counted as a new
+launch, so that a clear request acts exactly once. The core's copy of the
+enable bit resets to 0, so that after a core reset no sample is taken before
+the ring's values have arrived.
+
+6.3 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously through ``rst_sync`` in their own domain. All other flops of
+those domains take a synchronous reset from the synchronized reset, because
+ASAP7 has no scan flop with an asynchronous reset. The exceptions are the bus
+stages, the synchronizer flops and the BIST start synchronizer, which have no
+reset. ``tap_trst_n`` clears the TAP state, instruction register and TDO enable
+directly, with recovery and removal timed against ``tap_tck``, so that it acts
+with ``tap_tck`` stopped.
+
+The effect and minimum length of each reset are below. A port whose logic is
+in reset accepts no transfer: ``smp_ready`` and ``ld_ready`` are forced low
+asynchronously from the moment ``core_rst_n`` falls.
+
+============  ===============================================  ==========================================
+Reset         Effect                                           Minimum length
+============  ===============================================  ==========================================
+core_rst_n    Datapath, sets, flags, BIST controller and the   4 ``ring_clk`` cycles (40 ns, 43
+              core side of the ring handshakes. Clears every   ``core_clk`` cycles), both clocks running
+              set valid flag and arms resynchronisation.
+              Keeps the memories, the bus stages and the
+              BIST start synchronizer.
+ring_rst_n    Ring node, frame counters and registers (CTRL,   2 ``ring_clk`` cycles (20 ns), both clocks
+              SHIFT to reset values). The core keeps its last  running
+              CTRL and SHIFT until the reset values arrive.
+tap_trst_n    TAP state (Test-Logic-Reset), instruction        10 ns, with ``tap_tck`` running or stopped
+              register (IDCODE), TDO enable low, start bit 0.
+              Does not stop a BIST run that has started.
+============  ===============================================  ==========================================
+
+The core reset is the longest because of the status handshake toward the
+ring. A status transfer that is in flight when the core reset falls is taken
+by the ring within two ``ring_clk`` edges and acknowledged, and the core must
+not launch the next transfer before that, or the ring could capture the held
+data while it changes. Two ``ring_clk`` edges, the ring's capture and the
+acknowledge's two ``core_clk`` edges take at most about 22 ns, and the minimum
+of 40 ns leaves margin. The same length lets the BIST start synchronizer and
+the two bus stages, which have no reset, fill with known values. The ring
+reset only needs its own synchronizer, because the core receives within three
+``core_clk`` cycles. ``tap_trst_n`` acts on the TAP flops directly, and its
+release is timed like ``tap_tms``, at most 9 ns after a rising edge of
+``tap_tck``.
+
+6.4 Memory BIST
+---------------
+
+Memory BIST is started from the TAP by setting the start bit of MBIST_CTRL.
+The bit crosses to ``core_clk`` through a synchronizer without reset and starts
+a run only on a rise seen after the synchronized bit was low since the core
+reset. A core reset alone therefore never restarts BIST, even with the start
+bit held at 1.
+
+A run proceeds as follows:
+
+1. ``smp_ready`` and ``ld_ready`` go low. The subcarriers in flight finish
+   and the output buffer empties through ``bm_ready``.
+2. A partial load is aborted with the ``load_error`` flag and its sequencer
+   restarts at word 0.
+3. March C- runs on all 12 memories in parallel, with the step memories at
+   addresses 0 to 63.
+4. No set is valid, ``k`` is cleared and resynchronisation is armed.
+5. ``done`` is set with one fail flag for each memory.
+
+The pass-through bus keeps running throughout. The flags cross to ``tap_tck``
+once they are stable and are read through MBIST_STATUS.
+
+6.5 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+``0001`` and Test-Logic-Reset selects IDCODE. ``tap_tdo`` and ``tap_tdo_en``
+change on the falling edge of ``tap_tck``, and ``tap_tdo_en`` is high in
+Shift-IR and Shift-DR only. The instructions are listed in
+*Chives-DBF Interface*, section 5.
+
+6.6 Scan
+--------
+
+Scan uses 9 chains of SDFH flops, which the flow swaps in after the floorplan
+and stitches by location after a first global placement. Chains 0 to 7 hold
+``core_clk`` flops and chain 8 holds ``ring_clk`` flops. ``test_mode``
+bypasses the reset synchronizers and holds every SRAM chip enable low.
+``scan_en`` drives the test enable of every clock gate. The RTL declares the
+scan ports and ties ``scan_out`` low.
+
+The flops that stay off the chains are below, with the reason for each.
+
+=================================  ==========================================================
+Flops                              Reason
+=================================  ==========================================================
+``tap_tck`` domain                 They have asynchronous reset, for which the kit has no
+                                   scan flop, and the TAP must keep working while the chains
+                                   shift, since it controls test.
+``rst_sync`` stages                They have asynchronous reset and are bypassed by
+                                   ``test_mode``, so they drive no logic during scan.
+First stage of each ``sync_2ff``   It samples another clock domain and may go metastable,
+                                   so a chain through it would shift an unknown value.
+=================================  ==========================================================
+
+
+7 Memories
+==========
+
+The block contains 12 macros of two kinds from the kit's fake SRAM set, each
+behind a project wrapper. The wrapper muxes the BIST port, compares read data
+for BIST, and forces the chip enable low under ``test_mode``. The macros are
+below.
+
+=================  =====  ==============  ============  ===========================================
+Macro              Count  Size (um)       Wrapper       Use
+=================  =====  ==============  ============  ===========================================
+fakeram_256x64     8      16.72 x 42      sram_ckpt     checkpoints of one beam and set
+fakeram7_64x28     4      14.63 x 6       sram_step     steps of both sets, one memory in each lane
+=================  =====  ==============  ============  ===========================================
+
+The kit's simulation model of the 256x64 ORs each write into the stored word,
+and the 64x28 comes without a behavioural model. March C- would flag every bank
+with the first, and a second load would give the OR of two sets. Both macros
+therefore have project-written models in tb/models/ that read the old word and
+overwrite it on a write, with the read data held while the chip enable is low.
+The same models are used in RTL and netlist simulation and are named in the
+sign-off configuration.
+
+The kit gives the macros a typical Liberty view only. Timing through them is
+derated by 10% in both directions, and every figure that rests on that view is
+an estimate.
+
+
+8 Timing
+========
+
+8.1 Modes
+---------
+
+Each mode has its own SDC with case analysis on ``test_mode`` and ``scan_en``.
+The modes and their clock periods are below.
+
+=======  ==========  =========  =========  ===============================================
+Mode     core_clk    ring_clk   tap_tck    Case analysis
+=======  ==========  =========  =========  ===============================================
+func     0.941 ns    10 ns      20 ns      test_mode 0, scan_en 0
+mbist    0.941 ns    10 ns      20 ns      test_mode 0, scan_en 0, BIST select 1
+shift    10 ns       10 ns      20 ns      test_mode 1, scan_en 1
+=======  ==========  =========  =========  ===============================================
+
+Setup is checked at the SS corner and hold at SS and FF, with 5% on-chip
+variation, 28 ps setup uncertainty and 8 ps hold uncertainty.
+
+8.2 Port budgets
+----------------
+
+Port delays are counted from the mean clock arrival. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output is loaded with 5 fF. The budgets are
+below. A ready port takes its stream's budget in the other direction.
+
+=================================================  ==========  ========  ========
+Ports                                              Clock       Input     Output
+=================================================  ==========  ========  ========
+``smp_valid``, ``smp_first``, ``smp_data``         core_clk    376 ps
+``smp_ready``                                      core_clk              376 ps
+``ld_valid``, ``ld_last``, ``ld_data``             core_clk    470 ps
+``ld_ready``                                       core_clk              470 ps
+``bm_valid``, ``bm_first``, ``bm_data``            core_clk              423 ps
+``bm_ready``                                       core_clk    423 ps
+``dlb_in_valid``, ``dlb_in_data``                  core_clk    470 ps
+``dlb_out_valid``, ``dlb_out_data``                core_clk              470 ps
+``ring_in_*``, ``ring_out_*``                      ring_clk    4.5 ns    4.5 ns
+``tap_tms``, ``tap_tdi``, ``tap_tdo``,             tap_tck     9 ns      9 ns
+``tap_tdo_en``
+``scan_in``, ``scan_out``                          shift       4.5 ns    4.5 ns
+=================================================  ==========  ========  ========
+
+``smp_ready`` and ``ld_ready`` come straight from registers and are gated only
+by the asynchronously asserted reset. ``bm_ready`` passes through a few gates
+before a register, so that no combinational path runs from one port to
+another.
+
+
+9 Floorplan
+===========
+
+The outline is a wide 2:1 rectangle with the pass-through bus along its long
+axis. The die area is set at RTL freeze from 52% utilization, counted as placed
+standard cells (taps included, fill and decap excluded) plus macros, over the
+core. The trial floorplan uses a die of 242 x 121 um.
+
+The pins are placed by interface as below.
+
+========  ============================================================
+Edge      Ports
+========  ============================================================
+North     samples, load stream
+West      ``dlb_in_valid``, ``dlb_in_data``
+East      ``dlb_out_valid``, ``dlb_out_data``
+South     beams, clocks and resets, register ring, TAP, test and scan
+========  ============================================================
+
+The set 0 banks stand flush with the north core edge and the set 1 banks flush
+with the south core edge, one pair in each of four lane columns. Beam ``b``'s
+banks sit in column ``b``. Each bank's M4 pins face the lane logic of its
+column, and each lane's step memory sits below the set 0 bank of its column.
+Sample staging sits at the north centre and fans out to all columns. The beam
+adder tree and output rounding sit at the south centre, and the ring, TAP and
+BIST at the south edge. The multiplier arrays are spread over the four
+columns so that no bump carries more than its share of the current.
+
+The bus channel runs west to east between the bank rows and is about 35 um
+tall, with ``u_dlb_stage1`` in the west third and ``u_dlb_stage2`` in the east
+third. M5 and M7 are vertical in this kit, so the bus runs on M4 (48 nm pitch)
+and M6 (64 nm pitch) and uses M5 and M7 only for its jogs. A 35 um channel
+holds 729 M4 tracks and 546 M6 tracks. With the 257 bus wires split between
+the two layers, the bus takes about 18% of the M4 tracks and 24% of the M6
+tracks. The M6 straps in the channel may take at most a quarter of its M6
+tracks, so that at least half of them stay free for the lanes' local routing.
+
+Signals route on M2 to M7. M8 and M9 carry power only.
+
+
+10 Area
+=======
+
+The area estimate is below. The macro figures come from the kit's LEF and the
+standard-cell figures from the plan's count, so the whole table is an estimate
+until the first placed design.
+
+=====================================================  ========================================
+Item                                                   Estimate
+=====================================================  ========================================
+Standard cells                                         53,000, of which about 11,000 flops
+Standard-cell area, scan flops and taps included       8,750 um2
+Macros                                                 8 x 16.72 x 42 + 4 x 14.63 x 6 = 5,970 um2
+Core at 52% utilization                                28,300 um2, about 238 x 119 um
+=====================================================  ========================================
+
+The scan swap adds about 800 um2 and the tap cells 150 to 200 um2, which are
+included above. The die must be at least 238 um wide so that the east column
+of bump pads lies inside it (section 11).
+
+
+11 Power grid
+=============
+
+11.1 Bumps
+----------
+
+Supply comes from package bumps at ``(25 + 50i, 25 + 50j)`` um from the die's
+lower-left corner, VDD where ``i + j`` is even and VSS where it is odd. Each
+bump feeds its straps under an assumed 20 um pad, which must lie inside the
+die. On the trial 242 x 121 um die the bumps are below.
+
+=========  =========  =========  =========  =========  =========
+y \\ x     25 um      75 um      125 um     175 um     225 um
+=========  =========  =========  =========  =========  =========
+75 um      VSS        VDD        VSS        VDD        VSS
+25 um      VDD        VSS        VDD        VSS        VDD
+=========  =========  =========  =========  =========  =========
+
+The pad at x = 225 um reaches 235 um, and the pad at y = 75 um reaches 85 um,
+so every pad lies inside the die.
+
+11.2 Straps
+-----------
+
+The grid has M1 rails with M2 followpins, M5 vertical straps joined to the
+banks' M4 pins, M6 horizontal straps, M7 vertical straps, and wide M8 and M9
+straps. The M9 straps run in VDD and VSS pairs under each bump column, so that
+every bump lands on a strap of its own net. The widths, pitches and via stacks
+are sized from the drop runs and are a deliverable of the layout.
+
+11.3 Static drop
+----------------
+
+The limit is 3% of the supply on each rail at 1.25 times the peak workload's
+power. Static drop is proportional to current, so it is checked as 2.4% of the
+TT supply at the workload's own power. The workload is the testbench run
+``test=workload``, with full-scale random samples, every lane busy, reloads, a
+concurrent set load and the bus toggling every cycle. The SRAMs are counted at
+3 mW for each 256x64 and 1 mW for each 64x28, 28 mW in all. The kit's SRAM
+Liberty charges about 3 mW at this clock for either size, so the power
+analysis reads a run-time copy of it with its power set to zero and adds the
+required figures.
+
+
+12 Verification
+===============
+
+The bit-exact model in model/ comes first. model/gen_cases.py writes the
+vectors in tests/cases/, and the self-checking testbench tb/chives_dbf_tb.sv
+compares the beams against them. The cases are below.
+
+==========  =====  ======  ======  ==========================================================
+Case        Shift  Beats   Loads   Content
+==========  =====  ======  ======  ==========================================================
+basic       11     90      1       two symbols, for quick checks
+workload    10     1,200   2       full-scale samples, 300-subcarrier symbols, second set
+                                   used from the third symbol
+wrap        10     200     1       weights that cross each axis at full scale, output
+                                   saturation on I and Q
+short       10     347     2       symbols of 1 to 63 subcarriers, second set after a pause
+swap        10     505     3       symbol cut after the reload at ``k`` = 64, a set loaded
+                                   twice into the same banks
+overflow    10     4,176   1       4,166 beats without ``smp_first``
+==========  =====  ======  ======  ==========================================================
+
+Each case directory holds four files, which the testbench reads with
+``$readmemh``. Each file begins with a comment line saying that it was
+generated. The files are below.
+
+=============  ==================================================================
+File           Content, one word per line
+=============  ==================================================================
+meta.hex       32-bit words: load words, sample beats, beam beats, output shift,
+               number of loads ``L``, then for each load the index of the
+               ``smp_first`` beat from which it is used (``0xFFFFFFFF`` for
+               never)
+loads.hex      64-bit load words, all loads back to back, 1,056 words each
+samples.hex    41 hex digits, ``{3'b0, smp_first, smp_data}``
+beams.hex      33 hex digits, ``{3'b0, bm_first, bm_data}``
+=============  ==================================================================
+
+Load 0 is complete before sample 0. For each later load, the first
+``smp_first`` beat that moves on an edge later than the load's ``ld_last``
+must be the beat named in meta.hex. The testbench holds that beat until
+``ld_last`` has moved, and sends ``ld_last`` no earlier than the edge of the
+previous ``smp_first`` beat. Discarded beats are not in the files. The
+vectors do not depend on ``LANES``.
+
+model/test_model.py checks the arithmetic corner cases and the set rules of
+the model, and model/check_error.py checks the weight error (section 4.5).
