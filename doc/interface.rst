@@ -85,8 +85,9 @@ reset clears it.
 
 With ``smp_valid`` and ``bm_ready`` held high, sample beats move exactly SLOTS
 edges apart (8 at 4 lanes), and the beams of a beat that moves at edge ``E``
-move at edge ``E + SLOTS + 9``. ``smp_ready`` is high only in the last cycle
-of the lanes' current subcarrier, or in any cycle while the lanes are idle.
+move at edge ``E + SLOTS + 9``. After a beat moves at edge ``E``,
+``smp_ready`` is low until the cycle that ends at edge ``E + SLOTS``, so that
+the next beat's slots follow the last slot of this one without a gap.
 
 ``smp_ready`` is held low while any of the conditions below holds.
 
@@ -98,7 +99,7 @@ No set active (after reset or BIST)                            a set load comple
 CTRL enable 0, or not yet received after a core reset          ring writes enable 1, or its value arrives
 BIST requested or running                                      BIST done
 Output buffer has no room for every subcarrier in flight       beam beats move
-Lanes busy with a subcarrier before its last slot              last slot
+Fewer than SLOTS edges since the previous beat moved           edge ``E + SLOTS``
 =============================================================  =============================================
 
 After a core reset or a BIST run, once a set is active, beats without
@@ -195,8 +196,8 @@ resp 0, hop 0         executed here, forwarded with byte 0 = ``0x80``, and for a
 resp 1                forwarded unchanged
 ====================  =====================================================================
 
-A write takes effect at the edge on which byte 2 arrives. A read returns the
-value at that edge.
+A write takes effect before its byte 2 leaves the node, and a read returns
+the register's value as byte 2 passes through the node.
 
 4.2 Registers
 -------------
@@ -365,6 +366,16 @@ testbench must accept both.
    * - Subcarrier 4,096 of a symbol
      - ``overflow`` is set, ``k`` wraps to 0 and the weights reload from
        point 0.
+   * - CTRL enable cleared while a sample beat is offered
+     - Free whether that beat moves before ``smp_ready`` falls. No beat moves
+       after the core has taken enable 0.
+   * - SHIFT written while beats are in flight
+     - Free whether a beat in flight is rounded with the old or the new
+       value. Once a beat has used the new value, every later beat uses it.
+   * - BIST start while a load word is offered
+     - Free whether that word moves before ``ld_ready`` falls. A load left
+       incomplete is aborted with ``load_error``, and a set completed by it
+       is invalidated by the run.
 
 
 7 Resets and power-up

@@ -155,9 +155,8 @@ Wrappers                         ``sram_ckpt``,            Macros, ICG cell, syn
 The 32 element-beam pairs are numbered ``p = 4e + j``. Pair ``p`` serves
 element ``e = p / 4`` and beam ``b = (j + e) mod 4``. In slot ``t`` of a
 subcarrier, lane ``l`` works on pair ``p = t * LANES + l`` and is idle where
-``p >= 32``. Because the beam index is rotated by the element, a lane adds to
-every beam accumulator within a subcarrier at every lane count, and each
-checkpoint bank is read by one lane at a time.
+``p >= 32``. Every lane holds an accumulator for each of the four beams, and
+the beam adder tree sums the LANES partial sums of each beam.
 
 The mapping at the planned 4 lanes is below. Slot ``t`` is element ``t``, and
 lane ``l`` serves beam ``(l + t) mod 4``.
@@ -373,8 +372,8 @@ load.
 
 The subcarrier count ``k`` is 12 bits. A beat without ``smp_first`` that
 arrives when ``k`` is 4,095 sets the sticky ``overflow`` flag, and ``k`` wraps
-to 0, which reloads from point 0. The beams of such a symbol are valid
-arithmetic but no longer match any checkpoint plan.
+to 0, which reloads from point 0. The beams of the rest of that symbol are
+computed with the weights of its first subcarriers and are not meaningful.
 
 5.4 Resynchronisation
 ---------------------
@@ -582,7 +581,35 @@ shift    10 ns       10 ns      20 ns      test_mode 1, scan_en 1
 Setup is checked at the SS corner and hold at SS and FF, with 5% on-chip
 variation, 28 ps setup uncertainty and 8 ps hold uncertainty.
 
-8.2 Port budgets
+8.2 Clock structure
+-------------------
+
+The three clocks enter on the south edge and have no generated or divided
+clocks. Wide registers that load rarely are clocked through the ``clk_gate``
+wrapper, which holds one ASAP7 ICG cell, and every gate's test enable is
+``scan_en``. The gated groups are below.
+
+=====================================  =========================================
+Register group                         Enable
+=====================================  =========================================
+Staging register                       ``smp_ready`` high
+Lane sample copies                     the edge that starts slot 0
+Load word register                     ``ld_ready`` high
+Weight register file entry             write-back of that slot
+Checkpoint word buffer of a beam       a word of that beam is read
+MAC lane output sums                   a subcarrier's sums are complete
+Beam adder tree stages                 the stage's input is valid
+Rounding register                      a tree sum is valid
+Output buffer entry                    a beam beat is written to that entry
+=====================================  =========================================
+
+The SRAM clock pins hang on the ungated ``core_clk`` tree, together with the
+registers, so that the macro timing is balanced against the logic around it.
+The ``core_clk`` tree runs from the south edge up the centre and into the four
+lane columns, where most of its sinks lie. The ``ring_clk`` and ``tap_tck``
+trees are small and stay near the south edge.
+
+8.3 Port budgets
 ----------------
 
 Port delays are counted from the mean clock arrival. Every input is driven by
@@ -656,8 +683,8 @@ Signals route on M2 to M7. M8 and M9 carry power only.
 =======
 
 The area estimate is below. The macro figures come from the kit's LEF and the
-standard-cell figures from the plan's count, so the whole table is an estimate
-until the first placed design.
+standard-cell figures from the cell count estimated before synthesis, so the
+whole table is an estimate until the first placed design.
 
 =====================================================  ========================================
 Item                                                   Estimate
@@ -708,7 +735,7 @@ are sized from the drop runs and are a deliverable of the layout.
 
 The limit is 3% of the supply on each rail at 1.25 times the peak workload's
 power. Static drop is proportional to current, so it is checked as 2.4% of the
-TT supply at the workload's own power. The workload is the testbench run
+TT supply (16.8 mV of 0.7 V) at the workload's own power. The workload is the testbench run
 ``test=workload``, with full-scale random samples, every lane busy, reloads, a
 concurrent set load and the bus toggling every cycle. The SRAMs are counted at
 3 mW for each 256x64 and 1 mW for each 64x28, 28 mW in all. The kit's SRAM
@@ -763,3 +790,5 @@ vectors do not depend on ``LANES``.
 
 model/test_model.py checks the arithmetic corner cases and the set rules of
 the model, and model/check_error.py checks the weight error (section 4.5).
+``python3 model/gen_cases.py --check`` fails when a committed vector file
+differs from what the model generates.
