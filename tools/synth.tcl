@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# synth.tcl - synthesis of chives_dbf at the slow corner
+# ----------------------------------------------------------------------------
+# Inputs come from the environment (tools.mk sets them):
+#   SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_RC,
+#   SYNTH_SDC, SYNTH_DONT_USE, SYNTH_THREADS, SYNTH_OUT
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Standard cells first, since the first file sets the time unit
+foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+read_lef $::env(SYNTH_LEFS)
+flow_source $::env(SYNTH_RC)
+
+# ============================================================================
+# Design and rules
+# ============================================================================
+
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+set_reset_inputs core_rst_n ring_rst_n tap_trst_n
+
+# Registers keep their names, count and polarity, so that the netlist pairs
+# register by register with the RTL in the equivalence checks.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# tree's latency drops out of port paths. Ideal clocks time them that way.
+set_clock_latency 0 [all_clocks]
+
+# Clock gates come from the clk_gate wrapper only; keep every one of them.
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+# ============================================================================
+# Build and reports
+# ============================================================================
+
+synthesize -stages $out/synth_stages
+
+report_results                      > $out/synth.results
+report_cell_usage                   > $out/synth.cells
+report_checks -path_count 20 -group_path_count 5 > $out/synth.paths
+report_estimate -path_count 20      > $out/synth.estimate
+report_self_check                   > $out/synth.selfcheck
+
+write_netlist $out/synth.v

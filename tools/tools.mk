@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# tools.mk - command lines of the four design tools
+# ----------------------------------------------------------------------------
+# The top Makefile holds the stages and their inputs, this file the commands
+# that run them. Nothing outside tools/ names a tool.
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+SYNTH_VERSION = $(shell gatesyn --version 2>&1 | head -n 1)
+PNR_VERSION   = $(shell laypnr --version 2>&1 | head -n 1)
+SIM_VERSION   = $(shell poppy --version 2>&1 | head -n 1)
+EQUIV_VERSION = $(shell eqcheck --version 2>&1 | head -n 1)
+
+TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(SIM_VERSION) / $(EQUIV_VERSION)
+
+# ============================================================================
+# Place and route
+# ============================================================================
+
+# Used by the flow as $(PNR) SCRIPT
+PNR_THREADS ?= 8
+PNR          = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+SIM = poppy sim
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(call run_synthesis,OUTPUT_DIR)
+define run_synthesis
+	@echo "synthesis: $(DESIGN) -> $1/synth.v"
+	@SYNTH_TOP='$(DESIGN)' \
+	SYNTH_RTL='$(RTL)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_RC='$(PLATFORM_DIR)/setRC.tcl' \
+	SYNTH_SDC='$(SYNTH_SDC)' \
+	SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_THREADS='$(SYNTH_THREADS)' \
+	SYNTH_OUT='$1' \
+	gatesyn --no-guess --allow GUESS-109 tools/synth.tcl > $1/synth.log 2>&1 \
+	  || { tail -n 30 $1/synth.log; exit 1; }
+endef
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $1))
+
+# $(call run_equivalence,NETLIST,HINTS_DIR,WORK_DIR)
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the resolved work folder with its inputs in in/ below it.
+define run_equivalence
+	@echo "equivalence: $(DESIGN) RTL against $1"
+	@rm -rf $3/in && mkdir -p $3/in
+	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --remove-port scan_out -o $3/in/ref.v $(RTL) > $3/ref.log 2>&1 \
+	  || { tail -n 30 $3/ref.log; exit 1; }
+	@python3 tools/drop_outputs.py $1 $3/in/net.v scan_out
+	@cp -r $2 $3/in/hints
+	@sed -e 's|@TOP@|$(DESIGN)|g' \
+	    -e 's|@LIBS@|$(call yaml_list,$(EQUIV_LIBS))|' \
+	    tools/eqcheck.yaml > $3/job.yaml
+	@cd $$(realpath $3) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 40 eqcheck.out; exit 1; }
+	@tail -n 5 $3/eqcheck.out
+endef
