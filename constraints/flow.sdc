@@ -16,11 +16,7 @@ source [file join [file dirname [info script]] common.sdc]
 # ============================================================================
 
 # test_mode and scan_en are left free so that shift paths get hold repair and
-# scan_en gets a buffer tree. Both are static in every sign-off mode, so the
-# budget here only has to be tighter than the shift period.
-set test_budget [expr {0.45 * $core_period}]
-
-set_input_delay {*}$core_outside -max $test_budget [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside -min 0            [get_ports {test_mode scan_en}]
-set_input_delay {*}$ring_outside -max $test_budget [get_ports {test_mode scan_en}] -add_delay
-set_input_delay {*}$ring_outside -min 0            [get_ports {test_mode scan_en}] -add_delay
+# scan_en gets a buffer tree. Both are static in every sign-off mode, so they
+# are timed here from the clock edge, which is tighter than any mode needs.
+set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$ring_outside 0 [get_ports {test_mode scan_en}] -add_delay

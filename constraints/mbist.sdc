@@ -7,6 +7,10 @@ set_case_analysis 0 [get_ports test_mode]
 # BIST runs in functional mode: flops and clock gates take their functional inputs
 set_case_analysis 0 [get_ports scan_en]
 
+# BIST run: every memory takes the March through its BIST port. The select
+# flop stores 1, which its QN output shows as 0.
+set_case_analysis 0 [get_pins {u_mbist_ctrl.mbist_select*/QN}]
+
 set core_period 941
 
 set smp_budget  376

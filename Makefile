@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# Makefile - chives_dbf from RTL to layout
+# ----------------------------------------------------------------------------
+
+DESIGN       := chives_dbf
+BUILD        := build/$(DESIGN)
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# ============================================================================
+# Sources and kit
+# ============================================================================
+
+RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Slow-corner cells of one threshold flavour
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$1_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$1_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$1_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$1_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$1_SS_nldm_220123.lib
+
+MACROS       := fakeram_256x64 fakeram7_64x28
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Cells without a scan twin (DFFHQx4, DFFLQx4), latches, scan flops that the
+# flow swaps in itself, and the platform's smallest cells.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# $(call content_hash,STAMP,FILES,TEXT) rewrites STAMP only when the content
+# of FILES or the TEXT changes. A stage depends on its stamp, so it is redone
+# for new content and never for a new date alone.
+define content_hash
+	@mkdir -p $(dir $1)
+	@{ printf '%s\n' "$3"; sha256sum $2; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_VT      := LVT RVT
+SYNTH_LIBS    := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt)))
+SYNTH_LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(MACRO_LEFS)
+SYNTH_SDC     := constraints/flow.sdc
+SYNTH_THREADS := 4
+SYNTH_NETLIST := $(BUILD)/synth.v
+
+$(BUILD)/synth.hash: FORCE
+	$(call content_hash,$@,$(RTL) design.json tools/synth.tcl constraints/*.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth.hash
+	$(call run_synthesis,$(BUILD))
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+FLOW_SDC     := constraints/flow.sdc
+export PLATFORM_DIR SYNTH_NETLIST FLOW_SDC
+export FLOW_BUILD := $(BUILD)
+
+-include flow/flow.mk
+
+# The last netlist of the flow, checked against the RTL
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt))) $(MACRO_LIBS)
+
+$(BUILD)/eqcheck/equiv.hash: FORCE $(FLOW_NETLIST)
+	$(call content_hash,$@,$(RTL) $(FLOW_NETLIST) $(BUILD)/synth.hash tools/eqcheck.yaml tools/drop_outputs.py,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/equiv.hash
+	rm -f $@
+	$(call run_equivalence,$(FLOW_NETLIST),$(BUILD)/synth_stages,$(BUILD)/eqcheck)
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: $(BUILD)/eqcheck/pass
