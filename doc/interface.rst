@@ -106,7 +106,8 @@ After a core reset or a BIST run, once a set is active, beats without
 ``smp_first`` are taken and discarded until a beat with ``smp_first`` moves.
 A discarded beat gives no beams and leaves ``k`` unchanged. The first beat
 after such a reset may therefore come from the middle of a symbol without
-harm.
+harm. Discarded beats may move on consecutive edges, and the spacing of SLOTS
+edges counts from the last beat that was not discarded.
 
 3.3 Beams
 ---------
@@ -311,6 +312,9 @@ testbench must accept both.
    * - ``ld_last`` and ``smp_first`` on the same edge
      - The new set becomes valid at that edge but is not used for the symbol
        that starts there. It is swapped in by the next ``smp_first`` beat.
+       Word 1,055 is a step word, so both readies are high in one cycle only
+       when a step write is assured for it, for example while the lanes are
+       idle before the ``smp_first`` beat.
    * - Load completion with no set active
      - The set becomes active on the ``ld_last`` edge. The first beat after it
        must carry ``smp_first``, or it is discarded (section 3.2).
