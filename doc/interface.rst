@@ -127,7 +127,7 @@ A load writes the set that is not active, which is set 0 when no set is active.
 It consists of 1,056 words in the order of *Chives-DBF Specification*,
 section 3.3, with ``ld_last`` on word 1,055 alone. Checkpoint words move at up
 to one word per cycle. Step words move only when their write to the step
-memories is assured (section 6, step write against step read).
+memories is assured, and never on the same edge as a sample beat (section 6).
 
 ``ld_ready`` is held low while any of the conditions below holds.
 
@@ -310,11 +310,15 @@ testbench must accept both.
        and the old set's last reads, into the set that has just become
        inactive.
    * - ``ld_last`` and ``smp_first`` on the same edge
-     - The new set becomes valid at that edge but is not used for the symbol
-       that starts there. It is swapped in by the next ``smp_first`` beat.
-       Word 1,055 is a step word, so both readies are high in one cycle only
-       when a step write is assured for it, for example while the lanes are
-       idle before the ``smp_first`` beat.
+     - Cannot occur. Word 1,055 is a step word, and ``ld_ready`` for a step
+       word and ``smp_ready`` are never high in the same cycle. A set whose
+       ``ld_last`` has moved is used from the next ``smp_first`` beat, which
+       moves on a later edge. The model keeps the rule that a set completed
+       on the edge of a ``smp_first`` beat is not used for that symbol.
+   * - Step word and sample beat both offered
+     - When a free step cycle is also the cycle in which a sample beat can be
+       taken, the sample beat is taken and the step word waits. A step word
+       is taken in a free cycle only when no sample beat is offered then.
    * - Load completion with no set active
      - The set becomes active on the ``ld_last`` edge. The first beat after it
        must carry ``smp_first``, or it is discarded (section 3.2).

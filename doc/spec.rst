@@ -331,8 +331,10 @@ loaded while the active set runs. A load writes the set that is not active,
 which is set 0 after a reset or a BIST run. A set becomes valid on the edge on
 which its word 1,055 moves with ``ld_last``. A valid inactive set is swapped in
 by the first ``smp_first`` beat that moves on a later edge than that
-``ld_last``, or at once when no set is active. A ``smp_first`` beat that moves
-on the same edge as ``ld_last`` does not use the new set. The set travels with
+``ld_last``, or at once when no set is active. A ``smp_first`` beat on the
+same edge as ``ld_last`` would not use the new set, but the case does not
+arise, because step words never move on the same edge as a sample beat
+(section 5.2). The set travels with
 each subcarrier through the pipeline, so that the subcarriers of the old symbol
 still in the lanes finish on the old set. The swap makes the old set invalid.
 
@@ -352,6 +354,8 @@ while they work a subcarrier with ``k mod 64 = 63`` (the next one reloads),
 in idle slots where every lane is idle, and while the lanes are idle. A step
 word is accepted (``ld_ready`` high) only when its write cycle is assured, so
 that a set is complete and usable from the edge on which its last word moves.
+A free cycle in which a sample beat can be taken goes to the sample beat, so
+that a load never slows the sample stream.
 
 At full rate, free cycles come once every 64 subcarriers within a symbol. With
 3,276-subcarrier symbols the last free subcarrier of a symbol is ``k`` = 3,263,
