@@ -199,11 +199,11 @@ The findings are below.
        next symbol, so it was undefined whether the new set served that
        symbol, and slices summed downstream could mix old and new weights.
      - serious
-     - A step word is taken only when its write cycle is assured. A set is
-       used by the first ``smp_first`` on a later edge than its ``ld_last``,
-       and not by one on the same edge.
-     - ``test=sets`` (``ld_last`` and ``smp_first`` on the same edge), the
-       rule in model/chives_model.py and model/test_model.py
+     - A step word is taken only when its write cycle is assured, and never
+       on the same edge as a sample beat. A set is used by the first
+       ``smp_first`` on a later edge than its ``ld_last``.
+     - ``test=sets`` (a set completed late in a symbol is used from the next
+       one), the rule in model/chives_model.py and model/test_model.py
    * - S5
      - A core reset alone cleared the bus stages, so the downlink precoder's
        words in the stages and during the reset were lost, and the bus has no
