@@ -74,11 +74,11 @@ Specification*, section 3.
 
 Each stream follows the same rules. A source raises valid with a beat and
 holds the beat and valid unchanged until the beat moves. A ready output may
-rise and fall in any cycle, whether or not valid is high. ``smp_ready`` and
-``ld_ready`` come from registers and are forced low asynchronously while
-``core_rst_n`` is low, so that no beat moves at any edge while the core reset
-is asserted. ``bm_valid`` holds its beat until it moves, except that the core
-reset clears it.
+rise and fall in any cycle, whether or not valid is high. ``smp_ready``,
+``ld_ready`` and ``bm_valid`` come from registers and are forced low
+asynchronously while ``core_rst_n`` is low, so that no beat moves on any
+stream at any edge while the core reset is asserted. ``bm_valid`` holds its
+beat until it moves, except that the core reset drops it.
 
 3.2 Samples
 -----------
@@ -354,12 +354,13 @@ testbench must accept both.
    * - CLEAR against a new flag event in the same core cycle
      - The flag stays set.
    * - Core reset at any cycle
-     - ``smp_ready`` and ``ld_ready`` fall at once. At the next ``core_clk``
-       edge the datapath, the output buffer and ``bm_valid`` clear, the sets
+     - ``smp_ready``, ``ld_ready`` and ``bm_valid`` fall at once, and no beat
+       moves on any stream until the reset has ended. At the next
+       ``core_clk`` edge the datapath and the output buffer clear, the sets
        become invalid, the flags clear, and a BIST run in progress stops with
-       done 0. A beam beat offered before that edge moves if ``bm_ready`` is
-       high at it. A partial load is lost without ``load_error``. The bus,
-       the memories and the ring are not affected.
+       done 0. Beam beats in the buffer are lost. A partial load is lost
+       without ``load_error``. The bus, the memories and the ring are not
+       affected.
    * - Ring reset at any cycle
      - ``ring_out_valid`` falls at the next ``ring_clk`` edge, and the bytes
        in the node are lost. The datapath keeps running with the values it

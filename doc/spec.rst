@@ -448,8 +448,8 @@ directly, with recovery and removal timed against ``tap_tck``, so that it acts
 with ``tap_tck`` stopped.
 
 The effect and minimum length of each reset are below. A port whose logic is
-in reset accepts no transfer: ``smp_ready`` and ``ld_ready`` are forced low
-asynchronously from the moment ``core_rst_n`` falls.
+in reset accepts no transfer: ``smp_ready``, ``ld_ready`` and ``bm_valid``
+are forced low asynchronously from the moment ``core_rst_n`` falls.
 
 ============  ===============================================  ==========================================
 Reset         Effect                                           Minimum length
@@ -637,8 +637,8 @@ Ports                                              Clock       Input     Output
 ``scan_in``, ``scan_out``                          shift       4.5 ns    4.5 ns
 =================================================  ==========  ========  ========
 
-``smp_ready`` and ``ld_ready`` come straight from registers and are gated only
-by the asynchronously asserted reset. ``bm_ready`` passes through a few gates
+``smp_ready``, ``ld_ready`` and ``bm_valid`` come straight from registers and
+are gated only by the asynchronously asserted reset. ``bm_ready`` passes through a few gates
 before a register, so that no combinational path runs from one port to
 another.
 
