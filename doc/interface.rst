@@ -123,7 +123,8 @@ moved.
 3.4 Load stream
 ---------------
 
-A load writes the set that is not active, which is set 0 when no set is active.
+A load writes the set that is not active. When no set is valid it writes the
+set that was active last (STATUS bit 4), which is set 0 after a core reset.
 It consists of 1,056 words in the order of *Chives-DBF Specification*,
 section 3.3, with ``ld_last`` on word 1,055 alone. Checkpoint words move at up
 to one word per cycle. Step words move only when their write to the step

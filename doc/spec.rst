@@ -327,8 +327,10 @@ half up and clips to the 14-bit range.
 -------------------
 
 Two sets of checkpoints and steps are held, one active and one that can be
-loaded while the active set runs. A load writes the set that is not active,
-which is set 0 after a reset or a BIST run. A set becomes valid on the edge on
+loaded while the active set runs. A load writes the set that is not active.
+When no set is valid it writes the set that was active last, which is set 0
+after a core reset, and a BIST run leaves that index unchanged. A set becomes
+valid on the edge on
 which its word 1,055 moves with ``ld_last``. A valid inactive set is swapped in
 by the first ``smp_first`` beat that moves on a later edge than that
 ``ld_last``, or at once when no set is active. A ``smp_first`` beat on the

@@ -218,6 +218,7 @@ class ChivesSlice:
     def reset(self):
         self.load_error = False
         self.overflow = False
+        self.active = 0
         self.clear_sets()
 
     def bist(self):
@@ -225,9 +226,9 @@ class ChivesSlice:
             self.load_error = True
         self.clear_sets()
 
+    # The active set index survives a BIST run; only its valid flag clears
     def clear_sets(self):
         self.set_valid = [False, False]
-        self.active = None
         self.load_count = 0
         self.k = 0
         self.weights = [(0, 0)] * PAIRS
@@ -236,7 +237,7 @@ class ChivesSlice:
 
     # Load stream
     def load_target(self):
-        return 0 if self.active is None else 1 - self.active
+        return 1 - self.active if self.set_valid[self.active] else self.active
 
     def ld_ready(self):
         target = self.load_target()
@@ -258,14 +259,12 @@ class ChivesSlice:
         if not last:
             return
         self.set_valid[target] = True
-        if self.active is None:
-            self.active = target
-        else:
+        if target != self.active:
             self.fresh_valid = target
 
     # Sample stream
     def smp_ready(self):
-        return self.active is not None
+        return self.set_valid[self.active]
 
     def sample(self, data, first, same_edge=False):
         """Returns (beam_data, first) or None when the beat is discarded."""

@@ -177,9 +177,10 @@ def test_swap_same_edge_and_resync():
     assert model.active == 1 and model.set_valid == [False, True]
 
     model.bist()
-    assert model.active is None and not model.smp_ready()
+    assert model.active == 1 and not model.smp_ready()
     feed(model, unit_load(300))
-    assert model.active == 0
+    assert model.active == 1 and model.set_valid == [False, True]
+    assert model.status() == 0b11000
     assert model.sample(sample, first=False) is None
     assert beam0_i(model.sample(sample, first=True)) == 2400
 
