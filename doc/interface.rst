@@ -94,7 +94,8 @@ the next beat's slots follow the last slot of this one without a gap.
 =============================================================  =============================================
 Condition                                                      Ends
 =============================================================  =============================================
-``core_rst_n`` low, or its release not yet synchronized        second ``core_clk`` edge after release
+``core_rst_n`` low, or its release not yet synchronized        not before the second ``core_clk`` edge
+                                                               after release
 No set active (after reset or BIST)                            a set load completes (section 3.4)
 CTRL enable 0, or not yet received after a core reset          ring writes enable 1, or its value arrives
 BIST requested or running                                      BIST done
@@ -135,7 +136,8 @@ memories is assured, and never on the same edge as a sample beat (section 6).
 =============================================================  =============================================
 Condition                                                      Ends
 =============================================================  =============================================
-``core_rst_n`` low, or its release not yet synchronized        second ``core_clk`` edge after release
+``core_rst_n`` low, or its release not yet synchronized        not before the second ``core_clk`` edge
+                                                               after release
 A swap is pending (the inactive set is valid)                  next ``smp_first`` beat, or at once when no
                                                                set is active
 After a swap, the old set's last checkpoint and step reads     those reads are done
@@ -147,7 +149,7 @@ Next word is a step word and no step write cycle is assured    a free step cycle
 
 A set becomes valid, and ``ld_ready`` falls for the pending swap, on the edge
 at which word 1,055 moves with ``ld_last``. When no set is active the new set
-becomes active on that edge, and ``smp_ready`` can rise from the next cycle.
+becomes active on that edge, and ``smp_ready`` can rise after it.
 
 ``ld_last`` on another word, or word 1,055 without ``ld_last``, sets the
 ``load_error`` flag. The set stays invalid and the next word moved is word 0 of
