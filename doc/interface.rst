@@ -403,20 +403,16 @@ core_rst_n    4 ``ring_clk`` cycles (40 ns,    ``smp_ready`` and ``ld_ready`` st
               43 ``core_clk`` cycles), with    two ``core_clk`` edges. ``smp_ready`` stays low
               ``core_clk`` and ``ring_clk``    until a set is active and the ring's enable has
               running                          arrived.
-ring_rst_n    2 ``ring_clk`` cycles (20 ns),   Bytes are taken from the first cycle with
-              with ``ring_clk`` and            ``ring_in_valid`` low after at least two
-              ``core_clk`` running             ``ring_clk`` edges. Reset values reach the core
-                                               within 6 ``ring_clk`` cycles.
+ring_rst_n    2 ``ring_clk`` cycles (20 ns),   The node takes the first frame that starts after
+              with ``ring_clk`` and            ``ring_in_valid`` was low, at the earliest two
+              ``core_clk`` running             ``ring_clk`` edges after release. Reset values reach
+                                               the core within 6 ``ring_clk`` cycles.
 tap_trst_n    10 ns, with or without           TMS taken from the first ``tap_tck`` edge. Release
               ``tap_tck``                      at most 9 ns after a rising edge of ``tap_tck``.
 ============  ===============================  ======================================================
 
-The core reset must last long enough for the status handshake toward the ring
-to settle: a transfer already in flight is taken by the ring within two
-``ring_clk`` edges and acknowledged, before the core may start the next. The
-start synchronizer of BIST and the two bus stages have no reset and fill in
-two ``core_clk`` edges, which the minimum covers. The resets may be asserted
-in any cycle, alone or together.
+The reasons for these lengths are given in *Chives-DBF Specification*,
+section 6.3. The resets may be asserted in any cycle, alone or together.
 
 At power-up all three resets are asserted together with their clocks running.
 ``tap_trst_n`` must be asserted before ``core_rst_n`` is released, so that the
