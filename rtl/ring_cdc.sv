@@ -15,8 +15,7 @@ module ring_cdc #(
   input  logic             receive_clk,
   input  logic             receive_rst_n,
   output logic [WIDTH-1:0] receive_data,
-  output logic             receive_load,
-  output logic             receive_first
+  output logic             receive_event
 );
 
   logic             request;
@@ -24,6 +23,7 @@ module ring_cdc #(
   logic             acknowledge;
   logic             acknowledge_sync;
   logic [WIDTH-1:0] held;
+  logic             held_request;
   logic             capture;
   logic             synced;
 
@@ -49,10 +49,13 @@ module ring_cdc #(
     end
   end
 
-  // No reset: a sender reset must not move the data under a capture
+  // No reset, so a sender reset never moves the data under a capture.
+  // held_request keeps the request level of the launch: a reset that drops
+  // the request repeats the old data with a level that does not match.
   always_ff @(posedge send_clk) begin
     if (send_launch) begin
-      held <= send_data;
+      held         <= send_data;
+      held_request <= ~request;
     end
   end
 
@@ -68,20 +71,21 @@ module ring_cdc #(
 
   assign capture = request_sync ^ acknowledge;
 
+  // receive_event marks a new launch: not the echo of a sender reset, and
+  // not the first capture after a receiver reset, which may repeat one
+  // taken before it.
   always_ff @(posedge receive_clk) begin
     if (!receive_rst_n) begin
       acknowledge   <= 1'b0;
       receive_data  <= RESET;
-      receive_load  <= 1'b0;
-      receive_first <= 1'b0;
+      receive_event <= 1'b0;
       synced        <= 1'b0;
     end else begin
-      receive_load <= capture;
+      receive_event <= capture & synced & (held_request == request_sync);
       if (capture) begin
-        acknowledge   <= request_sync;
-        receive_data  <= held;
-        receive_first <= ~synced;
-        synced        <= 1'b1;
+        acknowledge  <= request_sync;
+        receive_data <= held;
+        synced       <= 1'b1;
       end
     end
   end

@@ -61,8 +61,7 @@ module ring_node (
   logic [6:0] config_send;
   logic       config_launch;
   logic [6:0] config_core;
-  logic       config_load;
-  logic       config_first;
+  logic       config_event;
 
   // ==========================================================================
   // Byte pipeline
@@ -189,8 +188,7 @@ module ring_node (
     .receive_clk   (core_clk),
     .receive_rst_n (core_rst_n),
     .receive_data  (config_core),
-    .receive_load  (config_load),
-    .receive_first (config_first)
+    .receive_event (config_event)
   );
 
   ring_cdc #(
@@ -204,16 +202,14 @@ module ring_node (
     .receive_clk   (ring_clk),
     .receive_rst_n (ring_rst_n),
     .receive_data  (status_ring),
-    .receive_load  (),
-    .receive_first ()
+    .receive_event ()
   );
 
-  // Core side. The first transfer after a core reset may repeat one taken
-  // before it, so its clear requests are dropped; that reset cleared both
-  // flags anyway.
+  // Clear requests act only on a new launch. The first transfer after a core
+  // reset is not one, and that reset has cleared both flags anyway.
   assign cfg_enable     = config_core[0];
   assign cfg_shift      = config_core[4:1];
-  assign clr_load_error = config_load & ~config_first & config_core[5];
-  assign clr_overflow   = config_load & ~config_first & config_core[6];
+  assign clr_load_error = config_event & config_core[5];
+  assign clr_overflow   = config_event & config_core[6];
 
 endmodule
