@@ -157,25 +157,25 @@ module coef_mem
     end
   end
 
-  // Ready for the next word
-  logic load_set_next;
-  logic target_full;
+  // Ready for the next word, from registered set state. The edge that takes the
+  // last word, or any word with ld_last, closes the port for one cycle, which
+  // keeps ld_last off the ready paths.
+  logic load_closing;
   logic old_set_busy;
   logic load_open;
   logic step_next;
 
-  assign load_set_next = set_valid_next[active_set_next] ? ~active_set_next : active_set_next;
-  assign target_full   = set_valid_next[load_set_next];
-  assign old_set_busy  = (seq_active_next & (seq_set_next == load_set_next)) | (seq_active & (seq_set == load_set_next));
-  assign load_open     = ~bist_req & ~target_full & ~old_set_busy;
-  assign step_next     = count_next[10];
-  assign step_want     = ld_valid & load_open & step_next & step_free;
+  assign load_closing = load_move & (ld_last | load_at_end);
+  assign old_set_busy = (seq_active_next & (seq_set_next == load_set)) | (seq_active & (seq_set == load_set));
+  assign load_open    = ~bist_req & ~set_valid[load_set] & ~old_set_busy;
+  assign step_next    = load_move ? (load_count[10] | (load_count[9:0] == '1)) : load_count[10];
+  assign step_want    = ld_valid & load_open & step_next & step_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= load_open & (~step_next | step_claim);
+      ready_q <= load_open & ~load_closing & (~step_next | step_claim);
     end
   end
 

@@ -25,7 +25,7 @@ module mac_lane
   output logic [BEAMS*2*ACC_W-1:0]        sum_data
 );
 
-  localparam int PRODUCT_W = SAMPLE_W + OPERAND_W;
+  localparam int PART_W = SAMPLE_W + 7;
 
   // ==========================================================================
   // Slot schedule
@@ -105,13 +105,20 @@ module mac_lane
   // Multiply stage
   // ==========================================================================
 
+  // Operands are doubled so that no bit drives more than two multipliers: the
+  // sample copy feeds the upper weight halves and the weight copy the
+  // imaginary products.
   logic                        mul_valid;
   logic                        mul_first;
   logic [SLOT_BITS-1:0]        mul_index;
   logic signed [SAMPLE_W-1:0]  mul_xi;
   logic signed [SAMPLE_W-1:0]  mul_xq;
+  logic signed [SAMPLE_W-1:0]  mul_xi_copy;
+  logic signed [SAMPLE_W-1:0]  mul_xq_copy;
   logic signed [OPERAND_W-1:0] mul_wi;
   logic signed [OPERAND_W-1:0] mul_wq;
+  logic signed [OPERAND_W-1:0] mul_wi_copy;
+  logic signed [OPERAND_W-1:0] mul_wq_copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,35 +129,70 @@ module mac_lane
   end
 
   always_ff @(posedge clk) begin
-    mul_index <= slot_index;
-    mul_first <= slot_first;
-    mul_xi    <= element_word[SAMPLE_W-1:0];
-    mul_xq    <= element_word[2*SAMPLE_W-1:SAMPLE_W];
-    mul_wi    <= weight_op[OPERAND_W-1:0];
-    mul_wq    <= weight_op[2*OPERAND_W-1:OPERAND_W];
+    mul_index   <= slot_index;
+    mul_first   <= slot_first;
+    mul_xi      <= element_word[SAMPLE_W-1:0];
+    mul_xq      <= element_word[2*SAMPLE_W-1:SAMPLE_W];
+    mul_xi_copy <= element_word[SAMPLE_W-1:0];
+    mul_xq_copy <= element_word[2*SAMPLE_W-1:SAMPLE_W];
+    mul_wi      <= weight_op[OPERAND_W-1:0];
+    mul_wq      <= weight_op[2*OPERAND_W-1:OPERAND_W];
+    mul_wi_copy <= weight_op[OPERAND_W-1:0];
+    mul_wq_copy <= weight_op[2*OPERAND_W-1:OPERAND_W];
   end
 
-  logic signed [PRODUCT_W-1:0] term_ii;
-  logic signed [PRODUCT_W-1:0] term_qq;
-  logic signed [PRODUCT_W-1:0] term_iq;
-  logic signed [PRODUCT_W-1:0] term_qi;
+  // Weight split into a signed upper and an unsigned lower 7-bit half
+  logic signed [7:0] re_wi_low;
+  logic signed [7:0] re_wq_low;
+  logic signed [6:0] re_wi_high;
+  logic signed [6:0] re_wq_high;
+  logic signed [7:0] im_wi_low;
+  logic signed [7:0] im_wq_low;
+  logic signed [6:0] im_wi_high;
+  logic signed [6:0] im_wq_high;
 
-  assign term_ii = mul_xi * mul_wi;
-  assign term_qq = mul_xq * mul_wq;
-  assign term_iq = mul_xi * mul_wq;
-  assign term_qi = mul_xq * mul_wi;
+  assign re_wi_low  = {1'b0, mul_wi[6:0]};
+  assign re_wq_low  = {1'b0, mul_wq[6:0]};
+  assign re_wi_high = mul_wi[OPERAND_W-1:7];
+  assign re_wq_high = mul_wq[OPERAND_W-1:7];
+  assign im_wi_low  = {1'b0, mul_wi_copy[6:0]};
+  assign im_wq_low  = {1'b0, mul_wq_copy[6:0]};
+  assign im_wi_high = mul_wi_copy[OPERAND_W-1:7];
+  assign im_wq_high = mul_wq_copy[OPERAND_W-1:7];
+
+  logic signed [PART_W-1:0] term_ii_low;
+  logic signed [PART_W-1:0] term_qq_low;
+  logic signed [PART_W-1:0] term_iq_low;
+  logic signed [PART_W-1:0] term_qi_low;
+  logic signed [PART_W-1:0] term_ii_high;
+  logic signed [PART_W-1:0] term_qq_high;
+  logic signed [PART_W-1:0] term_iq_high;
+  logic signed [PART_W-1:0] term_qi_high;
+
+  assign term_ii_low  = mul_xi * re_wi_low;
+  assign term_qq_low  = mul_xq * re_wq_low;
+  assign term_iq_low  = mul_xi * im_wq_low;
+  assign term_qi_low  = mul_xq * im_wi_low;
+  assign term_ii_high = mul_xi_copy * re_wi_high;
+  assign term_qq_high = mul_xq_copy * re_wq_high;
+  assign term_iq_high = mul_xi_copy * im_wq_high;
+  assign term_qi_high = mul_xq_copy * im_wi_high;
 
   // ==========================================================================
   // Product stage
   // ==========================================================================
 
-  logic                        prod_valid;
-  logic                        prod_first;
-  logic [SLOT_BITS-1:0]        prod_index;
-  logic signed [PRODUCT_W-1:0] prod_ii;
-  logic signed [PRODUCT_W-1:0] prod_qq;
-  logic signed [PRODUCT_W-1:0] prod_iq;
-  logic signed [PRODUCT_W-1:0] prod_qi;
+  logic                     prod_valid;
+  logic                     prod_first;
+  logic [SLOT_BITS-1:0]     prod_index;
+  logic signed [PART_W-1:0] prod_ii_low;
+  logic signed [PART_W-1:0] prod_qq_low;
+  logic signed [PART_W-1:0] prod_iq_low;
+  logic signed [PART_W-1:0] prod_qi_low;
+  logic signed [PART_W-1:0] prod_ii_high;
+  logic signed [PART_W-1:0] prod_qq_high;
+  logic signed [PART_W-1:0] prod_iq_high;
+  logic signed [PART_W-1:0] prod_qi_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,12 +203,16 @@ module mac_lane
   end
 
   always_ff @(posedge clk) begin
-    prod_index <= mul_index;
-    prod_first <= mul_first;
-    prod_ii    <= term_ii;
-    prod_qq    <= term_qq;
-    prod_iq    <= term_iq;
-    prod_qi    <= term_qi;
+    prod_index   <= mul_index;
+    prod_first   <= mul_first;
+    prod_ii_low  <= term_ii_low;
+    prod_qq_low  <= term_qq_low;
+    prod_iq_low  <= term_iq_low;
+    prod_qi_low  <= term_qi_low;
+    prod_ii_high <= term_ii_high;
+    prod_qq_high <= term_qq_high;
+    prod_iq_high <= term_iq_high;
+    prod_qi_high <= term_qi_high;
   end
 
   // ==========================================================================
@@ -201,8 +247,17 @@ module mac_lane
   logic signed [ACC_W-1:0] acc_i [BEAMS];
   logic signed [ACC_W-1:0] acc_q [BEAMS];
 
-  assign product_i = prod_ii - prod_qq;
-  assign product_q = prod_iq + prod_qi;
+  logic signed [PART_W:0]  high_i;
+  logic signed [PART_W:0]  high_q;
+  logic signed [ACC_W-1:0] shifted_i;
+  logic signed [ACC_W-1:0] shifted_q;
+
+  assign high_i    = prod_ii_high - prod_qq_high;
+  assign high_q    = prod_iq_high + prod_qi_high;
+  assign shifted_i = $signed({high_i, 7'b0});
+  assign shifted_q = $signed({high_q, 7'b0});
+  assign product_i = shifted_i + prod_ii_low - prod_qq_low;
+  assign product_q = shifted_q + prod_iq_low + prod_qi_low;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BEAMS; b++) begin

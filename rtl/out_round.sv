@@ -30,30 +30,35 @@ module out_round
   // Rounding register
   // ==========================================================================
 
-  // (x + 2^(s-1)) >>> s, formed as ((x >>> (s-1)) + 1) >>> 1
+  // (x + 2^(s-1)) >>> s is floor(x / 2^s) plus bit s-1 of x, which avoids a wide add
   function automatic logic [BEAM_W-1:0] round_beam(logic signed [ACC_W-1:0] value, logic [SHIFT_W-1:0] shift);
-    logic signed [ACC_W-1:0] part;
-    logic signed [ACC_W:0]   result;
-    if (shift == '0) begin
-      result = (ACC_W+1)'(value);
-    end else begin
-      part   = value >>> (shift - SHIFT_W'(1));
-      result = ((ACC_W+1)'(part) + (ACC_W+1)'(1)) >>> 1;
+    logic signed [ACC_W-1:0] floor_value;
+    logic [ACC_W:0]          extended;
+    logic                    half;
+    floor_value = value >>> shift;
+    extended    = {value, 1'b0};
+    half        = extended[shift];
+    if (floor_value[ACC_W-1:BEAM_W-1] != {(ACC_W-BEAM_W+1){floor_value[ACC_W-1]}}) begin
+      return floor_value[ACC_W-1] ? 16'h8000 : 16'h7FFF;
     end
-    if (result > (ACC_W+1)'(32767)) begin
+    if (half && floor_value[BEAM_W-1:0] == 16'h7FFF) begin
       return 16'h7FFF;
     end
-    if (result < -(ACC_W+1)'(32768)) begin
-      return 16'h8000;
-    end
-    return result[BEAM_W-1:0];
+    return floor_value[BEAM_W-1:0] + BEAM_W'(half);
   endfunction
+
+  // Local copy of the shift, next to the shifters
+  logic [SHIFT_W-1:0] shift_q;
+
+  always_ff @(posedge clk) begin
+    shift_q <= cfg_shift;
+  end
 
   logic [BEAMS*2*BEAM_W-1:0] round_next;
 
   always_comb begin
     for (int i = 0; i < TERMS; i++) begin
-      round_next[BEAM_W*i +: BEAM_W] = round_beam(tree_sum[ACC_W*i +: ACC_W], cfg_shift);
+      round_next[BEAM_W*i +: BEAM_W] = round_beam(tree_sum[ACC_W*i +: ACC_W], shift_q);
     end
   end
 

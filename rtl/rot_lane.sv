@@ -229,7 +229,9 @@ module rot_lane
   // ==========================================================================
 
   logic [2*WEIGHT_W-1:0] op_weight;
+  logic [2*WEIGHT_W-1:0] op_weight_copy;
   logic [27:0]           op_step;
+  logic [27:0]           op_step_copy;
   logic [SLOTS-1:0]      op_write;
 
   always_ff @(posedge clk) begin
@@ -241,29 +243,45 @@ module rot_lane
   end
 
   always_ff @(posedge clk) begin
-    op_weight <= weight_next;
-    op_step   <= step_rdata;
-    weight_op <= operand_next;
+    op_weight      <= weight_next;
+    op_weight_copy <= weight_next;
+    op_step        <= step_rdata;
+    op_step_copy   <= step_rdata;
+    weight_op      <= operand_next;
   end
 
   // ==========================================================================
   // Rotation w + w * d
   // ==========================================================================
 
-  // Split products: d = d_high * 2^7 + d_low, with d_low unsigned
-  logic signed [WEIGHT_W-1:0] op_wi;
-  logic signed [WEIGHT_W-1:0] op_wq;
-  logic signed [7:0]          op_di_low;
-  logic signed [7:0]          op_dq_low;
-  logic signed [6:0]          op_di_high;
-  logic signed [6:0]          op_dq_high;
+  // Split products: d = d_high * 2^7 + d_low, with d_low unsigned. The operand
+  // registers are doubled so that no bit drives more than two multipliers: the
+  // weight copy feeds the low halves and the step copy the imaginary products.
+  logic signed [WEIGHT_W-1:0] low_wi;
+  logic signed [WEIGHT_W-1:0] low_wq;
+  logic signed [WEIGHT_W-1:0] high_wi;
+  logic signed [WEIGHT_W-1:0] high_wq;
+  logic signed [7:0]          re_di_low;
+  logic signed [7:0]          re_dq_low;
+  logic signed [6:0]          re_di_high;
+  logic signed [6:0]          re_dq_high;
+  logic signed [7:0]          im_di_low;
+  logic signed [7:0]          im_dq_low;
+  logic signed [6:0]          im_di_high;
+  logic signed [6:0]          im_dq_high;
 
-  assign op_wi      = op_weight[WEIGHT_W-1:0];
-  assign op_wq      = op_weight[2*WEIGHT_W-1:WEIGHT_W];
-  assign op_di_low  = {1'b0, op_step[6:0]};
-  assign op_di_high = op_step[13:7];
-  assign op_dq_low  = {1'b0, op_step[20:14]};
-  assign op_dq_high = op_step[27:21];
+  assign low_wi     = op_weight_copy[WEIGHT_W-1:0];
+  assign low_wq     = op_weight_copy[2*WEIGHT_W-1:WEIGHT_W];
+  assign high_wi    = op_weight[WEIGHT_W-1:0];
+  assign high_wq    = op_weight[2*WEIGHT_W-1:WEIGHT_W];
+  assign re_di_low  = {1'b0, op_step[6:0]};
+  assign re_di_high = op_step[13:7];
+  assign re_dq_low  = {1'b0, op_step[20:14]};
+  assign re_dq_high = op_step[27:21];
+  assign im_di_low  = {1'b0, op_step_copy[6:0]};
+  assign im_di_high = op_step_copy[13:7];
+  assign im_dq_low  = {1'b0, op_step_copy[20:14]};
+  assign im_dq_high = op_step_copy[27:21];
 
   logic signed [25:0] term_ii_low;
   logic signed [25:0] term_qq_low;
@@ -274,61 +292,88 @@ module rot_lane
   logic signed [24:0] term_iq_high;
   logic signed [24:0] term_qi_high;
 
-  assign term_ii_low  = op_wi * op_di_low;
-  assign term_qq_low  = op_wq * op_dq_low;
-  assign term_iq_low  = op_wi * op_dq_low;
-  assign term_qi_low  = op_wq * op_di_low;
-  assign term_ii_high = op_wi * op_di_high;
-  assign term_qq_high = op_wq * op_dq_high;
-  assign term_iq_high = op_wi * op_dq_high;
-  assign term_qi_high = op_wq * op_di_high;
+  assign term_ii_low  = low_wi * re_di_low;
+  assign term_qq_low  = low_wq * re_dq_low;
+  assign term_iq_low  = low_wi * im_dq_low;
+  assign term_qi_low  = low_wq * im_di_low;
+  assign term_ii_high = high_wi * re_di_high;
+  assign term_qq_high = high_wq * re_dq_high;
+  assign term_iq_high = high_wi * im_dq_high;
+  assign term_qi_high = high_wq * im_di_high;
 
-  logic signed [26:0]    part_re_low;
-  logic signed [26:0]    part_im_low;
-  logic signed [25:0]    part_re_high;
-  logic signed [25:0]    part_im_high;
+  logic signed [25:0]    part_ii_low;
+  logic signed [25:0]    part_qq_low;
+  logic signed [25:0]    part_iq_low;
+  logic signed [25:0]    part_qi_low;
+  logic signed [24:0]    part_ii_high;
+  logic signed [24:0]    part_qq_high;
+  logic signed [24:0]    part_iq_high;
+  logic signed [24:0]    part_qi_high;
   logic [2*WEIGHT_W-1:0] part_weight;
   logic [SLOTS-1:0]      part_write;
 
   always_ff @(posedge clk) begin
-    part_re_low  <= term_ii_low - term_qq_low;
-    part_im_low  <= term_iq_low + term_qi_low;
-    part_re_high <= term_ii_high - term_qq_high;
-    part_im_high <= term_iq_high + term_qi_high;
+    part_ii_low  <= term_ii_low;
+    part_qq_low  <= term_qq_low;
+    part_iq_low  <= term_iq_low;
+    part_qi_low  <= term_qi_low;
+    part_ii_high <= term_ii_high;
+    part_qq_high <= term_qq_high;
+    part_iq_high <= term_iq_high;
+    part_qi_high <= term_qi_high;
     part_weight  <= op_weight;
   end
 
-  // Exact 33-bit product, then one rounding at 2^-16
-  logic signed [32:0] shifted_re;
-  logic signed [32:0] shifted_im;
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
-
-  assign shifted_re = {part_re_high, 7'b0};
-  assign shifted_im = {part_im_high, 7'b0};
-  assign product_re = shifted_re + part_re_low + 33'sd32768;
-  assign product_im = shifted_im + part_im_low + 33'sd32768;
-
-  logic signed [16:0]    delta_re;
-  logic signed [16:0]    delta_im;
-  logic [2*WEIGHT_W-1:0] delta_weight;
-  logic [SLOTS-1:0]      delta_write;
+  // Real and imaginary halves of the exact product
+  logic signed [26:0]    half_re_low;
+  logic signed [26:0]    half_im_low;
+  logic signed [25:0]    half_re_high;
+  logic signed [25:0]    half_im_high;
+  logic [2*WEIGHT_W-1:0] half_weight;
+  logic [SLOTS-1:0]      half_write;
 
   always_ff @(posedge clk) begin
-    delta_re     <= product_re[32:16];
-    delta_im     <= product_im[32:16];
-    delta_weight <= part_weight;
+    half_re_low  <= part_ii_low - part_qq_low;
+    half_im_low  <= part_iq_low + part_qi_low;
+    half_re_high <= part_ii_high - part_qq_high;
+    half_im_high <= part_iq_high + part_qi_high;
+    half_weight  <= part_weight;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_write  <= '0;
-      delta_write <= '0;
+      part_write <= '0;
+      half_write <= '0;
     end else begin
-      part_write  <= op_write;
-      delta_write <= part_write;
+      part_write <= op_write;
+      half_write <= part_write;
     end
   end
+
+  // w + rnd(p) is the upper part of w * 2^16 + p + 2^15, so one three-input
+  // add forms the exact product, its rounding and the sum.
+  logic signed [WEIGHT_W-1:0] base_re;
+  logic signed [WEIGHT_W-1:0] base_im;
+  logic signed [34:0]         scaled_re;
+  logic signed [34:0]         scaled_im;
+  logic signed [34:0]         shifted_re;
+  logic signed [34:0]         shifted_im;
+  logic signed [34:0]         total_re;
+  logic signed [34:0]         total_im;
+  logic signed [WEIGHT_W:0]   sum_re;
+  logic signed [WEIGHT_W:0]   sum_im;
+  logic [2*WEIGHT_W-1:0]      weight_rotated;
+
+  assign base_re    = half_weight[WEIGHT_W-1:0];
+  assign base_im    = half_weight[2*WEIGHT_W-1:WEIGHT_W];
+  assign scaled_re  = $signed({base_re, 16'h8000});
+  assign scaled_im  = $signed({base_im, 16'h8000});
+  assign shifted_re = $signed({half_re_high, 7'b0});
+  assign shifted_im = $signed({half_im_high, 7'b0});
+  assign total_re   = scaled_re + shifted_re + half_re_low;
+  assign total_im   = scaled_im + shifted_im + half_im_low;
+  assign sum_re     = total_re[34:16];
+  assign sum_im     = total_im[34:16];
 
   function automatic logic [WEIGHT_W-1:0] saturate_weight(logic signed [WEIGHT_W:0] value);
     if (value > 19'sd131071) begin
@@ -340,16 +385,6 @@ module rot_lane
     return value[WEIGHT_W-1:0];
   endfunction
 
-  logic signed [WEIGHT_W-1:0] base_re;
-  logic signed [WEIGHT_W-1:0] base_im;
-  logic signed [WEIGHT_W:0]   sum_re;
-  logic signed [WEIGHT_W:0]   sum_im;
-  logic [2*WEIGHT_W-1:0]      weight_rotated;
-
-  assign base_re = delta_weight[WEIGHT_W-1:0];
-  assign base_im = delta_weight[2*WEIGHT_W-1:WEIGHT_W];
-  assign sum_re  = base_re + delta_re;
-  assign sum_im  = base_im + delta_im;
   assign weight_rotated = {saturate_weight(sum_im), saturate_weight(sum_re)};
 
   // ==========================================================================
@@ -362,7 +397,7 @@ module rot_lane
 
     clk_gate u_gate (
       .clk     (clk),
-      .en      (delta_write[t]),
+      .en      (half_write[t]),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
