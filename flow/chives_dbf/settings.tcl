@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------
+# settings.tcl - sizes and knobs of each flow stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set die_width              242.0
+set die_height             121.0
+set core_margin            1.08
+set macro_halo_x           4.0
+set macro_halo_y           2.0
+set dlb_region_width       16.0
+set tap_distance           25
+set row_min_width          14.0
+# Cells with taps plus macros over the core. The outline is set from the
+# frozen netlist at 52%, and the band closes to 51 to 53% then.
+set utilization_band       {45 56}
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_core_chains       8
+set scan_ring_chain        8
+set scan_core_clock        core_clk
+set scan_ring_clock        ring_clk
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density          0.45
+set place_seed             1
+set slew_margin            10
+set cap_margin             10
+set setup_margin           0
+set hold_margin            10
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# Bumps at (25 + 50i, 25 + 50j) um from the die corner, VDD where i + j
+# is even. Each bump column gets an M9 pair, VDD to the west.
+set bump_pitch             50.0
+set bump_origin            25.0
+set bump_pad               20.0
+set bump_feed_points       3
+
+# layer  width  spacing  pitch  offset
+set grid_straps {
+  M5     0.120  0.072    4.320  0.300
+  M6     0.288  0.096    5.400  0.513
+  M7     0.544  0.160    10.800 1.000
+  M8     1.600  1.000    10.800 2.000
+}
+set m9_width               2.400
+set m9_gap                 1.600
+set macro_grid_halo        1.0

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# flow.mk - layout stages from netlist to GDS
+# ----------------------------------------------------------------------------
+
+FLOW_DIR      := flow/$(DESIGN)
+FLOW_LIB      := flow/lib/common.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl
+FLOW_SDCS     := $(FLOW_SDC) constraints/common.sdc
+MODE_SDCS     := constraints/func.sdc constraints/mbist.sdc constraints/common.sdc
+
+# Runs are pinned so that they repeat, and kept off the synthesis cores
+FLOW_CPUS     ?= 7-14
+FLOW_THREADS  ?= $(PNR_THREADS)
+export FLOW_THREADS
+
+FLOW_NETLIST  := $(BUILD)/4_1_gplace.v
+FLOW_DEF      := $(BUILD)/4_1_gplace.def
+PICTURE       := runs/chives_dbf_layout.png
+
+# ============================================================================
+# Stage runner
+# ============================================================================
+
+# $(call run_stage,SCRIPT,STAGE)
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "layout: $2"
+	@taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/$1.tcl > $(BUILD)/logs/$2.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/$2.log; exit 1; }
+endef
+
+# $(call stage_hash,STAGE,FILES)
+stage_hash = $(call content_hash,$(BUILD)/stamps/$1.hash,$(FLOW_LIB) $2,$(PNR_VERSION) $(FLOW_THREADS))
+
+# ============================================================================
+# Floorplan and power grid
+# ============================================================================
+
+$(BUILD)/stamps/2_floorplan.hash: FORCE $(SYNTH_NETLIST)
+	$(call stage_hash,2_floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SYNTH_NETLIST) $(FLOW_SDCS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan.hash
+	$(call run_stage,floorplan,2_floorplan)
+
+$(BUILD)/stamps/3_pdn.hash: FORCE $(BUILD)/2_floorplan.odb
+	$(call stage_hash,3_pdn,$(FLOW_DIR)/pdn.tcl $(BUILD)/2_floorplan.odb $(FLOW_SDCS))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/3_pdn.hash
+	$(call run_stage,pdn,3_pdn)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Global placement with stitched chains is where the quick flow stops. Its
+# checks fail the stage on an unmatched constraint, an unconstrained
+# endpoint, a misplaced macro or an unconnected supply pin.
+$(BUILD)/stamps/4_1_gplace.hash: FORCE $(BUILD)/3_pdn.odb
+	$(call stage_hash,4_1_gplace,$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan.tcl $(BUILD)/3_pdn.odb $(FLOW_SDCS))
+
+$(BUILD)/4_1_gplace.odb: $(BUILD)/stamps/4_1_gplace.hash
+	$(call run_stage,global_place,4_1_gplace)
+
+$(FLOW_NETLIST) $(FLOW_DEF): $(BUILD)/4_1_gplace.odb
+
+$(BUILD)/stamps/4_2_place.hash: FORCE $(BUILD)/4_1_gplace.odb
+	$(call stage_hash,4_2_place,$(FLOW_DIR)/place.tcl $(BUILD)/4_1_gplace.odb $(FLOW_SDCS) $(MODE_SDCS))
+
+$(BUILD)/4_2_place.odb: $(BUILD)/stamps/4_2_place.hash
+	$(call run_stage,place,4_2_place)
+
+# Placed timing of each mode at the slow corner, hold at the fast one
+$(BUILD)/reports/4_2_place_%.rpt: $(BUILD)/4_2_place.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS)
+	@REPORT_STAGE=4_2_place REPORT_MODE=$* \
+	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(BUILD)/logs/4_2_place_$*.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/4_2_place_$*.log; exit 1; }
+	@grep -h "4_2_place_$*_" $(BUILD)/reports/metrics.tsv
+
+# ============================================================================
+# Own checks and picture
+# ============================================================================
+
+$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb scripts/check_floorplan.tcl $(FLOW_LIB)
+	@mkdir -p $(dir $@)
+	@CHECK_ODB=$(BUILD)/4_1_gplace.odb CHECK_LEGAL=0 taskset -c $(FLOW_CPUS) $(PNR) scripts/check_floorplan.tcl \
+	  > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E '^(pass|FAIL|check_floorplan|Error)' $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/check_floorplan.log > $@
+	@cat $@
+
+# The bad floorplans of tests/cases/check_floorplan must each fail the check
+.PHONY: test-check-floorplan
+test-check-floorplan: $(BUILD)/4_1_gplace.odb
+	@bash tests/cases/check_floorplan/run.sh "taskset -c $(FLOW_CPUS) $(PNR)" $(BUILD)
+
+$(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/4_2_place.def PICTURE_PNG=$@ \
+	  taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: floorplan pdn place-global place place-timing flow-ci check-floorplan picture
+floorplan:       $(BUILD)/2_floorplan.odb
+pdn:             $(BUILD)/3_pdn.odb
+place-global:    $(BUILD)/4_1_gplace.odb
+place:           $(BUILD)/4_2_place.odb
+place-timing:    $(BUILD)/reports/4_2_place_func.rpt $(BUILD)/reports/4_2_place_mbist.rpt
+check-floorplan: $(BUILD)/reports/check_floorplan.txt
+flow-ci:         place-global check-floorplan
+picture:         $(PICTURE)
