@@ -92,11 +92,11 @@ module coef_mem
   assign active_valid = set_valid[active_set];
   assign swap_ready   = set_valid[0] & set_valid[1];
 
-  assign load_move   = ld_valid & ready_q;
+  assign load_move   = ld_valid & ld_ready;
   assign load_at_end = (load_count == 11'(LOAD_WORDS - 1));
   assign load_done   = load_move & ld_last & load_at_end;
   assign load_fault  = load_move & (ld_last ^ load_at_end);
-  assign load_abort  = bist_req & ~ready_q & (load_count != '0);
+  assign load_abort  = bist_req & (load_count != '0);
 
   logic [1:0] set_valid_next;
   logic       active_set_next;
@@ -179,7 +179,8 @@ module coef_mem
     end
   end
 
-  assign ld_ready = ready_q & rst_n;
+  // The ready register answers a BIST request one edge late, so the request gates it too
+  assign ld_ready = ready_q & rst_n & ~bist_req;
 
   // Write stage, the cycle after the word moves
   logic        write_valid;

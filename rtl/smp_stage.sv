@@ -67,7 +67,7 @@ module smp_stage
   logic [SLOT_BITS-1:0] since;
   logic [2:0]           credit;
 
-  assign move      = smp_valid & ready_q;
+  assign move      = smp_valid & smp_ready;
   assign move_real = move & (smp_first | ~resync);
   assign beat_swap = move_real & smp_first & swap_ready;
 
@@ -148,7 +148,8 @@ module smp_stage
     end
   end
 
-  assign smp_ready = ready_q & rst_n;
+  // The ready register answers a BIST request one edge late, so the request gates it too
+  assign smp_ready = ready_q & rst_n & ~bist_req;
 
   // ==========================================================================
   // Slot sequencer
