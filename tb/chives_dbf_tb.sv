@@ -337,6 +337,7 @@ module chives_dbf_tb;
   int     beams_discarded;
   int     smp_gate_waits;
   int     last_moved_serial;
+  string  first_gate_wait;
   int     smp_stop_serial;
   longint last_sample_move;
   longint last_step_move;
@@ -590,8 +591,12 @@ module chives_dbf_tb;
       // Samples
       if (!smp_pending) begin
         if (smp_queue.size() > 0 && !smp_hold && set_active
-            && loads_done < smp_queue[0].need_loads)
+            && loads_done < smp_queue[0].need_loads) begin
+          if (smp_gate_waits == 0)
+            first_gate_wait = $sformatf("from %0.3f ns before sample serial %0d", $realtime,
+                                        smp_queue[0].serial);
           smp_gate_waits++;
+        end
         if (sample_offerable() && !smp_queue[0].pair
             && (smp_gap_percent == 0 || $urandom_range(99) >= smp_gap_percent)) begin
           smp_valid = 1'b1;
@@ -1165,8 +1170,8 @@ module chives_dbf_tb;
     run_case(CASE_WORKLOAD, 0, case_samples(CASE_WORKLOAD), "workload");
     measure = 1'b0;
     if (smp_gate_waits > 0)
-      fail($sformatf("the workload's set load held the sample stream for %0d cycles",
-                     smp_gate_waits));
+      fail($sformatf("the workload's set load held the sample stream for %0d cycles, %s",
+                     smp_gate_waits, first_gate_wait));
     if (beam_cycles.size() != case_samples(CASE_WORKLOAD)) begin
       fail($sformatf("%0d beams measured, expected %0d", beam_cycles.size(),
                      case_samples(CASE_WORKLOAD)));
