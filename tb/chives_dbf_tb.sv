@@ -221,7 +221,7 @@ module chives_dbf_tb;
 
   logic [7:0] ring_patterns [4] = '{8'hFF, 8'h00, 8'hA5, 8'h5A};
   logic [3:0] bypass_codes [5] = '{4'b1111, 4'b0000, 4'b0110, 4'b1010, 4'b1110};
-  int         bist_leads [3] = '{3, 8, 14};
+  int         bist_leads [6] = '{1, 3, 6, 9, 13, 18};
 
   string case_names [CASE_COUNT] = '{"basic", "workload", "wrap", "short", "swap", "overflow"};
 
@@ -369,6 +369,7 @@ module chives_dbf_tb;
   // Latency and interval records
   bit     measure;
   int     max_latency;
+  int     min_latency;
   int     checked_latencies;
   longint beam_cycles [$];
 
@@ -403,8 +404,11 @@ module chives_dbf_tb;
     reset_now = (core_rst_n !== 1'b1);
 
     // Beam beats. A beat already offered may move at the first edge of a
-    // core reset; the reset clears the rest at that edge.
-    if (bm_valid === 1'b1 && bm_ready === 1'b1) begin
+    // core reset; the reset clears the rest at that edge. Nothing is judged
+    // before the power-up reset has been released.
+    if (core_release_cycle == 0) begin
+      bm_held = 1'b0;
+    end else if (bm_valid === 1'b1 && bm_ready === 1'b1) begin
       if (reset_now && core_in_reset)
         fail("beam beat moved while core_rst_n was asserted");
       if (bm_queue.size() == 0) begin
@@ -425,6 +429,8 @@ module chives_dbf_tb;
                            latency, expect_beam.serial, LATENCY_LIMIT));
           if (measure && latency > max_latency)
             max_latency = latency;
+          if (measure && latency < min_latency)
+            min_latency = latency;
         end
         if (measure)
           beam_cycles.push_back(cycle);
@@ -524,7 +530,7 @@ module chives_dbf_tb;
     if (cycle > 3) begin
       if (dlb_out_valid !== bus_history[1][256])
         fail($sformatf("dlb_out_valid %b, expected %b", dlb_out_valid, bus_history[1][256]));
-      else if (bus_history[1][256] === 1'b1 && dlb_out_data !== bus_history[1][255:0])
+      else if (dlb_out_data !== bus_history[1][255:0])
         fail("dlb_out_data differs from the word two edges earlier");
     end
     bus_history[1] = bus_history[0];
@@ -1120,7 +1126,7 @@ module chives_dbf_tb;
   // ==========================================================================
   task automatic reset_all();
     fork
-      core_reset(8);
+      core_reset();
       ring_reset(4);
       tap_reset(30);
     join
@@ -1190,8 +1196,9 @@ module chives_dbf_tb;
     else
       $display("FIGURE subcarrier_cycles %0.3f", mean);
     $display("FIGURE latency_cycles %0d", max_latency);
-    if (max_latency > LATENCY_LIMIT)
-      fail($sformatf("largest latency %0d exceeds %0d", max_latency, LATENCY_LIMIT));
+    if (max_latency > LATENCY_LIMIT || min_latency != LATENCY_LIMIT)
+      fail($sformatf("latency from %0d to %0d edges at full rate, expected exactly %0d",
+                     min_latency, max_latency, LATENCY_LIMIT));
     if (mean != real'(SLOTS))
       fail($sformatf("mean beam interval %0.3f, expected %0d", mean, SLOTS));
   endtask
@@ -1566,7 +1573,7 @@ module chives_dbf_tb;
 
   task automatic test_reset_min();
     // Random kinds, lengths at the minimum, random phase
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       int which;
       string what;
       which = (round < 5) ? round : $urandom_range(4);
@@ -1616,8 +1623,8 @@ module chives_dbf_tb;
       end
     end
 
-    // Core reset at every third cycle of a ring-to-core transfer
-    for (int offset = 0; offset < 64; offset += 3) begin
+    // Core reset at every cycle of a ring-to-core transfer
+    for (int offset = 0; offset < 64; offset++) begin
       string what;
       int value;
       what = $sformatf("core reset %0d cycles into a transfer", offset);
@@ -1654,6 +1661,24 @@ module chives_dbf_tb;
       queue_samples(CASE_WORKLOAD, 0, 12);
       wait_samples(what);
     end
+
+    // Core reset at every cycle of a core-to-ring status transfer
+    for (int offset = 0; offset < 48; offset += 2) begin
+      string what;
+      what = $sformatf("core reset %0d cycles into a status transfer", offset);
+      fork
+        queue_load(CASE_BASIC, 0, 1'b0, 100);
+        begin
+          wait (ld_queue.size() == 0);
+          wait_core(offset);
+          core_reset();
+        end
+      join
+      ring_settle();
+      ring_settle();
+      ring_expect_status(8'h0F, 8'h00, what, 1);
+    end
+    check_core_alive(CASE_WORKLOAD, "after the status sweep");
 
     // Ring reset at every ring cycle of a core-to-ring status transfer
     for (int offset = 0; offset < 8; offset++) begin
@@ -1929,6 +1954,7 @@ module chives_dbf_tb;
     bus_mode = 0;
     measure = 1'b0;
     max_latency = 0;
+    min_latency = 1000;
     checked_latencies = 0;
     core_release_cycle = 0;
     ring_cycle = 0;
@@ -1958,6 +1984,12 @@ module chives_dbf_tb;
     load_word = 0;
     bench_k = 0;
 
+    // The power-up resets fall before the first clock edge, so that the
+    // asynchronous resets see an edge
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
+    #0.05;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     tap_trst_n = 1'b0;
