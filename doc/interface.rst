@@ -99,13 +99,15 @@ Condition                                                      Ends
 No set active (after reset or BIST)                            a set load completes (section 3.4)
 CTRL enable 0, or not yet received after a core reset          ring writes enable 1, or its value arrives
 BIST requested or running                                      BIST done
-Output buffer has no room for every subcarrier in flight       beam beats move
+Four subcarriers are inside the block (sample beat moved,      a beam beat moves
+beam beat not yet moved) and no beam beat moves in this cycle
 Fewer than SLOTS edges since the previous beat moved           edge ``E + SLOTS``
 =============================================================  =============================================
 
 After a core reset or a BIST run, once a set is active, beats without
 ``smp_first`` are taken and discarded until a beat with ``smp_first`` moves.
-A discarded beat gives no beams and leaves ``k`` unchanged. The first beat
+A discarded beat gives no beams, leaves ``k`` unchanged and takes no room in
+the output buffer. The first beat
 after such a reset may therefore come from the middle of a symbol without
 harm. Discarded beats may move on consecutive edges, and the spacing of SLOTS
 edges counts from the last beat that was not discarded.
@@ -145,6 +147,8 @@ not yet done
 BIST requested or running                                      BIST done
 Next word is a step word and no step write cycle is assured    a free step cycle (at most 76 subcarriers at
                                                                full rate with 3,276-subcarrier symbols)
+The word that moved at the last edge carried ``ld_last`` or    one cycle
+was word 1,055
 =============================================================  =============================================
 
 A set becomes valid, and ``ld_ready`` falls for the pending swap, on the edge

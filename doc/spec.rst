@@ -359,11 +359,15 @@ that a set is complete and usable from the edge on which its last word moves.
 A free cycle in which a sample beat can be taken goes to the sample beat, so
 that a load never slows the sample stream.
 
-At full rate, free cycles come once every 64 subcarriers within a symbol. With
+At full rate, free cycles come once every 64 subcarriers within a symbol. A
+subcarrier with ``k mod 64 = 63`` then gives SLOTS - 1 step cycles, because
+the cycle in which the next beat is taken goes to the sample stream. With
 3,276-subcarrier symbols the last free subcarrier of a symbol is ``k`` = 3,263,
 and the next is ``k`` = 63 of the next symbol, 76 subcarriers later. A step
 word therefore waits at most 76 subcarriers (608 cycles at 4 lanes) at full
-rate. Symbols shorter than 64 subcarriers at full rate give no free cycle, and
+rate. At 4 lanes the 32 steps of a set need five free subcarriers (7 steps
+each), so the steps of a load at full rate take at most 76 + 4 x 64 = 332
+subcarriers, about 2.5 us. Symbols shorter than 64 subcarriers at full rate give no free cycle, and
 a load then completes only in a pause of the sample stream. The source must
 leave such a pause when it sends short symbols and a new set.
 
