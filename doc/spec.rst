@@ -706,8 +706,8 @@ Core at 52% utilization                                28,300 um2, about 238 x 1
 =====================================================  ========================================
 
 The scan swap adds about 800 um2 and the tap cells 150 to 200 um2, which are
-included above. The die must be at least 238 um wide so that the east column
-of bump pads lies inside it (section 11).
+included above. The east column of bump pads reaches x = 235 um (section 11),
+which a core of 238 um width assures.
 
 
 11 Power grid
