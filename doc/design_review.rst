@@ -175,7 +175,8 @@ The findings are below.
        exactly SLOTS edges apart, and slot 0 starts on the edge that loads
        the lane copies.
      - ``test=workload`` (asserts an interval of exactly SLOTS and prints
-       ``FIGURE subcarrier_cycles``), the bench at 3, 5 and 6 lanes
+       ``FIGURE subcarrier_cycles``), tests/run_lanes.sh (every run at 3, 5 and
+       6 lanes)
    * - S2
      - The checkpoint (8151, -818) with step (-3, 655) reaches (131071, -10)
        after ten rotations, and rounding to Q1.13 gave 8,192, read as -1. A
