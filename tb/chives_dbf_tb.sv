@@ -9,7 +9,7 @@ module chives_dbf_tb;
   // ==========================================================================
   // Limits and constants
   // ==========================================================================
-  localparam int LATENCY_LIMIT    = SLOTS + 9;
+  localparam int LATENCY_EDGES    = SLOTS + 9;
   localparam int OUTSTANDING_MAX  = 4;
   localparam int CASE_COUNT       = 6;
   localparam int CASE_SAMPLES_MAX = 8192;
@@ -424,9 +424,9 @@ module chives_dbf_tb;
         latency = int'(cycle - expect_beam.moved);
         if (expect_beam.stalls == stall_count) begin
           checked_latencies++;
-          if (latency > LATENCY_LIMIT)
+          if (latency > LATENCY_EDGES)
             fail($sformatf("latency %0d of sample serial %0d exceeds %0d without backpressure",
-                           latency, expect_beam.serial, LATENCY_LIMIT));
+                           latency, expect_beam.serial, LATENCY_EDGES));
           if (measure && latency > max_latency)
             max_latency = latency;
           if (measure && latency < min_latency)
@@ -1196,9 +1196,9 @@ module chives_dbf_tb;
     else
       $display("FIGURE subcarrier_cycles %0.3f", mean);
     $display("FIGURE latency_cycles %0d", max_latency);
-    if (max_latency > LATENCY_LIMIT || min_latency != LATENCY_LIMIT)
+    if (max_latency > LATENCY_EDGES || min_latency != LATENCY_EDGES)
       fail($sformatf("latency from %0d to %0d edges at full rate, expected exactly %0d",
-                     min_latency, max_latency, LATENCY_LIMIT));
+                     min_latency, max_latency, LATENCY_EDGES));
     if (mean != real'(SLOTS))
       fail($sformatf("mean beam interval %0.3f, expected %0d", mean, SLOTS));
   endtask
