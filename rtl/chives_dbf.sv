@@ -195,8 +195,6 @@ module chives_dbf
   logic                       seq_last;
   logic                       seq_first;
   logic [POINT_W-1:0]         seq_point;
-  logic                       seq_active_next;
-  logic                       seq_set_next;
   logic [LANES*BEAT_W-1:0]    lane_sample;
 
   smp_stage u_smp_stage (
@@ -228,8 +226,6 @@ module chives_dbf
     .seq_last        (seq_last),
     .seq_first       (seq_first),
     .seq_point       (seq_point),
-    .seq_active_next (seq_active_next),
-    .seq_set_next    (seq_set_next),
     .lane_sample     (lane_sample)
   );
 
@@ -260,8 +256,6 @@ module chives_dbf
     .seq_set         (seq_set),
     .seq_reload      (seq_reload),
     .seq_point       (seq_point),
-    .seq_active_next (seq_active_next),
-    .seq_set_next    (seq_set_next),
     .step_free       (step_free),
     .step_want       (step_want),
     .step_claim      (step_claim),

@@ -15,14 +15,12 @@ module coef_mem
   input  logic [63:0]           ld_data,
   output logic                  ld_ready,
 
-  // Slot sequencer, address stage, and its next state
+  // Slot sequencer, address stage
   input  logic                  seq_active,
   input  logic [SLOT_BITS-1:0]  seq_slot,
   input  logic                  seq_set,
   input  logic                  seq_reload,
   input  logic [POINT_W-1:0]    seq_point,
-  input  logic                  seq_active_next,
-  input  logic                  seq_set_next,
 
   // Step write arbitration with the sample stage
   input  logic                  step_free,
@@ -159,15 +157,15 @@ module coef_mem
 
   // Ready for the next word, from registered set state. The edge that takes the
   // last word, or any word with ld_last, closes the port for one cycle, which
-  // keeps ld_last off the ready paths.
+  // keeps ld_last off the ready paths. After a swap the old set is free: the
+  // swap beat replaces the old set's last subcarrier in the sequencer on the
+  // swap edge, after that subcarrier's last read, and the port opens one edge later.
   logic load_closing;
-  logic old_set_busy;
   logic load_open;
   logic step_next;
 
   assign load_closing = load_move & (ld_last | load_at_end);
-  assign old_set_busy = (seq_active_next & (seq_set_next == load_set)) | (seq_active & (seq_set == load_set));
-  assign load_open    = ~bist_req & ~set_valid[load_set] & ~old_set_busy;
+  assign load_open    = ~bist_req & ~set_valid[load_set];
   assign step_next    = load_move ? (load_count[10] | (load_count[9:0] == '1)) : load_count[10];
   assign step_want    = ld_valid & load_open & step_next & step_free;
 

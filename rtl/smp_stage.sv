@@ -36,7 +36,7 @@ module smp_stage
   input  logic                                  step_want,
   output logic                                  step_claim,
 
-  // Slot sequencer, address stage, and its next state
+  // Slot sequencer, address stage
   output logic                                  seq_active,
   output logic [SLOT_BITS-1:0]                  seq_slot,
   output logic                                  seq_set,
@@ -44,8 +44,6 @@ module smp_stage
   output logic                                  seq_last,
   output logic                                  seq_first,
   output logic [POINT_W-1:0]                    seq_point,
-  output logic                                  seq_active_next,
-  output logic                                  seq_set_next,
 
   // Lane copies, loaded on the edge that starts slot 0
   output logic [LANES*ELEMENTS*2*SAMPLE_W-1:0]  lane_sample
@@ -155,6 +153,8 @@ module smp_stage
   // Slot sequencer
   // ==========================================================================
 
+  logic                 seq_active_next;
+  logic                 seq_set_next;
   logic [SLOT_BITS-1:0] slot_next;
 
   always_comb begin
