@@ -33,6 +33,10 @@ SIM = poppy sim
 # Synthesis
 # ============================================================================
 
+# Synthesis and equivalence run on their own cores, apart from the layout's
+SYNTH_CPUS    ?= 0-3
+SYNTH_THREADS ?= 4
+
 # $(call run_synthesis,OUTPUT_DIR)
 define run_synthesis
 	@echo "synthesis: $(DESIGN) -> $1/synth.v"
@@ -46,7 +50,7 @@ define run_synthesis
 	SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' \
 	SYNTH_OUT='$1' \
-	gatesyn --no-guess --allow GUESS-109 tools/synth.tcl > $1/synth.log 2>&1 \
+	taskset -c $(SYNTH_CPUS) gatesyn --no-guess --allow GUESS-109 tools/synth.tcl > $1/synth.log 2>&1 \
 	  || { tail -n 30 $1/synth.log; exit 1; }
 endef
 
@@ -65,7 +69,7 @@ yaml_list = $(subst $(space),$(comma)$(space),$(strip $1))
 define run_equivalence
 	@echo "equivalence: $(DESIGN) RTL against $1"
 	@rm -rf $3/in && mkdir -p $3/in
-	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	@taskset -c $(SYNTH_CPUS) gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out -o $3/in/ref.v $(RTL) > $3/ref.log 2>&1 \
 	  || { tail -n 30 $3/ref.log; exit 1; }
 	@python3 tools/drop_outputs.py $1 $3/in/net.v scan_out
@@ -73,7 +77,7 @@ define run_equivalence
 	@sed -e 's|@TOP@|$(DESIGN)|g' \
 	    -e 's|@LIBS@|$(call yaml_list,$(EQUIV_LIBS))|' \
 	    tools/eqcheck.yaml > $3/job.yaml
-	@cd $$(realpath $3) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	@cd $$(realpath $3) && taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 40 eqcheck.out; exit 1; }
 	@tail -n 5 $3/eqcheck.out
 endef
