@@ -64,7 +64,6 @@ SYNTH_LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
                  $(MACRO_LEFS)
 SYNTH_SDC     := constraints/flow.sdc
-SYNTH_THREADS := 4
 SYNTH_NETLIST := $(BUILD)/synth.v
 
 $(BUILD)/synth.hash: FORCE
@@ -84,10 +83,8 @@ FLOW_SDC     := constraints/flow.sdc
 export PLATFORM_DIR SYNTH_NETLIST FLOW_SDC
 export FLOW_BUILD := $(BUILD)
 
--include flow/flow.mk
+include flow/flow.mk
 
-# The last netlist of the flow, checked against the RTL
-FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 # ============================================================================
 # Equivalence
@@ -105,3 +102,12 @@ $(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/equiv.hash
 
 .PHONY: eqcheck
 eqcheck: $(BUILD)/eqcheck/pass
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+
+# Constraints and taps of the placed design in every mode and corner
+.PHONY: early
+early: $(FLOW_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEF)
