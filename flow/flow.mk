@@ -47,6 +47,13 @@ $(BUILD)/stamps/3_pdn.hash: FORCE $(BUILD)/2_floorplan.odb
 $(BUILD)/3_pdn.odb: $(BUILD)/stamps/3_pdn.hash
 	$(call run_stage,pdn,3_pdn)
 
+# Bump list and feed points for the power analysis, kept in the repository
+BUMPS_FILE    := signoff/chives_dbf.bumps.toml
+
+$(BUMPS_FILE): $(BUILD)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
+	@BUMPS_OUT=$@ taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/bumps.tcl > $(BUILD)/logs/bumps.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/bumps.log; exit 1; }
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -76,6 +83,60 @@ $(BUILD)/reports/4_2_place_%.rpt: $(BUILD)/4_2_place.odb $(FLOW_DIR)/report_timi
 	@grep -h "4_2_place_$*_" $(BUILD)/reports/metrics.tsv
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+$(BUILD)/stamps/5_1_cts.hash: FORCE $(BUILD)/4_2_place.odb
+	$(call stage_hash,5_1_cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(BUILD)/4_2_place.odb $(FLOW_SDCS))
+
+$(BUILD)/5_1_cts.odb: $(BUILD)/stamps/5_1_cts.hash
+	$(call run_stage,cts,5_1_cts)
+
+$(BUILD)/stamps/5_2_cts.hash: FORCE $(BUILD)/5_1_cts.odb
+	$(call stage_hash,5_2_cts,$(FLOW_DIR)/cts_repair.tcl $(BUILD)/5_1_cts.odb $(FLOW_SDCS))
+
+$(BUILD)/5_2_cts.odb: $(BUILD)/stamps/5_2_cts.hash
+	$(call run_stage,cts_repair,5_2_cts)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(BUILD)/stamps/6_1_groute.hash: FORCE $(BUILD)/5_2_cts.odb
+	$(call stage_hash,6_1_groute,$(FLOW_DIR)/groute.tcl $(BUILD)/5_2_cts.odb $(FLOW_SDCS))
+
+$(BUILD)/6_1_groute.odb: $(BUILD)/stamps/6_1_groute.hash
+	$(call run_stage,groute,6_1_groute)
+
+$(BUILD)/stamps/6_2_droute.hash: FORCE $(BUILD)/6_1_groute.odb
+	$(call stage_hash,6_2_droute,$(FLOW_DIR)/droute.tcl $(BUILD)/6_1_groute.odb $(FLOW_SDCS))
+
+$(BUILD)/6_2_droute.odb: $(BUILD)/stamps/6_2_droute.hash
+	$(call run_stage,droute,6_2_droute)
+
+# ============================================================================
+# Fill and GDS
+# ============================================================================
+
+$(BUILD)/stamps/7_1_fill.hash: FORCE $(BUILD)/6_2_droute.odb
+	$(call stage_hash,7_1_fill,$(FLOW_DIR)/fill.tcl $(BUILD)/6_2_droute.odb $(FLOW_SDCS))
+
+$(BUILD)/7_1_fill.odb: $(BUILD)/stamps/7_1_fill.hash
+	$(call run_stage,fill,7_1_fill)
+
+GDS_LEFS      := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(MACRO_LEFS)
+PYTHON_GDS    ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/7_2_gds.gds: $(BUILD)/7_1_fill.odb flow/lib/gds_merge.py
+	@echo "layout: 7_2_gds"
+	@PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(FLOW_CPUS) $(PYTHON_GDS) flow/lib/gds_merge.py \
+	  $(BUILD)/7_1_fill.def $@ $(GDS_LEFS) > $(BUILD)/logs/7_2_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/7_2_gds.log; exit 1; }
+	@tail -n 2 $(BUILD)/logs/7_2_gds.log
+
+# ============================================================================
 # Own checks and picture
 # ============================================================================
 
@@ -101,12 +162,18 @@ $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: floorplan pdn place-global place place-timing flow-ci check-floorplan picture
+.PHONY: floorplan pdn bumps place-global place place-timing cts groute route fill gds flow-ci check-floorplan picture
 floorplan:       $(BUILD)/2_floorplan.odb
 pdn:             $(BUILD)/3_pdn.odb
+bumps:           $(BUMPS_FILE)
 place-global:    $(BUILD)/4_1_gplace.odb
 place:           $(BUILD)/4_2_place.odb
 place-timing:    $(BUILD)/reports/4_2_place_func.rpt $(BUILD)/reports/4_2_place_mbist.rpt
+cts:             $(BUILD)/5_2_cts.odb
+groute:          $(BUILD)/6_1_groute.odb
+route:           $(BUILD)/6_2_droute.odb
+fill:            $(BUILD)/7_1_fill.odb
+gds:             $(BUILD)/7_2_gds.gds
 check-floorplan: $(BUILD)/reports/check_floorplan.txt
 flow-ci:         place-global check-floorplan
 picture:         $(PICTURE)

@@ -96,10 +96,11 @@ for {set beam 0} {$beam < 4} {incr beam} {
   place_fixed $south $bank_x $core_y0 $south_orient
   align_pins_to_tracks $south up
 
-  # Lane l's step memory abuts the set 0 bank of column l on its channel side
+  # Lane l's step memory stands under the set 0 bank of column l. The gap
+  # lets wires reach its top pins past the bank's M4 obstruction.
   set step [one_inst *lane*${beam}*u_step* fakeram7_64x28]
   set north_y [um [[$north getBBox] yMin]]
-  place_fixed $step $bank_x [expr {$north_y - $step_height}] $north_orient
+  place_fixed $step $bank_x [expr {$north_y - $step_gap - $step_height}] $north_orient
   align_pins_to_tracks $step down
 }
 
@@ -125,7 +126,7 @@ tapcell -distance $tap_distance \
 # ----------------------------------------------------------------------
 
 set channel_y0 [expr {$core_y0 + $bank_height + $macro_halo_y}]
-set channel_y1 [expr {$core_y1 - $bank_height - $step_height - $macro_halo_y}]
+set channel_y1 [expr {$core_y1 - $bank_height - $step_gap - $step_height - $macro_halo_y}]
 flow_metric channel_height_um [format %.2f [expr {$core_y1 - $core_y0 - 2 * $bank_height}]]
 
 proc placement_region {name x0 x1 y0 y1 patterns} {

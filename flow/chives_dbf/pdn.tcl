@@ -30,8 +30,9 @@ foreach {layer width spacing pitch offset} $grid_straps {
     -pitch $pitch -offset $offset
 }
 
-# M9 pair centred on each bump column, offsets counted from the core edge
-set m9_offset [expr {$bump_origin - $m9_gap / 2 - $m9_width - $core_x0}]
+# M9 pair centred on each bump column. The offset runs from the core
+# edge to the first strap centre.
+set m9_offset [expr {$bump_origin - $m9_gap / 2 - $m9_width / 2 - $core_x0}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap \
   -pitch $bump_pitch -offset $m9_offset
 

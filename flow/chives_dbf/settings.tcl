@@ -11,6 +11,7 @@ set die_height             121.0
 set core_margin            1.08
 set macro_halo_x           4.0
 set macro_halo_y           2.0
+set step_gap               1.0
 set dlb_region_width       16.0
 set tap_distance           25
 set row_min_width          14.0
@@ -61,3 +62,23 @@ set grid_straps {
 set m9_width               2.400
 set m9_gap                 1.600
 set macro_grid_halo        1.0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer        BUFx16f_ASAP7_75t_L
+set cts_max_skew           40
+set cts_cluster_size       24
+set cts_cluster_diameter   30
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_adjustment       0.25
+set route_time_limit       3600
+# Fillers of every threshold flavour, since each row piece takes the
+# implant of its neighbours
+set fill_cells             {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

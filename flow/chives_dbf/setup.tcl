@@ -128,8 +128,14 @@ set clock_layers  M4-M7
 # Stage start
 # ----------------------------------------------------------------------
 
-proc load_stage {stage} {
+# Behind the clock tree the SDC measures port budgets from the tree's
+# mean arrival, so it is read with clock_tree_built set
+proc load_stage {stage {clock_tree_built 0}} {
   read_stage $stage
-  read_sdc [flow_env FLOW_SDC]
   set_wire_values
+  set ::clock_tree_built $clock_tree_built
+  read_sdc [flow_env FLOW_SDC]
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# cts_repair.tcl - setup and hold repair behind the clock tree
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 5_1_cts 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+set supply_faults [check_supply_pins]
+if {$supply_faults > 0} {
+  error "flow: $supply_faults supply pins unconnected"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_stage 5_2_cts

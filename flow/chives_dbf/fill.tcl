@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------
+# fill.tcl - filler and decap cells in every row gap
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 6_2_droute 1
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set supply_faults [check_supply_pins]
+if {$supply_faults > 0} {
+  error "flow: $supply_faults supply pins unconnected"
+}
+
+write_stage 7_1_fill
+write_verilog [stage_path 7_1_fill v]
+write_verilog -include_pwr_gnd [stage_path 7_1_fill pg.v]
