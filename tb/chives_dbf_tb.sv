@@ -340,7 +340,6 @@ module chives_dbf_tb;
   string  first_gate_wait;
   int     smp_stop_serial;
   longint last_sample_move;
-  longint last_step_move;
   longint last_load_done;
   bit     last_discarded;
 
@@ -360,9 +359,6 @@ module chives_dbf_tb;
   bit     swap_pending;
   bit     resync;
   int     load_word;
-  bit     bench_load_error;
-  bit     bench_overflow;
-  int     bench_k;
   bit     core_in_reset;
   longint core_release_cycle;
 
@@ -390,8 +386,6 @@ module chives_dbf_tb;
     swap_pending = 1'b0;
     resync = 1'b1;
     load_word = 0;
-    bench_load_error = 1'b0;
-    bench_overflow = 1'b0;
     last_sample_move = 0;
   endtask
 
@@ -465,10 +459,7 @@ module chives_dbf_tb;
       end
       if (swap_pending)
         fail("load word accepted while a swap is pending");
-      if (load_word >= CKPT_WORDS)
-        last_step_move = cycle;
       if (ld_last !== (load_word == LOAD_WORDS - 1)) begin
-        bench_load_error = 1'b1;
         load_word = 0;
       end else if (ld_last) begin
         load_word = 0;
@@ -504,13 +495,6 @@ module chives_dbf_tb;
       end else begin
         beam_expect_t expect_beam;
         resync = 1'b0;
-        if (item.first)
-          bench_k = 0;
-        else if (bench_k == 4095) begin
-          bench_k = 0;
-          bench_overflow = 1'b1;
-        end else
-          bench_k++;
         expect_beam.beam = (item.beam_index >= 0) ? beam_mem[item.beam_index] : '0;
         expect_beam.check = (item.beam_index >= 0);
         expect_beam.moved = cycle;
@@ -810,7 +794,6 @@ module chives_dbf_tb;
   bit         ring_read_slot [2];
   int         ring_edges;
   logic [7:0] ring_replies [$];
-  bit         ring_frame_busy;
   bit         ring_traffic_done;
 
   // Expected output of one input byte: {checked, valid, data}
@@ -874,7 +857,6 @@ module chives_dbf_tb;
   end
 
   task automatic ring_frame(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2, int gap = 1);
-    ring_frame_busy = 1'b1;
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = b0;
@@ -888,7 +870,6 @@ module chives_dbf_tb;
       ring_in_data = $urandom;
     end
     repeat (3) @(posedge ring_clk);
-    ring_frame_busy = 1'b0;
   endtask
 
   task automatic ring_write(logic [6:0] address, logic [7:0] value);
@@ -1247,7 +1228,6 @@ module chives_dbf_tb;
 
   task automatic test_stall();
     int intervals_bad;
-    longint release_cycle;
     start_clean();
     bm_ready_mode = 0;
 
@@ -1271,7 +1251,6 @@ module chives_dbf_tb;
       fail($sformatf("%0d subcarriers taken during a long stall, expected %0d", bm_queue.size(),
                      OUTSTANDING_MAX));
     @(negedge core_clk) bm_ready = 1'b1;
-    release_cycle = cycle;
     measure = 1'b1;
     wait_samples("stall basic");
     measure = 1'b0;
@@ -1347,8 +1326,14 @@ module chives_dbf_tb;
     use_index = case_use(CASE_SHORT, 1);
     queue_case(CASE_SHORT, 0, case_samples(CASE_SHORT));
     pause_serial = samples_pushed - case_samples(CASE_SHORT) + use_index - 1;
+    measure = 1'b1;
     wait_served(pause_serial);
     pause_cycle = last_sample_move;
+    measure = 1'b0;
+    for (int i = 1; i < beam_cycles.size(); i++)
+      if (beam_cycles[i] - beam_cycles[i - 1] != SLOTS)
+        fail($sformatf("short symbols not at full rate: beams %0d and %0d are %0d edges apart",
+                       i - 1, i, beam_cycles[i] - beam_cycles[i - 1]));
     wait_loads("short");
     wait_samples("short");
     if (smp_gate_waits == 0)
@@ -1939,7 +1924,6 @@ module chives_dbf_tb;
     last_moved_serial = -1;
     smp_stop_serial = 32'h7FFF_FFFF;
     last_sample_move = 0;
-    last_step_move = 0;
     last_load_done = 0;
     last_discarded = 1'b0;
     smp_pending = 1'b0;
@@ -1966,7 +1950,6 @@ module chives_dbf_tb;
     ring_read_slot[0] = 1'b0;
     ring_read_slot[1] = 1'b0;
 
-    ring_frame_busy = 1'b0;
     ring_ctrl = 8'h01;
     ring_shift = 8'h0A;
     bus_history[0] = '0;
@@ -1982,7 +1965,6 @@ module chives_dbf_tb;
     swap_pending = 1'b0;
     resync = 1'b1;
     load_word = 0;
-    bench_k = 0;
 
     // The power-up resets fall before the first clock edge, so that the
     // asynchronous resets see an edge
