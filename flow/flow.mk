@@ -136,6 +136,13 @@ $(BUILD)/7_2_gds.gds: $(BUILD)/7_1_fill.odb flow/lib/gds_merge.py
 	  || { tail -n 20 $(BUILD)/logs/7_2_gds.log; exit 1; }
 	@tail -n 2 $(BUILD)/logs/7_2_gds.log
 
+# Routed timing with extracted wires and the built trees
+$(BUILD)/reports/6_2_droute_%.rpt: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
+	@REPORT_STAGE=6_2_droute REPORT_MODE=$* REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
+	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(BUILD)/logs/6_2_droute_$*.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_2_droute_$*.log; exit 1; }
+	@grep -h "6_2_droute_$*_" $(BUILD)/reports/metrics.tsv
+
 # ============================================================================
 # Own checks and picture
 # ============================================================================
@@ -162,7 +169,7 @@ $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: floorplan pdn bumps place-global place place-timing cts groute route fill gds flow-ci check-floorplan picture
+.PHONY: floorplan pdn bumps place-global place place-timing cts groute route route-timing fill gds flow-ci check-floorplan picture
 floorplan:       $(BUILD)/2_floorplan.odb
 pdn:             $(BUILD)/3_pdn.odb
 bumps:           $(BUMPS_FILE)
@@ -172,6 +179,7 @@ place-timing:    $(BUILD)/reports/4_2_place_func.rpt $(BUILD)/reports/4_2_place_
 cts:             $(BUILD)/5_2_cts.odb
 groute:          $(BUILD)/6_1_groute.odb
 route:           $(BUILD)/6_2_droute.odb
+route-timing:    $(foreach mode,func mbist shift,$(BUILD)/reports/6_2_droute_$(mode).rpt)
 fill:            $(BUILD)/7_1_fill.odb
 gds:             $(BUILD)/7_2_gds.gds
 check-floorplan: $(BUILD)/reports/check_floorplan.txt

@@ -12,7 +12,8 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_lef $lef_dir/fakeram7_64x28.lef
 read_def $::env(PICTURE_DEF)
 
-# The supply straps would hide the cells
+# The supply straps would hide the cells, and at coarser scales the
+# cells are not drawn
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -17,7 +17,11 @@ read_sdc $sdc
 if {[flow_env REPORT_PROPAGATED 0]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[flow_env REPORT_EXTRACT 0]} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set report [report_file ${stage}_$mode.rpt]
 report_checks -path_delay max -scenes ss -group_path_count 10 \
