@@ -270,17 +270,20 @@ module chives_dbf_tb;
       end
       for (int i = 0; i < META_WORDS; i++)
         meta_mem[c][i] = file_meta[i];
+      // All ones cannot be read from a sample or beam line, whose top three
+      // bits are zero, so it marks lines that the files did not fill
       for (int i = 0; i < int'(file_meta[1]); i++) begin
-        file_samples[i] = 'x;
-        file_beams[i] = 'x;
+        file_samples[i] = '1;
+        file_beams[i] = '1;
       end
       for (int i = 0; i < int'(file_meta[0]); i++)
-        file_loads[i] = 'x;
+        file_loads[i] = '1;
       $readmemh({directory, "samples.hex"}, file_samples);
       $readmemh({directory, "beams.hex"}, file_beams);
       $readmemh({directory, "loads.hex"}, file_loads);
-      if ($isunknown(file_samples[file_meta[1] - 1]) || $isunknown(file_beams[file_meta[1] - 1])
-          || $isunknown(file_loads[file_meta[0] - 1]))
+      if (file_samples[file_meta[1] - 1] === '1 || file_beams[file_meta[1] - 1] === '1
+          || file_loads[file_meta[0] - 1] === '1 || $isunknown(file_samples[file_meta[1] - 1])
+          || $isunknown(file_beams[file_meta[1] - 1]))
         fail($sformatf("case %s: vector file shorter than meta.hex says", case_names[c]));
       sample_base[c] = samples_total;
       load_base[c] = loads_total;
@@ -794,6 +797,7 @@ module chives_dbf_tb;
   bit         ring_read_slot [2];
   int         ring_edges;
   logic [7:0] ring_replies [$];
+  logic [7:0] ring_bytes [$];
   bit         ring_traffic_done;
 
   // Expected output of one input byte: {checked, valid, data}
@@ -869,6 +873,19 @@ module chives_dbf_tb;
       ring_in_valid = 1'b0;
       ring_in_data = $urandom;
     end
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Bytes back to back, then idle until the last one has left the node
+  task automatic ring_send(logic [7:0] bytes [$]);
+    foreach (bytes[i]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = $urandom;
     repeat (3) @(posedge ring_clk);
   endtask
 
@@ -1726,16 +1743,19 @@ module chives_dbf_tb;
     ring_frame(8'h85, {1'b0, REG_SHIFT}, 8'h33);
     ring_expect_reg(REG_SHIFT, "response frame passing");
 
-    // Back-to-back frames, a cut frame, and a long idle gap
-    ring_frame(8'h00, {1'b1, REG_SHIFT}, 8'h07, 1);
-    ring_frame(8'h00, {1'b0, REG_SHIFT}, 8'h00, 1);
-    @(negedge ring_clk);
-    ring_in_valid = 1'b1;
-    ring_in_data = 8'h00;
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    repeat (5) @(negedge ring_clk);
+    // Frames without gaps: write, read, another node's write, read, clear
+    ring_replies.delete();
+    ring_bytes = '{8'h00, {1'b1, REG_SHIFT}, 8'h07, 8'h00, {1'b0, REG_SHIFT}, 8'h55,
+                   8'h02, {1'b1, REG_SHIFT}, 8'h01, 8'h00, {1'b0, REG_ID}, 8'h55,
+                   8'h00, {1'b1, REG_CLEAR}, 8'h03};
+    ring_send(ring_bytes);
     ring_shift = 8'h07;
+    if (ring_replies.size() != 2 || ring_replies[0] !== 8'h07 || ring_replies[1] !== 8'hDB)
+      fail($sformatf("frames without gaps gave replies %p", ring_replies));
+
+    // A frame cut after one byte is dropped
+    ring_bytes = '{8'h00};
+    ring_send(ring_bytes);
     ring_expect_reg(REG_SHIFT, "after a cut frame");
 
     // Datapath enable stops sample acceptance, loads go on
