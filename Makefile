@@ -107,7 +107,26 @@ eqcheck: $(BUILD)/eqcheck/pass
 # Early sign-off
 # ============================================================================
 
+EARLY_OUT ?= build/signoff/$(DESIGN).early
+
 # Constraints and taps of the placed design in every mode and corner
 .PHONY: early
 early: $(FLOW_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEF) --out $(EARLY_OUT)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_CHECKS ?= lock,design,bench
+
+# Each step stops the run when it fails: the bench, the flow through global
+# placement with stitched chains, equivalence of that netlist with the RTL,
+# the early sign-off on the placed DEF, then the floorplan and scan checks.
+.PHONY: ci
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci-bench
+	$(MAKE) --no-print-directory place-global
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
