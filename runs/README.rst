@@ -5,6 +5,8 @@ Chives-DBF run table
 Each run that decided something has a record in this folder. The table below
 gives one row for each, newest last. Timing is at SS for setup and FF for hold,
 in ps. The area counts standard cells with taps, without fill and decap.
+Synthesis rows give the synthesis tool's estimate of slack and the cell area
+without taps.
 
 1 Runs
 ======
@@ -15,4 +17,6 @@ The runs so far are below.
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 layout first pass     GDS             +17.9      0        +4.7       0            0      7,511       layout_first_pass.rst
+synthesis lanes       synthesis       -57 est.   n/a      n/a        n/a          n/a    6,667       synthesis_lanes.rst
+equivalence check     global place    n/a        n/a      n/a        n/a          n/a    n/a         equivalence_check.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
