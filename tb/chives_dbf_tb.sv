@@ -30,6 +30,11 @@ module chives_dbf_tb;
   // ring_clk cycles from a write's byte 2 to its use in the core
   localparam int RING_TRANSFER_CYCLES = 6;
 
+  // March C- on 256 words, and the cycles allowed around it for the end of
+  // the drain, the load abort and the done flag
+  localparam int MARCH_CYCLES = 2560;
+  localparam int MARCH_SLACK  = 16;
+
   localparam logic [31:0] IDCODE = 32'h0DB4_0001;
 
   localparam logic [6:0] REG_ID     = 7'h00;
@@ -344,6 +349,9 @@ module chives_dbf_tb;
   int     smp_stop_serial;
   longint last_sample_move;
   longint last_load_done;
+  longint last_beam_move;
+  longint ld_ready_rise;
+  bit     ld_ready_before;
   bit     last_discarded;
 
   bit     smp_pending;
@@ -433,6 +441,7 @@ module chives_dbf_tb;
           beam_cycles.push_back(cycle);
       end
       beams_moved++;
+      last_beam_move = cycle;
       bm_held = 1'b0;
     end else if (bm_valid === 1'b1 && !reset_now) begin
       if (bm_held && {bm_first, bm_data} !== bm_held_value)
@@ -449,6 +458,9 @@ module chives_dbf_tb;
     end
     if (bm_ready !== 1'b1)
       stall_count++;
+    if (ld_ready === 1'b1 && !ld_ready_before)
+      ld_ready_rise = cycle;
+    ld_ready_before = (ld_ready === 1'b1);
 
     // Load words
     if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
@@ -1869,7 +1881,7 @@ module chives_dbf_tb;
         tap_resume = 1'b1;
         wait (tap_state == EX2_DR);
         tap_resume = 1'b0;
-        #(20.0 - lead * period_ns);
+        #((lead * period_ns < 19.0) ? 20.0 - lead * period_ns : 1.0);
         @(negedge core_clk);
         bm_ready_forced = 1'b1;
         bm_ready = 1'b0;
@@ -1892,6 +1904,10 @@ module chives_dbf_tb;
     wait_bist_done(what);
     if (bm_queue.size() != 0)
       fail($sformatf("%s: %0d beams lost across BIST", what, bm_queue.size()));
+    if (ld_ready_rise - last_beam_move < MARCH_CYCLES
+        || ld_ready_rise - last_beam_move > MARCH_CYCLES + MARCH_SLACK)
+      fail($sformatf("%s: ld_ready back %0d cycles after the drain, March C- takes %0d", what,
+                     ld_ready_rise - last_beam_move, MARCH_CYCLES));
     ring_expect_status(8'h6D, 8'h21, what);
     smp_stop_serial = 32'h7FFF_FFFF;
     expect_no_move(200, {what, ": no set valid"});
@@ -1945,6 +1961,9 @@ module chives_dbf_tb;
     smp_stop_serial = 32'h7FFF_FFFF;
     last_sample_move = 0;
     last_load_done = 0;
+    last_beam_move = 0;
+    ld_ready_rise = 0;
+    ld_ready_before = 1'b0;
     last_discarded = 1'b0;
     smp_pending = 1'b0;
     ld_pending = 1'b0;
@@ -1961,6 +1980,7 @@ module chives_dbf_tb;
     min_latency = 1000;
     checked_latencies = 0;
     core_release_cycle = 0;
+    core_in_reset = 1'b1;
     ring_cycle = 0;
     ring_edges = 0;
     ring_live = 1'b0;
