@@ -25,6 +25,9 @@ module ring_cdc #(
   logic [WIDTH-1:0] held;
   logic             held_request;
   logic             capture;
+  logic             received_request;
+  logic             loaded;
+  logic             first;
   logic             synced;
 
   // ==========================================================================
@@ -71,23 +74,29 @@ module ring_cdc #(
 
   assign capture = request_sync ^ acknowledge;
 
-  // receive_event marks a new launch: not the echo of a sender reset, and
-  // not the first capture after a receiver reset, which may repeat one
-  // taken before it.
+  // A transfer whose launch level differs from the request level that
+  // triggered it is the echo of a sender reset. The first transfer after a
+  // receiver reset may repeat one taken before it. Neither is an event.
   always_ff @(posedge receive_clk) begin
     if (!receive_rst_n) begin
-      acknowledge   <= 1'b0;
-      receive_data  <= RESET;
-      receive_event <= 1'b0;
-      synced        <= 1'b0;
+      acknowledge      <= 1'b0;
+      receive_data     <= RESET;
+      received_request <= 1'b0;
+      loaded           <= 1'b0;
+      first            <= 1'b1;
+      synced           <= 1'b0;
     end else begin
-      receive_event <= capture & synced & (held_request == request_sync);
+      loaded <= capture;
       if (capture) begin
-        acknowledge  <= request_sync;
-        receive_data <= held;
-        synced       <= 1'b1;
+        acknowledge      <= request_sync;
+        receive_data     <= held;
+        received_request <= held_request;
+        first            <= ~synced;
+        synced           <= 1'b1;
       end
     end
   end
+
+  assign receive_event = loaded & ~first & (received_request == acknowledge);
 
 endmodule
