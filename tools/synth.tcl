@@ -1,9 +1,7 @@
 # ----------------------------------------------------------------------------
 # synth.tcl - synthesis of chives_dbf at the slow corner
 # ----------------------------------------------------------------------------
-# Inputs come from the environment (tools.mk sets them):
-#   SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_RC,
-#   SYNTH_SDC, SYNTH_DONT_USE, SYNTH_THREADS, SYNTH_OUT
+# Files and settings come from the environment, which tools.mk fills in.
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -52,10 +50,10 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 
 synthesize -stages $out/synth_stages
 
-report_results                      > $out/synth.results
-report_cell_usage                   > $out/synth.cells
-report_checks -path_count 20 -group_path_count 5 > $out/synth.paths
-report_estimate -path_count 20      > $out/synth.estimate
-report_self_check                   > $out/synth.selfcheck
+report_results                         > $out/synth.results
+report_cell_usage                      > $out/synth.cells
+report_estimate -path_count 20         > $out/synth.estimate
+report_checks -path_count 50 -format end > $out/synth.paths
+report_self_check                      > $out/synth.selfcheck
 
 write_netlist $out/synth.v
