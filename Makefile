@@ -119,14 +119,15 @@ early: $(FLOW_DEF)
 # ============================================================================
 
 CI_CHECKS ?= lock,design,bench
+CI_OUT    ?= build/signoff
 
 # Each step stops the run when it fails: the bench, the flow through global
 # placement with stitched chains, equivalence of that netlist with the RTL,
 # the early sign-off on the placed DEF, then the floorplan and scan checks.
 .PHONY: ci
 ci:
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci-bench
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory eqcheck
-	$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early
+	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
