@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # chives_dbf.toml - sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
-include = "signoff/chives_dbf.limits.toml"
+include = ["signoff/chives_dbf.limits.toml", "signoff/chives_dbf.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -35,3 +35,45 @@ sdc  = ["constraints/mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports beyond the specification's streams
+# ----------------------------------------------------------------------------
+# Scan ports, at 45% of their clock's period
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 45]
+output_pct = [0, 45]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# TAP reset, timed for recovery and removal like the other TAP inputs
+[[timing.port]]
+name     = "tap_trst_n"
+input_ns = [0.0, 9.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+# In shift the streams are idle, so every port takes 45% of the shift period
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# Clocks, resets and test controls
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added to the placed netlist"
