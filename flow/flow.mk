@@ -144,6 +144,20 @@ $(BUILD)/reports/6_2_droute_%.rpt: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/report_ti
 	@grep -h "6_2_droute_$*_" $(BUILD)/reports/metrics.tsv
 
 # ============================================================================
+# Engineering change
+# ============================================================================
+
+# make eco ECO_SCRIPT=eco/NAME.tcl applies one change script to the routed
+# database and writes 8_eco
+.PHONY: eco
+eco: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/eco.tcl
+	@test -n "$(ECO_SCRIPT)" || { echo "eco: name the change script in ECO_SCRIPT"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@echo "layout: 8_eco"
+	@ECO_SCRIPT=$(ECO_SCRIPT) taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/eco.tcl > $(BUILD)/logs/8_eco.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/8_eco.log; exit 1; }
+
+# ============================================================================
 # Own checks and picture
 # ============================================================================
 

@@ -17,6 +17,7 @@ The runs so far are below.
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 layout first pass     GDS             +17.9      0        +4.7       0            0      7,511       layout_first_pass.rst
+power grid sized      GDS             +21.0      0        +7.0       0            0      7,451       power_grid_and_channel.rst
 synthesis lanes       synthesis       -57 est.   n/a      n/a        n/a          n/a    6,667       synthesis_lanes.rst
 equivalence check     global place    n/a        n/a      n/a        n/a          n/a    n/a         equivalence_check.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

@@ -30,11 +30,11 @@ foreach {layer width spacing pitch offset} $grid_straps {
     -pitch $pitch -offset $offset
 }
 
-# M9 pair centred on each bump column. The offset runs from the core
-# edge to the first strap centre.
+# The offset runs from the core edge to the first strap centre
 set m9_offset [expr {$bump_origin - $m9_gap / 2 - $m9_width / 2 - $core_x0}]
+set m9_offset [expr {fmod($m9_offset, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap \
-  -pitch $bump_pitch -offset $m9_offset
+  -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -53,7 +53,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x28} \
   -voltage_domains CORE -halo $macro_grid_halo \
   -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 0.300
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -52,15 +52,22 @@ set bump_origin            25.0
 set bump_pad               20.0
 set bump_feed_points       3
 
+# Sized from drop estimates on the first placed design: every layer above
+# M4 was widened or tightened, M6 least because the bus needs its tracks
+# in the channel (straps take 16% of them).
 # layer  width  spacing  pitch  offset
 set grid_straps {
-  M5     0.120  0.072    4.320  0.300
-  M6     0.288  0.096    5.400  0.513
-  M7     0.544  0.160    10.800 1.000
-  M8     1.600  1.000    10.800 2.000
+  M5     0.120  0.072    2.160  0.300
+  M6     0.288  0.096    4.320  0.513
+  M7     1.088  0.320    5.400  1.000
+  M8     2.000  1.200    6.400  2.000
 }
-set m9_width               2.400
-set m9_gap                 1.600
+
+# M9 pairs repeat every eighth of the bump pitch, with one pair centred
+# on each bump column
+set m9_width               2.000
+set m9_gap                 1.000
+set m9_pitch               6.250
 set macro_grid_halo        1.0
 
 # ----------------------------------------------------------------------
