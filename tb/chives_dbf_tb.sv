@@ -1498,6 +1498,29 @@ module chives_dbf_tb;
     bist_status(status);
     if (status[1] !== 1'b0)
       fail("BIST running after the core resets");
+
+    // A clear acts once, also when a core reset makes the ring resend
+    ring_write(REG_CLEAR, 8'h03);
+    ring_settle();
+    core_reset();
+    queue_load(CASE_BASIC, 0, 1'b0, 100);
+    wait_loads("error after a clear");
+    ring_expect_status(8'h01, 8'h01, "load error after a clear and a core reset");
+    repeat (4 * RING_TRANSFER_CYCLES) @(posedge ring_clk);
+    ring_expect_status(8'h01, 8'h01, "load error kept", 1);
+
+    // Core reset during a BIST run stops it with done 0
+    bist_write_start(1'b0);
+    bist_write_start(1'b1);
+    wait_bist_running("BIST before a core reset");
+    core_reset();
+    bist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("MBIST_STATUS %b after a core reset during a run", status));
+    check_core_alive(CASE_BASIC, "after a core reset during BIST");
+    bist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("MBIST_STATUS %b: BIST restarted after a core reset", status));
     bist_write_start(1'b0);
   endtask
 
@@ -1926,10 +1949,29 @@ module chives_dbf_tb;
   endtask
 
   task automatic test_bist();
+    logic [STATUS_BITS-1:0] status;
     start_clean();
     tap_status_idle("before BIST");
     foreach (bist_leads[i])
       bist_with_traffic(bist_leads[i], $sformatf("BIST %0d cycles after a reload", bist_leads[i]));
+
+    // A new rise of the start bit during a run is ignored
+    bist_write_start(1'b1);
+    wait_bist_running("second start");
+    bist_write_start(1'b0);
+    bist_write_start(1'b1);
+    wait_bist_done("second start");
+    set_active = 1'b0;
+    swap_pending = 1'b0;
+    resync = 1'b1;
+    load_word = 0;
+    repeat (3) begin
+      bist_status(status);
+      if (status[1:0] !== 2'b01)
+        fail($sformatf("MBIST_STATUS %b: a start during a run was not ignored", status));
+    end
+    check_core_alive(CASE_WORKLOAD, "after an ignored start");
+    bist_write_start(1'b0);
   endtask
 
   task automatic wait_bist_running(string what);
