@@ -19,5 +19,6 @@ Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow
 layout first pass     GDS             +17.9      0        +4.7       0            0      7,511       layout_first_pass.rst
 power grid sized      GDS             +21.0      0        +7.0       0            0      7,451       power_grid_and_channel.rst
 synthesis lanes       synthesis       -57 est.   n/a      n/a        n/a          n/a    6,667       synthesis_lanes.rst
+placement, 4 lanes    detailed place  +16.6      0        -6.4       n/a          n/a    7,686       synthesis_lanes.rst
 equivalence check     global place    n/a        n/a      n/a        n/a          n/a    n/a         equivalence_check.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

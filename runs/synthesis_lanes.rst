@@ -78,8 +78,39 @@ The first layout pass met timing with LVT and RVT from synthesis and SLVT
 cells added by repair alone (3,516 of 52,922 cells), so synthesis stays on
 LVT and RVT until a layout of this netlist shows otherwise.
 
-3 Not checked
+3 Placement at four lanes
+=========================
+
+The layout stages through detailed placement with repair (``make
+place-timing``) were run on a clean export of commit c13929b, where the
+four-lane netlist has 44,602 standard cells and 9,388 registers. Timing is at
+SS with ideal clocks, from ``constraints/flow.sdc`` for repair and from the
+mode files for the figures below.
+
+==========================  ==========
+Figure                      Value
+==========================  ==========
+Placed cells with taps      50,697
+Tap cells                   3,586
+Flops                       9,388
+Buffers                     961
+SLVT cells                  2,824
+Cell area um2               7,686
+Setup WNS, func and mbist   +16.6 ps
+Setup TNS, func and mbist   0
+Hold WNS, before the tree   -6.4 ps
+==========================  ==========
+
+Every one of the worst core_clk paths runs from the product registers of a
+MAC lane (``prod_*_high``, ``prod_*_low``) into its accumulators (``acc_i``,
+``acc_q``). With the 18 ps that the clock tree cost in the first layout pass
+this path ends near zero slack, so the MAC accumulate is the next RTL change
+if the routed design misses. The placed count with the cells that the tree,
+hold repair and routing add (7.6% of area in the first pass) comes to about
+53,000 to 55,000, which keeps four lanes as the lane count nearest the plan.
+
+4 Not checked
 =============
 
-The placed counts above are extrapolated. The count of a placed and routed
-four-lane design at this commit, and its timing, come from the layout runs.
+The cell counts at three, five and six lanes were not placed. Hold is not
+judged before the clock tree is built.
