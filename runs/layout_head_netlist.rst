@@ -40,7 +40,7 @@ mbist   +23.4 ps     +7.2 ps
 shift   +709.7 ps    +7.2 ps
 ======  ===========  ===========
 
-The core clock tree reaches 7,966 sinks and the macros at 240 to 261 ps with
+The core clock tree reaches 9,260 sinks, and the macros from its leaves, at 240 to 261 ps with
 20.5 ps of skew and at most 44.9 ps of slew at a register. Scan stitching
 gave eight core chains of 1,157 and 1,158 flops and a ring chain of 59.
 ``make check-floorplan`` passed. Global routing ended without overflow (62
