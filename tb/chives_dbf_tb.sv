@@ -1555,6 +1555,25 @@ module chives_dbf_tb;
     join
     ring_wait_live();
     ring_expect_reg(REG_ID, "right after ring reset");
+
+    // A burst cut by a reset: its tail is neither executed nor forwarded
+    for (int cut = 1; cut <= 6; cut++) begin
+      ring_bytes.delete();
+      repeat (6) begin
+        ring_bytes.push_back(8'h00);
+        ring_bytes.push_back({1'b1, REG_SHIFT});
+        ring_bytes.push_back(8'h05);
+      end
+      fork
+        ring_send(ring_bytes);
+        begin
+          repeat (cut) @(posedge ring_clk);
+          ring_reset();
+        end
+      join
+      ring_wait_live();
+      ring_expect_reg(REG_SHIFT, $sformatf("tail of a burst cut after %0d bytes", cut));
+    end
     wait_samples("ring reset mid-traffic");
     ring_expect_reg(REG_SHIFT, "after ring reset");
     ring_expect_reg(REG_CTRL, "after ring reset");
