@@ -120,18 +120,19 @@ set_input_delay  {*}$tap_outside -min 0           [get_ports tap_trst_n]
 # ============================================================================
 
 # core_rst_n and ring_rst_n assert at any time and release through rst_sync.
-# Every path from them is bounded to one period of their own clock.
+# Every path from them is bounded to one period of their own clock. In test
+# mode the synchronizers are bypassed, and the resets stay still during shift.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # core_rst_n is asynchronous to core_clk
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# core_rst_n removal is covered by the synchronizer release
+# core_rst_n release is taken up by rst_sync, so it has no hold relation
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ring_rst_n is asynchronous to ring_clk
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
-# ring_rst_n removal is covered by the synchronizer release
+# ring_rst_n release is taken up by rst_sync, so it has no hold relation
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ============================================================================
