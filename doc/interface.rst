@@ -287,9 +287,11 @@ A run is started by loading MBIST_CTRL and shifting in a 1, which the TAP
 takes at Update-DR. The core starts a run on a rise of the synchronized start
 bit that follows a low level seen since its last reset. To start another run
 the bit must be cleared and set again. The sequence of a run is in
-*Chives-DBF Specification*, section 6.4. March C- takes 2,560 core cycles after
-the drain, about 2.4 us. Completion is seen as done in MBIST_STATUS or as
-``bist_done`` in STATUS.
+*Chives-DBF Specification*, section 6.4. March C- takes 2,560 core cycles, one
+memory operation in each. When the drain ends with a beam beat that moves at
+edge ``D``, done is set at edge ``D + 2,564``, and a load word offered from
+then on moves at edge ``D + 2,566``, about 2.4 us later. Completion is seen as
+done in MBIST_STATUS or as ``bist_done`` in STATUS.
 
 
 6 Where requests meet
