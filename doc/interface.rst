@@ -289,9 +289,9 @@ bit that follows a low level seen since its last reset. To start another run
 the bit must be cleared and set again. The sequence of a run is in
 *Chives-DBF Specification*, section 6.4. March C- takes 2,560 core cycles, one
 memory operation in each. When the drain ends with a beam beat that moves at
-edge ``D``, done is set at edge ``D + 2,564``, and a load word offered from
-then on moves at edge ``D + 2,566``, about 2.4 us later. Completion is seen as
-done in MBIST_STATUS or as ``bist_done`` in STATUS.
+edge ``D``, a load word offered from then on moves at edge ``D + 2,566``,
+about 2.4 us later. Completion is seen as done in MBIST_STATUS or as
+``bist_done`` in STATUS, after the crossing to their clocks.
 
 
 6 Where requests meet
