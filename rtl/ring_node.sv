@@ -35,6 +35,8 @@ module ring_node (
   // value after its own reset.
   localparam logic [6:0] CONFIG_RESET = {2'b00, SHIFT_RESET, 1'b0};
 
+  logic       idle_seen;
+  logic       accept;
   logic [1:0] position;
   logic       in_valid;
   logic [7:0] in_data;
@@ -67,18 +69,24 @@ module ring_node (
   // Byte pipeline
   // ==========================================================================
 
+  // After a reset the node waits for ring_in_valid low, so the tail of a
+  // frame cut by the reset is neither executed nor forwarded
+  assign accept = ring_in_valid & idle_seen;
+
   // Input stage and byte position
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      idle_seen   <= 1'b0;
       position    <= 2'd0;
       in_valid    <= 1'b0;
       in_data     <= 8'h00;
       in_position <= 2'd0;
     end else begin
-      in_valid    <= ring_in_valid;
+      idle_seen   <= idle_seen | ~ring_in_valid;
+      in_valid    <= accept;
       in_data     <= ring_in_data;
       in_position <= position;
-      if (!ring_in_valid || position == 2'd2) begin
+      if (!accept || position == 2'd2) begin
         position <= 2'd0;
       end else begin
         position <= position + 2'd1;
