@@ -83,21 +83,21 @@ module mbist_ctrl #(
   // March sequence
   // ==========================================================================
 
-  function automatic logic op_write(input logic [2:0] el, input logic sec);
-    op_write = (el == 3'd0) || (sec && el != LAST_ELEMENT);
+  function automatic logic op_write(input logic [2:0] number, input logic second_op);
+    op_write = (number == 3'd0) || (second_op && number != LAST_ELEMENT);
   endfunction
 
   // Write data for writes, expected data for reads
-  function automatic logic op_value(input logic [2:0] el, input logic sec);
-    if (op_write(el, sec)) begin
-      op_value = (el == 3'd1) || (el == 3'd3);
+  function automatic logic op_value(input logic [2:0] number, input logic second_op);
+    if (op_write(number, second_op)) begin
+      op_value = (number == 3'd1) || (number == 3'd3);
     end else begin
-      op_value = (el == 3'd2) || (el == 3'd4);
+      op_value = (number == 3'd2) || (number == 3'd4);
     end
   endfunction
 
-  function automatic logic [7:0] first_address(input logic [2:0] el);
-    first_address = (el == 3'd3 || el == 3'd4) ? 8'hFF : 8'h00;
+  function automatic logic [7:0] first_address(input logic [2:0] number);
+    first_address = (number == 3'd3 || number == 3'd4) ? 8'hFF : 8'h00;
   endfunction
 
   assign single     = (element == 3'd0) || (element == LAST_ELEMENT);
