@@ -20,6 +20,7 @@ layout first pass     GDS             +17.9      0        +4.7       0          
 power grid sized      GDS             +21.0      0        +7.0       0            0      7,451       power_grid_and_channel.rst
 synthesis lanes       synthesis       -57 est.   n/a      n/a        n/a          n/a    6,667       synthesis_lanes.rst
 placement, 4 lanes    detailed place  +16.6      0        -6.4       n/a          n/a    7,686       synthesis_lanes.rst
+placement, SLVT       detailed place  +24.2      0        -6.3       n/a          n/a    7,543       synthesis_lanes.rst
 equivalence check     global place    n/a        n/a      n/a        n/a          n/a    n/a         equivalence_check.rst
 layout at a7abbb1     GDS             +23.4      0        +7.2       0            0      8,072       layout_head_netlist.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

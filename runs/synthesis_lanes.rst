@@ -75,8 +75,8 @@ LVT and RVT, high effort  43,161          -91 ps             0
 ========================  ==============  =================  ==========
 
 The first layout pass met timing with LVT and RVT from synthesis and SLVT
-cells added by repair alone (3,516 of 52,922 cells), so synthesis stays on
-LVT and RVT until a layout of this netlist shows otherwise.
+cells added by repair alone (3,516 of 52,922 cells). The choice between the
+first two settings was then made by placement, in section 4.
 
 3 Placement at four lanes
 =========================
@@ -88,17 +88,17 @@ SS with ideal clocks, from ``constraints/flow.sdc`` for repair and from the
 mode files for the figures below.
 
 ==========================  ==========
-Figure                      Value
+Figure                       Value
 ==========================  ==========
-Placed cells with taps      50,697
+Placed cells with taps       50,697
 Tap cells                   3,586
 Flops                       9,388
 Buffers                     961
 SLVT cells                  2,824
-Cell area um2               7,686
-Setup WNS, func and mbist   +16.6 ps
+Cell area um2                7,686
+Setup WNS, func and mbist    +16.6 ps
 Setup TNS, func and mbist   0
-Hold WNS, before the tree   -6.4 ps
+Hold WNS, before the tree    -6.4 ps
 ==========================  ==========
 
 Every one of the worst core_clk paths runs from the product registers of a
@@ -109,7 +109,30 @@ if the routed design misses. The placed count with the cells that the tree,
 hold repair and routing add (7.6% of area in the first pass) comes to about
 53,000 to 55,000, which keeps four lanes as the lane count nearest the plan.
 
-4 Not checked
+4 Threshold flavours
+====================
+
+The same export of commit c13929b was placed a second time from a netlist
+synthesized with SLVT cells as well. Both placements are compared below.
+
+==========================  ===========  =================
+Figure                      LVT and RVT  LVT, RVT and SLVT
+==========================  ===========  =================
+Synthesized cells           44,602       43,060
+Placed cells with taps      50,697       49,540
+Cell area um2               7,686        7,543
+SLVT share of placed cells  5.6%         9.3%
+Setup WNS, func and mbist   +16.6 ps     +24.2 ps
+Hold WNS, before the tree   -6.4 ps      -6.3 ps
+==========================  ===========  =================
+
+The worst path stays in the MAC accumulate (``prod_index`` into ``acc_i``)
+and gains 7.6 ps, with fewer cells and less area. The SLVT share stays far
+below the specification's 35%, so synthesis now maps to all three flavours.
+The leakage of the added SLVT cells is not judged here and is part of the
+power analysis.
+
+5 Not checked
 =============
 
 The cell counts at three, five and six lanes were not placed. Hold is not
