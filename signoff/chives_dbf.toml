@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/chives_dbf/synth.v"
-def   = "build/chives_dbf/6_final.def"
-gds   = "build/chives_dbf/6_final.gds"
+def   = "build/chives_dbf/7_1_fill.def"
+gds   = "build/chives_dbf/7_2_gds.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
