@@ -29,6 +29,13 @@ PNR          = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 SIM = poppy sim
 
+# The project's own simulations run in four states on one pinned core.
+# Cell timing is off because the kit's cell models carry zero delays.
+SIM_CPUS ?= 5
+
+# $(call simulate,TOP,FILE_LISTS,PLUSARGS)
+simulate = taskset -c $(SIM_CPUS) $(SIM) -nospecify --threads 1 --top $1 $(addprefix -f ,$2) $3
+
 # ============================================================================
 # Synthesis
 # ============================================================================
