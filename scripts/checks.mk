@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# checks.mk - own checks of the final netlist and layout
+# ----------------------------------------------------------------------------
+# Included by the top Makefile after the layout stages. The checks read the
+# files that the flow leaves and never build them, so a missing file stops a
+# check instead of starting a layout run.
+
+FINAL_NETLIST  ?= $(BUILD)/7_1_fill.v
+FINAL_DB       ?= $(BUILD)/7_1_fill.odb
+SCAN_REPORT    ?= $(BUILD)/reports/scan_chains.txt
+BUMPS_TOML     ?= signoff/$(DESIGN).bumps.toml
+TARGET_SDCS    ?= $(sort $(wildcard constraints/*.sdc))
+CHECKS_DIR     ?= $(BUILD)/checks
+CHECK_SECONDS  ?= 900
+RESET_PLUSARGS ?=
+CHECK_CPUS     ?= $(SIM_CPUS)
+
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+SEQ_MODEL      := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS    := $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                  $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  $(CELL_MODEL_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                  $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                  $(SEQ_MODEL) \
+                  $(CELL_MODEL_DIR)/empty.v
+SRAM_MODELS    := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
+
+# ============================================================================
+# Bench runner
+# ============================================================================
+
+# $(call run_bench,TOP,FILE_LISTS,PLUSARGS,LOG,WORD)
+# A run passes only when the simulator ends cleanly, the bench printed
+# "WORD PASS" and no line holds "WORD FAIL". A time-out is a failure.
+define run_bench
+	@status=0; \
+	timeout $(CHECK_SECONDS) $(call simulate,$1,$2,$3) > $4 2>&1 || status=$$?; \
+	grep -E '^($5|$(shell echo $5 | tr A-Z a-z))[ :]' $4 || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^$5 PASS' $4 || grep -q '$5 FAIL' $4; then \
+	  echo "$1: FAIL (exit $$status, log $4)"; exit 1; \
+	fi
+endef
+
+# The kit's models exist for RVT cells only, so the simulated copy of the
+# netlist names the RVT twin of every cell
+$(CHECKS_DIR)/netlist.v: $(FINAL_NETLIST) scripts/sim_netlist.py
+	@mkdir -p $(@D)
+	@python3 scripts/sim_netlist.py $(DESIGN) $< $@
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+
+.PHONY: scan-shift
+scan-shift: $(CHECKS_DIR)/netlist.v $(SCAN_REPORT) tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_lengths.py $(SCAN_REPORT) $(SCAN_DIR)/lengths.f
+	@printf '%s\n' tb/scan_shift_tb.sv $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(CELL_MODELS) > $(SCAN_DIR)/files.f
+	$(call run_bench,scan_shift_tb,$(SCAN_DIR)/files.f $(SCAN_DIR)/lengths.f,,$(SCAN_DIR)/shift.log,SCAN)
+
+# A chain cut in the middle, a report one flop off, and a report line that
+# is not understood must each fail
+CHECKS_TOP     := $(firstword $(MAKEFILE_LIST))
+
+SCAN_TEST_DIR := $(CHECKS_DIR)/test_scan_shift
+
+.PHONY: test-scan-shift
+test-scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(SCAN_TEST_DIR)
+	@python3 tests/cases/scan_shift/cut_chain.py $(FINAL_NETLIST) $(SCAN_TEST_DIR)/cut.v 4000
+	@bash scripts/expect_fail.sh cut_chain 'SCAN FAIL chain' $(SCAN_TEST_DIR)/cut/scan_shift/shift.log \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) scan-shift FINAL_NETLIST=$(SCAN_TEST_DIR)/cut.v CHECKS_DIR=$(SCAN_TEST_DIR)/cut
+	@awk '$$1 == 3 { $$3 += 1 } { print }' $(SCAN_REPORT) > $(SCAN_TEST_DIR)/long_report.txt
+	@bash scripts/expect_fail.sh long_report 'SCAN FAIL chain 3: [0-9]* flops, the scan report gives' \
+	  $(SCAN_TEST_DIR)/long/scan_shift/shift.log \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) scan-shift SCAN_REPORT=$(SCAN_TEST_DIR)/long_report.txt CHECKS_DIR=$(SCAN_TEST_DIR)/long
+	@{ cat $(SCAN_REPORT); echo '9      tap_tck   57'; } > $(SCAN_TEST_DIR)/extra_report.txt
+	@bash scripts/expect_fail.sh extra_report 'chain 9 unexpected' $(SCAN_TEST_DIR)/extra.out \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) scan-shift SCAN_REPORT=$(SCAN_TEST_DIR)/extra_report.txt CHECKS_DIR=$(SCAN_TEST_DIR)/extra
+
+# ============================================================================
+# Known control outputs after reset
+# ============================================================================
+
+RESET_DIR := $(CHECKS_DIR)/reset_known
+
+$(RESET_DIR)/rtl.f: $(RTL) $(SRAM_MODELS) tb/reset_known_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' tb/reset_known_tb.sv $(RTL) $(SRAM_MODELS) $(SEQ_MODEL) > $@
+
+$(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) tb/reset_known_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' tb/reset_known_tb.sv $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(CELL_MODELS) > $@
+
+.PHONY: reset-known reset-known-rtl reset-known-netlist
+reset-known: reset-known-rtl reset-known-netlist
+
+reset-known-rtl: $(RESET_DIR)/rtl.f
+	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS),$(RESET_DIR)/rtl.log,RESET)
+
+reset-known-netlist: $(RESET_DIR)/netlist.f
+	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS),$(RESET_DIR)/netlist.log,RESET)
+
+# An input left unknown on the RTL, and the TAP reset left out on the
+# netlist, must each fail on the output behind it
+RESET_TEST_DIR := $(CHECKS_DIR)/test_reset_known
+
+.PHONY: test-reset-known
+test-reset-known: $(FINAL_NETLIST)
+	@bash scripts/expect_fail.sh input_unknown 'RESET FAIL ring_out_valid' $(RESET_TEST_DIR)/input/reset_known/rtl.log \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) reset-known-rtl RESET_PLUSARGS=+leave_x=ring_in_valid CHECKS_DIR=$(RESET_TEST_DIR)/input
+	@bash scripts/expect_fail.sh tap_reset_left_out 'RESET FAIL tap_tdo_en' $(RESET_TEST_DIR)/tap/reset_known/netlist.log \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) reset-known-netlist RESET_PLUSARGS=+skip_reset=tap CHECKS_DIR=$(RESET_TEST_DIR)/tap
+
+# ============================================================================
+# Targets read from the layout
+# ============================================================================
+
+.PHONY: check-targets
+check-targets test-check-targets: PNR_THREADS = 1
+
+check-targets: scripts/check_targets.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	CHECK_DB=$(FINAL_DB) CHECK_BUMPS=$(BUMPS_TOML) CHECK_SDCS='$(TARGET_SDCS)' \
+	  timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(PNR) scripts/check_targets.tcl \
+	  > $(CHECKS_DIR)/check_targets.log 2>&1 || status=$$?; \
+	grep -E '^(pass|info|FAIL|check_targets)' $(CHECKS_DIR)/check_targets.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^check_targets: PASS' $(CHECKS_DIR)/check_targets.log; then \
+	  echo "check-targets: FAIL (exit $$status, log $(CHECKS_DIR)/check_targets.log)"; exit 1; \
+	fi
+
+# A layout off the 2:1 grid, one with SLVT cells only, wrong bump files,
+# an SDC with a clock-path slew limit and a missing database must each fail
+.PHONY: test-check-targets
+test-check-targets:
+	@bash tests/cases/check_targets/run.sh "timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(PNR)" \
+	  $(FINAL_DB) $(BUMPS_TOML) '$(TARGET_SDCS)' $(CHECKS_DIR)/test_check_targets
+
+# ============================================================================
+# All own checks
+# ============================================================================
+
+.PHONY: own-checks test-own-checks
+own-checks: scan-shift reset-known check-targets
+test-own-checks: test-scan-shift test-reset-known test-check-targets
