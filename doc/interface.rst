@@ -252,7 +252,8 @@ rounded with either value. SHIFT should be changed while no beat is in flight.
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads ``0001``, and Test-Logic-Reset or ``tap_trst_n`` selects IDCODE.
+loads ``0001``, and Test-Logic-Reset or ``tap_trst_n`` selects IDCODE and
+clears the BIST start bit.
 ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tap_tck``, and
 ``tap_tdo_en`` is high in Shift-IR and Shift-DR only. Data registers shift
 least significant bit first. The instructions are below.
@@ -350,13 +351,14 @@ testbench must accept both.
      - The write takes effect in the ring register. The core takes the ring's
        current CTRL and SHIFT within 6 ``ring_clk`` cycles after the core
        reset ends, and enable is 0 in the core until then. A clear request
-       written during the core reset has no further effect, since the reset
-       has cleared both flags.
+       written during the core reset acts once on the first transfer after
+       the release, and the reset has already cleared both flags.
    * - Ring write against a ring reset
      - A frame cut by ``ring_rst_n`` is lost, and a node forwards none of it.
-       After release the registers hold their reset values, which reach the
-       core within 6 ``ring_clk`` cycles. Until then the core keeps the values
-       it had.
+       A clear request not yet delivered to the core is dropped. After
+       release the registers hold their reset values, which reach the core
+       within 6 ``ring_clk`` cycles. Until then the core keeps the values it
+       had.
    * - Two ring writes to one register
      - The core converges to the last value written. Values between can be
        skipped.
