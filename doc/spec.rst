@@ -481,8 +481,9 @@ data while it changes. Two ``ring_clk`` edges, the ring's capture and the
 acknowledge's two ``core_clk`` edges take at most about 22 ns, and the minimum
 of 40 ns leaves margin. The same length lets the BIST start synchronizer and
 the two bus stages, which have no reset, fill with known values. The ring
-reset only needs its own synchronizer, because the core receives within three
-``core_clk`` cycles. ``tap_trst_n`` acts on the TAP flops directly, and its
+reset must last until the ring's dropped request has reached the core and the
+core's acknowledge has come back, which two ``ring_clk`` cycles and the
+release through ``rst_sync`` cover. ``tap_trst_n`` acts on the TAP flops directly, and its
 release is timed like ``tap_tms``, at most 9 ns after a rising edge of
 ``tap_tck``.
 
