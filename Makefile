@@ -126,8 +126,15 @@ CI_OUT    ?= build/signoff
 # Each step stops the run when it fails: the bench, the flow through global
 # placement with stitched chains, equivalence of that netlist with the RTL,
 # the early sign-off on the placed DEF, then the floorplan and scan checks.
+# Reference model: self-test, vectors as generated, weight error
+.PHONY: model-check
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	python3 model/check_error.py
+
 .PHONY: ci
-ci:
+ci: model-check
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory eqcheck
