@@ -86,6 +86,7 @@ export PLATFORM_DIR SYNTH_NETLIST FLOW_SDC
 export FLOW_BUILD := $(BUILD)
 
 include flow/flow.mk
+include scripts/checks.mk
 
 
 # ============================================================================
@@ -140,3 +141,19 @@ ci: model-check
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+# The whole layout to GDS, the sign-off run, then the own checks. The checks
+# run even when sign-off is open or fails, and make fails if any step failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks test-own-checks || status=1; \
+	exit $$status

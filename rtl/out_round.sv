@@ -122,7 +122,8 @@ module out_round
 
   // Gated like the ready outputs, so no beam moves while the core is in reset
   assign bm_valid = (buffer_empty ? round_valid : 1'b1) & rst_n;
-  assign bm_first = buffer_empty ? round_first : entry[read_ptr][WORD_W-1];
+  // The first flag is held low without a beat, so it is known from reset on
+  assign bm_first = bm_valid & (buffer_empty ? round_first : entry[read_ptr][WORD_W-1]);
   assign bm_data  = buffer_empty ? round_data : entry[read_ptr][WORD_W-2:0];
   assign bm_pop   = bm_valid & bm_ready;
 
