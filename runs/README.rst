@@ -23,4 +23,5 @@ placement, 4 lanes    detailed place  +16.6      0        -6.4       n/a        
 placement, SLVT       detailed place  +24.2      0        -6.3       n/a          n/a    7,543       synthesis_lanes.rst
 equivalence check     global place    n/a        n/a      n/a        n/a          n/a    n/a         equivalence_check.rst
 layout at a7abbb1     GDS             +23.4      0        +7.2       0            0      8,072       layout_head_netlist.rst
+layout checks, M7     GDS             +16.5      0        +4.6       0            0      8,128       layout_signoff_checks.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

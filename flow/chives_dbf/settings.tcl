@@ -39,7 +39,7 @@ set place_seed             1
 set slew_margin            10
 set cap_margin             10
 set setup_margin           0
-set hold_margin            10
+set hold_margin            15
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -54,12 +54,13 @@ set bump_feed_points       3
 
 # Sized from drop estimates on the first placed design: every layer above
 # M4 was widened or tightened, M6 least because the bus needs its tracks
-# in the channel (straps take 16% of them).
+# in the channel (straps take 16% of them). M7 straps stay at 0.544 um and
+# come closer instead, since the deck allows M7 no wider than 0.64 um.
 # layer  width  spacing  pitch  offset
 set grid_straps {
   M5     0.120  0.072    2.160  0.300
   M6     0.288  0.096    4.320  0.513
-  M7     1.088  0.320    5.400  1.000
+  M7     0.544  0.806    2.700  1.000
   M8     2.000  1.200    6.400  2.000
 }
 
