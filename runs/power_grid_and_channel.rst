@@ -43,7 +43,7 @@ straps at a 6.25 um pair pitch) the routed design gave 2.9% on VDD and
 power of about 3 mW enters through a small pin area. Its M5 macro straps
 were halved to a 2.16 um pitch.
 
-The final grid on the routed design gave the figures below.
+The sized grid on the routed design gave the figures below.
 
 =====================================  ==========  ==========
 Point                                  VDD         VSS
@@ -53,10 +53,12 @@ Worst standard cell                    15.2 mV     13.2 mV
 Share of the 0.7 V supply              2.30%       1.89%
 =====================================  ==========  ==========
 
-2 Final grid
-============
+2 Grid after sizing
+===================
 
-The grid is in ``flow/chives_dbf/settings.tcl``. Its straps are below.
+The grid is in ``flow/chives_dbf/settings.tcl``. Its straps after this run
+are below. The M7 straps were later narrowed to 0.544 um at a 2.7 um pitch
+for the deck's width limit (layout_signoff_checks.rst).
 Each layer pair is joined by the kit's via arrays, M6 to M7 at a 78 nm cut
 pitch and M8 to M9 at 114 nm.
 
@@ -79,7 +81,7 @@ M9     vertical        2.000        6.25       one pair centred on each bump
 vertical cut through the routed DEF between the bank edges (y = 43.1 to
 70.8 um). The narrowest part of the channel lies between the set 1 banks and
 the step memories. The figures below are from the routed design with the
-final grid.
+sized grid.
 
 ======  ==========  ==========  ==========  ==========
 Cut x   M2 used     M4 used     M6 used     M6 straps
