@@ -169,6 +169,15 @@ $(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb scripts/check_floo
 	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/check_floorplan.log > $@
 	@cat $@
 
+# The same check on the filled layout, with every cell held to the keep-outs
+$(BUILD)/reports/check_layout.txt: $(BUILD)/7_1_fill.odb scripts/check_floorplan.tcl $(FLOW_LIB)
+	@mkdir -p $(dir $@)
+	@CHECK_ODB=$(BUILD)/7_1_fill.odb CHECK_LEGAL=1 taskset -c $(FLOW_CPUS) $(PNR) scripts/check_floorplan.tcl \
+	  > $(BUILD)/logs/check_layout.log 2>&1 \
+	  || { grep -E '^(pass|FAIL|check_floorplan|Error)' $(BUILD)/logs/check_layout.log; exit 1; }
+	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/check_layout.log > $@
+	@cat $@
+
 # The bad floorplans of tests/cases/check_floorplan must each fail the check
 .PHONY: test-check-floorplan
 test-check-floorplan: $(BUILD)/4_1_gplace.odb
@@ -183,7 +192,7 @@ $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: floorplan pdn bumps place-global place place-timing cts groute route route-timing fill gds flow-ci check-floorplan picture
+.PHONY: floorplan pdn bumps place-global place place-timing cts groute route route-timing fill gds flow-ci check-floorplan check-layout picture
 floorplan:       $(BUILD)/2_floorplan.odb
 pdn:             $(BUILD)/3_pdn.odb
 bumps:           $(BUMPS_FILE)
@@ -197,5 +206,6 @@ route-timing:    $(foreach mode,func mbist shift,$(BUILD)/reports/6_2_droute_$(m
 fill:            $(BUILD)/7_1_fill.odb
 gds:             $(BUILD)/7_2_gds.gds
 check-floorplan: $(BUILD)/reports/check_floorplan.txt
+check-layout:    $(BUILD)/reports/check_layout.txt
 flow-ci:         place-global check-floorplan
 picture:         $(PICTURE)
