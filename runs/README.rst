@@ -24,4 +24,7 @@ placement, SLVT       detailed place  +24.2      0        -6.3       n/a        
 equivalence check     global place    n/a        n/a      n/a        n/a          n/a    n/a         equivalence_check.rst
 layout at a7abbb1     GDS             +23.4      0        +7.2       0            0      8,072       layout_head_netlist.rst
 layout checks, M7     GDS             +16.5      0        +4.6       0            0      8,128       layout_signoff_checks.rst
+scan shift 4a290e4    GDS             n/a        n/a      n/a        0            0      7,963       scan_shift.rst
+reset known 4a290e4   GDS             n/a        n/a      n/a        0            0      7,963       reset_known.rst
+targets 4a290e4       GDS             n/a        n/a      n/a        0            0      7,963       layout_targets.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
