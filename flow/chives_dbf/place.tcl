@@ -13,7 +13,9 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------
 
-# Also gives scan_en and the other wide nets their buffer trees
+# Every port gets a buffer of its own, so that no port meets logic
+# directly. Repair then gives scan_en and the other wide nets their trees.
+buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
