@@ -27,4 +27,5 @@ layout checks, M7     GDS             +16.5      0        +4.6       0          
 scan shift 4a290e4    GDS             n/a        n/a      n/a        0            0      7,963       scan_shift.rst
 reset known 4a290e4   GDS             n/a        n/a      n/a        0            0      7,963       reset_known.rst
 targets 4a290e4       GDS             n/a        n/a      n/a        0            0      7,963       layout_targets.rst
+own checks 72d05d2    GDS             n/a        n/a      n/a        0            0      8,061       reset_known.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

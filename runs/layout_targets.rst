@@ -53,7 +53,16 @@ of 12 macros over a core of 28,490 um2. The check prints:
   check_targets: PASS
 
 The SLVT share was 6.4% on a layout of the earlier LVT and RVT netlist,
-and is 11.5% now that synthesis maps to SLVT cells as well.
+and is 11.5% now that synthesis maps to SLVT cells as well. A second scratch
+layout, of commit 72d05d2 with its hold repair margin of 15 ps, gave the
+figures below, and the check passed again.
+
+=======  =====================  ===========  ===============
+Commit   SLVT                   Utilization  Cells with taps
+=======  =====================  ===========  ===============
+4a290e4  6,180 of 53,944 11.5%  48.9%        7,963 um2
+72d05d2  5,646 of 55,452 10.2%  49.2%        8,061 um2
+=======  =====================  ===========  ===============
 
 3 Bad inputs
 ============

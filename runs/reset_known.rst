@@ -1,14 +1,15 @@
-=====================================================
-Control outputs after reset, RTL and netlist, 4a290e4
-=====================================================
+==============================================
+Control outputs after reset, RTL and netlist
+==============================================
 
 The block's control outputs were watched for unknown values after reset in a
 four-state simulation of the RTL and of the routed netlist (``make
-reset-known``). Both runs fail on ``bm_first``, which stays unknown after the
-power-up reset until the first beam leaves. Every other control output stays
-known. The RTL is that of commit 4a290e4, and the netlist is ``7_1_fill.v``
-of the scratch layout of the same commit that is described in
-scan_shift.rst.
+reset-known``). At commit 4a290e4 both runs failed on ``bm_first``, which
+stayed unknown after the power-up reset until the first beam left, and every
+other control output stayed known. Commit ded6335 holds ``bm_first`` low
+without a beat, and both runs pass at commit 72d05d2. The netlists are
+``7_1_fill.v`` of scratch layouts that ``make gds`` built from clean exports
+of the two commits (scan_shift.rst describes the first).
 
 1 Method
 ========
@@ -32,8 +33,9 @@ cell models without timing and the SRAM models in tb/models.
 2 Results
 =========
 
-The outcome for each output is below. The traffic reached every output: 2
-set loads, 212 beam beats and 109 TCK cycles with ``tap_tdo_en`` high.
+The outcome for each output at 4a290e4 is below. The traffic reached every
+output: 2 set loads, 212 beam beats and 109 TCK cycles with ``tap_tdo_en``
+high.
 
 ==================  ===========================  ===========================
 Output              RTL                          Netlist
@@ -61,16 +63,32 @@ The cause is in out_round.sv. While the output buffer is empty, ``bm_first``
 is taken from ``round_first``, which has no reset and is loaded through the
 gated clock of the rounding register only when a beam sum arrives.
 ``bm_valid`` is low in that time, but an unknown ``bm_first`` spreads
-through a receiver's logic in a four-state run of the chip. The fix belongs
-to the RTL (a reset of ``round_first``, or ``bm_first`` qualified by
-``bm_valid``) and is not made here. The check stays a listed miss until it
-passes.
+through a receiver's logic in a four-state run of the chip.
 
-3 Bad inputs
+3 Fix
+=====
+
+Commit ded6335 drives ``bm_first`` as ``bm_valid`` and the flag of the beat
+on offer, so it is low whenever no beat is offered. The runs before and
+after are below.
+
+=======  ======================  ================================  =========
+Commit   Design                  bm_first                          Verdict
+=======  ======================  ================================  =========
+4a290e4  RTL                     unknown, 42.4 to 1,192.7 ns       fail
+4a290e4  routed netlist          unknown, 42.4 to 1,192.7 ns       fail
+72d05d2  RTL                     known                             pass
+72d05d2  routed netlist          known                             pass
+=======  ======================  ================================  =========
+
+The traffic of the runs at 72d05d2 reached the outputs as before, and each
+log ends with ``RESET PASS``.
+
+4 Bad inputs
 ============
 
-Each bad input below made the check fail on the output behind it
-(``make test-reset-known``).
+Each bad input below made the check fail on the output behind it, at both
+commits (``make test-reset-known``).
 
 ==================  =====================================  ====================================
 Case                Input                                  Result
@@ -86,7 +104,7 @@ statement takes its default branch, Test-Logic-Reset, for an unknown state,
 so the TAP is known after the first TCK edge and the RTL run passes
 ``tap_tdo_en`` without the reset.
 
-4 Not checked
+5 Not checked
 =============
 
 The run covers functional mode with one traffic pattern. No BIST run is
