@@ -135,7 +135,7 @@ model-check:
 	python3 model/check_error.py
 
 .PHONY: ci
-ci: model-check
+ci: model-check reset-known-rtl
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory eqcheck
