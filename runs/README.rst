@@ -28,4 +28,5 @@ scan shift 4a290e4    GDS             n/a        n/a      n/a        0          
 reset known 4a290e4   GDS             n/a        n/a      n/a        0            0      7,963       reset_known.rst
 targets 4a290e4       GDS             n/a        n/a      n/a        0            0      7,963       layout_targets.rst
 own checks 72d05d2    GDS             n/a        n/a      n/a        0            0      8,061       reset_known.rst
+port buffers          GDS             +18.3      0        +4.8       0            0      8,157       layout_signoff_checks.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

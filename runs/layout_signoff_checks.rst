@@ -57,8 +57,38 @@ pins and 2,163 buffers in series), so the margin costs area far beyond the
 functional paths. The flow now repairs hold to 15 ps. Cell counts include
 the 3,586 taps.
 
-3 Not checked
+3 Sign-off timing
+=================
+
+The same layout at a hold margin of 15 ps was then run through sign-off's
+slack, electrical, clocks, corners and parasitics checks. Slack, clocks,
+corners and parasitics passed, with a setup slack of +23.8 ps and a hold
+slack of +6.3 ps over all modes and corners. Electrical failed on ports
+that meet logic directly.
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 204 s
+           fail port_buffers: 15 ports meet logic with no buffer or pad between: bm_ready, bm_valid, ld_valid, ring_in_data[0], ring_in_data[2] and 10 more
+   PASS  slack        72 of 72 items passed, 205 s
+   PASS  clocks       33 of 33 items passed, 786 s
+   figures: period_ns=0.941 setup_slack_ns=0.023822 hold_slack_ns=0.006324
+
+The placement stage now puts a buffer on every port before repair. The
+layout from that flow (commit 945b961) routed without a violation, with
++10.5 ps of setup and +6.0 ps of hold in the flow's own timing, and passed
+the floorplan check on the filled database. Sign-off then gave the lines
+below.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 178 s
+   PASS  slack        72 of 72 items passed, 179 s
+   figures: period_ns=0.941 setup_slack_ns=0.018316 hold_slack_ns=0.004768
+
+4 Not checked
 =============
 
 LVS was not run again on the final grid. DRC covered a fifth of the die's
-windows. Timing, power and drop were not judged by sign-off in these runs.
+windows. Clocks, corners and parasitics were not run again after the port
+buffers. Power and drop were not judged by sign-off in these runs.
