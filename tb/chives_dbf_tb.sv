@@ -30,10 +30,8 @@ module chives_dbf_tb;
   // ring_clk cycles from a write's byte 2 to its use in the core
   localparam int RING_TRANSFER_CYCLES = 6;
 
-  // March C- on 256 words, and the cycles allowed around it for the end of
-  // the drain, the load abort and the done flag
-  localparam int MARCH_CYCLES = 2560;
-  localparam int MARCH_SLACK  = 16;
+  // Edges from the last beam of the BIST drain to the first load word
+  localparam int BIST_RUN_EDGES = 2566;
 
   localparam logic [31:0] IDCODE = 32'h0DB4_0001;
 
@@ -349,6 +347,10 @@ module chives_dbf_tb;
   int     smp_stop_serial;
   longint last_sample_move;
   longint last_load_done;
+  bit     step_moved_now;
+  int     load_words_moved;
+  longint pair_sample_edge;
+  longint pair_load_edge;
   longint last_beam_move;
   longint ld_ready_rise;
   bit     ld_ready_before;
@@ -462,15 +464,24 @@ module chives_dbf_tb;
       ld_ready_rise = cycle;
     ld_ready_before = (ld_ready === 1'b1);
 
+    // Step words and sample beats never share a ready cycle
+    step_moved_now = 1'b0;
+    if (!reset_now && load_word >= CKPT_WORDS && ld_ready === 1'b1 && smp_ready === 1'b1)
+      fail($sformatf("ld_ready for step word %0d and smp_ready high in one cycle", load_word));
+
     // Load words
     if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
       load_item_t item;
+      step_moved_now = (load_word >= CKPT_WORDS);
+      load_words_moved++;
       if (reset_now)
         fail("load word moved while core_rst_n was asserted");
       if (ld_queue.size() > 0) begin
         item = ld_queue.pop_front();
         if (item.closing)
           loads_done++;
+        if (item.pair)
+          pair_load_edge = cycle;
       end
       if (swap_pending)
         fail("load word accepted while a swap is pending");
@@ -498,8 +509,12 @@ module chives_dbf_tb;
       if (last_sample_move > 0 && !last_discarded && cycle - last_sample_move < SLOTS)
         fail($sformatf("sample beats moved %0d edges apart, fewer than SLOTS",
                        cycle - last_sample_move));
+      if (step_moved_now)
+        fail("a step word and a sample beat moved on one edge");
       item = smp_queue.pop_front();
       samples_moved++;
+      if (item.pair)
+        pair_sample_edge = cycle;
       last_sample_move = cycle;
       last_moved_serial = item.serial;
       if (item.first && swap_pending && last_load_done != cycle)
@@ -574,23 +589,18 @@ module chives_dbf_tb;
       endcase
     end
 
-    // Pair of a last load word and a first sample, moved on one edge
+    // Last load word and a first sample, offered in one cycle
     pair_head = !smp_pending && !ld_pending && sample_offerable() && load_offerable()
                 && smp_queue[0].pair && ld_queue[0].pair;
     if (pair_head) begin
-      if (smp_ready === 1'b1 && ld_ready === 1'b1) begin
-        smp_valid = 1'b1;
-        smp_first = smp_queue[0].first;
-        smp_data = smp_queue[0].data;
-        smp_pending = 1'b1;
-        ld_valid = 1'b1;
-        ld_last = ld_queue[0].last;
-        ld_data = ld_queue[0].data;
-        ld_pending = 1'b1;
-      end else begin
-        smp_valid = 1'b0;
-        ld_valid = 1'b0;
-      end
+      smp_valid = 1'b1;
+      smp_first = smp_queue[0].first;
+      smp_data = smp_queue[0].data;
+      smp_pending = 1'b1;
+      ld_valid = 1'b1;
+      ld_last = ld_queue[0].last;
+      ld_data = ld_queue[0].data;
+      ld_pending = 1'b1;
     end else begin
 
       // Samples
@@ -675,8 +685,8 @@ module chives_dbf_tb;
 
   // Samples from..to-1 of case c with the loads that take effect in them.
   // early_gate moves a load's gate one sample ahead, so that the sample
-  // before a swap runs back to back with it. pair_load moves that load's
-  // last word on the same edge as the symbol start before its use_index.
+  // before a swap runs back to back with it. pair_load offers that load's
+  // last word in the same cycle as the symbol start before its use.
   task automatic queue_case(int c, int from, int to, int early_gate = -1, int pair_load = -1);
     int gate_at [CASE_SAMPLES_MAX];
     bit pair_at [CASE_SAMPLES_MAX];
@@ -1184,7 +1194,16 @@ module chives_dbf_tb;
     bm_ready_mode = 0;
     beam_cycles.delete();
     measure = 1'b1;
-    run_case(CASE_WORKLOAD, 0, case_samples(CASE_WORKLOAD), "workload");
+    set_shift(case_shift(CASE_WORKLOAD));
+
+    // Half of set B's checkpoint words go ahead of the samples, which leaves
+    // enough step windows before set B's symbol at every lane count
+    smp_hold = 1'b1;
+    queue_case(CASE_WORKLOAD, 0, case_samples(CASE_WORKLOAD));
+    wait (load_words_moved >= LOAD_WORDS + CKPT_WORDS / 2);
+    smp_hold = 1'b0;
+    wait_loads("workload");
+    wait_samples("workload");
     measure = 1'b0;
     if (smp_gate_waits > 0)
       fail($sformatf("the workload's set load held the sample stream for %0d cycles, %s",
@@ -1332,18 +1351,20 @@ module chives_dbf_tb;
     ld_gap_percent = 0;
     smp_gap_percent = 0;
 
-    // Last load word and symbol start on one edge; the set waits a symbol
-    queue_case(CASE_WORKLOAD, 0, 300);
-    wait_loads("set A again");
-    wait_samples("set A again");
-    queue_case(CASE_WORKLOAD, 300, 700, -1, 1);
-    wait_loads("same edge", 20000);
-    if (ld_queue.size() > 0) begin
-      fail("same edge: ld_ready and smp_ready were never high together for the last load word");
-      drop_samples();
-      return;
-    end
-    wait_samples("same edge");
+    // Last load word and a symbol start held together while the lanes are
+    // busy: the beat goes first and the set waits for the next symbol start.
+    // Set B's other words go in while the stream pauses after sample 0.
+    queue_case(CASE_WORKLOAD, 0, 700, -1, 1);
+    smp_stop_serial = samples_pushed - 699;
+    wait (ld_queue.size() == 1);
+    smp_stop_serial = 32'h7FFF_FFFF;
+    wait_loads("both offered");
+    wait_samples("both offered");
+    note($sformatf("both offered: sample beat at edge %0d, last load word at edge %0d",
+                   pair_sample_edge, pair_load_edge));
+    if (pair_sample_edge == 0 || pair_load_edge <= pair_sample_edge)
+      fail($sformatf("both offered: the sample beat moved at edge %0d, the last load word at %0d",
+                     pair_sample_edge, pair_load_edge));
   endtask
 
   // ==========================================================================
@@ -1949,10 +1970,9 @@ module chives_dbf_tb;
     wait_bist_done(what);
     if (bm_queue.size() != 0)
       fail($sformatf("%s: %0d beams lost across BIST", what, bm_queue.size()));
-    if (ld_ready_rise - last_beam_move < MARCH_CYCLES
-        || ld_ready_rise - last_beam_move > MARCH_CYCLES + MARCH_SLACK)
-      fail($sformatf("%s: ld_ready back %0d cycles after the drain, March C- takes %0d", what,
-                     ld_ready_rise - last_beam_move, MARCH_CYCLES));
+    if (ld_ready_rise - last_beam_move != BIST_RUN_EDGES)
+      fail($sformatf("%s: a load word can move %0d edges after the drain, expected %0d", what,
+                     ld_ready_rise - last_beam_move, BIST_RUN_EDGES));
     ring_expect_status(8'h6D, 8'h21, what);
     smp_stop_serial = 32'h7FFF_FFFF;
     expect_no_move(200, {what, ": no set valid"});
@@ -2025,6 +2045,10 @@ module chives_dbf_tb;
     smp_stop_serial = 32'h7FFF_FFFF;
     last_sample_move = 0;
     last_load_done = 0;
+    step_moved_now = 1'b0;
+    load_words_moved = 0;
+    pair_sample_edge = 0;
+    pair_load_edge = 0;
     last_beam_move = 0;
     ld_ready_rise = 0;
     ld_ready_before = 1'b0;
