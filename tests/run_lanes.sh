@@ -37,7 +37,12 @@ fi
 mapfile -t rtl < <(field files)
 mapfile -t bench < <(field bench.files)
 bench_top=$(field bench.top)
-cell_models=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+# Kit cells that the RTL instantiates (clock gate, reset synchronizer)
+if [ -n "${CELL_MODELS:-}" ]; then
+  read -r -a cell_models <<< "$CELL_MODELS"
+else
+  cell_models=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+fi
 
 if [ ${#runs[@]} -eq 0 ] || [ ${#rtl[@]} -eq 0 ]; then
   echo "FAIL: no runs or no RTL files in design.json"
@@ -62,7 +67,7 @@ for lanes in $lanes_list; do
   for file in "${rtl[@]}"; do
     [ "$file" = "rtl/chives_pkg.sv" ] || sources+=("$file")
   done
-  sources+=(tb/models/*.sv "${bench[@]}" "$cell_models")
+  sources+=(tb/models/*.sv "${bench[@]}" "${cell_models[@]}")
 
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$jobs" \
        --top-module "$bench_top" --Mdir "$work/obj" -o bench "${sources[@]}" > "$work/build.log" 2>&1; then
