@@ -44,6 +44,9 @@ set_clock_latency 0 [all_clocks]
 # Clock gates come from the clk_gate wrapper only; keep every one of them.
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
+# The reset synchronizers' test bypass is one kit cell; keep it whole.
+set_dont_touch [get_cells -hierarchical *.u_bypass]
+
 # ============================================================================
 # Build and reports
 # ============================================================================
