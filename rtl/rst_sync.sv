@@ -22,7 +22,15 @@ module rst_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin
-  assign rst_n_sync = test_mode ? rst_n : held;
+  // Scan drives the reset straight from the pin. One kit cell forms the bypass,
+  // so synthesis cannot fold the raw pin into the reset logic behind it, where
+  // the crossing check could no longer see that test_mode blocks it. While
+  // rst_n is low, held is cleared, so (test_mode & rst_n) | held is the bypass.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B  (held),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

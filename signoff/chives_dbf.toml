@@ -77,3 +77,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added to the placed netlist"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.meta", "u_core_rst_sync.held"]
+reason = "the core reset asserts at any time and is released through rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_sync.meta", "u_ring_rst_sync.held"]
+reason = "the ring reset asserts at any time and is released through rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_config_cdc.request", "u_ring_node.u_config_cdc.acknowledge",
+          "u_ring_node.u_status_cdc.request", "u_ring_node.u_status_cdc.acknowledge"]
+reason = "toggle request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap_ctrl.mbist_start"]
+reason = "BIST start level from the TAP; its synchronizer has no reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.bist_done", "u_mbist_ctrl.bist_running"]
+reason = "BIST done and running levels into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_config_cdc.held", "u_ring_node.u_config_cdc.held_request"]
+reason = "configuration held in the ring domain, taken when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_status_cdc.held", "u_ring_node.u_status_cdc.held_request"]
+reason = "status held in the core domain, taken when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.bist_fail"]
+reason = "fail flags are stable while done is high and are taken once on the rise of the synchronized done"
