@@ -329,6 +329,11 @@ testbench must accept both.
      - When a free step cycle is also the cycle in which a sample beat can be
        taken, the sample beat is taken and the step word waits. A step word
        is taken in a free cycle only when no sample beat is offered then.
+       Both readies are registered and decided from the cycle before, so
+       when a sample beat and a step word are first offered in the same
+       cycle while the lanes are idle, the step word moves on that edge and
+       the sample beat on a later one. With the last load word this gives
+       the symbol that the sample beat starts the new set.
    * - Load completion with no set active
      - The set becomes active on the ``ld_last`` edge. The first beat after it
        must carry ``smp_first``, or it is discarded (section 3.2).
