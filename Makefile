@@ -127,6 +127,11 @@ CI_OUT    ?= build/signoff
 # Each step stops the run when it fails: the bench, the flow through global
 # placement with stitched chains, equivalence of that netlist with the RTL,
 # the early sign-off on the placed DEF, then the floorplan and scan checks.
+# Bench at 3, 5 and 6 lanes, on a copy of the package under build/lanes
+.PHONY: lanes
+lanes:
+	tests/run_lanes.sh
+
 # Reference model: self-test, vectors as generated, weight error
 .PHONY: model-check
 model-check:
