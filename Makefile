@@ -140,7 +140,7 @@ model-check:
 	python3 model/check_error.py
 
 .PHONY: ci
-ci: model-check reset-known-rtl
+ci: model-check reset-known-rtl sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory eqcheck
@@ -151,12 +151,32 @@ ci: model-check reset-known-rtl
 # Sign-off
 # ============================================================================
 
+# The power analysis adds the specification's figure for each SRAM, so it
+# reads copies of their Liberty files with the kit's power set to zero.
+SRAM_LIB_DIR := build/sram-libs
+SRAM_LIBS    := $(foreach macro,$(MACROS),$(SRAM_LIB_DIR)/$(macro).lib)
+
+$(SRAM_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/sram_power_zero.py
+	@mkdir -p $(dir $@)
+	python3 scripts/sram_power_zero.py $< $@
+
+.PHONY: sram-libs
+sram-libs: $(SRAM_LIBS)
+
+# A cell library has no single cell leakage, so the copier must refuse it
+.PHONY: test-sram-libs
+test-sram-libs:
+	@mkdir -p $(SRAM_LIB_DIR)
+	@if python3 scripts/sram_power_zero.py $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SRAM_LIB_DIR)/bad.lib; then \
+	  echo "test-sram-libs: FAIL, a cell library was copied"; exit 1; \
+	else echo "test-sram-libs: PASS, the cell library was refused"; fi
+
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 # The whole layout to GDS, the sign-off run, then the own checks. The checks
 # run even when sign-off is open or fails, and make fails if any step failed.
 .PHONY: signoff
-signoff:
+signoff: sram-libs
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \

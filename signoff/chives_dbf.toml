@@ -13,13 +13,17 @@ gds   = "build/chives_dbf/7_2_gds.gds"
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's 256x64 model ORs writes and its 64x28 has none
+# The kit's SRAM Liberty charges its own power on top of the specification's
+# figures, so every corner reads a copy with that power set to zero (make sram-libs)
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib   = { slow = "build/sram-libs/fakeram_256x64.lib", typical = "build/sram-libs/fakeram_256x64.lib", fast = "build/sram-libs/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+lib   = { slow = "build/sram-libs/fakeram7_64x28.lib", typical = "build/sram-libs/fakeram7_64x28.lib", fast = "build/sram-libs/fakeram7_64x28.lib" }
 
 # ----------------------------------------------------------------------------
 # Timing modes
