@@ -120,7 +120,7 @@ reason = "configuration held in the ring domain, taken when the synchronized req
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.u_status_cdc.held", "u_ring_node.u_status_cdc.held_request"]
+from   = ["u_ring_node.u_status_cdc.held"]
 reason = "status held in the core domain, taken when the synchronized request differs from the acknowledge"
 
 [[crossing]]
