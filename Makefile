@@ -121,7 +121,7 @@ early: $(FLOW_DEF)
 # Continuous integration
 # ============================================================================
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT    ?= build/signoff
 
 # Each step stops the run when it fails: the bench, the flow through global
