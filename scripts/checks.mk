@@ -88,7 +88,7 @@ RESET_DIR := $(CHECKS_DIR)/reset_known
 
 $(RESET_DIR)/rtl.f: $(RTL) $(SRAM_MODELS) tb/reset_known_tb.sv
 	@mkdir -p $(@D)
-	@printf '%s\n' tb/reset_known_tb.sv $(RTL) $(SRAM_MODELS) $(SEQ_MODEL) > $@
+	@printf '%s\n' tb/reset_known_tb.sv $(RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
 
 $(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) tb/reset_known_tb.sv
 	@mkdir -p $(@D)
