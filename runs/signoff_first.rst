@@ -71,5 +71,12 @@ Static drop, VDD     2.60%       1.10%
 Unlisted crossings   371         0
 ===================  ==========  ==========
 
+In that run the power check's instance table (power/instances.tsv) lists
+every macro with zero internal and leakage power. The 3 mW of each 256x64
+bank and the 1 mW of each 64x28 memory come from the specification's
+figures, and the remaining 0.13 mW of the 28.13 mW is the switching power of
+the nets that the macros drive, which the table charges to them (26 to
+38 uW for a step memory, under 0.3 uW for a bank).
+
 Clock slew, the outline at 52% utilization and the record of the figures in
 runs/signoff.csv were still open after these runs.
