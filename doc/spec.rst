@@ -656,7 +656,11 @@ another.
 The outline is a wide 2:1 rectangle with the pass-through bus along its long
 axis. The die area is set at RTL freeze from 52% utilization, counted as placed
 standard cells (taps included, fill and decap excluded) plus macros, over the
-core. The trial floorplan uses a die of 242 x 121 um.
+core. The east column of bump pads needs a die at least 238 um wide
+(section 11.1), so the outline is frozen at 238 x 119 um, the smallest 2:1
+die that holds the pads. Its core is 27,506 um2, and the routed layout fills
+51.0% of it, a point under the 52% that the outline was to be sized from
+(run record ``outline_freeze.rst``).
 
 The pins are placed by interface as below.
 
@@ -722,7 +726,7 @@ which a core of 238 um width assures.
 Supply comes from package bumps at ``(25 + 50i, 25 + 50j)`` um from the die's
 lower-left corner, VDD where ``i + j`` is even and VSS where it is odd. Each
 bump feeds its straps under an assumed 20 um pad, which must lie inside the
-die. On the trial 242 x 121 um die the bumps are below.
+die. On the 238 x 119 um die the bumps are below.
 
 =========  =========  =========  =========  =========  =========
 y \\ x     25 um      75 um      125 um     175 um     225 um

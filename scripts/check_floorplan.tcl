@@ -50,7 +50,11 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-lassign $utilization_band low high
+if {[flow_env CHECK_LEGAL 1]} {
+  lassign $utilization_band low high
+} else {
+  lassign $placed_band low high
+}
 if {$utilization < $low || $utilization > $high} {
   fault "utilization [format %.1f $utilization]% outside $low to $high%"
 } else {

@@ -17,6 +17,7 @@ cases=(
   "chain_broken|chain 3 does not reach"
   "scan_enable_open|SE is not driven from scan_en"
   "outline_tall|not 2:1"
+  "cells_removed|utilization"
 )
 
 passed=0
