@@ -31,4 +31,5 @@ own checks 72d05d2    GDS             n/a        n/a      n/a        0          
 port buffers          GDS             +18.3      0        +4.8       0            0      8,157       layout_signoff_checks.rst
 sign-off 945b961      sign-off        +25.2      0        +8.4       0            0      7,957       signoff_first.rst
 outline 238 x 119     sign-off part   +16.3      0        +8.1       0            0      8,060       outline_freeze.rst
+SRAM clock leaves     sign-off part   +16.3      0        +8.1       0            0      8,060       clock_sink_slew.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

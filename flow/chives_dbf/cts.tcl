@@ -15,7 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers. Their clock pins leave the net while the tree
-# is built and join the nearest ungated leaf of the register tree after.
+# is built, and each then gets a leaf buffer of its own beside the nearest
+# ungated leaf buffer, fed from the same net. A 25 fF SRAM clock pin on a
+# register leaf slowed that leaf's edges to 88 ps at the typical corner.
 set sram_clocks {}
 foreach macro [insts_of_master fakeram*] {
   set iterm [$macro findITerm clk]
@@ -55,33 +57,53 @@ proc ungated_leaf {net port} {
   return 0
 }
 
-set leaves {}
+# Leaf buffers of ungated register leaves, with their input nets
+set leaf_buffers {}
 foreach inst [insts_of_master SDFH*] {
   set net [[$inst findITerm CLK] getNet]
-  if {[ungated_leaf $net $scan_core_clock]} {
-    lappend leaves [list $net {*}[inst_center $inst]]
+  if {![ungated_leaf $net $scan_core_clock]} {
+    continue
   }
+  set buffer [[net_driver $net] getInst]
+  if {[dict exists $leaf_buffers [$buffer getName]]} {
+    continue
+  }
+  set input [[$buffer findITerm A] getNet]
+  dict set leaf_buffers [$buffer getName] [list $input {*}[inst_center $buffer]]
 }
 
+set sram_master [find_master $cts_sram_buffer]
+set index 0
 foreach {macro original} $sram_clocks {
   set pin [[$macro findITerm clk] getBBox]
-  set macro_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set macro_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+  dict for {name leaf} $leaf_buffers {
+    lassign $leaf input x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $input
+      set best_name $name
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "flow: no ungated leaf of $scan_core_clock for [$macro getName]"
   }
-  [$macro findITerm clk] connect $best
-  puts [format "flow: %-40s clock from %s, %.1f um away" [$macro getName] [$best getName] [um $best_distance]]
+
+  set buffer [odb::dbInst_create [block] $sram_master clkbuf_sram_$index]
+  set net [odb::dbNet_create [block] clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  [$macro findITerm clk] connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "flow: %-40s clock from %s beside %s, %.1f um away" [$macro getName] \
+    [$buffer getName] $best_name [um $best_distance]]
+  incr index
 }
 
 # ----------------------------------------------------------------------

@@ -85,6 +85,7 @@ set cts_root_buffer        BUFx16f_ASAP7_75t_L
 set cts_max_skew           40
 set cts_cluster_size       24
 set cts_cluster_diameter   30
+set cts_sram_buffer        BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Routing
