@@ -742,10 +742,15 @@ so every pad lies inside the die.
 -----------
 
 The grid has M1 rails with M2 followpins, M5 vertical straps joined to the
-banks' M4 pins, M6 horizontal straps, M7 vertical straps, and wide M8 and M9
+macros' M4 pins, M6 horizontal straps, M7 vertical straps, and wide M8 and M9
 straps. The M9 straps run in VDD and VSS pairs under each bump column, so that
-every bump lands on a strap of its own net. The widths, pitches and via stacks
-are sized from the drop runs and are a deliverable of the layout.
+every bump lands on a strap of its own net. M8 and M9 straps are 2 um wide
+with 1 um between a VDD strap and its VSS neighbour, the largest width and
+the wide-metal spacing of the deck. A step memory is only 6 um tall, so it
+gets M6 straps of its own at half the core's M6 pitch and wider M5 straps.
+The widths, pitches and via stacks of the grid as built, with the bump
+assignment, are listed in ``doc/power_grid.rst``, which ``make bumps``
+writes from the power grid stage.
 
 11.3 Static drop
 ----------------

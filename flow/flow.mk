@@ -47,11 +47,14 @@ $(BUILD)/stamps/3_pdn.hash: FORCE $(BUILD)/2_floorplan.odb
 $(BUILD)/3_pdn.odb: $(BUILD)/stamps/3_pdn.hash
 	$(call run_stage,pdn,3_pdn)
 
-# Bump list and feed points for the power analysis, kept in the repository
+# Bump list and feed points for the power analysis, and the table of the
+# grid as built, both kept in the repository
 BUMPS_FILE    := signoff/chives_dbf.bumps.toml
+GRID_TABLE    := doc/power_grid.rst
 
-$(BUMPS_FILE): $(BUILD)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
-	@BUMPS_OUT=$@ taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/bumps.tcl > $(BUILD)/logs/bumps.log 2>&1 \
+$(BUMPS_FILE) $(GRID_TABLE) &: $(BUILD)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
+	@BUMPS_OUT=$(BUMPS_FILE) GRID_TABLE_OUT=$(GRID_TABLE) \
+	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/bumps.tcl > $(BUILD)/logs/bumps.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/bumps.log; exit 1; }
 
 # ============================================================================
@@ -195,7 +198,7 @@ $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 .PHONY: floorplan pdn bumps place-global place place-timing cts groute route route-timing fill gds flow-ci check-floorplan check-layout picture
 floorplan:       $(BUILD)/2_floorplan.odb
 pdn:             $(BUILD)/3_pdn.odb
-bumps:           $(BUMPS_FILE)
+bumps:           $(BUMPS_FILE) $(GRID_TABLE)
 place-global:    $(BUILD)/4_1_gplace.odb
 place:           $(BUILD)/4_2_place.odb
 place-timing:    $(BUILD)/reports/4_2_place_func.rpt $(BUILD)/reports/4_2_place_mbist.rpt

@@ -32,4 +32,5 @@ port buffers          GDS             +18.3      0        +4.8       0          
 sign-off 945b961      sign-off        +25.2      0        +8.4       0            0      7,957       signoff_first.rst
 outline 238 x 119     sign-off part   +16.3      0        +8.1       0            0      8,060       outline_freeze.rst
 SRAM clock leaves     sign-off part   +16.3      0        +8.1       0            0      8,060       clock_sink_slew.rst
+step memory grid      sign-off part   +16.3      0        +8.1       0            0      8,060       supply_drop_macros.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================

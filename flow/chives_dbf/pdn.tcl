@@ -50,12 +50,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------
 
 # The M5 straps cross the banks and land on their M4 supply pins
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x28} \
-  -voltage_domains CORE -halo $macro_grid_halo \
-  -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.300
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+define_pdn_grid -name banks -macro -cells fakeram_256x64 \
+  -voltage_domains CORE -halo $macro_grid_halo -grid_over_boundary
+foreach {layer width spacing pitch offset} $bank_straps {
+  add_pdn_stripe -grid banks -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# A step memory is 6 um tall, so the core's M6 pitch leaves it one VDD strap
+# and its whole current crowded into a few M5 straps. It gets wider M5
+# straps and M6 straps of its own.
+define_pdn_grid -name steps -macro -cells fakeram7_64x28 \
+  -voltage_domains CORE -halo $macro_grid_halo -grid_over_boundary
+foreach {layer width spacing pitch offset} $step_straps {
+  add_pdn_stripe -grid steps -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid steps -layers {M4 M5}
+add_pdn_connect -grid steps -layers {M5 M6}
+add_pdn_connect -grid steps -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
