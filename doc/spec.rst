@@ -691,7 +691,7 @@ the two layers, the bus takes about 18% of the M4 tracks and 24% of the M6
 tracks. The M6 straps in the channel may take at most a quarter of its M6
 tracks, so that at least half of them stay free for the lanes' local routing.
 The grid's M6 straps, a VDD and VSS pair of 0.288 um with 0.096 um between
-them every 5.4 um, block about 12 of every 84 tracks, which is 14%.
+them every 4.32 um, block about 12 of every 67 tracks, which is 18%.
 
 Signals route on M2 to M7. M8 and M9 carry power only.
 
