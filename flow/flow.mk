@@ -190,6 +190,8 @@ $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/4_2_place.def PICTURE_PNG=$@ \
 	  taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl \
 	  > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+	@# A palette of at most 256 colours keeps the committed picture small
+	pngquant --force --quality 40-70 --speed 1 --output $@ $@
 
 # ============================================================================
 # Targets
