@@ -33,4 +33,25 @@ sign-off 945b961      sign-off        +25.2      0        +8.4       0          
 outline 238 x 119     sign-off part   +16.3      0        +8.1       0            0      8,060       outline_freeze.rst
 SRAM clock leaves     sign-off part   +16.3      0        +8.1       0            0      8,060       clock_sink_slew.rst
 step memory grid      sign-off part   +16.3      0        +8.1       0            0      8,060       supply_drop_macros.rst
+sign-off 0ef6744      sign-off        +16.3      0        +8.1       0            0      7,957       signoff_pass.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
+
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit 47e1e9e, the last change to rtl/, which formed
+the reset synchronizers' test bypass from one kit cell after the first
+sign-off's crossing check. Later RTL changes need a reason from a report, a
+review or a failing test. The outline is frozen with it, as measured in the
+sign-off run at 0ef6744 (signoff_pass.rst).
+
+==================  ====================
+Figure              Value
+==================  ====================
+Die                 238.0 x 119.0 um
+Die area            28,322 um2
+Core                235.82 x 116.64 um
+Core area           27,506 um2
+Utilization         51.0%
+==================  ====================
