@@ -12,6 +12,7 @@ SYNTH_VERSION = $(shell gatesyn --version 2>&1 | head -n 1)
 PNR_VERSION   = $(shell laypnr --version 2>&1 | head -n 1)
 SIM_VERSION   = $(shell poppy --version 2>&1 | head -n 1)
 EQUIV_VERSION = $(shell eqcheck --version 2>&1 | head -n 1)
+EQUIV_JOB     = tools/eqcheck.yaml
 
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(SIM_VERSION) / $(EQUIV_VERSION)
 
