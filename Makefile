@@ -95,16 +95,16 @@ include scripts/checks.mk
 
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt))) $(MACRO_LIBS)
 
-$(BUILD)/eqcheck/equiv.hash: FORCE $(FLOW_NETLIST)
-	$(call content_hash,$@,$(RTL) $(FLOW_NETLIST) $(BUILD)/synth.hash tools/eqcheck.yaml tools/drop_outputs.py,$(SYNTH_VERSION) $(EQUIV_VERSION))
+$(BUILD)/equivalence/equiv.hash: FORCE $(FLOW_NETLIST)
+	$(call content_hash,$@,$(RTL) $(FLOW_NETLIST) $(BUILD)/synth.hash $(EQUIV_JOB) tools/drop_outputs.py,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
-$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/equiv.hash
+$(BUILD)/equivalence/pass: $(BUILD)/equivalence/equiv.hash
 	rm -f $@
-	$(call run_equivalence,$(FLOW_NETLIST),$(BUILD)/synth_stages,$(BUILD)/eqcheck)
+	$(call run_equivalence,$(FLOW_NETLIST),$(BUILD)/synth_stages,$(BUILD)/equivalence)
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/eqcheck/pass
+.PHONY: equivalence
+equivalence: $(BUILD)/equivalence/pass
 
 # ============================================================================
 # Early sign-off
@@ -143,7 +143,7 @@ model-check:
 ci: model-check reset-known-rtl sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory place-global
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
 

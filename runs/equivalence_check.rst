@@ -2,7 +2,7 @@
 Equivalence of the RTL and the flow netlist
 ===========================================
 
-``make eqcheck`` proves the last netlist of the quick flow (global placement
+``make equivalence`` proves the last netlist of the quick flow (global placement
 with stitched scan chains) equal to the RTL. The job holds ``scan_en`` at 0,
 removes the scan outputs from both designs, lists all three clocks and does
 not look for glitches on clocks and resets, since the block has several
