@@ -86,6 +86,7 @@ export PLATFORM_DIR SYNTH_NETLIST FLOW_SDC
 export FLOW_BUILD := $(BUILD)
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 
