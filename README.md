@@ -28,7 +28,10 @@ The block is signed off: the full sign-off run of the layout at commit
 the project's own checks passed on the same layout. One target that the
 sign-off command does not measure is missed: utilization is 51.0% against
 52%, because the bump pads set the smallest die (signoff/pending). The table
-below gives each target against its measured figure. Sign-off figures come
+below gives each target against its measured figure. `make signoff` from a
+clean checkout of be1d6d6 gave the same figures and SIGNOFF PASS again, with
+the record check
+([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)). Sign-off figures come
 from that run, whose record is [runs/signoff_pass.rst](runs/signoff_pass.rst)
 and whose figures are in [runs/signoff.csv](runs/signoff.csv).
 
