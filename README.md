@@ -25,15 +25,15 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 The block is signed off: the full sign-off run of the layout at commit
 0ef6744 (RTL frozen at 47e1e9e, flow of e5cd48d) ended in SIGNOFF PASS, and
-the project's own checks passed on the same layout. One target that the
-sign-off command does not measure is missed: utilization is 51.0% against
-52%, because the bump pads set the smallest die (signoff/pending). The table
-below gives each target against its measured figure. `make signoff` from a
-clean checkout of be1d6d6 gave the same figures and SIGNOFF PASS again, with
-the record check
-([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)). Sign-off figures come
-from that run, whose record is [runs/signoff_pass.rst](runs/signoff_pass.rst)
-and whose figures are in [runs/signoff.csv](runs/signoff.csv).
+the project's own checks passed on the same layout. Its record is
+[runs/signoff_pass.rst](runs/signoff_pass.rst), and its figures are in
+[runs/signoff.csv](runs/signoff.csv). `make signoff` from a clean checkout of
+be1d6d6 rebuilt the same figures and passed again, the record check included
+([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)).
+
+One target that the sign-off command does not measure is missed:
+utilization is 51.0% against 52%, because the bump pads set the smallest die
+(signoff/pending). Each target and its measured figure are below.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
