@@ -1,0 +1,294 @@
+==========================================
+Chives-DBF Receive Beam Combiner Slice
+==========================================
+
+-----------------------
+Integration Notes
+-----------------------
+
+1 Description
+=============
+
+``chives_dbf`` is one slice of the receive beam combiner, a flat hard block of
+238.0 x 119.0 um in ASAP7 with 12 SRAM macros. The baseband chip places 16
+copies, each serving eight elements of one carrier. The block is signed off
+at commit 0ef6744 (*Full sign-off at 0ef6744, frozen 238 x 119 um*). Its
+function, ports and registers are specified in *Chives-DBF Specification*
+and *Chives-DBF Interface*, which these notes cite by section. The notes give
+what the chip needs to place, connect, time, supply and test the block.
+
+
+2 Views
+=======
+
+``make views`` writes the hand-off views from the final database of the
+layout into build/chives_dbf/views/ and then checks them against the layout
+(``make check-views``). The files are listed below.
+
+=========================  ==================================================================
+File                       Content
+=========================  ==================================================================
+chives_dbf.gds             Merged layout with the cells and the SRAM abstracts, a copy of the
+                           flow's final GDS
+chives_dbf.lef             Abstract: size, signal and supply pins on their layers, every
+                           metal layer obstructed over the whole block
+chives_dbf_ss.lib          Timing model at SS (0.63 V, 100 C), library ``chives_dbf_ss``
+chives_dbf_tt.lib          Timing model at TT (0.70 V, 25 C), library ``chives_dbf_tt``
+chives_dbf_ff.lib          Timing model at FF (0.77 V, 0 C), library ``chives_dbf_ff``
+chives_dbf_ss.spef         Extracted parasitics of every routed net, from the SS session
+chives_dbf_tt.spef         Extracted parasitics of every routed net, from the TT session
+chives_dbf_ff.spef         Extracted parasitics of every routed net, from the FF session
+chives_dbf.v               Final netlist with scan chains and BIST, without supply pins
+chives_dbf.pg.v            The same netlist with VDD and VSS on every cell
+chives_dbf_func.sdc        Functional mode constraints as read on the final layout
+chives_dbf_mbist.sdc       Memory BIST mode constraints as read on the final layout
+chives_dbf_shift.sdc       Scan shift mode constraints as read on the final layout
+check_views.txt            Result of the view check
+=========================  ==================================================================
+
+The kit has one set of RC rules, so the three SPEF files give every net the
+same total capacitance. The resistor networks of 51 of the 56,759 nets
+differ slightly between them (*Hand-off views of the 0ef6744 layout*,
+section 3). Each timing model is written in a session that holds its corner
+alone, after that session has written its SPEF file and read it back. The
+models are of the functional mode, with ``test_mode`` and ``scan_en`` held at
+0. They are written from a copy of the functional constraints without the
+input driving cell, so every arc starts at the port itself and the chip's
+own driver is counted once, by the chip. The SDC files are those of the
+modes, read on the extracted layout at SS and written out with every helper
+resolved, so they need no file of the project. Their port delays name a
+register clock pin near the mean clock arrival as the reference pin, so they
+serve for timing the block on its own.
+
+The view check holds the LEF's size, pin names, directions and pin shapes to
+the final DEF, each Liberty's ports and directions to the netlist, the
+SPEF's nets to the netlist, and each SDC's clocks and driving cells to the
+mode. It also requires the worst clock-to-output delay to fall from SS to TT
+to FF, which a model written with several corners loaded would not show.
+``make test-views`` feeds it bad copies of each view.
+
+
+3 Pins
+======
+
+The pins are placed by interface, as in *Chives-DBF Specification*,
+section 9. Their edges and layers in the final layout are below, with the
+span of each group along its edge in um from the lower-left corner.
+
+======================================================  =====  ===========  ===============
+Ports                                                   Edge   Layers       Span
+======================================================  =====  ===========  ===============
+``smp_*``                                               North  M5           99.6 to 149.2
+``ld_*``                                                North  M5           139.3 to 151.2
+``dlb_in_valid``, ``dlb_in_data``                       West   M4, M6       45.1 to 66.6
+``dlb_out_valid``, ``dlb_out_data``                     East   M4, M6       45.1 to 66.6
+``bm_*``                                                South  M5           97.2 to 140.0
+Clocks and resets                                       South  M5           119.7 to 154.8
+``ring_in_*``, ``ring_out_*``                           South  M5           148.3 to 154.4
+``tap_*``                                               South  M5           153.9 to 156.3
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   South  M5           21.9 to 216.2
+======================================================  =====  ===========  ===============
+
+The bus pins lie on M4 and M6, in the same band of the west and east
+edges. The LEF obstructs M1 to M9 over the whole block, so the chip routes
+no signal across it. The supply pins are the block's M9 straps (section 6).
+
+
+4 Clocks and resets
+===================
+
+The three clocks are asynchronous to each other and enter on the south edge.
+They have no generated clock inside the block. Their periods and the clock
+tree latency from each port to the register clock pins are below, read from
+the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing
+models (*Hand-off views of the 0ef6744 layout*, section 2). The latency is
+given at zero input slew on the rising edge.
+
+==========  ==========  ===============  ===============  ===============
+Clock       Period      Latency, SS      Latency, TT      Latency, FF
+==========  ==========  ===============  ===============  ===============
+core_clk    941 ps      195.9-232.6 ps   145.9-172.2 ps   117.2-140.4 ps
+ring_clk    10 ns       39.8-43.7 ps     30.5-33.3 ps     25.2-27.5 ps
+tap_tck     20 ns       44.6-54.6 ps     33.5-42.3 ps     27.2-35.6 ps
+==========  ==========  ===============  ===============  ===============
+
+The port budgets of section 5 count from the mean clock arrival at the
+registers, which is why the chip-level clock should be balanced to the
+latency that the models give.
+
+``core_rst_n``, ``ring_rst_n`` and ``tap_trst_n`` are active low and may be
+asserted asynchronously. ``core_rst_n`` and ``ring_rst_n`` are released
+through synchronizers inside the block, so their release needs no timing at
+the chip. ``tap_trst_n`` acts on the TAP flops directly and is released like
+``tap_tms``. The minimum length of each reset, the power-up order and what
+is seen after each reset are given in *Chives-DBF Interface*, section 7. The
+models carry a setup check for ``core_rst_n`` and ``ring_rst_n``, derived
+from the one-period bound that the constraints put on every path from them,
+which the chip can waive for the same reason.
+
+
+5 Port budgets
+==============
+
+The budgets of *Chives-DBF Specification*, section 8.3, are the delays that
+the chip may spend outside the block, counted from the block's mean clock
+arrival. They hold with the input driven by ``BUFx2_ASAP7_75t_R`` and the
+output loaded with 5 fF, and they are below. A ready port takes its stream's
+budget in the other direction.
+
+=================================================  ==========  ========  ========
+Ports                                              Clock       Input     Output
+=================================================  ==========  ========  ========
+``smp_valid``, ``smp_first``, ``smp_data``         core_clk    376 ps
+``smp_ready``                                      core_clk              376 ps
+``ld_valid``, ``ld_last``, ``ld_data``             core_clk    470 ps
+``ld_ready``                                       core_clk              470 ps
+``bm_valid``, ``bm_first``, ``bm_data``            core_clk              423 ps
+``bm_ready``                                       core_clk    423 ps
+``dlb_in_valid``, ``dlb_in_data``                  core_clk    470 ps
+``dlb_out_valid``, ``dlb_out_data``                core_clk              470 ps
+``ring_in_*``, ``ring_out_*``                      ring_clk    4.5 ns    4.5 ns
+``tap_tms``, ``tap_tdi``, ``tap_tdo``,             tap_tck     9 ns      9 ns
+``tap_tdo_en``
+``scan_in``, ``scan_out``                          shift       4.5 ns    4.5 ns
+=================================================  ==========  ========  ========
+
+Every input also has a hold budget of 0 ps, so it must not change before the
+block's mean clock arrival. The models hold no combinational arc from an
+input to an output. The asynchronous forcing of ``smp_ready``, ``ld_ready``
+and ``bm_valid`` by ``core_rst_n`` (*Chives-DBF Interface*, section 3.1) is
+therefore not timed as an arc.
+
+
+6 Power
+=======
+
+6.1 Bumps and grid
+------------------
+
+The block is supplied from package bumps on a 50 um checkerboard whose
+origin is 25 um inside the block's lower-left corner, VDD where ``i + j`` is
+even. The chip's bump grid must therefore have a VDD bump 25 um right of and
+above the lower-left corner of every slice. The die is not a whole number of
+bump pitches wide or high, so a mirrored or turned slice would put its
+straps off the bumps, and every slice is placed in R0. The bumps, the M9
+straps that each feeds and the strap widths, pitches and via stacks of every
+layer are listed in *Chives-DBF power grid*, sections 1 to 3, which the flow
+writes from the grid as built. The LEF gives the 38 VDD and 37 VSS M9 straps
+as the supply pins.
+
+6.2 Static drop share
+---------------------
+
+The drop inside the block adds to that of the package and the chip's own
+grid. The limit of *Chives-DBF Specification*, section 11.3, is 3% of the
+supply on each rail at 1.25 times the workload power, which is 2.4% at the
+workload's own power. The block takes the share below, measured at sign-off
+at 0ef6744 with ideal sources at the bumps' feed points and the workload
+power of 58.55 mW, of which 28.13 mW is SRAM. The rest is left to the chip.
+
+=====  ================  ==================  ==================
+Rail   Block, 1x power   Block, 1.25x power  Left to the chip,
+                                             1.25x power
+=====  ================  ==================  ==================
+VDD    0.99%             1.24%               1.76%
+VSS    0.79%             0.99%               2.01%
+=====  ================  ==================  ==================
+
+The figures at 1.25 times are scaled from the 1x run, because static drop is
+proportional to current. Sixteen slices draw about 0.94 W at the workload.
+
+
+7 Scan and test
+===============
+
+The block has 9 scan chains of SDFH flops, which the flow inserts. The RTL
+declares the scan ports and ties ``scan_out`` low, so chip simulations of
+the RTL see no chain. The chains of the final netlist are below, as flushed
+by ``make scan-shift`` on the layout of 0ef6744.
+
+=========  ==========  ==========================
+Chain      Clock       Flops
+=========  ==========  ==========================
+0 to 2     core_clk    1,157 each
+3          core_clk    1,158
+4 to 6     core_clk    1,157 each
+7          core_clk    1,158
+8          ring_clk    60
+=========  ==========  ==========================
+
+The scan flop has an inverting output only, so a chain of odd length returns
+each bit inverted. During shift and capture ``test_mode`` is held at 1, which
+bypasses the reset synchronizers and holds every SRAM chip enable low.
+``scan_en`` is 1 during shift and drives the test enable of every clock gate.
+Both are 0 in functional use. Shift runs at 100 MHz on ``core_clk`` and
+``ring_clk`` (``shift`` mode).
+
+The 71 flops that stay off the chains are the 67 of the ``tap_tck`` domain
+(63 TAP registers with asynchronous reset and the 4 flops of the TAP's two
+synchronizers), which must keep running while the chains shift, and the 4
+stages of the core and ring reset synchronizers, which have asynchronous
+reset and are bypassed in test. The first stages of the five synchronizers
+on ``core_clk`` and ``ring_clk`` are on the chains, never at a chain's end.
+*Chives-DBF Specification*, section 6.6, lists them as off the chains, which
+the netlist does not follow. Their captured value comes from another clock
+domain, so test patterns should mask it unless both clocks capture in phase.
+No test patterns or fault coverage are delivered, since only the shift was
+simulated.
+
+
+8 TAP and register ring
+=======================
+
+8.1 TAP
+-------
+
+Each slice has its own IEEE 1149.1 TAP with a 4-bit instruction register and
+the IDCODE ``0x0DB40001`` (*Chives-DBF Interface*, section 5). The 16 TAPs
+can be chained as one scan path, with ``tap_tck``, ``tap_tms`` and
+``tap_trst_n`` common to all slices and the ``tap_tdo`` of one slice driving
+the ``tap_tdi`` of the next. ``tap_tdo`` changes on the falling edge of
+``tap_tck`` and ``tap_tdi`` is taken on the rising edge, so each link has
+half a TCK period. Only the last slice's ``tap_tdo_en`` is needed at the
+chip's TDO. In such a chain the instruction register is 64 bits long, and
+the BYPASS path is one bit for each slice. Memory BIST of a slice is started
+through its MBIST_CTRL register and read through MBIST_STATUS or the ring's
+STATUS register.
+
+8.2 Register ring
+-----------------
+
+The 16 ring nodes are daisy-chained: ``ring_out_valid`` and
+``ring_out_data`` of one slice drive ``ring_in_valid`` and ``ring_in_data``
+of the next, with ``ring_clk`` and ``ring_rst_n`` common to all. The host
+drives the first slice and reads the last. A frame with hop count ``n`` is
+executed by slice ``n``, counting the first slice as 0, and comes back as a
+response. A frame whose hop count is 16 or more returns with the response
+flag clear. Each node delays every byte by two ``ring_clk`` edges, so a
+frame takes 32 edges through the ring. The budgets of 4.5 ns out and 4.5 ns
+in leave 1 ns of the 10 ns period for each link's wire and clock skew. After
+``ring_rst_n`` is released, ``ring_in_valid`` of the first slice must be low
+for one cycle before the first frame. The frame and register formats are
+given in *Chives-DBF Interface*, section 4.
+
+
+9 Estimates and limits
+======================
+
+The kit gives the SRAMs a typical timing view only. Every path through an
+SRAM is therefore derated by 10% and is an estimate at every corner, and so
+is the models' minimum period where such a path sets it. The SRAM power is
+the specification's fixed figure, so the power and the drop of section 6
+are estimates.
+
+The models come from the router's timer, which read +8.8 ps of setup slack
+at SS where sign-off read +16.3 ps, so they are somewhat pessimistic. They
+leave out the path exceptions that name a destination clock, which in these
+constraints are the bounds and hold waivers between the block's three
+clocks. They are of the functional mode only, and ``scan_en`` and
+``test_mode`` have no arc. Shift and BIST timing at the chip should use the
+mode SDC files. The views have not been read into a chip-level run, and the
+models have not been compared with flat timing of the netlist.
+
+The DRC deck ran on 58 of the die's 288 windows, and the kit's LVS traces
+metal to the cell pins without extracting devices.
