@@ -61,7 +61,7 @@ $(VIEW_LEF): $(VIEW_DB) $(VIEW_SCRIPT)
 
 # The timing models read func.sdc and a copy of common.sdc without its
 # set_driving_cell line. The copy must differ by exactly that line.
-MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
+MODEL_SDC_DIR := $(BUILD)/view_sdc
 MODEL_SDC     := $(MODEL_SDC_DIR)/func.sdc
 
 $(MODEL_SDC): constraints/func.sdc constraints/common.sdc
@@ -92,14 +92,16 @@ VIEW_CHECK     = python3 scripts/check_views.py --def $(BUILD)/7_1_fill.def --ne
                  $(addprefix --spef ,$(VIEW_SPEFS)) $(addprefix --sdc ,$(VIEW_SDCS))
 
 $(VIEWS_DIR)/check_views.txt: $(VIEW_FILES) $(BUILD)/7_1_fill.def scripts/check_views.py
-	@$(VIEW_CHECK) > $@.log 2>&1 || { grep -E '^(FAIL|check_views)' $@.log || tail -n 5 $@.log; exit 1; }
-	@grep -E '^(pass|FAIL|check_views)' $@.log > $@
+	@mkdir -p $(BUILD)/logs
+	@$(VIEW_CHECK) > $(BUILD)/logs/check_views.log 2>&1 \
+	  || { grep -E '^(FAIL|check_views)' $(BUILD)/logs/check_views.log || tail -n 5 $(BUILD)/logs/check_views.log; exit 1; }
+	@grep -E '^(pass|FAIL|check_views)' $(BUILD)/logs/check_views.log > $@
 	@cat $@
 
 # Each bad copy of a view must fail the check for its own cause
 .PHONY: test-views
 test-views: $(VIEW_FILES) $(BUILD)/7_1_fill.def
-	@bash tests/cases/check_views/run.sh $(BUILD)/7_1_fill.def $(VIEWS_DIR) $(VIEWS_DIR)/test
+	@bash tests/cases/check_views/run.sh $(BUILD)/7_1_fill.def $(VIEWS_DIR) $(BUILD)/checks/test_views
 
 # ============================================================================
 # Targets
