@@ -8,8 +8,10 @@ scripts of af44ed6. The layout was not rebuilt. Before the run, every stage
 stamp from synthesis to fill was recomputed from the current sources and
 found equal to the one in the build folder, and no layout input has changed
 since 0ef6744. The run took 34 s on cores 7 to 10, one session a step on
-four threads. The view check passed, and each of its eleven bad inputs
-failed it (``make test-views``).
+four threads. At 3f1effa the intermediate files left the views folder, and a
+second run gave the same LEF, models and SDC files byte for byte. The view
+check passed, and each of its eleven bad inputs failed it (``make
+test-views``).
 
 1 Results
 =========
