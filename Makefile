@@ -181,5 +181,5 @@ signoff: sram-libs
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks test-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks test-own-checks views test-views || status=1; \
 	exit $$status

@@ -539,9 +539,12 @@ Flops                              Reason
                                    shift, since it controls test.
 ``rst_sync`` stages                They have asynchronous reset and are bypassed by
                                    ``test_mode``, so they drive no logic during scan.
-First stage of each ``sync_2ff``   It samples another clock domain and may go metastable,
-                                   so a chain through it would shift an unknown value.
 =================================  ==========================================================
+
+The first stage of each ``sync_2ff`` is on a chain, but never at a chain's
+end. While the chains shift it takes its scan input and not the signal from
+the other domain, and a chain that ended on it would pass a possibly
+metastable value straight to ``scan_out``.
 
 
 7 Memories

@@ -17,7 +17,9 @@ and east ends of the channel between them, and the step memories below the
 north banks.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
+in [doc/interface.rst](doc/interface.rst), the integration notes and hand-off
+views are in [doc/integration.rst](doc/integration.rst), the power grid is in
+[doc/power_grid.rst](doc/power_grid.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/README.rst).
 
@@ -79,7 +81,10 @@ the equivalence check of that netlist against the RTL, the early sign-off of
 the placed design and the floorplan checks. `make signoff` rebuilds the block
 from the RTL to the GDS, runs the whole sign-off and then the project's own
 checks (scan shift through every chain, control outputs known after reset,
-outline, bumps and SLVT share).
+outline, bumps and SLVT share), and builds the hand-off views (GDS, LEF,
+Liberty and SPEF for each corner, netlist, SDC for each mode) under
+build/chives_dbf/views with `make views`, which checks them against the
+layout.
 
 The build needs these installed tools:
 
