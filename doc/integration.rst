@@ -55,7 +55,7 @@ models are of the functional mode, with ``test_mode`` and ``scan_en`` held at
 0. They are written from a copy of the functional constraints without the
 input driving cell, so every arc starts at the port itself and the chip's
 own driver is counted once, by the chip. The SDC files are those of the
-modes, read on the extracted layout at SS and written out with every helper
+modes, read on the extracted layout at SS and written out with every procedure
 resolved, so they need no file of the project. Their port delays name a
 register clock pin near the mean clock arrival as the reference pin, so they
 serve for timing the block on its own.
