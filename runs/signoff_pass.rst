@@ -35,7 +35,10 @@ DRC markers judged          0                     0
 ==========================
 
 The notes of the run say what it left out. The DRC deck ran on 58 of the
-die's 288 windows of 10 um. ASAP7 has no LVS deck, so the metal and vias of
+die's 288 windows of 10 um. Two further draws on the same layout
+(``--only drc --seed 2`` and ``--seed 3``, 58 windows each) passed too, with
+no marker outside the rules that stock blocks break. The draws may overlap,
+so together they cover at most 174 of the 288 windows. ASAP7 has no LVS deck, so the metal and vias of
 the GDS were traced to the cells' pins and no device was extracted. The SRAMs
 are black boxes taken from their LEF pins, their timing views are typical
 only, and their power is the specification's fixed figure, so SRAM timing,

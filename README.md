@@ -64,8 +64,8 @@ utilization is 51.0% against 52%, because the bump pads set the smallest die
 | Cells | about 53,000 | 54,918 with taps, 42,562 from synthesis | make check-targets, sign-off size, 0ef6744 | met |
 
 The SRAM views of the kit are typical only, so paths through the SRAMs,
-their power and the drop are estimates. The DRC deck ran on a fifth of the
-die's windows, ASAP7's LVS extracts no devices, and 1,462 of 29,315 compare
+their power and the drop are estimates. The DRC deck ran on three draws of a
+fifth of the die's windows each, ASAP7's LVS extracts no devices, and 1,462 of 29,315 compare
 points of the RTL check rest on random cycles. The run record lists these and
 the two surviving mutants.
 
