@@ -54,7 +54,7 @@ utilization is 51.0% against 52%, because the bump pads set the smallest die
 | SLVT share | <= 35% of cells | 11.5% (6,291 of 54,918 with taps) | make check-targets, 0ef6744 | met |
 | Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | make check-targets, 0ef6744 | met |
 | Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | sign-off routing, make check-layout, 0ef6744 | met |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers (58 of 288 windows) | sign-off routing and drc, 0ef6744 | met |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers (three draws of 58 of 288 windows) | sign-off routing and drc, 0ef6744 | met |
 | LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | sign-off lvs, 0ef6744 | met |
 | Scan, 9 chains | chains flush | 8 x 1,157 or 1,158 and 1 x 60 flops | make scan-shift, 0ef6744 | met |
 | Control outputs known after reset | no X | none X, RTL and netlist | make reset-known, 0ef6744 | met |
