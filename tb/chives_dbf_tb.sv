@@ -351,6 +351,7 @@ module chives_dbf_tb;
   int     load_words_moved;
   longint pair_sample_edge;
   longint pair_load_edge;
+  logic   pair_load_smp_ready;
   longint last_beam_move;
   longint ld_ready_rise;
   bit     ld_ready_before;
@@ -480,8 +481,10 @@ module chives_dbf_tb;
         item = ld_queue.pop_front();
         if (item.closing)
           loads_done++;
-        if (item.pair)
+        if (item.pair) begin
           pair_load_edge = cycle;
+          pair_load_smp_ready = smp_ready;
+        end
       end
       if (swap_pending)
         fail("load word accepted while a swap is pending");
@@ -1325,6 +1328,47 @@ module chives_dbf_tb;
   // ==========================================================================
   // Test: set load and swap
   // ==========================================================================
+  // The swap case's third load is held back until the symbol before its use
+  // has drained. Its last word and the first beat of the symbol that uses it
+  // are then offered in one cycle, and the vectors of that symbol hold only
+  // if the word moves first. load_gap cycles without a load word go before
+  // the pair.
+  task automatic idle_pair(string what, int load_gap);
+    int use_index;
+    set_shift(case_shift(CASE_SWAP));
+    use_index = case_use(CASE_SWAP, 2);
+    queue_case(CASE_SWAP, 0, use_index);
+    wait_loads({what, ", earlier sets"});
+    wait_samples({what, ", earlier sets"});
+    pair_sample_edge = 0;
+    pair_load_edge = 0;
+    pair_load_smp_ready = 1'bx;
+    void'(push_load(CASE_SWAP, 2, -1, 1'b1, 1'b0, LOAD_WORDS));
+    for (int i = use_index; i < case_samples(CASE_SWAP); i++)
+      push_sample(sample_mem[sample_base[CASE_SWAP] + i], sample_base[CASE_SWAP] + i, 0,
+                  i == use_index);
+
+    wait (ld_queue.size() == 1);
+    if (bm_queue.size() != 0 || bm_valid === 1'b1 || smp_valid === 1'b1)
+      fail({what, ": a subcarrier in flight or a sample offered before the pair"});
+    if (load_gap > 0) begin
+      ld_hold = 1'b1;
+      wait_core(load_gap);
+      ld_hold = 1'b0;
+    end
+
+    wait_loads(what);
+    wait_samples(what);
+    note($sformatf("%s: last load word at edge %0d, sample beat at edge %0d", what,
+                   pair_load_edge, pair_sample_edge));
+    if (pair_load_edge == 0 || pair_sample_edge <= pair_load_edge)
+      fail($sformatf("%s: the last load word moved at edge %0d, the sample beat at %0d", what,
+                     pair_load_edge, pair_sample_edge));
+    if (pair_load_smp_ready !== 1'b0)
+      fail($sformatf("%s: smp_ready %b on the edge of the last load word", what,
+                     pair_load_smp_ready));
+  endtask
+
   task automatic test_sets();
     start_clean();
 
@@ -1365,6 +1409,11 @@ module chives_dbf_tb;
     if (pair_sample_edge == 0 || pair_load_edge <= pair_sample_edge)
       fail($sformatf("both offered: the sample beat moved at edge %0d, the last load word at %0d",
                      pair_sample_edge, pair_load_edge));
+
+    // Last load word and a symbol start offered together into idle lanes,
+    // straight after word 1054 and after a pause in the load stream
+    idle_pair("idle pair", 0);
+    idle_pair("idle pair after a load pause", 20);
   endtask
 
   // ==========================================================================
@@ -2049,6 +2098,7 @@ module chives_dbf_tb;
     load_words_moved = 0;
     pair_sample_edge = 0;
     pair_load_edge = 0;
+    pair_load_smp_ready = 1'bx;
     last_beam_move = 0;
     ld_ready_rise = 0;
     ld_ready_before = 1'b0;
