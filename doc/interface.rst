@@ -329,11 +329,16 @@ testbench must accept both.
      - When a free step cycle is also the cycle in which a sample beat can be
        taken, the sample beat is taken and the step word waits. A step word
        is taken in a free cycle only when no sample beat is offered then.
-       Both readies are registered and decided from the cycle before, so
-       when a sample beat and a step word are first offered in the same
-       cycle while the lanes are idle, the step word moves on that edge and
-       the sample beat on a later one. With the last load word this gives
-       the symbol that the sample beat starts the new set.
+       Both readies are registered and decided from what was offered in the
+       cycle before. A sample beat offered then wins. Otherwise a load word
+       offered then gives the next free cycle to the step word, with
+       ``smp_ready`` low. With nothing offered, ``smp_ready`` is high. So when
+       a sample beat and the last load word are first offered in the same
+       cycle into idle lanes, the word moves first if the word before it
+       moved on the edge before, and the symbol that the beat starts runs on
+       the new set. After a cycle without a load word the beat moves first,
+       its symbol runs on the old set, and the word waits for a free cycle of
+       that symbol.
    * - Load completion with no set active
      - The set becomes active on the ``ld_last`` edge. The first beat after it
        must carry ``smp_first``, or it is discarded (section 3.2).

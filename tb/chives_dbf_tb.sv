@@ -1330,9 +1330,11 @@ module chives_dbf_tb;
   // ==========================================================================
   // The swap case's third load is held back until the symbol before its use
   // has drained. Its last word and the first beat of the symbol that uses it
-  // are then offered in one cycle, and the vectors of that symbol hold only
-  // if the word moves first. load_gap cycles without a load word go before
-  // the pair.
+  // are then offered in one cycle. Straight after word 1054 the word moves
+  // first and the symbol runs on the new set. After load_gap cycles without
+  // a load word the beat moves first, so that symbol runs on the old set and
+  // its beams are not compared; the same symbol is then sent again and must
+  // run on the new set.
   task automatic idle_pair(string what, int load_gap);
     int use_index;
     set_shift(case_shift(CASE_SWAP));
@@ -1345,8 +1347,8 @@ module chives_dbf_tb;
     pair_load_smp_ready = 1'bx;
     void'(push_load(CASE_SWAP, 2, -1, 1'b1, 1'b0, LOAD_WORDS));
     for (int i = use_index; i < case_samples(CASE_SWAP); i++)
-      push_sample(sample_mem[sample_base[CASE_SWAP] + i], sample_base[CASE_SWAP] + i, 0,
-                  i == use_index);
+      push_sample(sample_mem[sample_base[CASE_SWAP] + i],
+                  (load_gap > 0) ? -1 : sample_base[CASE_SWAP] + i, 0, i == use_index);
 
     wait (ld_queue.size() == 1);
     if (bm_queue.size() != 0 || bm_valid === 1'b1 || smp_valid === 1'b1)
@@ -1361,12 +1363,22 @@ module chives_dbf_tb;
     wait_samples(what);
     note($sformatf("%s: last load word at edge %0d, sample beat at edge %0d", what,
                    pair_load_edge, pair_sample_edge));
-    if (pair_load_edge == 0 || pair_sample_edge <= pair_load_edge)
+    if (load_gap == 0 && (pair_load_edge == 0 || pair_sample_edge <= pair_load_edge))
       fail($sformatf("%s: the last load word moved at edge %0d, the sample beat at %0d", what,
                      pair_load_edge, pair_sample_edge));
+    if (load_gap > 0 && (pair_sample_edge == 0 || pair_load_edge <= pair_sample_edge))
+      fail($sformatf("%s: the sample beat moved at edge %0d, the last load word at %0d", what,
+                     pair_sample_edge, pair_load_edge));
     if (pair_load_smp_ready !== 1'b0)
       fail($sformatf("%s: smp_ready %b on the edge of the last load word", what,
                      pair_load_smp_ready));
+
+    // The next symbol start takes the new set
+    if (load_gap > 0) begin
+      for (int i = use_index; i < case_samples(CASE_SWAP); i++)
+        push_sample(sample_mem[sample_base[CASE_SWAP] + i], sample_base[CASE_SWAP] + i, 0, 1'b0);
+      wait_samples({what, ", symbol sent again"});
+    end
   endtask
 
   task automatic test_sets();
