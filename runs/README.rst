@@ -35,6 +35,7 @@ SRAM clock leaves     sign-off part   +16.3      0        +8.1       0          
 step memory grid      sign-off part   +16.3      0        +8.1       0            0      8,060       supply_drop_macros.rst
 sign-off 0ef6744      sign-off        +16.3      0        +8.1       0            0      7,957       signoff_pass.rst
 clean make signoff    sign-off        +16.3      0        +8.1       0            0      7,957       make_signoff_clean.rst
+sign-off 8868b00      sign-off        +16.3      0        +8.1       0            0      7,957       signoff_pass.rst
 hand-off views        views           +8.8       0        +5.3       0            0      7,957       handoff_views.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 

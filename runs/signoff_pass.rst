@@ -52,3 +52,15 @@ capture stuck at 1, which changes no port while the held data is stable) and
 Utilization is 51.0% against the 52% that the outline was to be sized from,
 because the bump pads set the die (outline_freeze.rst). It is listed in
 signoff/pending.
+
+
+3 Repeat after the bench change
+===============================
+
+The bench's ``sets`` run gained a case of a sample beat and the last load
+word offered together into idle lanes (8868b00), and the interface text of
+that case was corrected to the order that the run found. The whole sign-off
+was then run again with ``--record`` on the same layout. It ended SIGNOFF
+PASS with 28 checks passed, and every recorded figure, coverage and the
+mutant draw were the same as at 0ef6744. Its lines are in
+runs/excerpts/signoff_8868b00.txt.

@@ -31,7 +31,9 @@ the project's own checks passed on the same layout. Its record is
 [runs/signoff_pass.rst](runs/signoff_pass.rst), and its figures are in
 [runs/signoff.csv](runs/signoff.csv). `make signoff` from a clean checkout of
 be1d6d6 rebuilt the same figures and passed again, the record check included
-([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)).
+([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)). After the bench
+gained one more case, the whole sign-off was run again at 8868b00 on the same
+layout and passed with the same figures.
 
 One target that the sign-off command does not measure is missed:
 utilization is 51.0% against 52%, because the bump pads set the smallest die
