@@ -125,9 +125,6 @@ early: $(FLOW_DEF)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT    ?= build/signoff
 
-# Each step stops the run when it fails: the bench, the flow through global
-# placement with stitched chains, equivalence of that netlist with the RTL,
-# the early sign-off on the placed DEF, then the floorplan and scan checks.
 # Bench at 3, 5 and 6 lanes, on a copy of the package under build/lanes
 .PHONY: lanes
 lanes:
@@ -140,6 +137,10 @@ model-check:
 	python3 model/gen_cases.py --check
 	python3 model/check_error.py
 
+# Each step stops the run when it fails: the model checks, the four-state
+# reset run of the RTL, the bench, coverage and mutants, the flow through
+# global placement with stitched chains, equivalence of that netlist with the
+# RTL, the early sign-off on the placed DEF, then the floorplan and scan checks.
 .PHONY: ci
 ci: model-check reset-known-rtl sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench

@@ -164,22 +164,23 @@ eco: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/eco.tcl
 # Own checks and picture
 # ============================================================================
 
-$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb scripts/check_floorplan.tcl $(FLOW_LIB)
+# $(call floorplan_check,DATABASE,LEGAL,NAME) runs the floorplan check on
+# DATABASE; LEGAL = 1 also holds every cell to the keep-outs
+define floorplan_check
 	@mkdir -p $(dir $@)
-	@CHECK_ODB=$(BUILD)/4_1_gplace.odb CHECK_LEGAL=0 taskset -c $(FLOW_CPUS) $(PNR) scripts/check_floorplan.tcl \
-	  > $(BUILD)/logs/check_floorplan.log 2>&1 \
-	  || { grep -E '^(pass|FAIL|check_floorplan|Error)' $(BUILD)/logs/check_floorplan.log; exit 1; }
-	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/check_floorplan.log > $@
+	@CHECK_ODB=$1 CHECK_LEGAL=$2 taskset -c $(FLOW_CPUS) $(PNR) scripts/check_floorplan.tcl \
+	  > $(BUILD)/logs/$3.log 2>&1 \
+	  || { grep -E '^(pass|FAIL|check_floorplan|Error)' $(BUILD)/logs/$3.log; exit 1; }
+	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/$3.log > $@
 	@cat $@
+endef
+
+$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb scripts/check_floorplan.tcl $(FLOW_LIB)
+	$(call floorplan_check,$(BUILD)/4_1_gplace.odb,0,check_floorplan)
 
 # The same check on the filled layout, with every cell held to the keep-outs
 $(BUILD)/reports/check_layout.txt: $(BUILD)/7_1_fill.odb scripts/check_floorplan.tcl $(FLOW_LIB)
-	@mkdir -p $(dir $@)
-	@CHECK_ODB=$(BUILD)/7_1_fill.odb CHECK_LEGAL=1 taskset -c $(FLOW_CPUS) $(PNR) scripts/check_floorplan.tcl \
-	  > $(BUILD)/logs/check_layout.log 2>&1 \
-	  || { grep -E '^(pass|FAIL|check_floorplan|Error)' $(BUILD)/logs/check_layout.log; exit 1; }
-	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/check_layout.log > $@
-	@cat $@
+	$(call floorplan_check,$(BUILD)/7_1_fill.odb,1,check_layout)
 
 # The bad floorplans of tests/cases/check_floorplan must each fail the check
 .PHONY: test-check-floorplan

@@ -12,9 +12,9 @@ gds   = "build/chives_dbf/7_2_gds.gds"
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The kit's 256x64 model ORs writes and its 64x28 has none
-# The kit's SRAM Liberty charges its own power on top of the specification's
-# figures, so every corner reads a copy with that power set to zero (make sram-libs)
+# The kit's 256x64 model ORs writes and its 64x28 has none. The kit's SRAM
+# Liberty charges its own power on top of the specification's figures, so
+# every corner reads a copy with that power set to zero (make sram-libs).
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
