@@ -139,3 +139,17 @@ min    = 92.0
 figure = "latency_over_interval_cycles"
 value  = "bench_latency_cycles - bench_subcarrier_cycles"
 max    = 10.0
+
+# One subcarrier every ceil(32 / 4) cycles at the frozen four lanes
+[[goal]]
+figure = "bench_subcarrier_cycles"
+max    = 8.0
+
+# ----------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------
+# 52% utilization of the frozen netlist: 14,029 um2 of cells with taps and
+# macros need a 26,980 um2 core, a 2:1 die of 235.6 x 117.8 to 235.8 x 117.9 um
+[[goal]]
+figure = "die_area_um2"
+max    = 27810.0
