@@ -6,11 +6,11 @@
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The east bump pads reach x = 235 um, so the die is the smallest 2:1
-# outline that holds them. That puts utilization at 51.0% against the 52%
-# that the outline was to be sized from.
-set die_width              238.0
-set die_height             119.0
+# A 2:1 die sized for 52% utilization of the frozen netlist: 14,029 um2
+# of routed cells with taps and macros over a 26,970 um2 core. The east
+# bump pads reach x = 235 um, so any die of 235 um or more holds them.
+set die_width              235.6
+set die_height             117.8
 set core_margin            1.08
 set macro_halo_x           4.0
 set macro_halo_y           2.0
@@ -19,10 +19,10 @@ set dlb_region_width       16.0
 set tap_distance           25
 set row_min_width          14.0
 # Cells with taps plus macros over the core, a point either side of the
-# frozen layout's figures: 51.0% when routed, 48.8% after global placement,
+# outline's figures: 52.0% when routed, 49.8% after global placement,
 # which comes before the clock tree, repair and hold buffers
-set utilization_band       {50.0 52.0}
-set placed_band            {47.8 49.8}
+set utilization_band       {51.0 53.0}
+set placed_band            {48.8 50.8}
 set pin_layers_horizontal  {M4 M6}
 set pin_layers_vertical    {M5}
 
