@@ -15,6 +15,10 @@ CHECK_SECONDS  ?= 900
 RESET_PLUSARGS ?=
 CHECK_CPUS     ?= $(SIM_CPUS)
 
+# The specification's 52% utilization at RTL freeze, to the whole percent
+CHECK_UTILIZATION_BAND ?= 51.5 52.5
+export CHECK_UTILIZATION_BAND
+
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 SEQ_MODEL      := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CELL_MODELS    := $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -132,8 +136,9 @@ check-targets: scripts/check_targets.tcl
 	  echo "check-targets: FAIL (exit $$status, log $(CHECKS_DIR)/check_targets.log)"; exit 1; \
 	fi
 
-# A layout off the 2:1 grid, one with SLVT cells only, wrong bump files,
-# an SDC with a clock-path slew limit and a missing database must each fail
+# A layout off the 2:1 grid, one with SLVT cells only, one with a tenth of
+# its cells gone, wrong bump files, an SDC with a clock-path slew limit and
+# a missing database must each fail
 .PHONY: test-check-targets
 test-check-targets:
 	@bash tests/cases/check_targets/run.sh "timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(PNR)" \

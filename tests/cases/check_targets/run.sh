@@ -59,6 +59,18 @@ for entry in "outline_grid|over the 0.001 um grid" "slvt_swap|over 35.0%"; do
   fi
 done
 
+# A tenth of the core's area in logic cells taken out, by the floorplan
+# check's own recipe
+floorplan_cases=tests/cases/check_floorplan
+if MUTATE_SOURCE=$database MUTATE_RECIPE=$floorplan_cases/cells_removed.tcl MUTATE_TARGET=$work/cells_removed.odb \
+    $runner "$floorplan_cases/mutate.tcl" > "$work/cells_removed.mutate.log" 2>&1; then
+  expect_fail cells_removed "utilization .* outside" "$work/cells_removed.odb" "$bumps" "$sdcs"
+  rm -f "$work/cells_removed.odb" "$work/cells_removed.def"
+else
+  echo "cells_removed: the recipe did not apply, see $work/cells_removed.mutate.log"
+  failed=$((failed + 1))
+fi
+
 # Bump file copies: a bump of the wrong net, a feed point off its pad, a
 # line that is not understood, and a file made for another die
 awk '!done && /^# +[0-9]+ +[0-9]+ .*(VDD|VSS)/ { sub(/VDD/, "VSX"); sub(/VSS/, "VDD"); sub(/VSX/, "VSS"); done = 1 } { print }' \
