@@ -61,8 +61,20 @@ sed -e 's/^  PIN bm_ready$/  PIN bm_readx/' -e 's/^  END bm_ready$/  END bm_read
   "$views/$design.lef" > "$work/pin_renamed.lef"
 expect_fail pin_renamed "LEF and DEF pins differ: bm_readx, bm_ready" lef="$work/pin_renamed.lef"
 
-sed -e 's/^  SIZE 238 BY 119 ;/  SIZE 238 BY 120 ;/' "$views/$design.lef" > "$work/size.lef"
-expect_fail size "LEF size 238.0 x 120.0 um" lef="$work/size.lef"
+# One micron taller than the die, whatever its size
+read -r width height < <(awk '$1 == "SIZE" && $3 == "BY" { print $2, $4; exit }' "$views/$design.lef")
+if [ -z "${height:-}" ]; then
+  echo "size: $views/$design.lef has no SIZE line"
+  exit 1
+fi
+taller=$(awk -v height="$height" 'BEGIN { printf "%g", height + 1 }')
+sed -e "s/^  SIZE $width BY $height ;/  SIZE $width BY $taller ;/" "$views/$design.lef" > "$work/size.lef"
+if cmp -s "$views/$design.lef" "$work/size.lef"; then
+  echo "size: the SIZE line of $views/$design.lef was not changed"
+  exit 1
+fi
+size_text=$(python3 -c 'import sys; print(f"LEF size {float(sys.argv[1])} x {float(sys.argv[2])} um")' "$width" "$taller")
+expect_fail size "$size_text" lef="$work/size.lef"
 
 awk '/^  PIN bm_ready$/ { inside = 1 }
      inside && $1 == "RECT" { $2 = $2 + 0.048; $4 = $4 + 0.048; print "        " $0; inside = 0; next }
