@@ -88,6 +88,7 @@ export FLOW_BUILD := $(BUILD)
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include scripts/drop.mk
 
 
 # ============================================================================
