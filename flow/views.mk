@@ -110,3 +110,9 @@ test-views: $(VIEW_FILES) $(BUILD)/7_1_fill.def
 .PHONY: views check-views
 views:       $(VIEW_FILES) $(VIEWS_DIR)/check_views.txt
 check-views: $(VIEWS_DIR)/check_views.txt
+
+# ============================================================================
+# Chip-level session
+# ============================================================================
+
+include flow/chip.mk
