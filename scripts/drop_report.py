@@ -503,35 +503,38 @@ def drop_map(path, names, points, lanes, macros, die, bumps, pad, worst, scale_t
 # Report
 # ============================================================================
 
-def section(rails, bumps, currents, args):
+def section(rails, bumps, currents, power_mw, args):
     """Section 4 of the power grid document."""
-    lines = [SECTION_MARKER, "", "4 Bump currents", "===============", ""]
-    lines += [
-        f"The currents below are those of the router's static analysis of the",
-        f"final layout at {args.scale:g} times the workload power of the sign-off run,",
-        f"every instance's power scaled and the SRAMs at their specification",
-        f"figures times {args.scale:g}, with the feed points of section 3 held at",
-        f"{args.supply:.2f} V and 0 V. The rails draw the totals and drop the worst",
-        f"figures below, against the specification's {args.limit:g}% at that power.",
-        "",
-    ]
-    rule = "====  ==========  ==========  ==========  =========================="
-    lines += [rule, f"{'Rail':4s}  {'Current':10s}  {'Worst':10s}  {'Share of':10s}  Worst point, um", 
-              f"{'':4s}  {'mA':10s}  {'drop mV':10s}  {'limit':10s}", rule]
+    lines = [SECTION_MARKER, "", "4 Bump currents", "===============", "",
+             "The currents below come from the router's static drop analysis of the",
+             f"final layout at {args.scale:g} times the workload power of the sign-off run",
+             f"({power_mw:.2f} mW at 1x). Every instance's power is scaled, the SRAMs'",
+             f"specification figures too, and the feed points of section 3 are held",
+             f"at {args.supply:.2f} V and 0 V. The totals and worst drops of the two rails are",
+             f"below, with each drop's share of the specification's {args.limit:g}% at that",
+             "power. The sign-off judges the limit on its own analysis.",
+             ""]
+    rule = "====  ==========  ==========  ==========  ==========  ================"
+    lines += [rule,
+              f"{'Rail':4s}  {'Current':10s}  {'Worst':10s}  {'Worst':10s}  {'Share of':10s}  Worst point",
+              f"{'':4s}  {'mA':10s}  {'drop mV':10s}  {'drop':10s}  {'limit':10s}  x, y um",
+              rule]
     for net in NETS:
         rail = rails[net]
+        drop_pct = f"{rail['worst_pct']:.2f}%"
+        share = f"{rail['share_pct']:.0f}%"
         lines.append(f"{net:4s}  {rail['current_ma']:<10.2f}  {rail['worst_mv']:<10.2f}  "
-                     f"{rail['share_pct']:<10.0f}  ({rail['x']:.2f}, {rail['y']:.2f})")
+                     f"{drop_pct:10s}  {share:10s}  {rail['x']:.2f}, {rail['y']:.2f}")
     lines += [rule, "", "Each bump's current is below, with its share of its rail's total.", ""]
     rule = "===  ===  ========  ========  ====  ==========  ========"
-    lines += [rule, f"{'i':3s}  {'j':3s}  {'x um':8s}  {'y um':8s}  {'Net':4s}  {'Current mA':10s}  {'Share':8s}", rule]
+    lines += [rule, f"{'i':3s}  {'j':3s}  {'x um':8s}  {'y um':8s}  {'Net':4s}  {'Current mA':10s}  Share", rule]
     for index, bump in enumerate(bumps):
         current = currents[index]
         share = 100.0 * current / rails[bump["net"]]["current_ma"]
         lines.append(f"{bump['i']:<3d}  {bump['j']:<3d}  {bump['x']:<8.1f}  {bump['y']:<8.1f}  "
                      f"{bump['net']:4s}  {current:<10.2f}  {share:.1f}%")
     lines += [rule, ""]
-    return "\n".join(lines) + "\n"
+    return "\n".join(line.rstrip() for line in lines) + "\n"
 
 
 def report(args):
@@ -542,7 +545,7 @@ def report(args):
         fail(f"the analysis ran at {supply} V, not {args.supply} V")
     bumps, pad = read_bumps(args.bumps)
     die, macros = read_layout(f"{args.dir}/layout.tsv")
-    _, signoff = signoff_checks(args.report)
+    power_mw, signoff = signoff_checks(args.report)
     limit_1x = read_toml(args.limits).get("limits", {}).get("ir_drop_pct")
     if not isinstance(limit_1x, (int, float)):
         fail(f"{args.limits} gives no limits.ir_drop_pct")
@@ -620,7 +623,7 @@ def report(args):
     start = text.find(SECTION_MARKER)
     head = text[:start] if start >= 0 else text.rstrip("\n") + "\n\n"
     with open(args.doc, "w") as stream:
-        stream.write(head + section(rails, bumps, currents, args))
+        stream.write(head + section(rails, bumps, currents, power_mw, args))
     with open(f"{args.dir}/summary.tsv", "w") as stream:
         stream.write("\n".join(summary) + "\n")
     print(f"drop_report: wrote {args.doc} section 4 and {args.dir}/summary.tsv")
