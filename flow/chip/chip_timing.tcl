@@ -97,7 +97,9 @@ foreach entry $ports {
 
   # An input takes its arrival and slew at the slice pin as the flat input
   # delay and transition. An output takes the chip register's required
-  # time, turned into an output delay on the ideal capture edge.
+  # time, turned into an output delay on the ideal capture edge. The slacks
+  # at the budget put the chip side at its full budget from slice_latency,
+  # with a hold budget of zero.
   if {$direction eq "input"} {
     set values [lmap name {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
       get_property $pin $name
@@ -108,8 +110,11 @@ foreach entry $ports {
     }]
     set chip_setup [expr {max($max_rise, $max_fall) - $slice_latency}]
     set chip_hold  [expr {min($min_rise, $min_fall) - $slice_latency}]
-    set setup_budget [expr {$setup - ($budget - $chip_setup)}]
-    set hold_budget  [expr {$hold - $chip_hold}]
+    lassign [lmap name {required_max_rise required_max_fall required_min_rise required_min_fall} {
+      get_property $pin $name
+    }] required_max_rise required_max_fall required_min_rise required_min_fall
+    set setup_budget [expr {min($required_max_rise, $required_max_fall) - ($slice_latency + $budget)}]
+    set hold_budget  [expr {$slice_latency - max($required_min_rise, $required_min_fall)}]
   } else {
     set data [get_pins $register/D]
     set values [lmap name {required_max_rise required_max_fall required_min_rise required_min_fall} {
@@ -123,8 +128,11 @@ foreach entry $ports {
     set slews {0 0 0 0}
     set chip_setup [expr {max($max_rise, $max_fall) + $slice_latency}]
     set chip_hold  [expr {-min($min_rise, $min_fall) - $slice_latency}]
-    set setup_budget [expr {$setup - ($budget - $chip_setup)}]
-    set hold_budget  [expr {$hold + $chip_hold}]
+    lassign [lmap name {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      get_property $pin $name
+    }] arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+    set setup_budget [expr {$period + $slice_latency - $setup_margin - $budget - max($arrival_max_rise, $arrival_max_fall)}]
+    set hold_budget  [expr {min($arrival_min_rise, $arrival_min_fall) - ($slice_latency + $hold_margin)}]
   }
 
   puts $table [join [list $port $direction $group $budget \
