@@ -292,3 +292,66 @@ models have not been compared with flat timing of the netlist.
 
 The DRC deck ran on 58 of the die's 288 windows, and the kit's LVS traces
 metal to the cell pins without extracting devices.
+
+
+10 Chip-level session
+=====================
+
+``make chip-session`` reads the LEF and the timing model of one corner into
+a session of the router's timer, with a chip netlist in which kit registers
+drive and capture 26 of the stream ports, and times the flat layout of the
+same corner beside it with the delays that those registers imply
+(*Chip-level session on the 235.6 x 117.8 um layout*). With the chip's
+drive and load on both, the models and the flat layout agree within 0.9 ps
+on every port at SS, TT and FF. A chip that times the slice by its model
+should do the following.
+
+- Derate the model like its own cells, because the model's delay arcs were
+  written without derates.
+- Propagate the clock to the slice's ``core_clk`` pin, and clock the
+  registers at the slice's ports at the midpoint of the model's clock tree
+  path (213.1 ps at SS, 158.7 ps at TT, 128.6 ps at FF). With an ideal
+  clock the timer takes the tree path off each arc, the shortest at a
+  capture and the longest at a launch, which is optimistic by half the
+  tree's spread on every port check (19.0 ps at SS).
+
+The block's sign-off port figures assume ``BUFx2_ASAP7_75t_R`` on
+``core_clk`` as on every input, which moves its mean clock arrival 14.5 ps
+later at SS than an undriven pin gives, and a 5 fF load on every output.
+The slack that the SS and FF models leave when the chip spends its full
+budget from those registers is below, in ps, with a ``DFFHQNx1_ASAP7_75t_R``
+on each port and no chip wire.
+
+=======================  ==============  ============  ==============  ============
+Ports                    Register delay  Setup at      Setup at        Hold at
+                         at SS           registers SS  budget, SS      budget, FF
+=======================  ==============  ============  ==============  ============
+``smp_*`` inputs         70.6            367.5         62.1            40.0
+``smp_ready``            29.0            555.7         208.7           71.9
+``ld_*`` inputs          72.1            503.8         103.6           43.7
+``ld_ready``             28.8            581.9         140.7           77.5
+``bm_*`` outputs         28.7            520.5         113.2           36.5
+``bm_ready``             69.6            411.0         57.6            53.0
+``dlb_in_*``             103.9           587.5         221.4           43.4
+``dlb_out_*``            29.8            693.1         252.9           44.2
+=======================  ==============  ============  ==============  ============
+
+The register delay is the clock-to-output of the chip register on an input
+and its setup time on an output. The bus inputs present 3.0 to 7.6 fF, so a
+small register driving them takes about 30 ps more than on the other
+streams. The same run placed the abstract in a chip floorplan in R0 and
+found each of the 923 signal pins on the edge of its interface, with the
+counts by edge and layer below.
+
+=====  ========================
+Edge   Pins
+=====  ========================
+North  230 on M5
+South  179 on M5
+West   146 on M4, 111 on M6
+East   156 on M4, 101 on M6
+=====  ========================
+
+The chip netlist leaves out 849 data bits, some of which have up to 29 ps
+less flat slack than the bits it covers, and it has no wire. Only the
+functional mode and ``core_clk`` were timed.
