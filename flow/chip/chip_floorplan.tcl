@@ -52,17 +52,17 @@ set y1 [$box yMax]
 # Pins by side and layer
 # ----------------------------------------------------------------------
 
-# Every signal pin must touch the slice outline, and on the side of its
+# Every signal pin must touch the slice outline on the side of its
 # interface. The supply pins are straps over the whole slice.
 proc interface_side {port} {
   switch -regexp -- $port {
-    {^dlb_in_}                          { return West }
-    {^dlb_out_}                         { return East }
-    {^(smp|ld)_}                        { return North }
-    {^(bm|ring|tap)_}                   { return South }
-    {^(core_clk|core_rst_n)$}           { return South }
-    {^(scan_in|scan_out|scan_en|test_mode)} { return South }
-    {^(VDD|VSS)$}                       { return Over }
+    {^dlb_in_}                                 { return West }
+    {^dlb_out_}                                { return East }
+    {^(smp|ld)_}                               { return North }
+    {^(bm|ring|tap)_}                          { return South }
+    {^(core_clk|core_rst_n)$}                  { return South }
+    {^(scan_in|scan_out|scan_en|test_mode)}    { return South }
+    {^(VDD|VSS)$}                              { return Over }
   }
   error "chip: slice pin $port belongs to no interface"
 }
