@@ -236,7 +236,10 @@ CTRL, SHIFT and the clear requests reach the core through a handshake that
 runs continuously, so that the core always converges to the ring's current
 values. A write reaches the core within 6 ``ring_clk`` cycles of its byte 2.
 STATUS follows the core's flags in the same way, within 6 ``ring_clk`` cycles
-of a change. A clear request acts exactly once.
+of a change. The ring takes the flags of a transfer only after its request has
+passed a two-flop synchronizer, so a read whose byte 2 arrives on the first or
+second ``ring_clk`` edge after the ``core_clk`` edge of a change still returns
+the old flags. A clear request acts exactly once.
 
 When enable is 0, ``smp_ready`` is low from the edge at which the core takes
 the new value. Subcarriers in flight finish, and the load stream keeps
@@ -374,6 +377,10 @@ testbench must accept both.
        skipped.
    * - CLEAR against a new flag event in the same core cycle
      - The flag stays set.
+   * - Flag change while a status transfer is in flight
+     - The transfer carries the flags as they were at its launch, and the
+       change follows with the next transfer. Reads return the old flags until
+       the ring has taken that transfer, within the bounds of section 4.3.
    * - Core reset at any cycle
      - ``smp_ready``, ``ld_ready`` and ``bm_valid`` fall at once, and no beat
        moves on any stream until the reset has ended. At the next
