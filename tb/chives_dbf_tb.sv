@@ -1843,6 +1843,67 @@ module chives_dbf_tb;
   // ==========================================================================
   // Test: register ring
   // ==========================================================================
+  // One load word with ld_last sets load_error on the core_clk edge on which
+  // it moves, 2 to 5.5 ns before ring edge Q1. Four STATUS reads run back to
+  // back, with byte 2 arriving on Q2, Q5, Q8 and Q11. The status transfer
+  // repeats every three ring_clk cycles, so trials that start on each residue
+  // of ring_cycle mod 3 place the change at every point of a transfer.
+  task automatic status_change_reads(int trial);
+    string      what;
+    logic [7:0] bytes [$];
+    real        change_ns;
+    real        edge_ns;
+    what = $sformatf("status change %0d", trial);
+    ring_expect_status(8'h7F, 8'h00, {what, ", before"});
+    ld_hold = 1'b1;
+    queue_load(CASE_BASIC, 0, 1'b0, 1);
+    do
+      @(negedge ring_clk);
+    while (ring_cycle % 3 != trial % 3);
+
+    ring_replies.delete();
+    repeat (4) begin
+      bytes.push_back(8'h00);
+      bytes.push_back({1'b0, REG_STATUS});
+      bytes.push_back($urandom);
+    end
+    change_ns = 0.0;
+    edge_ns = 0.0;
+    fork
+      ring_send(bytes);
+      begin
+        repeat (2) @(negedge ring_clk);
+        ld_hold = 1'b0;
+        wait (ld_queue.size() == 0);
+        change_ns = $realtime;
+        @(posedge ring_clk);
+        edge_ns = $realtime;
+      end
+    join
+    if (edge_ns - change_ns < 2.0 || edge_ns - change_ns > 5.5)
+      fail($sformatf("%s: load_error set %0.3f ns before the ring_clk edge, expected 2 to 5.5",
+                     what, edge_ns - change_ns));
+
+    // Old value on Q2, new value from six ring_clk cycles after the change
+    note($sformatf("%s: load_error set %0.3f ns before Q1, replies %p", what, edge_ns - change_ns,
+                   ring_replies));
+    if (ring_replies.size() != 4) begin
+      fail($sformatf("%s: %0d STATUS replies, expected 4", what, ring_replies.size()));
+    end else begin
+      if (ring_replies[0] !== 8'h00)
+        fail($sformatf("%s: STATUS %h read on the second ring_clk edge after the change, expected 00",
+                       what, ring_replies[0]));
+      if (ring_replies[1] !== 8'h00 && ring_replies[1] !== 8'h01)
+        fail($sformatf("%s: STATUS %h read on the fifth ring_clk edge, expected 00 or 01", what,
+                       ring_replies[1]));
+      if (ring_replies[2] !== 8'h01 || ring_replies[3] !== 8'h01)
+        fail($sformatf("%s: STATUS %h and %h over six ring_clk cycles after the change, expected 01",
+                       what, ring_replies[2], ring_replies[3]));
+    end
+    ring_write(REG_CLEAR, 8'h01);
+    ring_expect_status(8'h7F, 8'h00, {what, ", cleared"});
+  endtask
+
   task automatic test_ring();
     logic [7:0] value;
     start_clean();
@@ -1896,6 +1957,10 @@ module chives_dbf_tb;
     ring_bytes = '{8'h00};
     ring_send(ring_bytes);
     ring_expect_reg(REG_SHIFT, "after a cut frame");
+
+    // A flag change meets the status transfer in each phase of its cycle
+    for (int trial = 0; trial < 6; trial++)
+      status_change_reads(trial);
 
     // Datapath enable stops sample acceptance, loads go on
     set_shift(case_shift(CASE_BASIC));
