@@ -28,6 +28,14 @@ define run_stage
 	  || { tail -n 30 $(BUILD)/logs/$2.log; exit 1; }
 endef
 
+# $(call routed_report,STAGE,MODE)
+define routed_report
+	@REPORT_STAGE=$1 REPORT_MODE=$2 REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
+	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(BUILD)/logs/$1_$2.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/$1_$2.log; exit 1; }
+	@grep -h "$1_$2_" $(BUILD)/reports/metrics.tsv
+endef
+
 # $(call stage_hash,STAGE,FILES)
 stage_hash = $(call content_hash,$(BUILD)/stamps/$1.hash,$(FLOW_LIB) $2,$(PNR_VERSION) $(FLOW_THREADS))
 
@@ -117,12 +125,23 @@ $(BUILD)/stamps/6_2_droute.hash: FORCE $(BUILD)/6_1_groute.odb
 $(BUILD)/6_2_droute.odb: $(BUILD)/stamps/6_2_droute.hash
 	$(call run_stage,droute,6_2_droute)
 
+# Hold repair on the extracted routed wires, applied as a change on the
+# routed database
+$(BUILD)/stamps/6_3_hold.hash: FORCE $(BUILD)/6_2_droute.odb
+	$(call stage_hash,6_3_hold,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_repair.tcl $(BUILD)/6_2_droute.odb $(FLOW_SDCS))
+
+$(BUILD)/6_3_hold.odb: private export ECO_SOURCE := 6_2_droute
+$(BUILD)/6_3_hold.odb: private export ECO_STAGE  := 6_3_hold
+$(BUILD)/6_3_hold.odb: private export ECO_SCRIPT := $(FLOW_DIR)/hold_repair.tcl
+$(BUILD)/6_3_hold.odb: $(BUILD)/stamps/6_3_hold.hash
+	$(call run_stage,eco,6_3_hold)
+
 # ============================================================================
 # Fill and GDS
 # ============================================================================
 
-$(BUILD)/stamps/7_1_fill.hash: FORCE $(BUILD)/6_2_droute.odb
-	$(call stage_hash,7_1_fill,$(FLOW_DIR)/fill.tcl $(BUILD)/6_2_droute.odb $(FLOW_SDCS))
+$(BUILD)/stamps/7_1_fill.hash: FORCE $(BUILD)/6_3_hold.odb
+	$(call stage_hash,7_1_fill,$(FLOW_DIR)/fill.tcl $(BUILD)/6_3_hold.odb $(FLOW_SDCS))
 
 $(BUILD)/7_1_fill.odb: $(BUILD)/stamps/7_1_fill.hash
 	$(call run_stage,fill,7_1_fill)
@@ -139,21 +158,22 @@ $(BUILD)/7_2_gds.gds: $(BUILD)/7_1_fill.odb flow/lib/gds_merge.py
 	  || { tail -n 20 $(BUILD)/logs/7_2_gds.log; exit 1; }
 	@tail -n 2 $(BUILD)/logs/7_2_gds.log
 
-# Routed timing with extracted wires and the built trees
+# Routed timing with extracted wires and the built trees, before and after
+# the hold repair
 $(BUILD)/reports/6_2_droute_%.rpt: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
-	@REPORT_STAGE=6_2_droute REPORT_MODE=$* REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
-	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(BUILD)/logs/6_2_droute_$*.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/logs/6_2_droute_$*.log; exit 1; }
-	@grep -h "6_2_droute_$*_" $(BUILD)/reports/metrics.tsv
+	$(call routed_report,6_2_droute,$*)
+
+$(BUILD)/reports/6_3_hold_%.rpt: $(BUILD)/6_3_hold.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
+	$(call routed_report,6_3_hold,$*)
 
 # ============================================================================
 # Engineering change
 # ============================================================================
 
-# make eco ECO_SCRIPT=eco/NAME.tcl applies one change script to the routed
-# database and writes 8_eco
+# make eco ECO_SCRIPT=eco/NAME.tcl applies one change script to the
+# hold-repaired routed database and writes 8_eco
 .PHONY: eco
-eco: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/eco.tcl
+eco: $(BUILD)/6_3_hold.odb $(FLOW_DIR)/eco.tcl
 	@test -n "$(ECO_SCRIPT)" || { echo "eco: name the change script in ECO_SCRIPT"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@echo "layout: 8_eco"
@@ -208,7 +228,7 @@ place-timing:    $(BUILD)/reports/4_2_place_func.rpt $(BUILD)/reports/4_2_place_
 cts:             $(BUILD)/5_2_cts.odb
 groute:          $(BUILD)/6_1_groute.odb
 route:           $(BUILD)/6_2_droute.odb
-route-timing:    $(foreach mode,func mbist shift,$(BUILD)/reports/6_2_droute_$(mode).rpt)
+route-timing:    $(foreach stage,6_2_droute 6_3_hold,$(foreach mode,func mbist shift,$(BUILD)/reports/$(stage)_$(mode).rpt))
 fill:            $(BUILD)/7_1_fill.odb
 gds:             $(BUILD)/7_2_gds.gds
 check-floorplan: $(BUILD)/reports/check_floorplan.txt

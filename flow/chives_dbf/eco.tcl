@@ -5,7 +5,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 6_2_droute 1
+set source_stage [flow_env ECO_SOURCE 6_3_hold]
+set target_stage [flow_env ECO_STAGE 8_eco]
+
+load_stage $source_stage 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
@@ -59,9 +62,9 @@ foreach net [[block] getNets] {
 }
 global_route -end_incremental
 
-detailed_route -output_drc [report_file 8_eco_route_drc.rpt] \
+detailed_route -output_drc [report_file ${target_stage}_route_drc.rpt] \
   -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_time_limit $route_time_limit
 global_connect
 
-write_stage 8_eco
+write_stage $target_stage

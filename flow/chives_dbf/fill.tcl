@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 6_2_droute 1
+load_stage 6_3_hold 1
 
 filler_placement $fill_cells
 global_connect

@@ -45,6 +45,8 @@ set slew_margin            10
 set cap_margin             10
 set setup_margin           0
 set hold_margin            15
+set routed_hold_margin     10
+set routed_hold_buffer     BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Power grid
