@@ -163,7 +163,10 @@ The findings are below.
      - At a 232 um die a 20 um bump pad at x = 225 um reached 235 um, off the
        die.
      - minor
-     - The die is at least 238 um wide.
+     - The die is at least 235 um wide, so the east pads lie on it. The
+       first text of this fix said 238 um, which was the area estimate
+       rounded up, not a bound. At RTL freeze 52% utilization gives a die of
+       235.6 x 117.8 um, which holds the pads.
      - bump placement check on the floorplan
    * - S1
      - With ``smp_ready`` high in the last slot and the lane copies loaded two

@@ -661,11 +661,12 @@ another.
 The outline is a wide 2:1 rectangle with the pass-through bus along its long
 axis. The die area is set at RTL freeze from 52% utilization, counted as placed
 standard cells (taps included, fill and decap excluded) plus macros, over the
-core. The east column of bump pads needs a die at least 238 um wide
-(section 11.1), so the outline is frozen at 238 x 119 um, the smallest 2:1
-die that holds the pads. Its core is 27,506 um2, and the routed layout fills
-51.0% of it, a point under the 52% that the outline was to be sized from
-(run record ``outline_freeze.rst``).
+core. The frozen netlist needs 14,029 um2 of routed cells and macros, so
+52% gives a core of 26,980 um2. With the 1.08 um core margin and the row and
+site grid, that is a die of 235.6 x 117.8 um and a core of 26,970 um2. The
+east column of bump pads needs a die at least 235 um wide (section 11.1),
+which this outline holds with 0.6 um to spare (run record
+``outline_52.rst``).
 
 The pins are placed by interface as below.
 
@@ -687,13 +688,13 @@ adder tree and output rounding sit at the south centre, and the ring, TAP and
 BIST at the south edge. The multiplier arrays are spread over the four
 columns so that no bump carries more than its share of the current.
 
-The bus channel runs west to east between the bank rows and is about 35 um
-tall, with ``u_dlb_stage1`` in the west third and ``u_dlb_stage2`` in the east
+The bus channel runs west to east between the bank rows and is 31.6 um
+tall, of which 24.6 um lie clear of the step memories and their halos, with ``u_dlb_stage1`` in the west third and ``u_dlb_stage2`` in the east
 third. M5 and M7 are vertical in this kit, so the bus runs on M4 (48 nm pitch)
-and M6 (64 nm pitch) and uses M5 and M7 only for its jogs. A 35 um channel
-holds 729 M4 tracks and 546 M6 tracks. With the 257 bus wires split between
-the two layers, the bus takes about 18% of the M4 tracks and 24% of the M6
-tracks. The M6 straps in the channel may take at most a quarter of its M6
+and M6 (64 nm pitch) and uses M5 and M7 only for its jogs. The 24.6 um
+clear of the step memories hold 511 M4 tracks and 383 M6 tracks. With the
+257 bus wires split between the two layers, the bus takes about 25% of the
+M4 tracks and 34% of the M6 tracks. The M6 straps in the channel may take at most a quarter of its M6
 tracks, so that at least half of them stay free for the lanes' local routing.
 The grid's M6 straps, a VDD and VSS pair of 0.288 um with 0.096 um between
 them every 4.32 um, block about 12 of every 67 tracks, which is 18%.
@@ -714,12 +715,14 @@ Item                                                   Estimate
 Standard cells                                         53,000, of which about 11,000 flops
 Standard-cell area, scan flops and taps included       8,750 um2
 Macros                                                 8 x 16.72 x 42 + 4 x 14.63 x 6 = 5,970 um2
-Core at 52% utilization                                28,300 um2, about 238 x 119 um
+Core at 52% utilization                                28,300 um2, about 238 x 119 um (plan)
 =====================================================  ========================================
 
 The scan swap adds about 800 um2 and the tap cells 150 to 200 um2, which are
-included above. The east column of bump pads reaches x = 235 um (section 11),
-which a core of 238 um width assures.
+included above. The routed layout of the frozen netlist came out smaller,
+at 8,060 um2 of cells with taps, which gives the 235.6 x 117.8 um die of
+section 9. The east column of bump pads reaches x = 235 um (section 11),
+which any die of 235 um width or more assures.
 
 
 11 Power grid
@@ -731,7 +734,7 @@ which a core of 238 um width assures.
 Supply comes from package bumps at ``(25 + 50i, 25 + 50j)`` um from the die's
 lower-left corner, VDD where ``i + j`` is even and VSS where it is odd. Each
 bump feeds its straps under an assumed 20 um pad, which must lie inside the
-die. On the 238 x 119 um die the bumps are below.
+die. On the 235.6 x 117.8 um die the bumps are below.
 
 =========  =========  =========  =========  =========  =========
 y \\ x     25 um      75 um      125 um     175 um     225 um
