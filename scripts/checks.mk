@@ -145,9 +145,65 @@ test-check-targets:
 	  $(FINAL_DB) $(BUMPS_TOML) '$(TARGET_SDCS)' $(CHECKS_DIR)/test_check_targets
 
 # ============================================================================
+# Step memory reads
+# ============================================================================
+
+# The top-level testbench runs inside tb/step_reads_tb.sv, which counts the
+# reads at each lane's step memory pins. Runs with BIST or a core reset in
+# mid-traffic are left out, because their March reads and cut subcarriers
+# are not judged.
+STEP_DIR     := $(CHECKS_DIR)/step_reads
+STEP_RTL     ?= $(RTL)
+STEP_SECONDS ?= 120
+STEP_RUNS    := workload sets stall errors
+STEP_ARGS_stall := +seed=1
+
+$(STEP_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' tb/step_reads_tb.sv tb/chives_dbf_tb.sv $(STEP_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	@for file in $$(cat $@); do \
+	  [ -f $$file ] || { echo "step-reads: FAIL, $$file is missing"; exit 1; }; \
+	done
+
+# Each run must end cleanly with the bench's and the count's PASS lines
+define run_step_reads
+	@status=0; log=$(STEP_DIR)/$1.log; \
+	timeout $(STEP_SECONDS) $(call simulate,step_reads_tb,$(STEP_DIR)/files.f,+test=$1 $(STEP_ARGS_$1)) > $$log 2>&1 || status=$$?; \
+	grep -E '^(STEPS|steps:|BENCH)' $$log | sed 's/^/$1: /' || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^STEPS PASS' $$log || grep -q 'STEPS FAIL' $$log \
+	   || ! grep -q '^BENCH PASS' $$log; then \
+	  echo "step-reads $1: FAIL (exit $$status, log $$log)"; exit 1; \
+	fi
+
+endef
+
+.PHONY: step-reads
+step-reads: $(STEP_DIR)/files.f
+	$(foreach run,$(STEP_RUNS),$(call run_step_reads,$(run)))
+	@echo "step-reads: PASS, $(words $(STEP_RUNS)) runs"
+
+# Lane 1 reading its step memory also at k mod 64 = 63 must fail on the
+# count. The copy drops the RTL's step read assertion, as the mutant check
+# of the sign-off does, so that the count alone decides.
+STEP_TEST_DIR := $(CHECKS_DIR)/test_step_reads
+STEP_MUTANT   := $(STEP_TEST_DIR)/rot_lane.sv
+
+.PHONY: test-step-reads
+test-step-reads:
+	@mkdir -p $(STEP_TEST_DIR)
+	@sed -e 's/^\(  assign step_read = seq_active & \)~seq_last\( & pair_busy;\)$$/\1(~seq_last | (LANE == 1))\2/' \
+	     -e '/^      assert (!(step_read && step_we));$$/d' rtl/rot_lane.sv > $(STEP_MUTANT)
+	@grep -q '(~seq_last | (LANE == 1))' $(STEP_MUTANT) && ! grep -q 'assert' $(STEP_MUTANT) \
+	  || { echo "test-step-reads: FAIL, the mutation did not apply to rtl/rot_lane.sv"; exit 1; }
+	@bash scripts/expect_fail.sh lane1_reads_at_63 'STEPS FAIL lane 1: [0-9]* step reads, the slot table gives' \
+	  $(STEP_TEST_DIR)/mutant/step_reads/workload.log \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) step-reads CHECKS_DIR=$(STEP_TEST_DIR)/mutant \
+	  STEP_RTL='$(patsubst rtl/rot_lane.sv,$(STEP_MUTANT),$(RTL))'
+
+# ============================================================================
 # All own checks
 # ============================================================================
 
 .PHONY: own-checks test-own-checks
-own-checks: scan-shift reset-known check-targets
-test-own-checks: test-scan-shift test-reset-known test-check-targets
+own-checks: scan-shift reset-known check-targets step-reads
+test-own-checks: test-scan-shift test-reset-known test-check-targets test-step-reads
