@@ -355,7 +355,10 @@ step memories in one cycle in which no lane reads a step. Lanes read no step
 while they work a subcarrier with ``k mod 64 = 63`` (the next one reloads),
 in idle slots where every lane is idle, and while the lanes are idle. On every
 other subcarrier each lane reads its step memory exactly once in each slot in
-which it works a pair, and never in a slot in which it is idle. A step
+which it works a pair, and never in a slot in which it is idle.
+``make step-reads`` holds the lanes to this rule at the step memory pins,
+where the reads of a subcarrier fall in the SLOTS cycles that start on the
+edge on which its sample beat moves. A step
 word is accepted (``ld_ready`` high) only when its write cycle is assured, so
 that a set is complete and usable from the edge on which its last word moves.
 A free cycle in which a sample beat can be taken goes to the sample beat, so
