@@ -37,6 +37,15 @@ sign-off 0ef6744      sign-off        +16.3      0        +8.1       0          
 clean make signoff    sign-off        +16.3      0        +8.1       0            0      7,957       make_signoff_clean.rst
 sign-off 8868b00      sign-off        +16.3      0        +8.1       0            0      7,957       signoff_pass.rst
 hand-off views        views           +8.8       0        +5.3       0            0      7,957       handoff_views.rst
+238 x 119 rebuilt     GDS             +9.1       0        +8.3       0            0      8,060       outline_52.rst
+outline 235.6 um      GDS             +16.9      0        +6.8       0            0      8,063       outline_52.rst
+sign-off 71c0a0e      sign-off        +23.1      0        +7.2       0            0      7,961       outline_52.rst
+routed hold, repair   GDS             +16.9      0        +16.2      0            0      n/a         outline_52.rst
+routed hold, buffer   GDS             +16.9      0        +12.8      0            0      8,063       outline_52.rst
+sign-off e8e886a      sign-off        +23.1      0        +13.1      0            0      7,961       outline_52.rst
+status, step reads    bench           n/a        n/a      n/a        n/a          n/a    n/a         bench_status_and_step_reads.rst
+drop at 1.25x         drop            n/a        n/a      n/a        n/a          n/a    n/a         drop_125.rst
+chip-level session    views           n/a        n/a      n/a        n/a          n/a    n/a         chip_session.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
@@ -46,15 +55,17 @@ hand-off views        views           +8.8       0        +5.3       0          
 The RTL is frozen at commit 47e1e9e, the last change to rtl/, which formed
 the reset synchronizers' test bypass from one kit cell after the first
 sign-off's crossing check. Later RTL changes need a reason from a report, a
-review or a failing test. The outline is frozen with it, as measured in the
-sign-off run at 0ef6744 (signoff_pass.rst).
+review or a failing test. The outline is frozen with it at the 2:1 die that
+52% utilization gives, as measured in the sign-off run at e8e886a
+(outline_52.rst). The first outline, 238 x 119 um, rested on a wrong bound
+for the bump pads (outline_freeze.rst).
 
 ==================  ====================
 Figure              Value
 ==================  ====================
-Die                 238.0 x 119.0 um
-Die area            28,322 um2
-Core                235.82 x 116.64 um
-Core area           27,506 um2
-Utilization         51.0%
+Die                 235.6 x 117.8 um
+Die area            27,754 um2
+Core                233.39 x 115.56 um
+Core area           26,970 um2
+Utilization         52.0%
 ==================  ====================

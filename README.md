@@ -11,10 +11,10 @@ full scan, memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring.
 
 ![Layout](runs/chives_dbf_layout.png)
 
-The picture shows the placed block at commit 0ef6744 (`make picture`): the
-checkpoint banks at the north and south edges, the bus stages at the west
-and east ends of the channel between them, and the step memories below the
-north banks.
+The picture shows the placed block at commit 71c0a0e (`make picture`), whose
+placement the signed-off layout of e8e886a keeps: the checkpoint banks at
+the north and south edges, the bus stages at the west and east ends of the
+channel between them, and the step memories below the north banks.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes and hand-off
@@ -25,51 +25,48 @@ views are in [doc/integration.rst](doc/integration.rst), the power grid is in
 
 ## Status
 
-The block is signed off: the full sign-off run of the layout at commit
-0ef6744 (RTL frozen at 47e1e9e, flow of e5cd48d) ended in SIGNOFF PASS, and
-the project's own checks passed on the same layout. Its record is
-[runs/signoff_pass.rst](runs/signoff_pass.rst), and its figures are in
-[runs/signoff.csv](runs/signoff.csv). `make signoff` from a clean checkout of
-be1d6d6 rebuilt the same figures and passed again, the record check included
-([runs/make_signoff_clean.rst](runs/make_signoff_clean.rst)). After the bench
-gained one more case, the whole sign-off was run again at 8868b00 on the same
-layout and passed with the same figures.
-
-One target that the sign-off command does not measure is missed:
-utilization is 51.0% against 52%, because the bump pads set the smallest die
-(signoff/pending). Each target and its measured figure are below.
+The block is signed off on the 235.6 x 117.8 um outline that 52% utilization
+gives at RTL freeze: the full sign-off run of the layout at commit e8e886a
+(RTL frozen at 47e1e9e) ended in SIGNOFF PASS with every goal of the
+specification's limits, and the project's own checks passed on the same
+layout. Its record is [runs/outline_52.rst](runs/outline_52.rst), and its
+figures are in [runs/signoff.csv](runs/signoff.csv). signoff/pending is
+empty. Each target and its measured figure are below.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps, func and mbist | +16.3 ps | sign-off slack, 0ef6744 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.1 ps (FF), +30.3 ps (SS) | sign-off slack, 0ef6744 | met |
-| Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +713.6 ps | sign-off slack, 0ef6744 | met |
-| Port budgets, drivers, loads, derates, modes | as the specification | 31 of 31 items | sign-off sdc, 0ef6744 | met |
-| Subcarrier rate | >= 92 M/s | 132.8 M/s (8 cycles) | bench `test=workload`, 0ef6744 | met |
-| Latency over the subcarrier interval | <= 10 cycles | 9 (17 cycles at 4 lanes) | bench `test=workload`, 0ef6744 | met |
-| Weight error between reloads | < -40 dB | -54.8 dB | model/check_error.py, 0ef6744 | met |
-| Clock-pin slew at TT | <= 60 ps | 34.1 ps | sign-off clocks, 0ef6744 | met |
-| Static drop at 1x workload power (3% at 1.25x) | <= 2.4% per rail | VDD 0.99%, VSS 0.79% (estimate, fixed SRAM power) | sign-off ir, 0ef6744 | met |
-| Workload power | none | 58.55 mW, 28.13 mW of it SRAM | sign-off power, 0ef6744 | recorded |
-| Outline | 2:1 | 238.0 x 119.0 um | make check-targets, 0ef6744 | met |
-| Utilization at RTL freeze | 52% | 51.0% | make check-targets, 0ef6744 | missed, pending |
-| SLVT share | <= 35% of cells | 11.5% (6,291 of 54,918 with taps) | make check-targets, 0ef6744 | met |
-| Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | make check-targets, 0ef6744 | met |
-| Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | sign-off routing, make check-layout, 0ef6744 | met |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers (three draws of 58 of 288 windows) | sign-off routing and drc, 0ef6744 | met |
-| LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | sign-off lvs, 0ef6744 | met |
-| Scan, 9 chains | chains flush | 8 x 1,157 or 1,158 and 1 x 60 flops | make scan-shift, 0ef6744 | met |
-| Control outputs known after reset | no X | none X, RTL and netlist | make reset-known, 0ef6744 | met |
-| MBIST and TAP on the final netlist | bench passes | 22 of 22 gate runs | sign-off gatesim, 0ef6744 | met |
-| Coverage | 90% lines and branches | 99.5% and 95.9% | sign-off coverage, 0ef6744 | met |
-| Mutants | 85% and 70% caught | 100% and 90% | sign-off mutants, 0ef6744 | met |
-| Cells | about 53,000 | 54,918 with taps, 42,562 from synthesis | make check-targets, sign-off size, 0ef6744 | met |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps, func and mbist | +23.1 ps | sign-off slack, e8e886a | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +13.1 ps (FF), +32.4 ps (SS) | sign-off slack, e8e886a | met |
+| Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +716.0 ps | sign-off slack, e8e886a | met |
+| Port budgets, drivers, loads, derates, modes | as the specification | 31 of 31 items | sign-off sdc, e8e886a | met |
+| Subcarrier rate | >= 92 M/s, one subcarrier every 8 cycles | 132.8 M/s (8 cycles) | bench `test=workload`, sign-off goals, e8e886a | met |
+| Latency over the subcarrier interval | <= 10 cycles | 9 (17 cycles at 4 lanes) | bench `test=workload`, e8e886a | met |
+| Weight error between reloads | < -40 dB | -54.8 dB | model/check_error.py | met |
+| Clock-pin slew at TT | <= 60 ps | 27.0 ps | sign-off clocks, e8e886a | met |
+| Static drop at 1x workload power (3% at 1.25x) | <= 2.4% per rail | VDD 0.975%, VSS 0.820% (estimate, fixed SRAM power) | sign-off ir, e8e886a | met |
+| Static drop at 1.25x workload power | <= 3% per rail | VDD 1.22%, VSS 1.02% scaled; router 1.14% and 0.95% (estimates) | sign-off ir scaled, make drop-125, e8e886a | met |
+| Workload power | none | 58.94 mW, of it 8 x 3 mW and 4 x 1 mW SRAM | sign-off power, e8e886a | recorded |
+| Outline | 2:1, die area <= 27,810 um2 | 235.6 x 117.8 um, 27,754 um2 | sign-off goals, make check-targets, e8e886a | met |
+| Utilization at RTL freeze | 52% | 52.0% | make check-targets, e8e886a | met |
+| SLVT share | <= 35% of cells | 12.6% (6,923 of 55,027 with taps) | make check-targets, e8e886a | met |
+| Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | make check-targets, e8e886a | met |
+| Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | sign-off routing, make check-layout, e8e886a | met |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers (58 of 288 windows) | sign-off routing and drc, e8e886a | met |
+| LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | sign-off lvs, e8e886a | met |
+| Scan, 9 chains | chains flush | 8 x 1,157 or 1,158 and 1 x 60 flops | make scan-shift, e8e886a | met |
+| Control outputs known after reset | no X | none X, RTL and netlist | make reset-known, e8e886a | met |
+| MBIST and TAP on the final netlist | bench passes | 22 of 22 gate runs | sign-off gatesim, e8e886a | met |
+| Coverage | 90% lines and branches | 99.5% and 95.9% | sign-off coverage, e8e886a | met |
+| Mutants | 85% and 70% caught | 100% and 95% | sign-off mutants, e8e886a | met |
+| Cells | about 53,000 | 55,027 with taps, 42,562 from synthesis | make check-targets, sign-off size, e8e886a | met |
 
 The SRAM views of the kit are typical only, so paths through the SRAMs,
-their power and the drop are estimates. The DRC deck ran on three draws of a
-fifth of the die's windows each, ASAP7's LVS extracts no devices, and 1,462 of 29,315 compare
-points of the RTL check rest on random cycles. The run record lists these and
-the two surviving mutants.
+their power and the drop are estimates. The DRC deck checks a fifth of the
+die's 10 um windows in each draw, ASAP7's LVS extracts no devices, and 1,447
+of 29,315 compare points of the RTL check rest on random cycles. One control
+mutant survives (a step memory read term of lane 1 whose only effect is an
+extra read that the next reload discards); the sign-off's bench may only
+watch the ports, so it cannot see it.
 
 ## Building and testing
 
