@@ -89,6 +89,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include scripts/drop.mk
+include formal/formal.mk
 
 
 # ============================================================================
