@@ -355,14 +355,16 @@ step memories in one cycle in which no lane reads a step. Lanes read no step
 while they work a subcarrier with ``k mod 64 = 63`` (the next one reloads),
 in idle slots where every lane is idle, and while the lanes are idle. On every
 other subcarrier each lane reads its step memory exactly once in each slot in
-which it works a pair, and never in a slot in which it is idle.
-``make step-reads`` holds the lanes to this rule at the step memory pins,
-where the reads of a subcarrier fall in the SLOTS cycles that start on the
-edge on which its sample beat moves. A step
-word is accepted (``ld_ready`` high) only when its write cycle is assured, so
-that a set is complete and usable from the edge on which its last word moves.
-A free cycle in which a sample beat can be taken goes to the sample beat, so
-that a load never slows the sample stream.
+which it works a pair, and never in a slot in which it is idle. The step is
+fetched ahead of the rotation, so the reads of a subcarrier fall in the
+SLOTS cycles that start on the edge on which its sample beat moves, two
+cycles ahead of the slot timing of section 4.4. ``make step-reads`` counts
+the reads at the step memory pins against this rule.
+
+A step word is accepted (``ld_ready`` high) only when its write cycle is
+assured, so that a set is complete and usable from the edge on which its last
+word moves. A free cycle in which a sample beat can be taken goes to the
+sample beat, so that a load never slows the sample stream.
 
 At full rate, free cycles come once every 64 subcarriers within a symbol. A
 subcarrier with ``k mod 64 = 63`` then gives SLOTS - 1 step cycles, because
