@@ -10,9 +10,10 @@ Integration Notes
 =============
 
 ``chives_dbf`` is one slice of the receive beam combiner, a flat hard block of
-238.0 x 119.0 um in ASAP7 with 12 SRAM macros. The baseband chip places 16
+235.6 x 117.8 um in ASAP7 with 12 SRAM macros. The baseband chip places 16
 copies, each serving eight elements of one carrier. The block is signed off
-at commit 0ef6744 (*Full sign-off at 0ef6744, frozen 238 x 119 um*). Its
+at commit e8e886a (*Outline at 52% utilization*, section 5), and the views
+are those of that layout (*Hand-off views of the e8e886a layout*). Its
 function, ports and registers are specified in *Chives-DBF Specification*
 and *Chives-DBF Interface*, which these notes cite by section. The notes give
 what the chip needs to place, connect, time, supply and test the block.
@@ -47,9 +48,9 @@ check_views.txt            Result of the view check
 =========================  ==================================================================
 
 The kit has one set of RC rules, so the three SPEF files give every net the
-same total capacitance. The resistor networks of 51 of the 56,759 nets
-differ slightly between them (*Hand-off views of the 0ef6744 layout*,
-section 3). Each timing model is written in a session that holds its corner
+same total capacitance. The resistor networks of 61 of the 56,902 nets
+differ slightly between them (*Hand-off views of the e8e886a layout*,
+section 1). Each timing model is written in a session that holds its corner
 alone, after that session has written its SPEF file and read it back. The
 models are of the functional mode, with ``test_mode`` and ``scan_en`` held at
 0. They are written from a copy of the functional constraints without the
@@ -72,24 +73,27 @@ to FF, which a model written with several corners loaded would not show.
 ======
 
 The pins are placed by interface, as in *Chives-DBF Specification*,
-section 9. Their edges and layers in the final layout are below, with the
-span of each group along its edge in um from the lower-left corner.
+section 9. Their edges and layers in the final layout of e8e886a are
+below, with the span of the pin centres of each group along its edge in um
+from the lower-left corner, as read from the filled DEF (*Hand-off views of
+the e8e886a layout*, section 1). Clocks and resets are ``core_clk``,
+``ring_clk``, ``tap_tck`` and the three resets.
 
 ======================================================  =====  ===========  ===============
 Ports                                                   Edge   Layers       Span
 ======================================================  =====  ===========  ===============
-``smp_*``                                               North  M5           99.6 to 149.2
-``ld_*``                                                North  M5           139.3 to 151.2
-``dlb_in_valid``, ``dlb_in_data``                       West   M4, M6       45.1 to 66.6
-``dlb_out_valid``, ``dlb_out_data``                     East   M4, M6       45.1 to 66.6
-``bm_*``                                                South  M5           97.2 to 140.0
-Clocks and resets                                       South  M5           119.7 to 154.8
-``ring_in_*``, ``ring_out_*``                           South  M5           148.3 to 154.4
-``tap_*``                                               South  M5           153.9 to 156.3
-``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   South  M5           21.9 to 216.2
+``smp_*``                                               North  M5           96.9 to 147.7
+``ld_*``                                                North  M5           137.8 to 149.7
+``dlb_in_valid``, ``dlb_in_data``                       West   M4, M6       45.1 to 65.5
+``dlb_out_valid``, ``dlb_out_data``                     East   M4, M6       45.1 to 65.6
+``bm_*``                                                South  M5           95.9 to 139.3
+Clocks and resets                                       South  M5           118.0 to 153.2
+``ring_in_*``, ``ring_out_*``                           South  M5           148.2 to 154.1
+``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``   South  M5           152.7 to 154.9
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   South  M5           21.9 to 213.4
 ======================================================  =====  ===========  ===============
 
-The bus pins lie on M4 and M6, in the same band of the west and east
+The bus pins lie on M4 and M6 in matching bands of the west and east
 edges. The LEF obstructs M1 to M9 over the whole block, so the chip routes
 no signal across it. The supply pins are the block's M9 straps (section 6).
 
@@ -101,16 +105,16 @@ The three clocks are asynchronous to each other and enter on the south edge.
 They have no generated clock inside the block. Their periods and the clock
 tree latency from each port to the register clock pins are below, read from
 the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing
-models (*Hand-off views of the 0ef6744 layout*, section 2). The latency is
+models (*Hand-off views of the e8e886a layout*, section 2). The latency is
 given at zero input slew on the rising edge.
 
-==========  ==========  ===============  ===============  ===============
-Clock       Period      Latency, SS      Latency, TT      Latency, FF
-==========  ==========  ===============  ===============  ===============
-core_clk    941 ps      195.9-232.6 ps   145.9-172.2 ps   117.2-140.4 ps
-ring_clk    10 ns       39.8-43.7 ps     30.5-33.3 ps     25.2-27.5 ps
-tap_tck     20 ns       44.6-54.6 ps     33.5-42.3 ps     27.2-35.6 ps
-==========  ==========  ===============  ===============  ===============
+==========  ==========  ================  ================  ================
+Clock       Period      Latency, SS       Latency, TT       Latency, FF
+==========  ==========  ================  ================  ================
+core_clk    941 ps      194.1-232.1 ps    143.6-173.7 ps    115.6-141.6 ps
+ring_clk    10 ns       39.3-43.0 ps      30.0-32.8 ps      24.6-27.1 ps
+tap_tck     20 ns       65.7-73.5 ps      50.6-55.0 ps      41.8-44.5 ps
+==========  ==========  ================  ================  ================
 
 The port budgets of section 5 count from the mean clock arrival at the
 registers, which is why the chip-level clock should be balanced to the
@@ -174,8 +178,8 @@ bump pitches wide or high, so a mirrored or turned slice would put its
 straps off the bumps, and every slice is placed in R0. The bumps, the M9
 straps that each feeds and the strap widths, pitches and via stacks of every
 layer are listed in *Chives-DBF power grid*, sections 1 to 3, which the flow
-writes from the grid as built. The LEF gives the 38 VDD and 37 VSS M9 straps
-as the supply pins.
+writes from the grid as built. The LEF gives the 37 VDD and 37 VSS M9 straps
+as the supply pins (*Hand-off views of the e8e886a layout*, section 1).
 
 6.2 Static drop share
 ---------------------
@@ -184,19 +188,27 @@ The drop inside the block adds to that of the package and the chip's own
 grid. The limit of *Chives-DBF Specification*, section 11.3, is 3% of the
 supply on each rail at 1.25 times the workload power, which is 2.4% at the
 workload's own power. The block takes the share below, measured at sign-off
-at 0ef6744 with ideal sources at the bumps' feed points and the workload
-power of 58.55 mW, of which 28.13 mW is SRAM. The rest is left to the chip.
+at e8e886a with ideal sources at the bumps' feed points and the workload
+power of 58.94 mW, of which 28.13 mW is SRAM (*Outline at 52% utilization*,
+section 5). The sign-off figures are scaled to 1.25 times, because static
+drop is proportional to current, and the share left to the chip is taken
+from them. The router's own analysis at 1.25 times every instance power
+stands beside them (*Static drop at 1.25 times workload power*, section 2,
+run again on the layout of e8e886a with the same figures in *Hand-off views
+of the e8e886a layout*, section 3).
 
-=====  ================  ==================  ==================
-Rail   Block, 1x power   Block, 1.25x power  Left to the chip,
-                                             1.25x power
-=====  ================  ==================  ==================
-VDD    0.99%             1.24%               1.76%
-VSS    0.79%             0.99%               2.01%
-=====  ================  ==================  ==================
+=====  ============  =================  ============  ==================
+Rail   Sign-off, 1x  Sign-off, scaled   Router,       Left to the chip,
+       power         to 1.25x power     1.25x power   1.25x power
+=====  ============  =================  ============  ==================
+VDD    0.975%        1.219%             1.139%        1.781%
+VSS    0.820%        1.024%             0.947%        1.976%
+=====  ============  =================  ============  ==================
 
-The figures at 1.25 times are scaled from the 1x run, because static drop is
-proportional to current. Sixteen slices draw about 0.94 W at the workload.
+The router's analysis reads 6 to 8% below the sign-off's because the flow
+gives M8 and M9 a lower sheet resistance than the sign-off does. The
+sign-off judges the limit. Sixteen slices draw about 0.94 W at the
+workload.
 
 
 7 Scan and test
@@ -205,7 +217,8 @@ proportional to current. Sixteen slices draw about 0.94 W at the workload.
 The block has 9 scan chains of SDFH flops, which the flow inserts. The RTL
 declares the scan ports and ties ``scan_out`` low, so chip simulations of
 the RTL see no chain. The chains of the final netlist are below, as flushed
-by ``make scan-shift`` on the layout of 0ef6744.
+by ``make scan-shift`` on the layout of e8e886a (*Outline at 52%
+utilization*, section 5).
 
 =========  ==========  ==========================
 Chain      Clock       Flops
@@ -281,14 +294,23 @@ is the models' minimum period where such a path sets it. The SRAM power is
 the specification's fixed figure, so the power and the drop of section 6
 are estimates.
 
-The models come from the router's timer, which read +8.8 ps of setup slack
-at SS where sign-off read +16.3 ps, so they are somewhat pessimistic. They
-leave out the path exceptions that name a destination clock, which in these
-constraints are the bounds and hold waivers between the block's three
-clocks. They are of the functional mode only, and ``scan_en`` and
-``test_mode`` have no arc. Shift and BIST timing at the chip should use the
-mode SDC files. The views have not been read into a chip-level run, and the
-models have not been compared with flat timing of the netlist.
+The models come from the router's timer, which read +16.7 ps of setup
+slack at SS in the model session where sign-off read +23.1 ps on the same
+layout, so they are somewhat pessimistic (*Hand-off views of the e8e886a
+layout*, section 2). They leave out the path exceptions that name a
+destination clock, which in these constraints are the bounds and hold
+waivers between the block's three clocks. They are of the functional mode
+only, and ``scan_en`` and ``test_mode`` have no arc. Shift and BIST timing
+at the chip should use the mode SDC files.
+
+The chip-level session of section 10 read the LEF and the model of each
+corner as a chip would, and compared the models with flat timing of the
+layout on 26 of the 875 stream ports, in the functional mode on
+``core_clk`` at SS, TT and FF. It also placed the abstract and checked the
+edge and layer of every signal pin. The chip netlist has no wire, and the
+other 849 data bits, the ring, TAP and scan ports and the resets were not
+timed. Neither the shift nor the BIST mode was read, and the abstract was
+not routed against.
 
 The DRC deck ran on 58 of the die's 288 windows, and the kit's LVS traces
 metal to the cell pins without extracting devices.
@@ -301,9 +323,11 @@ metal to the cell pins without extracting devices.
 a session of the router's timer, with a chip netlist in which kit registers
 drive and capture 26 of the stream ports, and times the flat layout of the
 same corner beside it with the delays that those registers imply
-(*Chip-level session on the 235.6 x 117.8 um layout*). With the chip's
-drive and load on both, the models and the flat layout agree within 0.9 ps
-on every port at SS, TT and FF. A chip that times the slice by its model
+(*Chip-level session on the 235.6 x 117.8 um layout*, on the views of
+71c0a0e). Run again on the views of e8e886a, it gave the same figures
+(*Hand-off views of the e8e886a layout*, section 3). With the chip's drive
+and load on both, the models and the flat layout agree within 0.9 ps on
+every port at SS, TT and FF. A chip that times the slice by its model
 should do the following.
 
 - Derate the model like its own cells, because the model's delay arcs were
@@ -353,5 +377,4 @@ East   156 on M4, 101 on M6
 =====  ========================
 
 The chip netlist leaves out 849 data bits, some of which have up to 29 ps
-less flat slack than the bits it covers, and it has no wire. Only the
-functional mode and ``core_clk`` were timed.
+less flat slack than the bits it covers, and it has no wire.
