@@ -46,6 +46,7 @@ sign-off e8e886a      sign-off        +23.1      0        +13.1      0          
 status, step reads    bench           n/a        n/a      n/a        n/a          n/a    n/a         bench_status_and_step_reads.rst
 drop at 1.25x         drop            n/a        n/a      n/a        n/a          n/a    n/a         drop_125.rst
 chip-level session    views           n/a        n/a      n/a        n/a          n/a    n/a         chip_session.rst
+views e8e886a         views           +16.7      0        +12.8      0            0      7,961       handoff_views_52.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
