@@ -446,7 +446,13 @@ current status, whatever the number of writes before the reset. A transfer
 that follows a sender reset and repeats old data is not counted as a new
 launch, so that a clear request acts exactly once. The core's copy of the
 enable bit resets to 0, so that after a core reset no sample is taken before
-the ring's values have arrived.
+the ring's values have arrived. ``make proof`` proves for ``ring_cdc``, without
+a depth bound, that no event repeats, that events come in launch order with
+their launch data and are lost only to a reset, and that ``held`` is never
+captured within a receive cycle of a change, both for free clocks after the
+power-up reset and for resets at any time of the lengths in section 6.3 with
+one ``core_clk`` edge in each ``ring_clk`` cycle
+(runs/ring_handshake_proof.rst).
 
 6.3 Resets
 ----------
