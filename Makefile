@@ -140,11 +140,12 @@ model-check:
 	python3 model/check_error.py
 
 # Each step stops the run when it fails: the model checks, the four-state
-# reset run of the RTL, the bench, coverage and mutants, the flow through
-# global placement with stitched chains, equivalence of that netlist with the
-# RTL, the early sign-off on the placed DEF, then the floorplan and scan checks.
+# reset run and the step read count of the RTL, the bench, coverage and
+# mutants, the flow through global placement with stitched chains,
+# equivalence of that netlist with the RTL, the early sign-off on the placed
+# DEF, then the floorplan and scan checks.
 .PHONY: ci
-ci: model-check reset-known-rtl sram-libs test-sram-libs
+ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory equivalence
