@@ -24,7 +24,7 @@ define formal_run
 	@fail=0; \
 	for task in $2; do \
 	  status=$$(cut -d ' ' -f 1 $1_$$task/status 2> /dev/null || echo MISSING); \
-	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $1_$$task/logfile.txt 2> /dev/null | tail -n 1); \
+	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $1_$$task/logfile.txt 2> /dev/null | tail -n 1 || true); \
 	  printf 'proof: %-20s %-8s %5s s\n' $$task $$status "$${seconds:-?}"; \
 	  [ "$$status" = PASS ] || fail=1; \
 	done; \
@@ -74,7 +74,7 @@ define formal_break
 	@cp $(FORMAL_JOB) formal/ring_cdc_props.sv formal/ring_cdc_reset_props.sv formal/ring_cdc_bind.sv $(FORMAL_BUILD)/test/$1/formal/
 	@cd $(FORMAL_BUILD)/test/$1 && { sby -f -j $(FORMAL_JOBS) --prefix run $(FORMAL_JOB) $(task_$1) > run.log 2>&1 || true; }
 	@status=$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/test/$1/run_$(task_$1)/status 2> /dev/null || echo MISSING); \
-	trace=$$(ls $(FORMAL_BUILD)/test/$1/run_$(task_$1)/engine_0/trace*.vcd 2> /dev/null | head -n 1); \
+	trace=$$(ls $(FORMAL_BUILD)/test/$1/run_$(task_$1)/engine_0/trace*.vcd 2> /dev/null | head -n 1 || true); \
 	printf 'test-proof: %-22s %-18s %-8s %s\n' $1 $(task_$1) $$status "$${trace:-no trace}"; \
 	[ "$$status" = FAIL ] && [ -n "$$trace" ] || { echo "test-proof: $1 was not caught"; exit 1; }
 
