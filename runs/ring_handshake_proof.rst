@@ -75,7 +75,8 @@ with the properties and make the whole set 1-inductive.
 =========
 
 Each task was also run alone (``sby -j 1``) for the times below. The whole
-job under ``make proof`` (four tasks at a time) took 6.0 min. No sum in the
+job under ``make proof`` (four tasks at a time) took 6.0 min, and 6.7 min
+from a clean clone of 48d80e9. No sum in the
 job is wider than 4 bits. The SMT tasks run on z3 all the same, and PDR
 counterexamples are converted with z3 (``aigsmt z3``).
 
