@@ -47,6 +47,8 @@ status, step reads    bench           n/a        n/a      n/a        n/a        
 drop at 1.25x         drop            n/a        n/a      n/a        n/a          n/a    n/a         drop_125.rst
 chip-level session    views           n/a        n/a      n/a        n/a          n/a    n/a         chip_session.rst
 views e8e886a         views           +16.7      0        +12.8      0            0      7,961       handoff_views_52.rst
+step read count       own check       n/a        n/a      n/a        n/a          n/a    n/a         step_reads.rst
+ring handshake proof  proof           n/a        n/a      n/a        n/a          n/a    n/a         ring_handshake_proof.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
