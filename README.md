@@ -9,6 +9,13 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7 at 1.0625 GHz, with 12 SRAM macros,
 full scan, memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring.
 
+Release 1.0 is commit 25d8d94. Its sign-off run with the release bars
+(`signoff run signoff/chives_dbf.toml --release`) ended in SIGNOFF PASS with
+nothing open in signoff/pending and no tb/pending
+([runs/excerpts/release_25d8d94.txt](runs/excerpts/release_25d8d94.txt)), on
+the layout that the flow of that commit builds, which is the signed-off
+layout of e8e886a. The hand-off is listed under Release 1.0 below.
+
 ![Layout](runs/chives_dbf_layout.png)
 
 The picture shows the placed block at commit 71c0a0e (`make picture`), whose
@@ -67,6 +74,31 @@ of 29,315 compare points of the RTL check rest on random cycles. One control
 mutant survives (a step memory read term of lane 1 whose only effect is an
 extra read that the next reload discards); the sign-off's bench may only
 watch the ports, so it cannot see it.
+
+## Release 1.0
+
+The hand-off of release 1.0 (commit 25d8d94) and the command that builds each
+part are below. `make signoff` from a clean checkout builds all of them but
+the drop at 1.25 times, which `make drop-125` adds after it.
+
+| Deliverable | Built by | Where |
+|---|---|---|
+| GDS | `make gds` (copied by `make views`) | build/chives_dbf/7_2_gds.gds, build/chives_dbf/views/chives_dbf.gds |
+| Final netlist with scan and BIST, with and without supply pins | `make views` | build/chives_dbf/views/chives_dbf.v, chives_dbf.pg.v |
+| LEF abstract | `make views` | build/chives_dbf/views/chives_dbf.lef |
+| Liberty timing model per corner (SS, TT, FF) | `make views` | build/chives_dbf/views/chives_dbf_{ss,tt,ff}.lib |
+| SPEF per corner | `make views` | build/chives_dbf/views/chives_dbf_{ss,tt,ff}.spef |
+| SDC per mode (func, mbist, shift) | `make views` | build/chives_dbf/views/chives_dbf_{func,mbist,shift}.sdc |
+| Grid straps, via stacks and bump assignment | `make bumps` | [doc/power_grid.rst](doc/power_grid.rst) sections 1 to 3, signoff/chives_dbf.bumps.toml |
+| Static drop of VDD and VSS at 1.25 times the workload power, with the bump currents | `make signoff`, then `make drop-125` | [doc/power_grid.rst](doc/power_grid.rst) section 4, [runs/drop_vdd_125.png](runs/drop_vdd_125.png), [runs/drop_vss_125.png](runs/drop_vss_125.png) |
+| Integration notes | written from the runs | [doc/integration.rst](doc/integration.rst) |
+
+Some figures are estimates: the kit's SRAM views are typical only, so SRAM
+timing, SRAM power and the drop rest on them and on the specification's
+fixed SRAM power. The DRC deck checks sampled 10 um windows of the die,
+and the DRC draws of [runs/drc_windows.rst](runs/drc_windows.rst) give
+their coverage. ASAP7's LVS traces metal to the cell pins without
+extracting devices.
 
 ## Building and testing
 
