@@ -49,6 +49,9 @@ chip-level session    views           n/a        n/a      n/a        n/a        
 views e8e886a         views           +16.7      0        +12.8      0            0      7,961       handoff_views_52.rst
 step read count       own check       n/a        n/a      n/a        n/a          n/a    n/a         step_reads.rst
 ring handshake proof  proof           n/a        n/a      n/a        n/a          n/a    n/a         ring_handshake_proof.rst
+release 25d8d94       sign-off        +23.1      0        +13.1      0            0      7,961       release_1_0.rst
+clean make signoff    sign-off        +23.1      0        +13.1      0            0      7,961       release_1_0.rst
+DRC, 16 draws         drc             n/a        n/a      n/a        n/a          0      n/a         drc_windows.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

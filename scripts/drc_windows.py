@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# drc_windows.py - die windows covered by sign-off DRC draws
+# ----------------------------------------------------------------------
+"""Reads the window GDS files that each DRC draw of the sign-off leaves,
+maps every window to its tile of the die's 24 x 12 grid, and counts the
+tiles and standard cells of the filled DEF that the draws together cover.
+
+A window file keeps every shape that it touches whole, so its extent is
+read from the long shapes of the routing layers: x from the vertical
+layers (M3, M5, M7, M9) and y from the horizontal ones (M2, M4, M6, M8).
+The grid straps on M5 to M9 run over the macros too. The extent found can
+fall short of the window by up to a strap pitch where no wire runs near
+its edge, so a cell counts as covered only when its whole box lies inside
+it."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+import klayout.db as kdb
+
+COLUMNS = 24
+ROWS = 12
+VERTICAL_LAYERS = ((30, 0), (50, 0), (70, 0), (90, 0))
+HORIZONTAL_LAYERS = ((20, 0), (40, 0), (60, 0), (80, 0))
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED|FIRM)\S+\s+\S+\s+)*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+MACRO_SIZE = re.compile(r"^MACRO\s+(\S+)|^\s+SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.M)
+
+
+def window_boxes(folder):
+    """Drawn area of each window of one draw, as (x0, y0, x1, y1) in um."""
+    files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    if not files:
+        sys.exit(f"drc_windows: no window files in {folder}")
+    boxes = []
+    for path in files:
+        layout = kdb.Layout()
+        layout.read(path)
+        extent = []
+        for layers in (VERTICAL_LAYERS, HORIZONTAL_LAYERS):
+            region = kdb.Region()
+            for layer_number in layers:
+                layer = layout.find_layer(*layer_number)
+                if layer is not None:
+                    region += kdb.Region(layout.top_cell().begin_shapes_rec(layer))
+            if region.is_empty():
+                sys.exit(f"drc_windows: {path} has no shape on layers {layers}")
+            extent.append(region.bbox())
+        x_box, y_box = extent
+        boxes.append(tuple(value * layout.dbu for value in (x_box.left, y_box.bottom, x_box.right, y_box.top)))
+    return boxes
+
+
+def cell_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        for match in MACRO_SIZE.finditer(open(path).read()):
+            if match.group(1):
+                name = match.group(1)
+            elif name:
+                sizes[name] = (float(match.group(2)), float(match.group(3)))
+                name = None
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("draws", nargs="+", help="SEED=FOLDER of each sign-off DRC draw")
+    args = parser.parse_args()
+
+    text = open(args.def_file).read()
+    die = re.search(r"DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)", text)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    if not die:
+        sys.exit("drc_windows: no DIEAREA in the DEF")
+    width, height = int(die.group(1)) / units, int(die.group(2)) / units
+    pitch_x, pitch_y = width / COLUMNS, height / ROWS
+
+    sizes = cell_sizes(args.lef)
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    cells = []
+    for match in COMPONENT.finditer(text[start:end]):
+        master = match.group(2)
+        if master.startswith("fakeram"):
+            continue
+        if master not in sizes:
+            sys.exit(f"drc_windows: no size for {master}")
+        x, y = int(match.group(3)) / units, int(match.group(4)) / units
+        size_x, size_y = sizes[master]
+        if match.group(5) in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        cells.append((x, y, x + size_x, y + size_y))
+    if not cells:
+        sys.exit("drc_windows: no standard cells in the DEF")
+
+    def tile_of(box):
+        centre_x = (box[0] + box[2]) / 2
+        centre_y = (box[1] + box[3]) / 2
+        return min(COLUMNS - 1, int(centre_x / pitch_x)), min(ROWS - 1, int(centre_y / pitch_y))
+
+    def tile_box(tile):
+        return (tile[0] * pitch_x, tile[1] * pitch_y, (tile[0] + 1) * pitch_x, (tile[1] + 1) * pitch_y)
+
+    def overlaps(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    cell_tiles = {(column, row) for column in range(COLUMNS) for row in range(ROWS)
+                  if any(overlaps(cell, tile_box((column, row))) for cell in cells)}
+
+    covered_tiles = set()
+    drawn = []
+    print(f"die {width:.1f} x {height:.1f} um, {COLUMNS * ROWS} windows, {len(cell_tiles)} with standard cells, {len(cells)} cells")
+    print("draw      windows  new  tiles covered")
+    for entry in args.draws:
+        seed, folder = entry.split("=", 1)
+        boxes = window_boxes(folder)
+        tiles = {tile_of(box) for box in boxes}
+        new = tiles - covered_tiles
+        covered_tiles |= tiles
+        drawn.extend(boxes)
+        print(f"{seed:<9} {len(boxes):>7}  {len(new):>3}  {len(covered_tiles):>3}")
+
+    def inside(cell):
+        return any(box[0] <= cell[0] and box[1] <= cell[1] and cell[2] <= box[2] and cell[3] <= box[3]
+                   for box in drawn)
+
+    missing_tiles = sorted(cell_tiles - covered_tiles)
+    uncovered = [cell for cell in cells if not inside(cell)]
+    print(f"tiles with cells never drawn: {len(missing_tiles)} {missing_tiles}")
+    print(f"tiles without cells, never drawn: {COLUMNS * ROWS - len(cell_tiles) - len(covered_tiles - cell_tiles)}")
+    print(f"cells outside every drawn window: {len(uncovered)} of {len(cells)}")
+    for cell in uncovered[:20]:
+        print(f"  cell at ({cell[0]:.3f}, {cell[1]:.3f}) to ({cell[2]:.3f}, {cell[3]:.3f})")
+    return 0 if not uncovered and not missing_tiles else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -58,7 +58,7 @@ empty. Each target and its measured figure are below.
 | SLVT share | <= 35% of cells | 12.6% (6,923 of 55,027 with taps) | make check-targets, e8e886a | met |
 | Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | make check-targets, e8e886a | met |
 | Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | sign-off routing, make check-layout, e8e886a | met |
-| Routing and DRC | no marker | 0 router markers, 0 DRC markers (58 of 288 windows) | sign-off routing and drc, e8e886a | met |
+| Routing and DRC | no marker | 0 router markers, 0 DRC markers in 16 draws that checked every window with cells (217 of 288) | sign-off routing and drc, e8e886a, runs/drc_windows.rst | met |
 | LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | sign-off lvs, e8e886a | met |
 | Scan, 9 chains | chains flush | 8 x 1,157 or 1,158 and 1 x 60 flops | make scan-shift, e8e886a | met |
 | Control outputs known after reset | no X | none X, RTL and netlist | make reset-known, e8e886a | met |
@@ -69,7 +69,9 @@ empty. Each target and its measured figure are below.
 
 The SRAM views of the kit are typical only, so paths through the SRAMs,
 their power and the drop are estimates. The DRC deck checks a fifth of the
-die's 10 um windows in each draw, ASAP7's LVS extracts no devices, and 1,447
+die's 10 um windows in each draw, and 56 windows over the bank interiors,
+which hold only grid straps above the banks, came up in none of 16 draws.
+ASAP7's LVS extracts no devices, and 1,447
 of 29,315 compare points of the RTL check rest on random cycles. One control
 mutant survives (a step memory read term of lane 1 whose only effect is an
 extra read that the next reload discards); the sign-off's bench may only
