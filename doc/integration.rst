@@ -12,8 +12,9 @@ Integration Notes
 ``chives_dbf`` is one slice of the receive beam combiner, a flat hard block of
 235.6 x 117.8 um in ASAP7 with 12 SRAM macros. The baseband chip places 16
 copies, each serving eight elements of one carrier. The block is signed off
-at commit e8e886a (*Outline at 52% utilization*, section 5), and the views
-are those of that layout (*Hand-off views of the e8e886a layout*). Its
+at commit e8e886a (*Outline at 52% utilization*, section 5) and released as
+1.0 at commit 25d8d94, which builds the same layout (*Release 1.0*). The
+views are those of that layout (*Hand-off views of the e8e886a layout*). Its
 function, ports and registers are specified in *Chives-DBF Specification*
 and *Chives-DBF Interface*, which these notes cite by section. The notes give
 what the chip needs to place, connect, time, supply and test the block.
@@ -312,8 +313,12 @@ other 849 data bits, the ring, TAP and scan ports and the resets were not
 timed. Neither the shift nor the BIST mode was read, and the abstract was
 not routed against.
 
-The DRC deck ran on 58 of the die's 288 windows, and the kit's LVS traces
-metal to the cell pins without extracting devices.
+The DRC deck checks 58 of the die's 288 windows in each draw. Sixteen draws
+checked every window that holds standard cells, 217 in all, and found no
+marker beyond those that stock blocks have. The 56 windows over the bank
+interiors, which hold only the grid straps above the banks, were never
+drawn (*DRC coverage of the die*). The kit's LVS traces metal to the cell
+pins without extracting devices.
 
 
 10 Chip-level session
