@@ -37,8 +37,11 @@ gives at RTL freeze: the full sign-off run of the layout at commit e8e886a
 (RTL frozen at 47e1e9e) ended in SIGNOFF PASS with every goal of the
 specification's limits, and the project's own checks passed on the same
 layout. Its record is [runs/outline_52.rst](runs/outline_52.rst), and its
-figures are in [runs/signoff.csv](runs/signoff.csv). signoff/pending is
-empty. Each target and its measured figure are below.
+figures are in [runs/signoff.csv](runs/signoff.csv). The release run at
+25d8d94 and `make signoff` from a clean checkout of 25d8d94 gave SIGNOFF
+PASS with the same figures, the record check included
+([runs/release_1_0.rst](runs/release_1_0.rst)). signoff/pending is empty.
+Each target and its measured figure are below.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
