@@ -136,7 +136,7 @@ if {$core_area <= 0.0 || $macros == 0} {
       pass "$figure, within $low to $high%"
     }
   } else {
-    info_line "$figure, no band set"
+    fault "$figure, and no band is set in CHECK_UTILIZATION_BAND"
   }
 }
 

@@ -71,6 +71,8 @@ else
   failed=$((failed + 1))
 fi
 
+CHECK_UTILIZATION_BAND= expect_fail no_band "no band is set" "$database" "$bumps" "$sdcs"
+
 # Bump file copies: a bump of the wrong net, a feed point off its pad, a
 # line that is not understood, and a file made for another die
 awk '!done && /^# +[0-9]+ +[0-9]+ .*(VDD|VSS)/ { sub(/VDD/, "VSX"); sub(/VSS/, "VDD"); sub(/VSX/, "VSS"); done = 1 } { print }' \
