@@ -10,13 +10,18 @@ FORMAL_TASKS := handshake_pdr handshake_kind handshake_cover \
                 config_resets_pdr status_resets_pdr \
                 config_resets_cover status_resets_cover
 
+# $(call formal_tools,TARGET) stops TARGET when a tool of the job is missing
+define formal_tools
+	@for tool in $(FORMAL_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "$1: $$tool not found"; exit 1; }; \
+	done
+endef
+
 # $(call formal_run,PREFIX,TASKS) runs the job's tasks into PREFIX_TASK and
 # passes only if every task ends in PASS. A missing tool, an error, a time-out
 # or an undecided proof fails.
 define formal_run
-	@for tool in $(FORMAL_TOOLS); do \
-	  command -v $$tool > /dev/null || { echo "proof: $$tool not found"; exit 1; }; \
-	done
+	$(call formal_tools,proof)
 	@mkdir -p $(dir $1)
 	@rm -rf $(addprefix $1_,$2)
 	@echo "proof: $(FORMAL_JOB) -> $1_*"
@@ -82,8 +87,6 @@ endef
 
 .PHONY: test-proof
 test-proof:
-	@for tool in $(FORMAL_TOOLS); do \
-	  command -v $$tool > /dev/null || { echo "test-proof: $$tool not found"; exit 1; }; \
-	done
+	$(call formal_tools,test-proof)
 	$(foreach name,$(FORMAL_BREAKS),$(call formal_break,$(name)))
 	@echo "test-proof: PASS, $(words $(FORMAL_BREAKS)) breaks caught"
