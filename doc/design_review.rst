@@ -15,7 +15,7 @@ it. Each finding below gives the failing case, its severity, the fix now in
 *Chives-DBF Specification* (doc/spec.rst), and the test or run that covers it.
 Findings O1 to O6 concern ordinary operation, L1 to L5 limits and mode
 changes, and B1 to B5 budgets. A second review of the plan by reading gave S1
-to S6.
+to S6. The review of release 1.1 is in section 3.
 
 Testbench runs are named by their plusargs in tb/chives_dbf_tb.sv (for
 example ``test=workload``). Model checks are the scripts in model/.
@@ -226,7 +226,125 @@ The findings are below.
      - ``test=reset_core`` (core reset with the start bit held at 1)
 
 
-3 Status of the checks
+3 Release 1.1 review
+====================
+
+Release 1.1 adds the full-scale flags as a change of the released layout
+(*Chives-DBF Specification*, sections 5.5 and 13). The plan of the change was
+reviewed against the requirements and the released design, which gave E1 to
+E4. The specification of the function was then given to one more reviewer
+with only the requirements and the plan, before the change was written, which
+gave R1 to R6. Each finding and its coverage is below. ``test=fullscale`` is
+the run of the patched testbench that holds the release 1.1 cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Joining each new flop to the nearest clock leaf puts the flags on the
+       rounding register's gated clock, which ticks only after a
+       ``tree_valid`` cycle. A flag then never sees ``round_valid``, and a
+       CLEAR written while no beats flow is lost. Scan shift hides it, since
+       ``scan_en`` opens every gate.
+     - serious
+     - Each new flop joins the nearest leaf that carries the same clock as
+       its counterpart in the resynthesized netlist, an ungated
+       ``core_clk`` leaf for the flags and the status word.
+     - ``test=fullscale`` (set and clear cases) on the final netlist, and
+       the sign-off equivalence of the changed layout
+   * - E2
+     - Synthesis keeps only register names, so a name comparison finds the
+       new registers but not the ring node's read data, which must return
+       the flags at 0x05. Copying its resynthesized logic would remove
+       released cells.
+     - medium
+     - The changed points are found by an equivalence run of the release
+       netlist against the resynthesized one. The read data is patched by
+       adding gates only.
+     - ``test=fullscale`` (FULLSCALE read with each flag set), the change
+       stage's failure on a patch list without the read data, and the
+       sign-off frozen check
+   * - E3
+     - New scan hops end at released flops on other leaves, with up to 20
+       ps of skew against the release's +13.1 ps of hold, and rerouted leaf
+       and ``round_data`` wires move released hold paths.
+     - medium
+     - The release's hold stage is run again, unchanged, over every
+       endpoint.
+     - The sign-off hold slack at the fast and slow corners, with its
+       before-and-after table in runs/
+   * - E4
+     - The handed-over database holds filler and decap in every gap, so
+       every new cell would count as a removed start cell.
+     - minor
+     - The frozen start is the release build's routed database before fill.
+     - The sign-off frozen check
+   * - R1
+     - A beat that enters at edge E-1 reaches the rounding register 16 edges
+       later. If the enable falls at edge E, or a BIST run starts then, the
+       beat still loads the register and sets its flag, against a first text
+       that said no beat loads it while the enable is 0 or during BIST.
+     - medium
+     - Beats in flight when the enable falls or a run starts finish and set
+       flags by the normal rule. No beat loads the register during the March
+       or while the datapath is empty.
+     - ``test=fullscale`` (enable dropped and BIST started after full-scale
+       beats, then read)
+   * - R2
+     - The first text left ``clear`` in the next-state rule undefined. Taken
+       as the core copy of the clear bit, which holds until the next
+       transfer, it would clear a flag set after the clear edge, and the
+       rule left the reset out.
+     - medium
+     - ``clear`` is high for exactly one cycle for each request that reaches
+       the core, and the next state is ``reset ? 0 : ((clear ? 0 :
+       fullscale) | set)``.
+     - ``test=fullscale`` (full-scale beats at offsets after a clear)
+   * - R3
+     - With the flags at 0x0F and a 50-cycle core reset, the ring returns
+       0x0F through the reset, because the status sender does not launch
+       while in reset. The first text implied 0x00 within 6 cycles.
+     - medium
+     - The ring keeps the values received before the core reset until the
+       first status transfer after the release, within 6 ``ring_clk``
+       cycles of the release.
+     - ``test=fullscale`` (reads through and after a core reset)
+   * - R4
+     - The first text anchored the clear edge to the first beat rounded with
+       a SHIFT written in the same transfer. Whether SHIFT and CLEAR share a
+       transfer is not seen at the ports, and the SHIFT rule is free for
+       beats in flight, so the same-cycle case could not be placed.
+     - medium
+     - The anchor is a CLEAR with bits 0 and 2, which act at one edge, and a
+       load error, which sets ``load_error`` at the edge at which its word
+       moves.
+     - ``test=fullscale`` (load error and full-scale beat at one edge, swept
+       over the clear)
+   * - R5
+     - A new read rule said the new flags are returned from the sixth
+       ``ring_clk`` edge on, one edge apart from the 6-cycle bound of the
+       status transfer.
+     - minor
+     - The rule for FULLSCALE reads is that of STATUS, stated once in
+       *Chives-DBF Interface*, section 4.3.
+     - ``test=fullscale`` (reads in the first ring edges after a change)
+   * - R6
+     - SHIFT is a right shift, so a larger SHIFT gives smaller beams. The
+       plan's text said a flag lets the host lower SHIFT, which would clip
+       more.
+     - minor
+     - The specification says that a flag shows SHIFT too small, so the
+       host raises it.
+     - ``test=fullscale`` (data that clips at SHIFT s and not at s + 1)
+
+
+4 Status of the checks
 ======================
 
 The model checks have been run: model/check_error.py passes with -54.8 dB

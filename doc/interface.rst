@@ -16,6 +16,11 @@ which this document cites by section. A beat "moves" on a rising ``core_clk``
 edge at which its valid and ready are both high. Edges are rising edges of the
 named clock unless stated otherwise.
 
+Release 1.1 adds the full-scale flags of section 4.4, the register FULLSCALE
+and bit 2 of CLEAR. Text marked *(release 1.1)* does not hold for release
+1.0, in which address 0x05 reads 0 and bit 2 of CLEAR does nothing. The ports
+of the two releases are the same.
+
 
 2 Ports
 =======
@@ -222,7 +227,10 @@ Addr     Name    Access  Reset  Fields
                                 bit 3 set1_valid, bit 4 active_set, bit 5 bist_done,
                                 bit 6 bist_fail
 0x04     CLEAR   WO      0x00   write 1 to bit 0 to clear load_error, to bit 1 to clear
-                                overflow, reads 0
+                                overflow, to bit 2 to clear the full-scale flags
+                                *(release 1.1)*, reads 0
+0x05     FULL-   RO      0x00   bits 3:0 full-scale flags of beams 3 to 0, bits 7:4 read 0
+         SCALE                  *(release 1.1)*
 =======  ======  ======  =====  =============================================================
 
 ``bist_fail`` in STATUS is the OR of the fail flags of all memories. Bits not
@@ -235,8 +243,8 @@ through CLEAR or by a core reset.
 CTRL, SHIFT and the clear requests reach the core through a handshake that
 runs continuously, so that the core always converges to the ring's current
 values. A write reaches the core within 6 ``ring_clk`` cycles of its byte 2.
-STATUS follows the core's flags in the same way, within 6 ``ring_clk`` cycles
-of a change. The ring takes the flags of a transfer only after its request has
+STATUS and FULLSCALE *(release 1.1)* follow the core's flags in the same way,
+in one transfer, within 6 ``ring_clk`` cycles of a change. The ring takes the flags of a transfer only after its request has
 passed a two-flop synchronizer, so a read whose byte 2 arrives on the first or
 second ``ring_clk`` edge after the ``core_clk`` edge of a change still returns
 the old flags. A clear request acts exactly once.
@@ -246,6 +254,48 @@ the new value. Subcarriers in flight finish, and the load stream keeps
 running. A change of SHIFT applies to the beams that leave the rounding
 register after the core takes it, so a beat in flight at that time can be
 rounded with either value. SHIFT should be changed while no beat is in flight.
+
+4.4 Full-scale flags *(release 1.1)*
+------------------------------------
+
+FULLSCALE holds one sticky flag for each beam, so that the host can see that
+SHIFT is too small for the signal. Flag ``b`` is set by every beam beat whose
+beam ``b`` has its I or its Q component at +32,767 (``0x7FFF``) or -32,768
+(``0x8000``) as it leaves the rounding register. Every value that saturation
+clips is one of these two, and values that round to them without clipping set
+the flag too. 32,766 and -32,767 set nothing. A beat counts once, when it
+loads the rounding register. A value that stays in that register while no
+beat moves sets nothing.
+
+The flag is set at the ``core_clk`` edge after the beat has loaded the
+rounding register. While the output buffer is empty and ``bm_ready`` is high,
+that is the edge at which the beat moves on the beam port. The beams
+themselves are those of release 1.0.
+
+Writing 1 to CLEAR bit 2 clears all four flags at one ``core_clk`` edge, with
+the exactly-once rule of section 4.3. Each request delivered to the core acts
+at exactly one edge, the edge after the core takes the transfer that carries
+it. A beat that sets a flag at the edge at which the clear acts leaves the
+flag set. A beat that set it at an earlier edge is cleared, and a clear with
+no beat after it leaves the flags at 0 whatever the rounding register holds.
+The bits of one CLEAR write act at the same edge. ``load_error`` is set at the
+edge at which the faulty load word moves, so when a CLEAR with bits 0 and 2
+meets a load error and a full-scale beat that set their flags at the same
+edge, both flags are kept or both are cleared.
+
+A core reset clears the flags at its first ``core_clk`` edge, and a beat that
+would set a flag at that edge sets nothing. The ring keeps the STATUS and
+FULLSCALE values that it received before the core reset until the first
+status transfer after the release, which arrives within 6 ``ring_clk`` cycles
+of the release. A ring reset alone does not change the flags, but FULLSCALE
+reads 0x00 from the reset until the next status transfer after the release,
+which also arrives within 6 ``ring_clk`` cycles.
+
+Changes of SHIFT and the datapath enable leave the flags as they are. Beats
+in flight when the enable falls or a BIST run starts finish, and set flags by
+the rule above. No beat loads the rounding register while the March of a
+BIST run is in progress or while the datapath is empty, so the flags then
+keep their values.
 
 
 5 TAP
@@ -365,18 +415,32 @@ testbench must accept both.
        current CTRL and SHIFT within 6 ``ring_clk`` cycles after the core
        reset ends, and enable is 0 in the core until then. A clear request
        written during the core reset acts once on the first transfer after
-       the release, and the reset has already cleared both flags.
+       the release, and the reset has already cleared the flags, the
+       full-scale flags too *(release 1.1)*.
    * - Ring write against a ring reset
      - A frame cut by ``ring_rst_n`` is lost, and a node forwards none of it.
        A clear request not yet delivered to the core is dropped. After
        release the registers hold their reset values, which reach the core
        within 6 ``ring_clk`` cycles. Until then the core keeps the values it
-       had.
+       had. STATUS and FULLSCALE *(release 1.1)* read 0x00 until the core's
+       flags arrive again, and the flags in the core are unchanged.
    * - Two ring writes to one register
      - The core converges to the last value written. Values between can be
        skipped.
    * - CLEAR against a new flag event in the same core cycle
-     - The flag stays set.
+     - The flag stays set. This holds for ``load_error``, ``overflow`` and
+       *(release 1.1)* the full-scale flags.
+   * - CLEAR bit 2 against a full-scale value held in the rounding register
+       *(release 1.1)*
+     - The flags clear and stay clear until a beat loads a full-scale value.
+   * - CLEAR bit 2 against bits 0 and 1 in one write *(release 1.1)*
+     - All requested clears act at the same ``core_clk`` edge, each exactly
+       once.
+   * - FULLSCALE read against a flag change *(release 1.1)*
+     - As for STATUS, with the bounds of section 4.3. STATUS and FULLSCALE
+       come from one transfer, so a change of both is seen in both at once.
+   * - Write to FULLSCALE *(release 1.1)*
+     - Ignored. The flags and the following reads do not change.
    * - Flag change while a status transfer is in flight
      - The transfer carries the flags as they were at its launch, and the
        change follows with the next transfer. Reads return the old flags until
@@ -409,6 +473,12 @@ testbench must accept both.
    * - SHIFT written while beats are in flight
      - Free whether a beat in flight is rounded with the old or the new
        value. Once a beat has used the new value, every later beat uses it.
+       *(release 1.1)* The full-scale flags follow the values as rounded,
+       and the change itself sets or clears no flag.
+   * - BIST run or enable 0 with full-scale flags set *(release 1.1)*
+     - The flags stay as they are, through the run or the pause, until a
+       clear, a core reset or a new full-scale beat. Beats in flight at the
+       start finish and can still set flags.
    * - BIST start while a load word is offered
      - Free whether that word moves before ``ld_ready`` falls. A load left
        incomplete is aborted with ``load_error``, and a set completed by it

@@ -402,6 +402,55 @@ accepted and discarded, without beams and without a change of ``k``, until a
 beat with ``smp_first`` moves. The beams that follow are therefore always
 computed with the right reload points.
 
+5.5 Full-scale flags *(release 1.1)*
+------------------------------------
+
+Release 1.1 adds four sticky full-scale flags, one for each beam, read in the
+ring register FULLSCALE at address 0x05 and cleared by CLEAR bit 2
+(*Chives-DBF Interface*, section 4.4). They tell the host that SHIFT is too
+small for the signal. The flags belong to the rounding stage
+(``u_out_round.fullscale``) and run on the free-running ``core_clk``, not on
+the rounding register's gated clock, since a clear must act while no beat
+moves.
+
+A beat sets flag ``b`` in the cycle after it loads the rounding register, when
+``round_valid`` is high, if the I or Q word of beam ``b`` in the rounding
+register is ``0x7FFF`` or ``0x8000``. Saturation gives only these two values,
+so every clipped beat is seen. The next state of the flags is
+
+   ``fullscale <= reset ? 0 : ((clear ? 0 : fullscale) | set)``
+
+where ``clear`` (``clr_fullscale``) is high for exactly one cycle for each
+request that reaches the core, the cycle after the core takes its transfer,
+as for ``load_error`` and ``overflow``. A set in the cycle of a clear wins,
+and the core reset wins over both. Subcarriers in flight when the enable
+falls or a BIST run starts finish and set flags by this rule. No beat loads
+the rounding register during the March or while the datapath is empty, and
+SHIFT only changes the values rounded, so these leave the flags as they are.
+
+The flags travel to the ring with the other status flags. The status word of
+the core-to-ring handshake grows from 7 to 11 bits, ``{fullscale, bist_fail,
+bist_done, active_set, set1_valid, set0_valid, overflow, load_error}``, and the
+configuration word of the ring-to-core handshake from 7 to 8 bits, with the
+clear request of the full-scale flags in bit 7. A clear request rides on one
+launch exactly once, as bits 0 and 1 do. No new crossing scheme is needed, and
+the bounds of section 6.2 hold unchanged. The registers added are below.
+
+===========================================  =========  =====  ===================================
+Register                                     Clock      Bits   Content
+===========================================  =========  =====  ===================================
+``u_out_round.fullscale``                    core_clk   4      the flags
+``u_ring_node.u_status_cdc.held[10:7]``      core_clk   4      flags at the status launch
+``u_ring_node.u_status_cdc.receive_data``    ring_clk   4      flags in the ring domain, bits 10:7
+``u_ring_node.clear_pending[2]``             ring_clk   1      clear request waiting for a launch
+``u_ring_node.u_config_cdc.held[7]``         ring_clk   1      clear request at the launch
+``u_ring_node.u_config_cdc.receive_data[7]`` core_clk   1      clear request in the core domain
+===========================================  =========  =====  ===================================
+
+The ring node's outgoing byte register ``ring_out_data`` is the only release
+1.0 register whose next state changes. A read of 0x05 returns the flags from
+the ring copy of the status word, where release 1.0 returned 0.
+
 
 6 Control and test
 ==================
@@ -430,7 +479,8 @@ No other path crosses, and the constraints treat these paths as asynchronous.
 Signal                        From            To              Scheme
 ============================  ==============  ==============  ===============================================
 CTRL, SHIFT, clear requests   ring_clk        core_clk        toggle handshake, data held until acknowledged
-Status flags                  core_clk        ring_clk        toggle handshake, data held until acknowledged
+Status flags, full-scale      core_clk        ring_clk        toggle handshake, data held until acknowledged
+flags *(release 1.1)*
 BIST start bit                tap_tck         core_clk        ``sync_2ff`` without reset, counted on a rise
 BIST done, running            core_clk        tap_tck         ``sync_2ff``
 BIST fail flags               core_clk        tap_tck         held stable, taken on the rise of synchronized
