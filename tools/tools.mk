@@ -89,3 +89,26 @@ define run_equivalence
 	  || { tail -n 40 eqcheck.out; exit 1; }
 	@tail -n 5 $3/eqcheck.out
 endef
+
+# $(call run_changed_points,CHANGED,RELEASE,WORK_DIR) finds what a change
+# does to the release netlist, with scan_en at 0. The first run pairs the
+# registers and lists those that only the changed netlist has. The second
+# cuts those to inputs and lists every other point that differs.
+define run_changed_points
+	@echo "equivalence: changed points of $1 against $2"
+	@rm -rf $3 && mkdir -p $3/pairs/in $3/points/in
+	@python3 tools/drop_outputs.py $1 $3/pairs/in/changed.v scan_out
+	@python3 tools/drop_outputs.py $2 $3/pairs/in/release.v scan_out
+	@for run in pairs points; do \
+	  sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(call yaml_list,$(EQUIV_LIBS))|' \
+	      -e "s|@GOLDEN@|$$( [ $$run = pairs ] && echo changed.v || echo changed_cut.v )|" \
+	      -e "s|@CANDIDATE@|$$( [ $$run = pairs ] && echo release.v || echo release_cut.v )|" \
+	      tools/eqcheck_changes.yaml > $3/$$run/job.yaml; \
+	done
+	@status=0; cd $$(realpath $3/pairs) && { taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } \
+	  && python3 $(CURDIR)/tools/eqcheck_points.py unmatched report.json $$status ../new_registers.txt
+	@python3 eco/cut_registers.py $3/pairs/in/changed.v $3/points/in/changed_cut.v \
+	  $3/pairs/in/release.v $3/points/in/release_cut.v $3/new_registers.txt
+	@status=0; cd $$(realpath $3/points) && { taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } \
+	  && python3 $(CURDIR)/tools/eqcheck_points.py differences report.json $$status ../changed_points.txt
+endef
