@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# chives_dbf_fullscale.toml - sign-off of the release 1.1 change
+# ----------------------------------------------------------------------------
+include = ["signoff/chives_dbf.limits.toml", "signoff/chives_dbf.bumps.toml", "signoff/chives_dbf.common.toml"]
+name    = "chives_dbf_fullscale"
+design  = "eco/fullscale/design.json"
+
+# The patched RTL resynthesized, and the changed release layout
+[files]
+synth = "build/chives_dbf_fullscale/synth.v"
+def   = "build/chives_dbf_fullscale/7_1_fill.def"
+gds   = "build/chives_dbf_fullscale/7_2_gds.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen release layout
+# ----------------------------------------------------------------------------
+# The start is release 1.0's hold-repaired routed database before fill, so
+# that the new cells and the refill count as added cells only.
+[frozen]
+start  = "build/chives_dbf/6_3_hold.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.0 is placed in the chip floorplan, so the change adds cells and wires only"
