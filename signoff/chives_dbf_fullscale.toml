@@ -20,3 +20,20 @@ gds   = "build/chives_dbf_fullscale/7_2_gds.gds"
 start  = "build/chives_dbf/6_3_hold.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.0 is placed in the chip floorplan, so the change adds cells and wires only"
+
+# ----------------------------------------------------------------------------
+# Goals of the change
+# ----------------------------------------------------------------------------
+# Set from the patch before the layout run: 15 registers, 163 gates of
+# their fan-in and the read term, 4 OR gates, and up to 38 hold buffers.
+# Filler and decap are not counted as cells.
+[[goal]]
+figure = "cells_added"
+max    = 220
+
+# 178 new nets, 155 released nets that gain a load, 4 OR inputs, up to 45
+# clock, scan enable and scan chain nets, up to 20 nets of hold buffers, and
+# half as many again for neighbours that the router moves
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
