@@ -112,3 +112,12 @@ define run_changed_points
 	@status=0; cd $$(realpath $3/points) && { taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } \
 	  && python3 $(CURDIR)/tools/eqcheck_points.py differences report.json $$status ../changed_points.txt
 endef
+
+# $(call synthesize_module,TOP,SOURCES,NETLIST) maps a small module with no
+# clock for area, with the flow's cells
+define synthesize_module
+	@mkdir -p $(dir $3)
+	@taskset -c $(SYNTH_CPUS) gatesyn --top $1 $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  $(foreach pattern,$(DONT_USE),--dont-use '$(pattern)') --threads 1 -o $3 $2 > $3.log 2>&1 \
+	  || { tail -n 20 $3.log; exit 1; }
+endef
