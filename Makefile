@@ -125,7 +125,8 @@ early: $(FLOW_DEF)
 # Continuous integration
 # ============================================================================
 
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
+FS_CI_CHECKS ?= lock,design,bench
 CI_OUT    ?= build/signoff
 
 # Bench at 3, 5 and 6 lanes, on a copy of the package under build/lanes
@@ -142,12 +143,15 @@ model-check:
 
 # Each step stops the run when it fails: the model checks, the four-state
 # reset run and the step read count of the RTL, the bench, coverage and
-# mutants, the flow through global placement with stitched chains,
-# equivalence of that netlist with the RTL, the early sign-off on the placed
-# DEF, then the floorplan and scan checks.
+# mutants, the release 1.1 patches with their bench, the flow through
+# global placement with stitched chains, equivalence of that netlist with
+# the RTL, the early sign-off on the placed DEF, then the floorplan and scan
+# checks.
 .PHONY: ci
 ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
+	$(MAKE) --no-print-directory fullscale-src
+	signoff run signoff/$(FS_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-fullscale
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
@@ -177,14 +181,30 @@ test-sram-libs:
 	  echo "test-sram-libs: FAIL, a cell library was copied"; exit 1; \
 	else echo "test-sram-libs: PASS, the cell library was refused"; fi
 
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+FS_SIGNOFF_OUT ?= build/signoff/$(FS_NAME)
 
-# The whole layout to GDS, the sign-off run, then the own checks. The checks
-# run even when sign-off is open or fails, and make fails if any step failed.
-.PHONY: signoff
-signoff: sram-libs
+# Release 1.0 to GDS and its sign-off run with the own checks and views,
+# then the release 1.1 change on its routed database, with its own sign-off
+# run, checks and views. Each step runs even when one before it is open or
+# fails, and make fails if any step failed.
+.PHONY: signoff signoff-release signoff-fullscale
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-fullscale || status=1; \
+	exit $$status
+
+signoff-release: sram-libs
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks test-own-checks views test-views || status=1; \
+	exit $$status
+
+signoff-fullscale: sram-libs
+	$(MAKE) --no-print-directory fullscale-gds
+	status=0; \
+	signoff run signoff/$(FS_NAME).toml --out $(FS_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k fullscale-equivalence test-fullscale-patch fullscale-checks fullscale-views || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 # chip.mk - hand-off views read into a chip-level session
 # ----------------------------------------------------------------------------
 
-CHIP_DIR      ?= $(BUILD)/chip
+CHIP_DIR      ?= $(VIEW_BUILD)/chip
 CHIP_SOURCES  := flow/chip
 CHIP_NETLIST  := $(CHIP_SOURCES)/chip_top.v
 CHIP_SDC      := $(CHIP_SOURCES)/chip.sdc

@@ -2,8 +2,10 @@
 # views.mk - hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR     := $(BUILD)/views
-VIEW_DB       := $(BUILD)/7_1_fill.odb
+# The release 1.1 change builds its views from its own layout
+VIEW_BUILD    ?= $(BUILD)
+VIEWS_DIR     := $(VIEW_BUILD)/views
+VIEW_DB       := $(VIEW_BUILD)/7_1_fill.odb
 VIEW_SCRIPT   := $(FLOW_DIR)/views.tcl
 VIEW_CORNERS  := ss tt ff
 VIEW_MODES    := func mbist shift
@@ -27,30 +29,30 @@ $(VIEW_FILES): private PNR_THREADS := $(VIEW_THREADS)
 
 # $(call run_view,STEP,LOG,SETTINGS)
 define run_view
-	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	@mkdir -p $(VIEWS_DIR) $(VIEW_BUILD)/logs
 	@echo "views: $2"
 	@$3 VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=$1 VIEW_THREADS=$(VIEW_THREADS) \
-	  taskset -c $(VIEW_CPUS) $(PNR) $(VIEW_SCRIPT) > $(BUILD)/logs/views_$2.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/logs/views_$2.log; exit 1; }
+	  taskset -c $(VIEW_CPUS) $(PNR) $(VIEW_SCRIPT) > $(VIEW_BUILD)/logs/views_$2.log 2>&1 \
+	  || { tail -n 30 $(VIEW_BUILD)/logs/views_$2.log; exit 1; }
 endef
 
 # ============================================================================
 # Layout and netlists
 # ============================================================================
 
-$(VIEW_GDS): $(BUILD)/7_2_gds.gds
+$(VIEW_GDS): $(VIEW_BUILD)/7_2_gds.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_NETLIST): $(BUILD)/7_1_fill.v
+$(VIEW_NETLIST): $(VIEW_BUILD)/7_1_fill.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_PG): $(BUILD)/7_1_fill.pg.v
+$(VIEW_PG): $(VIEW_BUILD)/7_1_fill.pg.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/7_1_fill.v $(BUILD)/7_1_fill.pg.v $(BUILD)/7_1_fill.def: $(VIEW_DB)
+$(VIEW_BUILD)/7_1_fill.v $(VIEW_BUILD)/7_1_fill.pg.v $(VIEW_BUILD)/7_1_fill.def: $(VIEW_DB)
 
 $(VIEW_LEF): $(VIEW_DB) $(VIEW_SCRIPT)
 	$(call run_view,abstract,abstract)
@@ -61,7 +63,7 @@ $(VIEW_LEF): $(VIEW_DB) $(VIEW_SCRIPT)
 
 # The timing models read func.sdc and a copy of common.sdc without its
 # set_driving_cell line. The copy must differ by exactly that line.
-MODEL_SDC_DIR := $(BUILD)/view_sdc
+MODEL_SDC_DIR := $(VIEW_BUILD)/view_sdc
 MODEL_SDC     := $(MODEL_SDC_DIR)/func.sdc
 
 $(MODEL_SDC): constraints/func.sdc constraints/common.sdc
@@ -87,21 +89,21 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEW_DB
 # Checks
 # ============================================================================
 
-VIEW_CHECK     = python3 scripts/check_views.py --def $(BUILD)/7_1_fill.def --netlist $(VIEW_NETLIST) \
+VIEW_CHECK     = python3 scripts/check_views.py --def $(VIEW_BUILD)/7_1_fill.def --netlist $(VIEW_NETLIST) \
                  --lef $(VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
                  $(addprefix --spef ,$(VIEW_SPEFS)) $(addprefix --sdc ,$(VIEW_SDCS))
 
-$(VIEWS_DIR)/check_views.txt: $(VIEW_FILES) $(BUILD)/7_1_fill.def scripts/check_views.py
-	@mkdir -p $(BUILD)/logs
-	@$(VIEW_CHECK) > $(BUILD)/logs/check_views.log 2>&1 \
-	  || { grep -E '^(FAIL|check_views)' $(BUILD)/logs/check_views.log || tail -n 5 $(BUILD)/logs/check_views.log; exit 1; }
-	@grep -E '^(pass|FAIL|check_views)' $(BUILD)/logs/check_views.log > $@
+$(VIEWS_DIR)/check_views.txt: $(VIEW_FILES) $(VIEW_BUILD)/7_1_fill.def scripts/check_views.py
+	@mkdir -p $(VIEW_BUILD)/logs
+	@$(VIEW_CHECK) > $(VIEW_BUILD)/logs/check_views.log 2>&1 \
+	  || { grep -E '^(FAIL|check_views)' $(VIEW_BUILD)/logs/check_views.log || tail -n 5 $(VIEW_BUILD)/logs/check_views.log; exit 1; }
+	@grep -E '^(pass|FAIL|check_views)' $(VIEW_BUILD)/logs/check_views.log > $@
 	@cat $@
 
 # Each bad copy of a view must fail the check for its own cause
 .PHONY: test-views
-test-views: $(VIEW_FILES) $(BUILD)/7_1_fill.def
-	@bash tests/cases/check_views/run.sh $(BUILD)/7_1_fill.def $(VIEWS_DIR) $(BUILD)/checks/test_views
+test-views: $(VIEW_FILES) $(VIEW_BUILD)/7_1_fill.def
+	@bash tests/cases/check_views/run.sh $(VIEW_BUILD)/7_1_fill.def $(VIEWS_DIR) $(VIEW_BUILD)/checks/test_views
 
 # ============================================================================
 # Targets

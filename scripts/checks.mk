@@ -14,6 +14,8 @@ CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_SECONDS  ?= 900
 RESET_PLUSARGS ?=
 CHECK_CPUS     ?= $(SIM_CPUS)
+CHECK_RTL      ?= $(RTL)
+CHECK_BENCH    ?= tb/chives_dbf_tb.sv
 
 # The specification's 52% utilization at RTL freeze, to the whole percent
 CHECK_UTILIZATION_BAND ?= 51.5 52.5
@@ -90,9 +92,9 @@ test-scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
 
 RESET_DIR := $(CHECKS_DIR)/reset_known
 
-$(RESET_DIR)/rtl.f: $(RTL) $(SRAM_MODELS) tb/reset_known_tb.sv
+$(RESET_DIR)/rtl.f: $(CHECK_RTL) $(SRAM_MODELS) tb/reset_known_tb.sv
 	@mkdir -p $(@D)
-	@printf '%s\n' tb/reset_known_tb.sv $(RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	@printf '%s\n' tb/reset_known_tb.sv $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
 
 $(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) tb/reset_known_tb.sv
 	@mkdir -p $(@D)
@@ -153,14 +155,14 @@ test-check-targets:
 # mid-traffic are left out, because their March reads and cut subcarriers
 # are not judged.
 STEP_DIR     := $(CHECKS_DIR)/step_reads
-STEP_RTL     ?= $(RTL)
+STEP_RTL     ?= $(CHECK_RTL)
 STEP_SECONDS ?= 120
 STEP_RUNS    := workload sets stall errors
 STEP_ARGS_stall := +seed=1
 
 $(STEP_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' tb/step_reads_tb.sv tb/chives_dbf_tb.sv $(STEP_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	@printf '%s\n' tb/step_reads_tb.sv $(CHECK_BENCH) $(STEP_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
 	@for file in $$(cat $@); do \
 	  [ -f $$file ] || { echo "step-reads: FAIL, $$file is missing"; exit 1; }; \
 	done
@@ -192,13 +194,13 @@ STEP_MUTANT   := $(STEP_TEST_DIR)/rot_lane.sv
 test-step-reads:
 	@mkdir -p $(STEP_TEST_DIR)
 	@sed -e 's/^\(  assign step_read = seq_active & \)~seq_last\( & pair_busy;\)$$/\1(~seq_last | (LANE == 1))\2/' \
-	     -e '/^      assert (!(step_read && step_we));$$/d' rtl/rot_lane.sv > $(STEP_MUTANT)
+	     -e '/^      assert (!(step_read && step_we));$$/d' $(filter %/rot_lane.sv,$(CHECK_RTL)) > $(STEP_MUTANT)
 	@grep -q '(~seq_last | (LANE == 1))' $(STEP_MUTANT) && ! grep -q 'assert' $(STEP_MUTANT) \
 	  || { echo "test-step-reads: FAIL, the mutation did not apply to rtl/rot_lane.sv"; exit 1; }
 	@bash scripts/expect_fail.sh lane1_reads_at_63 'STEPS FAIL lane 1: [0-9]* step reads, the slot table gives' \
 	  $(STEP_TEST_DIR)/mutant/step_reads/workload.log \
 	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) step-reads CHECKS_DIR=$(STEP_TEST_DIR)/mutant \
-	  STEP_RTL='$(patsubst rtl/rot_lane.sv,$(STEP_MUTANT),$(RTL))'
+	  STEP_RTL='$(patsubst %/rot_lane.sv,$(STEP_MUTANT),$(CHECK_RTL))'
 
 # ============================================================================
 # All own checks
