@@ -883,3 +883,66 @@ model/test_model.py checks the arithmetic corner cases and the set rules of
 the model, and model/check_error.py checks the weight error (section 4.5).
 ``python3 model/gen_cases.py --check`` fails when a committed vector file
 differs from what the model generates.
+
+
+13 Release 1.1 change
+=====================
+
+13.1 Method
+-----------
+
+Release 1.1 is built as a functional change of release 1.0's layout, because
+the slice is already placed in the chip floorplan. Release 1.0's RTL,
+testbench and flow scripts stay as they are, and ``make`` still builds its
+database. The changes to the RTL and the testbench are patches in eco/fullscale/,
+which ``make fullscale-src`` applies to copies under
+build/chives_dbf_fullscale/src. The change starts from release 1.0's
+hold-repaired routed database (stage ``6_3_hold``), before fill, so that no
+filler stands where the new cells go. Its stages are below.
+
+======================  ===================================================================
+Step                    Action
+======================  ===================================================================
+Resynthesis             The patched RTL is synthesized with release 1.0's script and
+                        settings (``make fullscale-synth``).
+Changed points          Two equivalence runs of the resynthesized netlist against the
+                        release netlist, with ``scan_en`` at 0. The first pairs the
+                        registers by name and lists those that only release 1.1 has. The
+                        second cuts those to inputs and lists every other point that
+                        differs. Names alone would miss a register whose next state
+                        changes.
+Patch                   Each new register is copied with its fan-in from the
+                        resynthesized netlist, down to ports and named cells (registers,
+                        clock gates, macros, reset bypass cells). Each changed register
+                        needs an entry in eco/fullscale/patch_list.txt, which ORs a term
+                        into its D input. A changed point without an entry stops the
+                        stage (``make test-fullscale-patch``).
+Layout                  flow/chives_dbf/fullscale.tcl creates the cells and places them
+                        at the mean of their drivers and loads. Legalization moves only
+                        the new cells. New registers are scan flops.
+Clock and scan          Each new register joins the nearest clock leaf that carries the
+                        same clock through the same clock gates as in the resynthesized
+                        netlist, the nearest ``scan_en`` leaf, and the chain of its clock
+                        ahead of the nearest released flop of that chain.
+Routing                 The nets whose pins changed lose their wires and are routed again,
+                        globally and then in detail (stage ``6_2_fullscale``).
+Hold                    Release 1.0's hold stage runs again, unchanged, over every
+                        endpoint (stage ``6_3_hold`` of the change).
+Fill, GDS and views     As in release 1.0 (``make fullscale-gds``, ``make fullscale-views``).
+======================  ===================================================================
+
+13.2 Changed points
+-------------------
+
+The changed-point runs find the 15 registers of section 5.5 and one release
+register whose next state changes, the ring node's outgoing byte
+``ring_out_data`` in bits 3:0. Its release 1.0 value is 0 for a read of
+0x05, so the patch ORs into each D input a term that is the flag bit during
+byte 2 of a read of 0x05 addressed to this node, and 0 otherwise, including
+while the ring is in reset (eco/fullscale/read_fullscale.sv). No released
+cell is moved or removed.
+
+The changed layout is checked against the patched RTL by an equivalence run
+(``make fullscale-equivalence``) and by its own sign-off configuration,
+signoff/chives_dbf_fullscale.toml, whose frozen check holds the ports, pins,
+pin order, outline and placement of the start database.

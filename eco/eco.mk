@@ -209,3 +209,18 @@ fullscale-checks: $(FS_BUILD)/7_1_fill.v $(FS_BUILD)/7_1_fill.odb $(FS_SRC)/appl
 # Hand-off views of release 1.1 from the changed layout
 fullscale-views: $(FS_BUILD)/7_2_gds.gds $(FS_BUILD)/7_1_fill.v
 	$(MAKE) --no-print-directory views test-views VIEW_BUILD=$(FS_BUILD)
+
+# Picture of the added cells on the changed layout
+FS_PICTURE := runs/chives_dbf_fullscale_cells.png
+
+$(FS_PICTURE): $(FS_BUILD)/7_1_fill.def $(FS_BUILD)/7_1_fill.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(FS_BUILD)/7_1_fill.def $(FS_BUILD)/reports/fullscale_cells.txt $@ $(GDS_LEFS)
+	pngquant --force --quality 40-70 --speed 1 --output $@ $@
+
+.PHONY: fullscale-picture
+fullscale-picture: $(FS_PICTURE)
+
+# The views of release 1.1 read into the chip-level session
+.PHONY: fullscale-chip
+fullscale-chip: $(FS_BUILD)/7_2_gds.gds $(FS_BUILD)/7_1_fill.v
+	$(MAKE) --no-print-directory chip-session VIEW_BUILD=$(FS_BUILD)

@@ -12,7 +12,8 @@ layers (M3, M5, M7, M9) and y from the horizontal ones (M2, M4, M6, M8).
 The grid straps on M5 to M9 run over the macros too. The extent found can
 fall short of the window by up to a strap pitch where no wire runs near
 its edge, so a cell counts as covered only when its whole box lies inside
-it."""
+it. With --cells, only the cells listed in that file (the first word of
+each line after the header, as in a change's cell report) count."""
 
 import argparse
 import glob
@@ -71,6 +72,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--cells", help="report of the cells that alone count")
     parser.add_argument("draws", nargs="+", help="SEED=FOLDER of each sign-off DRC draw")
     args = parser.parse_args()
 
@@ -83,6 +85,11 @@ def main():
     pitch_x, pitch_y = width / COLUMNS, height / ROWS
 
     sizes = cell_sizes(args.lef)
+    listed = None
+    if args.cells:
+        listed = {line.split()[0] for line in open(args.cells).read().splitlines()[1:] if line.split()}
+        if not listed:
+            sys.exit(f"drc_windows: {args.cells} lists no cell")
     start = text.index("\nCOMPONENTS ")
     end = text.index("\nEND COMPONENTS")
     cells = []
@@ -90,6 +97,10 @@ def main():
         master = match.group(2)
         if master.startswith("fakeram"):
             continue
+        if listed is not None:
+            if match.group(1).replace("\\", "") not in listed:
+                continue
+            listed.discard(match.group(1).replace("\\", ""))
         if master not in sizes:
             sys.exit(f"drc_windows: no size for {master}")
         x, y = int(match.group(3)) / units, int(match.group(4)) / units
@@ -99,6 +110,8 @@ def main():
         cells.append((x, y, x + size_x, y + size_y))
     if not cells:
         sys.exit("drc_windows: no standard cells in the DEF")
+    if listed:
+        sys.exit(f"drc_windows: {len(listed)} listed cells are not in the DEF, first {sorted(listed)[0]}")
 
     def tile_of(box):
         centre_x = (box[0] + box[2]) / 2

@@ -100,11 +100,13 @@ foreach register $fullscale_registers {
   dict set registers $name [list $clock $gates]
 }
 
+# Register names keep their brackets escaped, as the netlist reader
+# stored the released ones, so that the parasitics and the timer find them
 set new_insts {}
 foreach cell $fullscale_cells {
   lassign $cell name master pins
   if {[dict exists $registers $name]} {
-    set inst [odb::dbInst_create [block] [scan_master $master] $name]
+    set inst [odb::dbInst_create [block] [scan_master $master] [string map {[ \\[ ] \\]} $name]]
   } else {
     set inst [odb::dbInst_create [block] [find_master $master] $name]
   }
@@ -284,7 +286,7 @@ proc nearest {items place index} {
 
 set joined {}
 foreach inst $new_insts {
-  set name [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
   if {![dict exists $registers $name]} {
     continue
   }
@@ -328,7 +330,7 @@ foreach inst $new_insts {
   [$inst findITerm SI] connect $chain_net
   set qn_net [[$inst findITerm QN] getNet]
   if {$qn_net eq "NULL"} {
-    set qn_net [odb::dbNet_create [block] "${name}__scan_qn"]
+    set qn_net [odb::dbNet_create [block] "[string map {[ _ ] _} $name]__scan_qn"]
     [$inst findITerm QN] connect $qn_net
   }
   $si connect $qn_net
