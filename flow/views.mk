@@ -31,7 +31,7 @@ $(VIEW_FILES): private PNR_THREADS := $(VIEW_THREADS)
 define run_view
 	@mkdir -p $(VIEWS_DIR) $(VIEW_BUILD)/logs
 	@echo "views: $2"
-	@$3 VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=$1 VIEW_THREADS=$(VIEW_THREADS) \
+	@$3 FLOW_BUILD=$(VIEW_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=$1 VIEW_THREADS=$(VIEW_THREADS) \
 	  taskset -c $(VIEW_CPUS) $(PNR) $(VIEW_SCRIPT) > $(VIEW_BUILD)/logs/views_$2.log 2>&1 \
 	  || { tail -n 30 $(VIEW_BUILD)/logs/views_$2.log; exit 1; }
 endef
