@@ -26,7 +26,7 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
      end
      ring_write(7'h7F, 8'hFF);
      ring_expect_reg(7'h7F, "last address");
-@@ -2153,6 +2156,1080 @@
+@@ -2153,6 +2156,1085 @@
    endtask
  
    // ==========================================================================
@@ -68,6 +68,7 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
 +  int         fs_element_count;
 +  int         fs_half_count;
 +  int         fs_value_count;
++  int         fs_bound_count;
 +  int         fs_shift_count;
 +  int         fs_iso_count;
 +  int         fs_range_count;
@@ -157,6 +158,7 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
 +    fs_element_count = ELEMENTS;
 +    fs_half_count = 2;
 +    fs_value_count = 4;
++    fs_bound_count = 4;
 +    fs_shift_count = 12;
 +    fs_iso_count = FS_ISO_COUNT;
 +    fs_range_count = FS_RANGE_COUNT;
@@ -483,9 +485,12 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
 +
 +    for (int v = 0; v < fs_value_count; v++)
 +      for (int b = 0; b < fs_beam_count; b++)
-+        for (int half = 0; half < 2; half++)
++        for (int half = 0; half < 2; half++) begin
 +          fs_beat_check(fs_isolated(v, b, half),
 +                        $sformatf("beam %0d %s at %0d", b, half ? "Q" : "I", fs_values[v]));
++          if (fs_expected !== 4'b0001 << b)
++            fail($sformatf("values: the stimulus for beam %0d flags %b", b, fs_expected));
++        end
 +
 +    // Largest sums of the isolated set, clipped at SHIFT 0
 +    fs_beat_check(fs_extreme(0), "beam 0 I at 523,000");
@@ -625,7 +630,8 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
 +  endtask
 +
 +  task automatic fs_test_once();
-+    // Beats from the bound of the write's transfer on
++    // The beat is released 5 to 14 ring cycles after byte 2 of the clear, so
++    // that it sets its flag after the clear has acted, and the flag must stay
 +    for (int delay = RING_TRANSFER_CYCLES; delay <= 15; delay++) begin
 +      string what;
 +      what = $sformatf("beat %0d ring cycles after a clear", delay);
@@ -766,7 +772,7 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
 +      if (shift <= 10) begin
 +        int half;
 +        half = shift % 2;
-+        for (int which = FS_AT_TOP; which < FS_AT_TOP + fs_value_count; which++) begin
++        for (int which = FS_AT_TOP; which < FS_AT_TOP + fs_bound_count; which++) begin
 +          logic [159:0] data;
 +          logic [127:0] beams;
 +          logic [15:0]  value;
@@ -813,10 +819,9 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
 +  // --------------------------------------------------------------------------
 +  // SHIFT, enable and BIST leave the flags
 +  // --------------------------------------------------------------------------
-+  // Beam 0 and 2 flags are set at the edge at which the beat moves. After
-+  // that beat smp_ready stays low for SLOTS edges and then high until the
-+  // core takes enable 0 or starts BIST, so the last edge with smp_ready high
-+  // tells whether the beat was still in flight then.
++  // After the beat moves, smp_ready stays low for SLOTS edges and is then
++  // high until the core takes enable 0 or starts BIST, so the last edge with
++  // smp_ready high tells whether the beat was still in flight then.
 +  task automatic fs_in_flight(string what, longint released, output bit moved, output bit flying);
 +    wait_core(3 * LATENCY_EDGES);
 +    moved = (fs_sample_edge > released);
@@ -1107,7 +1112,7 @@ diff -u a/tb/chives_dbf_tb.sv b/tb/chives_dbf_tb.sv
    // Main
    // ==========================================================================
    initial begin
-@@ -2278,6 +3355,7 @@
+@@ -2278,6 +3360,7 @@
          "ring":       test_ring();
          "tap":        test_tap();
          "bist":       test_bist();
