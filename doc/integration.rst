@@ -383,3 +383,29 @@ East   156 on M4, 101 on M6
 
 The chip netlist leaves out 849 data bits, some of which have up to 29 ps
 less flat slack than the bits it covers, and it has no wire.
+
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the full-scale flags of *Chives-DBF Interface*, section
+4.4, as a change of release 1.0's routed layout (*Chives-DBF
+Specification*, section 13). The ports, pins, pin order, outline and the
+place of every release 1.0 cell are unchanged, so the slice drops into the
+chip floorplan in release 1.0's place. ``make fullscale-views`` writes the
+views of release 1.1 into build/chives_dbf_fullscale/views/, with the same
+file names and checks as in section 2. The differences that the chip sees
+are below.
+
+- FULLSCALE at ring address 0x05 returns the flags, where release 1.0
+  returned 0, and CLEAR bit 2 clears them. Chip software that reads 0x05 as
+  unused must be changed.
+- The chains have new lengths: chain 5 has 1,166 flops and chain 8 has 66.
+  The others are unchanged. Test patterns of release 1.0 do not apply.
+- ``make fullscale-chip`` reads the release 1.1 views into the session of
+  section 10. The port figures agree with release 1.0's within 4 ps, but
+  for ``bm_valid``, whose setup slack at the chip registers fell by 18.2 ps
+  at SS, to 588.2 ps, and whose hold slack rose by 15.2 ps, because
+  ``round_valid`` now also drives the flags' logic. ``bm_data`` bits read
+  by the flags lost up to 3.9 ps (*Release 1.1: full-scale flags as a
+  change*, section 5).

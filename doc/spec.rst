@@ -436,16 +436,16 @@ clear request of the full-scale flags in bit 7. A clear request rides on one
 launch exactly once, as bits 0 and 1 do. No new crossing scheme is needed, and
 the bounds of section 6.2 hold unchanged. The registers added are below.
 
-===========================================  =========  =====  ===================================
-Register                                     Clock      Bits   Content
-===========================================  =========  =====  ===================================
-``u_out_round.fullscale``                    core_clk   4      the flags
-``u_ring_node.u_status_cdc.held[10:7]``      core_clk   4      flags at the status launch
-``u_ring_node.u_status_cdc.receive_data``    ring_clk   4      flags in the ring domain, bits 10:7
-``u_ring_node.clear_pending[2]``             ring_clk   1      clear request waiting for a launch
-``u_ring_node.u_config_cdc.held[7]``         ring_clk   1      clear request at the launch
-``u_ring_node.u_config_cdc.receive_data[7]`` core_clk   1      clear request in the core domain
-===========================================  =========  =====  ===================================
+==============================================  =========  =====  ====================================
+Register                                        Clock      Bits   Content
+==============================================  =========  =====  ====================================
+``u_out_round.fullscale``                       core_clk   4      the flags
+``u_ring_node.u_status_cdc.held[10:7]``         core_clk   4      flags at the status launch
+``u_ring_node.u_status_cdc.receive_data``       ring_clk   4      flags in the ring domain, bits 10:7
+``u_ring_node.clear_pending[2]``                ring_clk   1      clear request waiting for a launch
+``u_ring_node.u_config_cdc.held[7]``            ring_clk   1      clear request at the launch
+``u_ring_node.u_config_cdc.receive_data[7]``    core_clk   1      clear request in the core domain
+==============================================  =========  =====  ====================================
 
 The ring node's outgoing byte register ``ring_out_data`` is the only release
 1.0 register whose next state changes. A read of 0x05 returns the flags from

@@ -16,3 +16,20 @@ chives_dbf,subcarrier_rate_mps,132.837
 chives_dbf,synth_cells,42562
 chives_dbf,timed_endpoints,59805
 chives_dbf,wire_length_um,412645
+chives_dbf_fullscale,bench_latency_cycles,17
+chives_dbf_fullscale,bench_subcarrier_cycles,8
+chives_dbf_fullscale,cell_area_um2,7982.43
+chives_dbf_fullscale,core_area_um2,26970.3
+chives_dbf_fullscale,die_area_um2,27753.7
+chives_dbf_fullscale,excepted_endpoints,1082
+chives_dbf_fullscale,exceptions,19
+chives_dbf_fullscale,hold_slack_ns,0.011299
+chives_dbf_fullscale,latency_over_interval_cycles,9
+chives_dbf_fullscale,max_delays_ns,10.941
+chives_dbf_fullscale,period_ns,0.941
+chives_dbf_fullscale,power_mw,58.9556
+chives_dbf_fullscale,setup_slack_ns,0.023117
+chives_dbf_fullscale,subcarrier_rate_mps,132.837
+chives_dbf_fullscale,synth_cells,43141
+chives_dbf_fullscale,timed_endpoints,59895
+chives_dbf_fullscale,wire_length_um,413765
