@@ -52,8 +52,8 @@ ring handshake proof  proof           n/a        n/a      n/a        n/a        
 release 25d8d94       sign-off        +23.1      0        +13.1      0            0      7,961       release_1_0.rst
 clean make signoff    sign-off        +23.1      0        +13.1      0            0      7,961       release_1_0.rst
 DRC, 16 draws         drc             n/a        n/a      n/a        n/a          0      n/a         drc_windows.rst
-1.1 change, names     sign-off part   +23.1      0        +13.1      0            0      7,982       fullscale_eco.rst
-1.1 change            sign-off part   +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
+1.1 change, first     sign-off part   +23.1      0        +13.1      0            0      7,982       fullscale_eco.rst
+1.1 change, names     sign-off part   +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
 1.1 views, chip       views           n/a        n/a      n/a        n/a          n/a    n/a         fullscale_eco.rst
 1.1 DRC, 4 draws      drc             n/a        n/a      n/a        n/a          0      n/a         fullscale_eco.rst
 sign-off 8c91242      sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
