@@ -353,3 +353,13 @@ and fails on both bad formats, and model/test_model.py passes
 layout checks named above are listed as the coverage of each finding, and
 their results are recorded in runs/ as they are made. A finding whose check
 has not run yet is open.
+
+The checks of E1 to E4 and R1 to R6 ran in the sign-off of the release 1.1
+change at commit 8c91242 and again in its release run (*Release 1.1:
+full-scale flags as a change*). ``test=fullscale`` passed on the patched
+RTL, on the resynthesized netlist and on the final netlist, the frozen,
+equivalence and slack checks passed, and the change stage stopped on the
+patch list without the read data change. R4's sweep relies on the
+configuration transfer repeating every three ``ring_clk`` cycles to meet the
+clear's edge exactly; a change of that period would make it miss the edge
+without failing.
