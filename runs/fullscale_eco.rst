@@ -147,6 +147,12 @@ now also drives the flags' logic.
   19 of 20 control mutants; the survivor is release 1.0's mutant 98. Lines
   99.46% and branches 95.92%. Every bench run, ``test=fullscale`` included,
   passed on the resynthesized and on the final netlist.
+- ``signoff run signoff/chives_dbf_fullscale.toml -j 8 --release`` at
+  2f73d20, with the bench patch of 6ac0b78, which adds a check that each
+  stimulus of the isolated set flags its own beam alone: SIGNOFF PASS, 30
+  checks passed, the record check with the figures of 8c91242 among them
+  (runs/excerpts/release_fullscale_2f73d20.txt). This commit is release
+  1.1.
 - Before the bench patch, ``--only logic,timing,layout,decks`` on the first
   build (which failed parasitics, power and drop on the names of section 3)
   and ``--only parasitics,power,ir,slack,frozen,equiv,routing,clocks,electrical``

@@ -9,12 +9,24 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7 at 1.0625 GHz, with 12 SRAM macros,
 full scan, memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring.
 
+Release 1.1, the current hand-off, is commit 2f73d20. It adds four sticky
+full-scale flags, one for each beam, in the ring register FULLSCALE at
+address 0x05, cleared by CLEAR bit 2, as a functional change of release
+1.0's routed layout: 182 cells added, no cell moved or removed, and the
+same ports, pins and outline. Its sign-off run with the release bars
+(`signoff run signoff/chives_dbf_fullscale.toml --release`) ended in SIGNOFF
+PASS with nothing open
+([runs/excerpts/release_fullscale_2f73d20.txt](runs/excerpts/release_fullscale_2f73d20.txt)).
+The change and its figures are in [runs/fullscale_eco.rst](runs/fullscale_eco.rst),
+and the hand-off is listed under Release 1.1 below.
+
 Release 1.0 is commit 25d8d94. Its sign-off run with the release bars
 (`signoff run signoff/chives_dbf.toml --release`) ended in SIGNOFF PASS with
 nothing open in signoff/pending and no tb/pending
 ([runs/excerpts/release_25d8d94.txt](runs/excerpts/release_25d8d94.txt)), on
 the layout that the flow of that commit builds, which is the signed-off
-layout of e8e886a. The hand-off is listed under Release 1.0 below.
+layout of e8e886a. Its RTL and testbench are kept unchanged, and `make
+signoff` still builds and signs off its layout before the change.
 
 ![Layout](runs/chives_dbf_layout.png)
 
@@ -22,6 +34,14 @@ The picture shows the placed block at commit 71c0a0e (`make picture`), whose
 placement the signed-off layout of e8e886a keeps: the checkpoint banks at
 the north and south edges, the bus stages at the west and east ends of the
 channel between them, and the step memories below the north banks.
+
+![Cells added by release 1.1](runs/chives_dbf_fullscale_cells.png)
+
+The second picture shows the 182 cells that release 1.1 added (`make
+fullscale-picture`), red for gates and blue for the new scan flops, on the
+standard cells (light grey) and the banks (dark grey) of release 1.0: the
+flag logic beside the rounding register and the ring node south of the
+channel.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes and hand-off
@@ -31,6 +51,8 @@ views are in [doc/integration.rst](doc/integration.rst), the power grid is in
 [runs/](runs/README.rst).
 
 ## Status
+
+Release 1.0's status is below, and release 1.1's under Release 1.1.
 
 The block is signed off on the 235.6 x 117.8 um outline that 52% utilization
 gives at RTL freeze: the full sign-off run of the layout at commit e8e886a
@@ -105,6 +127,55 @@ and the DRC draws of [runs/drc_windows.rst](runs/drc_windows.rst) give
 their coverage. ASAP7's LVS traces metal to the cell pins without
 extracting devices.
 
+## Release 1.1
+
+Release 1.1 (commit 2f73d20) is built from release 1.0's hold-repaired
+routed database by the scripted change stage of [doc/spec.rst](doc/spec.rst),
+section 13, with the RTL and testbench changes as patches in eco/fullscale/.
+Its sign-off configuration is signoff/chives_dbf_fullscale.toml, with the
+same locked limits, a frozen table on release 1.0's database and goals of
+its own. The sign-off run with `--record` at 8c91242 ended in SIGNOFF PASS
+([runs/excerpts/signoff_fullscale_8c91242.txt](runs/excerpts/signoff_fullscale_8c91242.txt)),
+and the release run at 2f73d20 repeated it. Its figures against release
+1.0's are below.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Source | Status |
+|---|---|---|---|---|---|
+| Setup at SS | slack >= 0 | +23.1 ps | +23.1 ps | sign-off slack, 8c91242 | met |
+| Hold at FF and SS | slack >= 0 | +13.1 ps, +32.4 ps | +11.3 ps, +32.4 ps | sign-off slack, 8c91242 | met |
+| Shift setup | slack >= 0 | +716.0 ps | +716.0 ps | sign-off slack, 8c91242 | met |
+| Clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.6 ps | sign-off clocks, 8c91242 | met |
+| Static drop at 1x | <= 2.4% per rail | 0.975%, 0.820% | 0.975%, 0.820% (estimates) | sign-off ir, 8c91242 | met |
+| Workload power | none | 58.94 mW | 58.96 mW | sign-off power, 8c91242 | recorded |
+| Frozen start | ports, pins, pin order, outline, placement | n/a | 0 changes, 0 cells moved or removed | sign-off frozen, 8c91242 | met |
+| Cells added | <= 220 (set before the run) | n/a | 182 | sign-off goals, 8c91242 | met |
+| Nets rerouted | <= 600 (set before the run) | n/a | 357 | sign-off goals, 8c91242 | met |
+| Equivalence of the final netlist | equal to the resynthesized netlist and the patched RTL | n/a | equal, scan_en at 0 | sign-off equiv and rtl, make fullscale-equivalence, 8c91242 | met |
+| DRC of the added cells | every added cell in a checked window | n/a | 182 of 182 in 4 draws (default, 33, 25, 26) | sign-off drc, runs/fullscale_eco.rst | met |
+| Scan, 9 chains | chains flush | 1,157 to 1,158 and 60 | chain 5 1,166, chain 8 66, others unchanged | make fullscale-checks | met |
+| Coverage | 90% lines and branches | 99.5%, 95.9% | 99.46%, 95.92% | sign-off coverage, 8c91242 | met |
+| Mutants | 85% and 70% caught | 100%, 95% | 100%, 95% | sign-off mutants, 8c91242 | met |
+| Subcarrier rate, latency | as release 1.0 | 132.8 M/s, 9 cycles | 132.8 M/s, 9 cycles | sign-off goals, 8c91242 | met |
+
+The hold loss of 1.8 ps is a new scan hop, from a flop on the output
+buffer's gated clock into a new flag flop on an ungated leaf, 29 ps later.
+The bench patch was tightened after the run at 8c91242 (6ac0b78), and the
+release run checked it again. None of the sign-off's drawn mutants fell in
+the new logic, and clipping cannot occur at SHIFT 15, so the testbench
+checks that nothing is flagged there (runs/fullscale_eco.rst, section 6).
+
+The hand-off of release 1.1 and the command that builds each part are
+below. `make signoff` builds release 1.0, then the change, and signs off
+both.
+
+| Deliverable | Built by | Where |
+|---|---|---|
+| GDS | `make fullscale-gds` (copied by `make fullscale-views`) | build/chives_dbf_fullscale/7_2_gds.gds, build/chives_dbf_fullscale/views/chives_dbf.gds |
+| Final netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make fullscale-views` | build/chives_dbf_fullscale/views/ (the file names of release 1.0) |
+| Patched RTL and testbench | `make fullscale-src` | build/chives_dbf_fullscale/src/ |
+| Chip-level session on the views | `make fullscale-chip` | build/chives_dbf_fullscale/chip/chip_session.txt |
+| Integration notes | written from the runs | [doc/integration.rst](doc/integration.rst), section 11 |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -115,12 +186,15 @@ It runs the model checks, the four-state reset run and the step read count
 of the RTL, the sign-off command's lock, design, bench, coverage and mutant
 checks, the layout flow through global placement with stitched scan chains,
 the equivalence check of that netlist against the RTL, the early sign-off of
-the placed design and the floorplan checks. `make signoff` rebuilds the block
-from the RTL to the GDS, runs the whole sign-off and then the project's own
+the placed design and the floorplan checks, and for release 1.1 the lock,
+design and bench checks on the patched copy. `make signoff` rebuilds the
+block from the RTL to the GDS, runs the whole sign-off and then the project's own
 checks (scan shift through every chain, control outputs known after reset,
 step memory reads, outline, utilization, bumps and SLVT share, each with its
 bad inputs), and builds the hand-off views under build/chives_dbf/views with
-`make views`, which checks them against the layout.
+`make views`, which checks them against the layout. It then builds the
+release 1.1 change on that layout and runs its sign-off, equivalence, own
+checks and views in the same way (`make signoff-fullscale`).
 
 Other targets run outside CI:
 
@@ -130,6 +204,9 @@ Other targets run outside CI:
 | `make drop-125` | drop of both rails at 1.25 times the workload power, maps and bump currents, after `make signoff` | 1 min |
 | `make chip-session` | the views read into a chip-level timing session at each corner, and the abstract placed in a chip floorplan | 1 min |
 | `make picture` | the layout picture of this page | 1 min |
+| `make fullscale-picture` | the picture of the cells added by release 1.1 | 1 min |
+| `make fullscale-chip` | the chip-level session on the release 1.1 views | 1 min |
+| `make test-fullscale-patch` | the change stage must stop on a patch list without the read data change | 1 min |
 
 The build needs these installed tools:
 
@@ -151,7 +228,8 @@ The build needs these installed tools:
 | model/ | bit-exact reference model, vector generator, weight error check |
 | tests/cases/ | vectors generated by the model, and inputs of the own checks |
 | constraints/ | SDC for the func, shift and mbist modes and for the flow |
-| flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, views, chip-level session |
+| flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, views, chip-level session |
+| eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts |
 | scripts/ | own checks, drop analysis |
 | formal/ | ring handshake proof harness and job |
 | signoff/ | sign-off configuration, the specification's limits, bump feed points, pending items |
