@@ -180,6 +180,16 @@ proc neighbours {inst is_new} {
   return [list $released $added]
 }
 
+proc mean_point {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
 set position [dict create]
 set links [dict create]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
@@ -188,13 +198,7 @@ foreach inst $new_insts {
   lassign [neighbours $inst $is_new] released added
   dict set links [$inst getName] [list $released $added]
   if {[llength $released] > 0} {
-    set sx 0
-    set sy 0
-    foreach point $released {
-      incr sx [lindex $point 0]
-      incr sy [lindex $point 1]
-    }
-    dict set position [$inst getName] [list [expr {$sx / [llength $released]}] [expr {$sy / [llength $released]}]]
+    dict set position [$inst getName] [mean_point $released]
   } else {
     dict set position [$inst getName] $core_center
   }
@@ -206,16 +210,9 @@ for {set round 0} {$round < 50} {incr round} {
     foreach neighbour $added {
       lappend points [dict get $position [$neighbour getName]]
     }
-    if {[llength $points] == 0} {
-      continue
+    if {[llength $points] > 0} {
+      dict set position [$inst getName] [mean_point $points]
     }
-    set sx 0
-    set sy 0
-    foreach point $points {
-      incr sx [lindex $point 0]
-      incr sy [lindex $point 1]
-    }
-    dict set position [$inst getName] [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
   }
 }
 foreach inst $new_insts {
