@@ -19,7 +19,7 @@ FS_RTL      := $(patsubst rtl/%,$(FS_SRC)/rtl/%,$(RTL))
 $(FS_BUILD)/stamps/src.hash: FORCE
 	$(call content_hash,$@,$(FS_SOURCES) $(FS_PATCHES),)
 
-# Every patch must apply exactly, without fuzz or offset
+# Every patch must apply without fuzz
 $(FS_SRC)/applied: $(FS_BUILD)/stamps/src.hash
 	@rm -rf $(FS_SRC) && mkdir -p $(FS_SRC)
 	@cp -r rtl tb model $(FS_SRC)/
