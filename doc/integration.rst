@@ -18,6 +18,9 @@ views are those of that layout (*Hand-off views of the e8e886a layout*). Its
 function, ports and registers are specified in *Chives-DBF Specification*
 and *Chives-DBF Interface*, which these notes cite by section. The notes give
 what the chip needs to place, connect, time, supply and test the block.
+Release 1.1 at commit 2f73d20 adds the full-scale flags as a change of that
+layout, and is the current hand-off; what it changes for the chip is in
+section 11.
 
 
 2 Views
