@@ -58,6 +58,7 @@ DRC, 16 draws         drc             n/a        n/a      n/a        n/a        
 1.1 DRC, 4 draws      drc             n/a        n/a      n/a        n/a          0      n/a         fullscale_eco.rst
 sign-off 8c91242      sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
 release 2f73d20       sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
+clean make signoff    sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

@@ -153,6 +153,15 @@ now also drives the flags' logic.
   checks passed, the record check with the figures of 8c91242 among them
   (runs/excerpts/release_fullscale_2f73d20.txt). This commit is release
   1.1.
+- ``make signoff`` in a fresh clone of ecea931, with a copy of the locked
+  files beside it: release 1.0 and then the change were built, and both
+  configurations ended in SIGNOFF PASS (29 and 30 checks), with the own
+  checks, their bad inputs, the equivalence of the change and the views of
+  both releases passing, in 36 minutes
+  (runs/excerpts/make_signoff_ecea931.txt). Both filled layouts were
+  byte-identical to those of the runs above.
+- CI (``bash .ci/run`` in a fresh clone, with an empty HOME) passed in 7
+  minutes at 1fcc0d3, with the change's lock, design and bench checks.
 - Before the bench patch, ``--only logic,timing,layout,decks`` on the first
   build (which failed parasitics, power and drop on the names of section 3)
   and ``--only parasitics,power,ir,slack,frozen,equiv,routing,clocks,electrical``

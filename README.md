@@ -136,8 +136,11 @@ Its sign-off configuration is signoff/chives_dbf_fullscale.toml, with the
 same locked limits, a frozen table on release 1.0's database and goals of
 its own. The sign-off run with `--record` at 8c91242 ended in SIGNOFF PASS
 ([runs/excerpts/signoff_fullscale_8c91242.txt](runs/excerpts/signoff_fullscale_8c91242.txt)),
-and the release run at 2f73d20 repeated it. Its figures against release
-1.0's are below.
+and the release run at 2f73d20 repeated it. `make signoff` in a fresh clone
+of ecea931 built both releases and signed off both with SIGNOFF PASS, own
+checks and views included, with layouts byte-identical to those runs
+([runs/excerpts/make_signoff_ecea931.txt](runs/excerpts/make_signoff_ecea931.txt)).
+Its figures against release 1.0's are below.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source | Status |
 |---|---|---|---|---|---|
