@@ -91,6 +91,7 @@ include scripts/checks.mk
 include scripts/drop.mk
 include formal/formal.mk
 include eco/eco.mk
+include eco/spares.mk
 
 
 # ============================================================================
