@@ -125,3 +125,13 @@ spares-views: $(SP_BUILD)/7_2_gds.gds $(SP_BUILD)/7_1_fill.v
 # The views of release 1.2 read into the chip-level session
 spares-chip: $(SP_BUILD)/7_2_gds.gds $(SP_BUILD)/7_1_fill.v
 	$(MAKE) --no-print-directory chip-session VIEW_BUILD=$(SP_BUILD)
+
+# Picture of the spare groups on release 1.1's cells and the banks
+SP_PICTURE := runs/chives_dbf_spares.png
+
+$(SP_PICTURE): $(SP_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(SP_BUILD)/7_1_fill.def $(SP_BUILD)/reports/spare_cells.txt $@ $(GDS_LEFS)
+	pngquant --force --quality 40-70 --speed 1 --output $@ $@
+
+.PHONY: spares-picture
+spares-picture: $(SP_PICTURE)

@@ -6,8 +6,10 @@
 
 Draws the die of DEF at 4 pixels a micron: macros in dark grey, the
 release's standard cells in light grey, the added cells listed in CELLS
-(the change's cell report) in red and its registers in blue. A listed cell
-that the DEF does not hold is an error.
+(the change's cell report) in red and its registers in blue. Where the
+report has a kind column, as the spare report has, each kind takes its own
+colour instead: grid red, control blue, tap green. A listed cell that the
+DEF does not hold is an error.
 """
 
 import re
@@ -18,6 +20,7 @@ import zlib
 import numpy
 
 SCALE = 4
+KIND_COLOURS = {"grid": (220, 30, 30), "control": (30, 60, 220), "tap": (0, 150, 60)}
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)?", re.M)
 
 
@@ -61,11 +64,14 @@ def main(argv):
         r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 
+    lines = open(cells_path).read().splitlines()
+    header = lines[0].split()
+    kind_column = header.index("kind") if "kind" in header else None
     added = {}
-    for line in open(cells_path).read().splitlines()[1:]:
+    for line in lines[1:]:
         words = line.split()
         if words:
-            added[words[0]] = words[1]
+            added[words[0]] = words[kind_column] if kind_column is not None else None
 
     width = int(die[2] * SCALE) + 1
     height = int(die[3] * SCALE) + 1
@@ -82,7 +88,12 @@ def main(argv):
                int((x0 + size_x) * SCALE) + 1, int((y0 + size_y) * SCALE) + 1)
         if name in added:
             found.add(name)
-            colour = (30, 60, 220) if master.startswith("SDF") else (220, 30, 30)
+            if added[name] is not None:
+                if added[name] not in KIND_COLOURS:
+                    sys.exit(f"eco_picture: {name} has kind {added[name]}, which has no colour")
+                colour = KIND_COLOURS[added[name]]
+            else:
+                colour = (30, 60, 220) if master.startswith("SDF") else (220, 30, 30)
             marks.append((box, colour))
         elif master.startswith("fakeram"):
             image[box[1]:box[3], box[0]:box[2]] = (120, 120, 120)

@@ -499,6 +499,17 @@ dict for {group entry} $groups {
 }
 close $out
 
+set out [open [report_file spare_cells.txt] w]
+puts $out [format "%-24s %-24s %-6s %-8s %9s %9s" cell master group kind x_um y_um]
+dict for {group entry} $groups {
+  foreach inst [lindex $entry 4] {
+    lassign [inst_center $inst] x y
+    puts $out [format "%-24s %-24s %-6s %-8s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+      $group [lindex $entry 0] [um $x] [um $y]]
+  }
+}
+close $out
+
 flow_metric spare_groups [dict size $groups]
 flow_metric spare_control_groups $control
 flow_metric spare_cells $spare_cells
