@@ -184,16 +184,19 @@ test-sram-libs:
 
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 FS_SIGNOFF_OUT ?= build/signoff/$(FS_NAME)
+SP_SIGNOFF_OUT ?= build/signoff/$(SP_NAME)
 
 # Release 1.0 to GDS and its sign-off run with the own checks and views,
-# then the release 1.1 change on its routed database, with its own sign-off
-# run, checks and views. Each step runs even when one before it is open or
-# fails, and make fails if any step failed.
-.PHONY: signoff signoff-release signoff-fullscale
+# then the release 1.1 change on its routed database and the release 1.2
+# spares on release 1.1's, each with its own sign-off run, checks and
+# views. Each step runs even when one before it is open or fails, and make
+# fails if any step failed.
+.PHONY: signoff signoff-release signoff-fullscale signoff-spares
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-fullscale || status=1; \
+	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	exit $$status
 
 signoff-release: sram-libs
@@ -208,4 +211,11 @@ signoff-fullscale: sram-libs
 	status=0; \
 	signoff run signoff/$(FS_NAME).toml --out $(FS_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k fullscale-equivalence test-fullscale-patch fullscale-checks fullscale-views || status=1; \
+	exit $$status
+
+signoff-spares: sram-libs
+	$(MAKE) --no-print-directory spares-gds
+	status=0; \
+	signoff run signoff/$(SP_NAME).toml --out $(SP_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k spares-equivalence spares-checks spares-views || status=1; \
 	exit $$status
