@@ -602,6 +602,8 @@ Flops                              Reason
                                    shift, since it controls test.
 ``rst_sync`` stages                They have asynchronous reset and are bypassed by
                                    ``test_mode``, so they drive no logic during scan.
+Spare flops *(release 1.2)*        They are unclocked and tied until a later change uses
+                                   them (section 14.5).
 =================================  ==========================================================
 
 The first stage of each ``sync_2ff`` is on a chain, but never at a chain's
@@ -946,3 +948,241 @@ The changed layout is checked against the patched RTL by an equivalence run
 (``make fullscale-equivalence``) and by its own sign-off configuration,
 signoff/chives_dbf_fullscale.toml, whose frozen check holds the ports, pins,
 pin order, outline and placement of the start database.
+
+
+14 Release 1.2 spare cells
+==========================
+
+Release 1.2 adds groups of spare cells to release 1.1's routed layout, so
+that the slice's base layers can be frozen with the chip and any later
+change can be made in metal only. The spares and their tie wires are the
+only additions. The function, ports, pins, outline and every release 1.1
+cell stay as they are, and releases 1.0 and 1.1 still build unchanged.
+``make signoff`` builds and signs off releases 1.0, 1.1 and 1.2 in turn.
+
+14.1 Groups
+-----------
+
+Each group holds the 17 spares and 2 tie cells below, all LVT
+(``_ASAP7_75t_L``). The mix covers a new register with its next-state logic,
+a 2:1 select, a compare or parity bit, polarity and drive fixes, and a hold
+fix.
+
+=========  =====  ===========================================================
+Cell       Count  Use
+=========  =====  ===========================================================
+SDFHx1     2      a new ``core_clk`` or ``ring_clk`` register
+AO22x1     1      a 2:1 select with a decoded select, or an AND-OR term
+AOI22x1    1      complex terms, set and clear logic
+OAI22x1    1      complex terms, set and clear logic
+NAND2x1    2      general logic
+NOR2x1     2      general logic
+AND2x2     1      general logic, compare
+OR2x2      1      general logic, compare
+XOR2x1     1      compare, parity
+INVx2      2      polarity, a reset value changed by an inverter on each side
+                  of a flop, a falling-edge clock
+BUFx2      2      drive, a hold fix
+TIELOx1    2      the group's tied inputs, 19 each (18 in a TAP group)
+=========  =====  ===========================================================
+
+The TAP's registers are cleared asynchronously by ``tap_trst_n``, which no
+scan flop of the kit can do, and the TAP is on no chain (section 6.6). Each
+group beside the TAP therefore holds a DFFASRHQNx1 in place of its second
+SDFHx1, with a TIEHIx1 on its SETN and RESETN.
+
+Every gate kind is one that synthesis may map to, so that the synthesized
+patch of a later change can be matched to the spares by kind. The don't-use
+list of synthesis (``*x1p*``, ``*xp*``, DFFHQx4, DFFLQx4, DHLx, DLLx and
+SDF*) bars none of them. SDF* is barred in synthesis only because the scan
+stage swaps each synthesized DFFHQNx1 for an SDFHx1, so a spare SDFHx1
+stands for a synthesized DFFHQNx1. Note that the routed hold stage inserts
+the RVT BUFx2, so a spare BUFx2 used as a hold fix gives a little less delay
+than the stage's own buffer.
+
+A group takes 8.15 um of row (2.20 um2), and a TAP group 8.37 um. About 32
+groups add some 71 um2 of cells, 0.26% of the core.
+
+14.2 Tie-offs and names
+-----------------------
+
+Every spare input is tied to the level that keeps the spare idle, and every
+spare output is left open. The levels come from the group's own tie cells,
+each TIELOx1 serving the inputs nearer to it, and are below.
+
+==================================  ======  ==========================================
+Inputs                              Level   Tie net
+==================================  ======  ==========================================
+SETN, RESETN of the DFFASRHQNx1     high    ``spare_<group>_hi``
+D, SI, SE, CLK of the flops         low     ``spare_<group>_lo0``, ``spare_<group>_lo1``
+A, B, A1, A2, B1, B2 of the gates   low     ``spare_<group>_lo0``, ``spare_<group>_lo1``
+==================================  ======  ==========================================
+
+No spare is on a clock tree or in a scan chain, so the spares add no clock
+load and change no chain. Every spare, tie cell and tie net carries
+``dont_touch``, so that no repair stage resizes, buffers or removes them.
+
+Spares are named ``spare_<group>_<cell>``, with the groups numbered ``g00``,
+``g01`` and so on, so that scripts find them by query (for example
+``spare_g07_nand2_1``). The cell names are below.
+
+==================================  ===================================================
+Cells                               Names
+==================================  ===================================================
+SDFHx1                              ``sdfh0``, ``sdfh1``
+DFFASRHQNx1 (TAP groups)            ``dffasr0``, in place of ``sdfh1``
+AO22x1, AOI22x1, OAI22x1            ``ao22``, ``aoi22``, ``oai22``
+NAND2x1, NOR2x1                     ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+AND2x2, OR2x2, XOR2x1               ``and2``, ``or2``, ``xor2``
+INVx2, BUFx2                        ``inv0``, ``inv1``, ``buf0``, ``buf1``
+TIELOx1, TIEHIx1 (TAP groups)       ``tielo0``, ``tielo1``, ``tiehi``
+==================================  ===================================================
+
+14.3 Placement
+--------------
+
+The layout holds about 32 groups, some 610 cells with their ties, which is
+about 1% of the placed standard cells. Two thirds of the groups (21) lie on
+a regular grid, for a change anywhere in the logic, and one third (about 11)
+beside the control units, where a change is most likely.
+
+The grid has 7 x 3 points over the core, and each grid group is packed into
+the free sites nearest its point. On the 233.4 x 115.6 um core the pitch is
+33.3 x 38.5 um, so no place in the core is more than 25.5 um from a grid
+point. A group may therefore lie up to 14.5 um from its point, beside a bank
+or a bus stage region, and every placed standard cell still has a group
+within 40 um. This distance is measured to the group's place, the mean of
+its cells' centres.
+
+The control units are below. eco/spares/units.txt names each by its
+registers, and leaves out the data words (output entries, rounded data,
+sample copies, load words and held weights).
+
+=========================  ==============================================================
+Unit                       Registers
+=========================  ==============================================================
+Ring node                  every register of ``u_ring_node``
+TAP                        every register of ``u_tap_ctrl``
+BIST controller            every register of ``u_mbist_ctrl``
+Rounding control           ``fill``, ``read_ptr``, ``write_ptr``, ``round_valid``,
+                           ``round_first``, ``shift_q`` and ``fullscale`` of ``u_out_round``
+Sample staging control     ``copy_load``, ``copy_wait``, ``count_k``, ``credit``, ``overflow``,
+                           ``ready_q``, ``resync``, ``seq_*`` and ``since`` of ``u_smp_stage``
+Set swap and load control  ``active_set``, ``set_valid``, ``load_count``, ``load_error``,
+                           ``ready_q``, ``write_index``, ``write_set`` and ``write_valid`` of
+                           ``u_coef_mem``
+=========================  ==============================================================
+
+Every register of these units must have at least two spare flops and eight
+spare gates within 20 um, centre to centre. The spare gates are the 13
+spares of a group that are neither flops nor ties. A TAP register needs two
+DFFASRHQNx1 flops, and a TAP group holds one, so every TAP register needs
+two TAP groups within 20 um. The control groups are placed by a greedy
+cover: the stage finds the registers of each unit by database queries, puts
+a group where it serves the most registers still short of spares, and
+repeats until none is short. No place is typed in.
+
+Groups take free sites only. The rows stop a halo away from every macro,
+and the bus stage regions (``dlb_west`` and ``dlb_east``) are left out, so
+no group lies over a macro, a halo or a bus stage. The cells of a group are
+packed into the free sites of the rows nearest its point, so a group spans
+a few rows.
+
+14.4 Method
+-----------
+
+The start is release 1.1's hold-repaired routed database (stage
+``6_3_hold`` of build/chives_dbf_fullscale), before fill, so that no filler
+stands where the spares go. flow/chives_dbf/spares.tcl is sourced by the
+change script flow/chives_dbf/eco.tcl, unchanged since release 1.1, between
+the start and the end of an incremental global route. The steps are below.
+
+======================  ===================================================================
+Step                    Action
+======================  ===================================================================
+Groups                  spares.tcl creates the groups by odb queries, at the grid points
+                        and at the points of the greedy cover of section 14.3.
+Placement               The cells of each group are packed into the free sites nearest
+                        its point, with every released cell locked.
+Ties                    Each spare input joins its group's tie net of its idle level, and
+                        every spare, tie cell and tie net is marked ``dont_touch``.
+Routing                 The tie nets are routed incrementally, globally and then in
+                        detail (``make spares-route``).
+Hold                    Release 1.1's hold stage runs again, unchanged, over every
+                        endpoint (``make spares-hold``).
+Fill, GDS and views     As in release 1.1 (``make spares-fill``, ``make spares-gds``,
+                        ``make spares-views``). The filled database,
+                        build/chives_dbf_spares/7_1_fill.odb, is kept as the start of a
+                        later metal-only change.
+======================  ===================================================================
+
+Release 1.1's worst hold path at FF has +11.3 ps against the hold stage's
+10 ps margin, so a small move of a released wire near it can make the stage
+add a buffer. Any buffer that it adds is listed with its path in the run
+record of release 1.2. No released cell is moved, resized or removed.
+
+The checks of release 1.2 are below.
+
+==============================  ================================================================
+Target                          Check
+==============================  ================================================================
+``make spares-inventory``       Writes the inventory of the groups from the final layout and
+                                fails on a reach short of section 14.3, an input off its idle
+                                level, a connected output, a spare on a clock or scan net, a
+                                kind on the don't-use list, or a mix other than section 14.1.
+``make test-spares-inventory``  Feeds the inventory check bad copies of the final layout.
+``make spares-checks``          Scan shift through every chain, control outputs known after
+                                reset, the targets and the step memory reads, on the final
+                                layout.
+``make spares-equivalence``     Final netlist against release 1.1's patched RTL, with
+                                ``scan_en`` at 0.
+``make spares-chip``            The chip-level session on the release 1.2 views.
+``make spares-picture``         Picture of the groups on the layout.
+==============================  ================================================================
+
+Release 1.2 has its own sign-off configuration,
+signoff/chives_dbf_spares.toml, with the same locked limits. Its function
+and testbench are release 1.1's, so it names release 1.1's patched RTL and
+resynthesized netlist. Its frozen table starts from release 1.1's
+``6_3_hold`` database and keeps the ports, pins, pin order, outline,
+placement, logic and clock tree, with the spares and ties as the exception.
+It keeps ``logic`` rather than ``netlist`` because the hold stage may add a
+buffer on a released net. Its goals, set before the layout run, bound the
+cells added to the planned spares and ties with an allowance of hold
+buffers, and the nets rerouted to the tie nets and the neighbours that the
+router moves.
+
+14.5 Use in a metal-only change
+-------------------------------
+
+Once the chip freezes the base layers, a change is made in the metal and via
+layers only, with the spares in place. It starts from
+build/chives_dbf_spares/7_1_fill.odb, whose filler and decap are frozen too.
+The patched RTL is synthesized and its changed points found as in section
+13.1, and the synthesized patch is mapped by function onto the free spare
+kinds nearest its place. ``python3 eco/spares/inventory.py nearest --cell
+NAME`` lists the free spares nearest a cell, and ``--point X Y`` those
+nearest a point. Each spare is used as below.
+
+======================  ===================================================================
+Item                    Rule
+======================  ===================================================================
+Ties and marks          The tie net is cut at each spare pin that the change connects,
+                        and ``dont_touch`` is taken off each spare used. Unused spares
+                        keep both.
+Clock                   A spare flop's CLK joins the nearest leaf buffer of its clock,
+                        an ungated leaf unless the function needs the gated clock.
+Scan                    A ``core_clk`` or ``ring_clk`` spare flop is stitched into the
+                        chain of its clock that passes nearest, by rewiring its SI and SE
+                        and the next flop's SI. SDFHx1 has only QN, so the chain inverts
+                        at the spare as at every scan flop.
+TAP register            A TAP register is made from a DFFASRHQNx1, with SETN (set) or
+                        RESETN (clear) moved from the tie-high to ``tap_trst_n``. It stays
+                        off the chains.
+Hold                    Hold is checked over every endpoint against the routed hold
+                        stage's margin. No cell can be added, so a hold fix uses a spare
+                        BUFx2 in place of the stage's new buffer.
+Sign-off                The change has its own sign-off configuration, with a frozen
+                        table on release 1.2's layout, and rebuilds the views and the
+                        inventory.
+======================  ===================================================================
