@@ -20,7 +20,8 @@ and *Chives-DBF Interface*, which these notes cite by section. The notes give
 what the chip needs to place, connect, time, supply and test the block.
 Release 1.1 at commit 2f73d20 adds the full-scale flags as a change of that
 layout, and is the current hand-off; what it changes for the chip is in
-section 11.
+section 11. Release 1.2 adds spare cells to release 1.1's layout for later
+changes in metal only (section 12).
 
 
 2 Views
@@ -412,3 +413,82 @@ are below.
   ``round_valid`` now also drives the flags' logic. ``bm_data`` bits read
   by the flags lost up to 3.9 ps (*Release 1.1: full-scale flags as a
   change*, section 5).
+
+
+12 Spare cells
+==============
+
+Release 1.2 adds about 32 groups of spare cells, some 610 cells with their
+ties, to release 1.1's routed layout (*Chives-DBF Specification*, section
+14). The function, ports, pins, pin order, outline and scan chains are those
+of release 1.1, and so is the place of every release 1.1 cell, so the slice
+drops into the chip floorplan in release 1.1's place. ``make spares-views``
+writes the views of release 1.2 into build/chives_dbf_spares/views/, with
+the file names and checks of section 2, and ``make spares-chip`` reads them
+into the session of section 10.
+
+The chip may freeze the slice's base layers with release 1.2. Any later
+change to the slice is then made in metal only, with the spares in place.
+
+12.1 Spares in the layout
+-------------------------
+
+Each group holds two scan flops, 13 gates of the kinds that synthesis maps
+to, and two tie-low cells, all LVT. A group beside the TAP holds a flop with
+asynchronous set and reset (DFFASRHQNx1) in place of one scan flop, with a
+tie-high cell on its SETN and RESETN. Every spare input is tied to its idle
+level and every spare output is open. No spare is on a clock tree or in a
+scan chain. Every spare, tie cell and tie net is marked ``dont_touch``, and
+each is named ``spare_<group>_<cell>`` (for example ``spare_g07_nand2_1``).
+
+Two thirds of the groups lie on a regular grid, so that every placed
+standard cell has a group within 40 um. The rest lie beside the ring node,
+the TAP, the BIST controller, the rounding control, the sample staging
+control and the set swap and load control, so that every register of these
+units has at least two spare flops and eight spare gates within 20 um.
+
+The inventory of the groups is eco/spares/inventory.tsv, which
+eco/spares/inventory.py writes from the final layout and which is committed
+with it. It holds one line for each group: its name, whether it is a grid
+or a control group, its place in um, its cells by kind, and the nearest
+unit with its distance. ``make spares-inventory`` writes it again under
+build/chives_dbf_spares/reports/ and fails when the layout breaks a rule of
+*Chives-DBF Specification*, section 14.
+
+12.2 Metal-only changes
+-----------------------
+
+A metal-only change starts from release 1.2's filled database,
+build/chives_dbf_spares/7_1_fill.odb, which holds the ``dont_touch`` marks.
+Its synthesized patch is mapped by function onto the free spares nearest
+the logic that it changes. A spare is free while every input is tied and
+its output is open. ``python3 eco/spares/inventory.py nearest --cell NAME``
+lists the free spares nearest a cell, with their distances, and ``--point X
+Y`` those nearest a point. ``--kind`` keeps one kind and ``--count N`` sets
+the length of the list.
+
+Such a change must keep the rules below.
+
+======================  ===================================================================
+Item                    Rule
+======================  ===================================================================
+Unused spares           They keep their tie nets and ``dont_touch``.
+Spares used             The tie net is cut at each spare pin that the change connects,
+                        the rest of the net stays tied, and ``dont_touch`` is taken off
+                        each spare used.
+Clock                   A spare flop's CLK joins the nearest leaf buffer of its clock,
+                        ungated unless the function needs the gated clock.
+Scan                    A ``core_clk`` or ``ring_clk`` spare flop is stitched into the
+                        chain of its clock that passes nearest, by its SI and SE and the
+                        next flop's SI. The chain then inverts at the spare, as at every
+                        scan flop, and grows by one, so test patterns must be written
+                        again.
+TAP register            It is made from a DFFASRHQNx1, with SETN or RESETN moved from
+                        the tie-high to ``tap_trst_n``, and stays off the chains.
+Hold                    Hold is checked over every endpoint against the routed hold
+                        stage's margin. A fix uses a spare BUFx2, since no cell can be
+                        added.
+Sign-off                The change is signed off with its own configuration and a frozen
+                        table on release 1.2's layout, and its views and the inventory are
+                        written again.
+======================  ===================================================================
