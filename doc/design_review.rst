@@ -15,7 +15,8 @@ it. Each finding below gives the failing case, its severity, the fix now in
 *Chives-DBF Specification* (doc/spec.rst), and the test or run that covers it.
 Findings O1 to O6 concern ordinary operation, L1 to L5 limits and mode
 changes, and B1 to B5 budgets. A second review of the plan by reading gave S1
-to S6. The review of release 1.1 is in section 3.
+to S6. The review of release 1.1 is in section 3, and that of release 1.2
+in section 4.
 
 Testbench runs are named by their plusargs in tb/chives_dbf_tb.sv (for
 example ``test=workload``). Model checks are the scripts in model/.
@@ -344,7 +345,85 @@ the run of the patched testbench that holds the release 1.1 cases.
      - ``test=fullscale`` (data that clips at SHIFT s and not at s + 1)
 
 
-4 Status of the checks
+4 Release 1.2 review
+====================
+
+Release 1.2 adds spare cells to release 1.1's routed layout (*Chives-DBF
+Specification*, section 14). The plan of the change was reviewed against the
+requirements, the released layout scripts, run records and sign-off
+configurations, and the sign-off command's notes on frozen tables and
+spares. It found no fault in the exclusion of tied spare flops from the
+unclocked and crossing checks, in the frozen table's exception for added
+spare sinks, in the tie cell's loads, in the area that the spares add, or
+in a grid of about 21 groups for the 40 um reach. The faults found are
+below. Their IDs S1 to S4 are not those of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 23 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Release 1.1's worst hold path at FF has +11.3 ps against the routed
+       hold stage's 10 ps margin, beside the rounding register where
+       control groups go. If the router moves a wire there by 1.4 ps, the
+       stage buffers a released net, and a frozen table that keeps
+       ``netlist`` with only the spares excepted fails, as does a
+       cells-added goal of exactly the spare count.
+     - serious
+     - The frozen table keeps ``logic`` rather than ``netlist``, the
+       cells-added goal holds a stated allowance of hold buffers, and every
+       buffer added is listed with its path in the run record.
+     - The frozen and goals checks of the release 1.2 sign-off
+       (signoff/chives_dbf_spares.toml), and its hold slack at FF and SS
+       against release 1.1's in runs/spares_eco.rst
+     - fixed in the design, test pending
+   * - S2
+     - A TAP register is cleared asynchronously by ``tap_trst_n`` (L3), and
+       a scan flop has no reset pin. A new TAP control bit made from a
+       spare scan flop keeps a stale 1 through a TRST pulse with
+       ``tap_tck`` stopped, and the TAP has no chain to stitch it into.
+     - serious
+     - Each group beside the TAP holds a DFFASRHQNx1 in place of one scan
+       flop, with SETN and RESETN on a tie-high cell. TAP spares stay off
+       the chains.
+     - ``make spares-inventory``, which lists the reset-capable flops within
+       20 um of every TAP register, and its bad case without them in
+       ``make test-spares-inventory``
+     - fixed in the design, test pending
+   * - S3
+     - A DRC draw checks 58 of the 288 windows and favours windows with many
+       shapes. None of the 56 bank-interior windows came up in 16 draws of
+       release 1.0, so seeds alone give no bound on the runs needed to
+       cover the die, and such coverage would not check the change, which
+       puts no spare over a bank.
+     - medium
+     - The draws of release 1.2 together check every window that holds a
+       spare or a tie. The bank interiors stay a listed unchecked item.
+     - The window count of the release 1.2 DRC draws
+       (``scripts/drc_windows.py --cells``) in runs/spares_eco.rst
+     - fixed in the design, test pending
+   * - S4
+     - The don't-use list of synthesis bars the ``*xp*`` and ``*x1p*``
+       kinds, and 8 of the 14 gates per group in the first mix were such
+       kinds, so the synthesized patch of a later change would never map
+       to them.
+     - minor
+     - Every spare gate is an x1 or x2 kind that synthesis maps to, with
+       BUFx2 for the hold fix, and a later change maps its patch by
+       function onto the free spare kinds.
+     - The inventory's test of every spare kind against the don't-use list
+       (a spare SDFHx1 as the DFFHQNx1 that it stands for), and its bad
+       case in ``make test-spares-inventory``
+     - fixed in the design, test pending
+
+
+5 Status of the checks
 ======================
 
 The model checks have been run: model/check_error.py passes with -54.8 dB
@@ -363,3 +442,6 @@ patch list without the read data change. R4's sweep relies on the
 configuration transfer repeating every three ``ring_clk`` cycles to meet the
 clear's edge exactly; a change of that period would make it miss the edge
 without failing.
+
+The checks of S1 to S4 have not run yet, and the status column of section
+4 says so for each finding.
