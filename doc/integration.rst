@@ -418,7 +418,7 @@ are below.
 12 Spare cells
 ==============
 
-Release 1.2 adds about 32 groups of spare cells, some 610 cells with their
+Release 1.2 adds 31 groups of spare cells, 562 cells with their
 ties, to release 1.1's routed layout (*Chives-DBF Specification*, section
 14). The function, ports, pins, pin order, outline and scan chains are those
 of release 1.1, and so is the place of every release 1.1 cell, so the slice
@@ -433,7 +433,7 @@ change to the slice is then made in metal only, with the spares in place.
 12.1 Spares in the layout
 -------------------------
 
-Each group holds two scan flops, 13 gates of the kinds that synthesis maps
+Each group holds two scan flops, 14 gates of the kinds that synthesis maps
 to, and two tie-low cells, all LVT. A group beside the TAP holds a flop with
 asynchronous set and reset (DFFASRHQNx1) in place of one scan flop, with a
 tie-high cell on its SETN and RESETN. Every spare input is tied to its idle

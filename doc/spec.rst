@@ -963,7 +963,7 @@ cell stay as they are, and releases 1.0 and 1.1 still build unchanged.
 14.1 Groups
 -----------
 
-Each group holds the 17 spares and 2 tie cells below, all LVT
+Each group holds the 16 spares and 2 tie cells below, all LVT
 (``_ASAP7_75t_L``). The mix covers a new register with its next-state logic,
 a 2:1 select, a compare or parity bit, polarity and drive fixes, and a hold
 fix.
@@ -1000,8 +1000,9 @@ stands for a synthesized DFFHQNx1. Note that the routed hold stage inserts
 the RVT BUFx2, so a spare BUFx2 used as a hold fix gives a little less delay
 than the stage's own buffer.
 
-A group takes 8.15 um of row (2.20 um2), and a TAP group 8.37 um. About 32
-groups add some 71 um2 of cells, 0.26% of the core.
+A group takes 8.15 um of row (2.20 um2), and a TAP group 8.37 um
+(2.26 um2). The 31 groups add 68 um2 of cells, 0.25% of the core, which
+takes the utilization from 52.1% to 52.4% (``make spares-checks``).
 
 14.2 Tie-offs and names
 -----------------------
@@ -1041,10 +1042,10 @@ TIELOx1, TIEHIx1 (TAP groups)       ``tielo0``, ``tielo1``, ``tiehi``
 14.3 Placement
 --------------
 
-The layout holds about 32 groups, some 610 cells with their ties, which is
-about 1% of the placed standard cells. Two thirds of the groups (21) lie on
-a regular grid, for a change anywhere in the logic, and one third (about 11)
-beside the control units, where a change is most likely.
+The layout holds 31 groups, 562 cells with their ties, which is 1.2% of the
+45,724 placed standard cells of release 1.1. Two thirds of the groups (21)
+lie on a regular grid, for a change anywhere in the logic, and one third
+(10) beside the control units, where a change is most likely.
 
 The grid has 7 x 3 points over the core, and each grid group is packed into
 the free sites nearest its point. On the 233.4 x 115.6 um core the pitch is
@@ -1074,13 +1075,17 @@ Set swap and load control  ``active_set``, ``set_valid``, ``load_count``, ``load
 =========================  ==============================================================
 
 Every register of these units must have at least two spare flops and eight
-spare gates within 20 um, centre to centre. The spare gates are the 13
+spare gates within 20 um, centre to centre. The spare gates are the 14
 spares of a group that are neither flops nor ties. A TAP register needs two
 DFFASRHQNx1 flops, and a TAP group holds one, so every TAP register needs
-two TAP groups within 20 um. The control groups are placed by a greedy
-cover: the stage finds the registers of each unit by database queries, puts
-a group where it serves the most registers still short of spares, and
-repeats until none is short. No place is typed in.
+two TAP groups within 20 um. The stage finds the registers of each unit by
+database queries and places the control groups in three passes, each at a
+register's place. TAP groups come first, each where it gives reset flops
+to the most TAP registers still short of them. Every other unit then gets
+one group at its middle register, the one nearest to all the others. Last,
+groups go where they serve the most registers still short of flops or
+gates, until none is short. The stage plans for a reach of 19 um, so that
+the 20 um rule holds with margin. No place is typed in.
 
 Groups take free sites only. The rows stop a halo away from every macro,
 and the bus stage regions (``dlb_west`` and ``dlb_east``) are left out, so
