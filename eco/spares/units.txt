@@ -2,9 +2,10 @@
 # units.txt - control units that get spare groups beside them
 # ----------------------------------------------------------------------------
 # One unit a line: name, spare flop kind that its registers need (any or
-# reset) and the register names that belong to it. A name matches a
-# register instance with its escapes removed, * as the only wildcard. A
-# line that starts with blanks continues the unit above.
+# reset) and the register names that belong to it. A register is an
+# instance of an SDF*, DFF* or ASYNC* master, and a name matches it with
+# the DEF escapes removed, * as the only wildcard. A line that starts with
+# blanks continues the unit above.
 # Data words (output entries, round data, sample copies, load words and
 # held weights) and the compare flops at each bank are left out.
 
