@@ -59,6 +59,9 @@ HIGH_PINS   = {"SETN", "RESETN"}
 # the DFFHQNx1 that it stands for.
 SYNTHESIZED_TWIN = {"SDFHx1": "DFFHQNx1"}
 
+# Grid groups stand at the centres of a 7 x 3 grid over the core
+GRID = (7, 3)
+
 # Reach in um, centre to centre, and the spares that a register needs
 CELL_REACH  = 40.0
 UNIT_REACH  = 20.0
@@ -158,6 +161,7 @@ def read_def(path, macros):
         raise InputError(f"cannot read DEF {path}: {error.strerror}")
 
     dbu = None
+    rows = []
     declared = {}
     components = {}
     nets = {}
@@ -171,6 +175,10 @@ def read_def(path, macros):
                 words = line.split()
                 if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                     dbu = int(words[3])
+                elif words[:1] == ["ROW"]:
+                    if len(words) < 13 or words[6] != "DO" or words[10] != "STEP":
+                        raise InputError(f"{path}:{number}: row not understood")
+                    rows.append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
                 elif words[:1] in (["COMPONENTS"], ["NETS"], ["SPECIALNETS"]):
                     section = words[0]
                     declared[section] = int(words[1])
@@ -263,6 +271,14 @@ def read_def(path, macros):
     if signal_nets != declared["NETS"]:
         raise InputError(f"{path}: {signal_nets} nets read, the section gives {declared['NETS']}")
 
+    # Core from the rows, one row pitch above the top row
+    if not rows:
+        raise InputError(f"{path}: no ROW lines")
+    heights = sorted({y for _, y, _ in rows})
+    pitch = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0)
+    core = (min(x for x, _, _ in rows) / dbu, heights[0] / dbu,
+            max(x + width for x, _, width in rows) / dbu, (heights[-1] + pitch) / dbu)
+
     # Cell centres in um
     unknown = sorted({component["master"] for component in components.values()} - set(macros))
     if unknown:
@@ -276,7 +292,7 @@ def read_def(path, macros):
         if place[2] in ROTATED:
             width, height = height, width
         component["centre"] = (place[0] / dbu + width / 2, place[1] / dbu + height / 2)
-    return components, nets
+    return components, nets, core
 
 
 def pin_nets(nets, names):
@@ -525,6 +541,22 @@ def group_places(groups, components):
     return places
 
 
+def grid_groups(places, core):
+    columns, rows = GRID
+    points = [(core[0] + (column + 0.5) * (core[2] - core[0]) / columns,
+               core[1] + (row + 0.5) * (core[3] - core[1]) / rows)
+              for column in range(columns) for row in range(rows)]
+    pairs = sorted((distance(point, place), index, group)
+                   for index, point in enumerate(points) for group, place in places.items())
+    taken_points = set()
+    grid = set()
+    for _, index, group in pairs:
+        if index not in taken_points and group not in grid:
+            taken_points.add(index)
+            grid.add(group)
+    return grid
+
+
 def nearest_group(point, places):
     return min(((distance(point, place), group) for group, place in places.items()), default=(math.inf, None))
 
@@ -626,11 +658,13 @@ TABLE_COLUMNS = ["group", "kind", "x_um", "y_um", "SDFHx1", "DFFASRHQNx1", "gate
                  "nearest_unit", "distance_um", "serves", "reaches"]
 
 
+# Each point of the grid takes the nearest group that no nearer point has
+# taken, and those are the grid groups, every other group a control group.
 # A group reaches a unit when one of its spares is within the unit reach of
-# one of its registers. It serves the unit when it is among the nearest of
-# those groups that together meet the unit's limits at one register. A group
-# that serves a unit is a control group and every other group a grid group.
-def write_table(path, groups, components, places, units, registers, serves, reaches):
+# one of the unit's registers, and serves it when it is among the nearest
+# of those groups that together meet the unit's limits at one register.
+def write_table(path, groups, components, places, core, units, registers, serves, reaches):
+    grid = grid_groups(places, core)
     placed_registers = [(name, components[name]["centre"]) for name in registers if components[name]["centre"]]
     rows = []
     for group in sorted(groups):
@@ -641,7 +675,7 @@ def write_table(path, groups, components, places, units, registers, serves, reac
         reach, register = min(((distance(place, centre), name) for name, centre in placed_registers),
                               default=(math.inf, None))
         near = (unit_of(register, units) or top_module(register)) if register else "-"
-        rows.append([group, "control" if serves[group] else "grid", f"{place[0]:.2f}", f"{place[1]:.2f}",
+        rows.append([group, "grid" if group in grid else "control", f"{place[0]:.2f}", f"{place[1]:.2f}",
                      str(kinds.count("SDFHx1")), str(kinds.count("DFFASRHQNx1")),
                      str(sum(1 for kind in kinds if kind not in FLOP_KINDS and kind not in TIE_KINDS)),
                      str(kinds.count("TIELOx1")), str(kinds.count("TIEHIx1")),
@@ -666,7 +700,7 @@ def check(arguments):
         raise InputError("no don't-use pattern given")
     units = read_units(arguments.units)
     macros = read_lefs(arguments.lef)
-    components, nets = read_def(arguments.def_path, macros)
+    components, nets, core = read_def(arguments.def_path, macros)
 
     groups = find_spares(components, report)
     if not groups:
@@ -688,12 +722,13 @@ def check(arguments):
     registers = [name for name, component in components.items()
                  if REGISTER.match(component["master"]) and name not in spare_names]
     results, serves, reaches = check_units(units, registers, groups, components, places, report)
-    rows = write_table(arguments.output, groups, components, places, units, registers, serves, reaches)
+    rows = write_table(arguments.output, groups, components, places, core, units, registers, serves, reaches)
 
     # Summary
-    reset_groups = sum(1 for cells_ in groups.values() if "dffasr0" in cells_)
-    print(f"inventory: {arguments.def_path}: {len(groups)} groups ({reset_groups} with a reset flop), "
-          f"{len(spare_names)} cells with the ties, {sum(row[1] == 'control' for row in rows)} control groups")
+    reset_groups = sum(1 for members in groups.values() if "dffasr0" in members)
+    grid = sum(row[1] == "grid" for row in rows)
+    print(f"inventory: {arguments.def_path}: {len(groups)} groups ({grid} grid, {len(rows) - grid} control, "
+          f"{reset_groups} with a reset flop), {len(spare_names)} cells with the ties")
     print(f"inventory: don't-use patterns {' '.join(patterns)}; a spare SDFHx1 is tested as its "
           f"synthesized twin DFFHQNx1, every other kind as it is")
     if worst[1]:
@@ -725,7 +760,7 @@ def check(arguments):
 
 def nearest(arguments):
     macros = read_lefs(arguments.lef)
-    components, nets = read_def(arguments.def_path, macros)
+    components, nets, core = read_def(arguments.def_path, macros)
     groups = find_spares(components, Report(quiet=True))
     spare_names = {name for cells in groups.values() for name in cells.values()}
     on_pin = pin_nets(nets, spare_names)
