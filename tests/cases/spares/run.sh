@@ -191,6 +191,12 @@ remove_cells "spare_${group}_xor2" "$layout" "$work/mix.def"
 expect_fail gate_missing "$work/mix.def" "mix: group $group misses xor2"
 
 # Inputs that cannot be read whole
+{ cat "$units"; printf 'stray_unit\n'; } > "$work/units_unparsed.txt"
+expect_fail units_unparsed "$layout" "input: .*expected NAME any|reset PATTERN" --units "$work/units_unparsed.txt"
+
+{ cat "$units"; printf 'renamed_unit    any     u_no_such_unit.*\n'; } > "$work/units_unmatched.txt"
+expect_fail unit_unmatched "$layout" "unit: renamed_unit matches no register" --units "$work/units_unmatched.txt"
+
 remove_cells "spare_.*" "$layout" "$work/no_spares.def"
 expect_fail no_spares "$work/no_spares.def" "spares: no spare cell"
 
