@@ -92,6 +92,7 @@ include scripts/drop.mk
 include formal/formal.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/inventory.mk
 
 
 # ============================================================================
@@ -217,5 +218,5 @@ signoff-spares: sram-libs
 	$(MAKE) --no-print-directory spares-gds
 	status=0; \
 	signoff run signoff/$(SP_NAME).toml --out $(SP_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k spares-equivalence spares-checks spares-views || status=1; \
+	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory spares-equivalence spares-checks spares-views || status=1; \
 	exit $$status
