@@ -1042,8 +1042,8 @@ TIELOx1, TIEHIx1 (TAP groups)       ``tielo0``, ``tielo1``, ``tiehi``
 14.3 Placement
 --------------
 
-The layout holds 31 groups, 562 cells with their ties, which is 1.2% of the
-45,724 placed standard cells of release 1.1. Two thirds of the groups (21)
+The layout holds 31 groups, 562 cells with their ties, which is 1.1% of the
+51,708 placed standard cells of release 1.1 (taps, fill and decap aside). Two thirds of the groups (21)
 lie on a regular grid, for a change anywhere in the logic, and one third
 (10) beside the control units, where a change is most likely.
 
