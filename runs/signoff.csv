@@ -33,3 +33,20 @@ chives_dbf_fullscale,subcarrier_rate_mps,132.837
 chives_dbf_fullscale,synth_cells,43141
 chives_dbf_fullscale,timed_endpoints,59895
 chives_dbf_fullscale,wire_length_um,413765
+chives_dbf_spares,bench_latency_cycles,17
+chives_dbf_spares,bench_subcarrier_cycles,8
+chives_dbf_spares,cell_area_um2,8050.92
+chives_dbf_spares,core_area_um2,26970.3
+chives_dbf_spares,die_area_um2,27753.7
+chives_dbf_spares,excepted_endpoints,1082
+chives_dbf_spares,exceptions,19
+chives_dbf_spares,hold_slack_ns,0.011304
+chives_dbf_spares,latency_over_interval_cycles,9
+chives_dbf_spares,max_delays_ns,10.941
+chives_dbf_spares,period_ns,0.941
+chives_dbf_spares,power_mw,58.958
+chives_dbf_spares,setup_slack_ns,0.023117
+chives_dbf_spares,subcarrier_rate_mps,132.837
+chives_dbf_spares,synth_cells,43141
+chives_dbf_spares,timed_endpoints,59895
+chives_dbf_spares,wire_length_um,414106
