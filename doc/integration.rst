@@ -427,6 +427,11 @@ writes the views of release 1.2 into build/chives_dbf_spares/views/, with
 the file names and checks of section 2, and ``make spares-chip`` reads them
 into the session of section 10.
 
+The spares are idle, so they add leakage only. Their Liberty leakage at TT
+sums to 0.35 uW, below the 0.01 mW to which the sign-off gives power, so
+release 1.2 reads 58.96 mW of workload power as release 1.1 does
+(runs/spares_eco.rst).
+
 The chip may freeze the slice's base layers with release 1.2. Any later
 change to the slice is then made in metal only, with the spares in place.
 
@@ -462,10 +467,17 @@ A metal-only change starts from release 1.2's filled database,
 build/chives_dbf_spares/7_1_fill.odb, which holds the ``dont_touch`` marks.
 Its synthesized patch is mapped by function onto the free spares nearest
 the logic that it changes. A spare is free while every input is tied and
-its output is open. ``python3 eco/spares/inventory.py nearest --cell NAME``
-lists the free spares nearest a cell, with their distances, and ``--point X
-Y`` those nearest a point. ``--kind`` keeps one kind and ``--count N`` sets
-the length of the list.
+its output is open. The command below lists the free spares nearest a
+cell, with their distances; ``--point X Y`` takes a point in place of
+``--cell``, ``--kind`` keeps one kind and ``--count N`` sets the length of
+the list.
+
+::
+
+   python3 eco/spares/inventory.py nearest --def build/chives_dbf_spares/7_1_fill.def \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+           $FLOW_HOME/platforms/asap7/lef/fakeram*.lef \
+     --cell 'u_tap_ctrl.ir[1]$_DFFE_NN0P_' --kind DFFASRHQNx1 --count 3
 
 Such a change must keep the rules below.
 

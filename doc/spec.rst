@@ -1093,6 +1093,28 @@ no group lies over a macro, a halo or a bus stage. The cells of a group are
 packed into the free sites of the rows nearest its point, so a group spans
 a few rows.
 
+The reach of the groups in the final layout is below, as ``make
+spares-inventory`` reported it (runs/spares_eco.rst). Each count of a unit
+is the fewest spares of that kind within 20 um of any one of its registers.
+
+=======================================================  ===========  ==========
+Figure                                                   Limit        Measured
+=======================================================  ===========  ==========
+Worst distance from a placed standard cell to a group    <= 40 um     25.2 um
+Ring node, spare flops                                   >= 2         4
+Ring node, spare gates                                   >= 8         27
+TAP, reset-capable spare flops                           >= 2         2
+TAP, spare gates                                         >= 8         44
+BIST controller, spare flops                             >= 2         2
+BIST controller, spare gates                             >= 8         14
+Rounding control, spare flops                            >= 2         4
+Rounding control, spare gates                            >= 8         28
+Sample staging control, spare flops                      >= 2         6
+Sample staging control, spare gates                      >= 8         38
+Set swap and load control, spare flops                   >= 2         2
+Set swap and load control, spare gates                   >= 8         14
+=======================================================  ===========  ==========
+
 14.4 Method
 -----------
 
@@ -1165,9 +1187,9 @@ layers only, with the spares in place. It starts from
 build/chives_dbf_spares/7_1_fill.odb, whose filler and decap are frozen too.
 The patched RTL is synthesized and its changed points found as in section
 13.1, and the synthesized patch is mapped by function onto the free spare
-kinds nearest its place. ``python3 eco/spares/inventory.py nearest --cell
-NAME`` lists the free spares nearest a cell, and ``--point X Y`` those
-nearest a point. Each spare is used as below.
+kinds nearest its place. ``eco/spares/inventory.py nearest``, given the
+final DEF and the cell LEFs, lists the free spares nearest a cell
+(``--cell NAME``) or a point (``--point X Y``). Each spare is used as below.
 
 ======================  ===================================================================
 Item                    Rule
