@@ -382,7 +382,7 @@ below. Their IDs S1 to S4 are not those of section 2.
      - The frozen and goals checks of the release 1.2 sign-off
        (signoff/chives_dbf_spares.toml), and its hold slack at FF and SS
        against release 1.1's in runs/spares_eco.rst
-     - fixed in the design, test pending
+     - fixed and tested: frozen and goals passed at d8f16df (562 cells added, no hold buffer), FF and SS hold +11.3 and +32.4 ps as release 1.1
    * - S2
      - A TAP register is cleared asynchronously by ``tap_trst_n`` (L3), and
        a scan flop has no reset pin. A new TAP control bit made from a
@@ -395,7 +395,7 @@ below. Their IDs S1 to S4 are not those of section 2.
      - ``make spares-inventory``, which lists the reset-capable flops within
        20 um of every TAP register, and its bad case without them in
        ``make test-spares-inventory``
-     - fixed in the design, test pending
+     - fixed and tested: the inventory lists the four reset flops of g21 to g24, at least two within 20 um of every TAP register, and the case without them fails
    * - S3
      - A DRC draw checks 58 of the 288 windows and favours windows with many
        shapes. None of the 56 bank-interior windows came up in 16 draws of
@@ -407,7 +407,7 @@ below. Their IDs S1 to S4 are not those of section 2.
        spare or a tie. The bank interiors stay a listed unchecked item.
      - The window count of the release 1.2 DRC draws
        (``scripts/drc_windows.py --cells``) in runs/spares_eco.rst
-     - fixed in the design, test pending
+     - fixed and tested: nine draws checked all 59 tiles that hold a spare or a tie, and every one of the 562 cells; the bank interiors stay unchecked
    * - S4
      - The don't-use list of synthesis bars the ``*xp*`` and ``*x1p*``
        kinds, and 8 of the 14 gates per group in the first mix were such
@@ -420,7 +420,7 @@ below. Their IDs S1 to S4 are not those of section 2.
      - The inventory's test of every spare kind against the don't-use list
        (a spare SDFHx1 as the DFFHQNx1 that it stands for), and its bad
        case in ``make test-spares-inventory``
-     - fixed in the design, test pending
+     - fixed and tested: every kind passes, SDFHx1 as DFFHQNx1, and the barred-kind cases fail
 
 
 5 Status of the checks
@@ -443,5 +443,7 @@ configuration transfer repeating every three ``ring_clk`` cycles to meet the
 clear's edge exactly; a change of that period would make it miss the edge
 without failing.
 
-The checks of S1 to S4 have not run yet, and the status column of section
-4 says so for each finding.
+The checks of S1 to S4 ran on the layout of release 1.2: the sign-off run
+with ``--record`` at d8f16df, ``make spares-inventory``, ``make
+test-spares-inventory`` and nine DRC draws counted by
+``scripts/drc_windows.py --cells`` (runs/spares_eco.rst).

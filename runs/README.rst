@@ -59,6 +59,9 @@ DRC, 16 draws         drc             n/a        n/a      n/a        n/a        
 sign-off 8c91242      sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
 release 2f73d20       sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
 clean make signoff    sign-off        +23.1      0        +11.3      0            0      7,982       fullscale_eco.rst
+1.2 spare stage       GDS             +16.9      0        +11.6      0            0      8,051       spares_eco.rst
+sign-off d8f16df      sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
+1.2 DRC, 9 draws      drc             n/a        n/a      n/a        n/a          0      n/a         spares_eco.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

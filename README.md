@@ -9,7 +9,17 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7 at 1.0625 GHz, with 12 SRAM macros,
 full scan, memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring.
 
-Release 1.1, the current hand-off, is commit 2f73d20. It adds four sticky
+Release 1.2 adds 31 groups of spare cells, 562 cells with their ties, to
+release 1.1's routed layout, for later changes in metal only: no released
+cell moved, resized or removed, no hold buffer added, and the function,
+ports, pins and outline of release 1.1. Its sign-off run with `--record`
+at d8f16df ended in SIGNOFF PASS
+([runs/excerpts/signoff_spares_d8f16df.txt](runs/excerpts/signoff_spares_d8f16df.txt)).
+The change is in
+[runs/spares_eco.rst](runs/spares_eco.rst), and the hand-off is listed under
+Release 1.2 below.
+
+Release 1.1 is commit 2f73d20. It adds four sticky
 full-scale flags, one for each beam, in the ring register FULLSCALE at
 address 0x05, cleared by CLEAR bit 2, as a functional change of release
 1.0's routed layout: 182 cells added, no cell moved or removed, and the
@@ -52,7 +62,8 @@ views are in [doc/integration.rst](doc/integration.rst), the power grid is in
 
 ## Status
 
-Release 1.0's status is below, and release 1.1's under Release 1.1.
+Release 1.0's status is below, release 1.1's under Release 1.1 and release
+1.2's under Release 1.2.
 
 The block is signed off on the 235.6 x 117.8 um outline that 52% utilization
 gives at RTL freeze: the full sign-off run of the layout at commit e8e886a
@@ -179,6 +190,73 @@ both.
 | Chip-level session on the views | `make fullscale-chip` | build/chives_dbf_fullscale/chip/chip_session.txt |
 | Integration notes | written from the runs | [doc/integration.rst](doc/integration.rst), section 11 |
 
+## Release 1.2
+
+Release 1.2 adds 31 groups of spare cells, 562 cells with
+their ties, to release 1.1's hold-repaired routed database, by the scripted
+stage of [doc/spec.rst](doc/spec.rst), section 14, so that a later change
+can be made in metal only once the chip freezes the base layers. Every
+spare input is tied to its idle level and every output is open, and no
+spare is on a clock tree or a scan chain. The function, ports, pins,
+outline, scan chains and every cell of release 1.1 stay as they are. Its
+sign-off configuration is signoff/chives_dbf_spares.toml, with release
+1.1's patched RTL and resynthesized netlist, a frozen table on release
+1.1's database that keeps ports, pins, pin order, outline, placement, logic
+and clock tree, and goals set before the layout run. The sign-off run with
+`--record` at d8f16df ended in SIGNOFF PASS
+([runs/excerpts/signoff_spares_d8f16df.txt](runs/excerpts/signoff_spares_d8f16df.txt)),
+and nine DRC draws together checked every spare and tie cell. The change
+is recorded in [runs/spares_eco.rst](runs/spares_eco.rst). Its figures
+against release 1.1's are below.
+
+| Target | Limit | Release 1.1 | Release 1.2 | Source | Status |
+|---|---|---|---|---|---|
+| Setup at SS | slack >= 0 | +23.1 ps | +23.1 ps | sign-off slack, d8f16df | met |
+| Hold at FF and SS | slack >= 0 | +11.3 ps, +32.4 ps | +11.3 ps, +32.4 ps | sign-off slack, d8f16df | met |
+| Shift setup | slack >= 0 | +716.0 ps | +716.0 ps | sign-off slack, d8f16df | met |
+| Clock-pin slew at TT | <= 60 ps | 27.6 ps | 27.6 ps | sign-off clocks, d8f16df | met |
+| Static drop at 1x | <= 2.4% per rail | 0.975%, 0.820% | 0.975%, 0.820% (estimates) | sign-off ir, d8f16df | met |
+| Workload power | none | 58.96 mW | 58.96 mW (spares 0.35 uW leakage, Liberty at TT) | sign-off power, d8f16df | recorded |
+| Frozen start | ports, pins, pin order, outline, placement, logic, clock tree | n/a | 0 changes, spares excepted | sign-off frozen, d8f16df | met |
+| Cells added | <= 572 (set before the run) | 182 | 562, no hold buffer | sign-off goals, d8f16df | met |
+| Nets rerouted | <= 240 (set before the run) | 357 | 139 (66 tie nets) | sign-off goals, d8f16df | met |
+| Spare reach, every placed cell | a group within 40 um | n/a | 25.2 um worst | make spares-inventory, d8f16df | met |
+| Spare reach, control unit registers | 2 flops (TAP: reset flops) and 8 gates within 20 um | n/a | at least 2 and 14 | make spares-inventory, d8f16df | met |
+| Spare ties, kinds, chains, clocks | inputs at idle levels, outputs open, no barred kind | n/a | 1,178 inputs tied, 0 faults | make spares-inventory, d8f16df | met |
+| Equivalence of the final netlist | equal to the resynthesized netlist and the patched RTL | equal, scan_en at 0 | equal, scan_en at 0 | sign-off equiv and rtl, make spares-equivalence, d8f16df | met |
+| Bench on the final netlist | passes | 24 of 24 | 24 of 24 | sign-off gatesim, d8f16df | met |
+| DRC | no marker | 0 in 4 draws over every added cell | 0 in 9 draws over every spare and tie (59 tiles) | sign-off drc, d8f16df, runs/spares_eco.rst | met |
+| Utilization | none for a change | 52.1% | 52.4% | make spares-checks, d8f16df | recorded |
+| Subcarrier rate, latency | as release 1.0 | 132.8 M/s, 9 cycles | 132.8 M/s, 9 cycles | sign-off goals, d8f16df | met |
+
+No figure of setup, hold or slew at SS or FF moved by more than 1 ps. Four
+port figures at TT moved by 2 ps because the sign-off picked another
+reference clock pin of equal standing (runs/spares_eco.rst, section 2).
+The inventory of the groups is [eco/spares/inventory.tsv](eco/spares/inventory.tsv),
+generated from the final layout by eco/spares/inventory.py, which also lists
+the free spares nearest a cell or point for a later change
+(`python3 eco/spares/inventory.py nearest --def build/chives_dbf_spares/7_1_fill.def --lef LEF... --cell NAME`).
+
+![Spare groups of release 1.2](runs/chives_dbf_spares.png)
+
+The picture shows the spare groups (`make spares-picture`) on release 1.1's
+standard cells (light grey) and the banks (dark grey): the 21 grid groups
+in red, the 6 control groups in blue and the 4 TAP groups, each with a
+reset-capable flop, in green.
+
+The hand-off of release 1.2 and the command that builds each part are
+below. `make signoff` builds release 1.0, then release 1.1 and then
+release 1.2, and signs off all three.
+
+| Deliverable | Built by | Where |
+|---|---|---|
+| GDS | `make spares-gds` (copied by `make spares-views`) | build/chives_dbf_spares/7_2_gds.gds, build/chives_dbf_spares/views/chives_dbf.gds |
+| Final netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make spares-views` | build/chives_dbf_spares/views/ (the file names of release 1.0) |
+| Filled database, the start of a later metal-only change | `make spares-fill` | build/chives_dbf_spares/7_1_fill.odb |
+| Spare inventory | `make spares-inventory`, `make spares-inventory-file` | build/chives_dbf_spares/reports/spares_inventory.tsv, [eco/spares/inventory.tsv](eco/spares/inventory.tsv) |
+| Chip-level session on the views | `make spares-chip` | build/chives_dbf_spares/chip/chip_session.txt |
+| Integration notes | written from the runs | [doc/integration.rst](doc/integration.rst), section 12 |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -197,7 +275,11 @@ step memory reads, outline, utilization, bumps and SLVT share, each with its
 bad inputs), and builds the hand-off views under build/chives_dbf/views with
 `make views`, which checks them against the layout. It then builds the
 release 1.1 change on that layout and runs its sign-off, equivalence, own
-checks and views in the same way (`make signoff-fullscale`).
+checks and views in the same way (`make signoff-fullscale`), and last the
+release 1.2 spares on release 1.1's layout with their sign-off, spare
+inventory and its bad layouts, equivalence, own checks and views (`make
+signoff-spares`). For release 1.2, whose sources are release 1.1's, CI
+only reads its sign-off configuration (`signoff validate`).
 
 Other targets run outside CI:
 
@@ -209,6 +291,9 @@ Other targets run outside CI:
 | `make picture` | the layout picture of this page | 1 min |
 | `make fullscale-picture` | the picture of the cells added by release 1.1 | 1 min |
 | `make fullscale-chip` | the chip-level session on the release 1.1 views | 1 min |
+| `make spares-picture` | the picture of the release 1.2 spare groups | 1 min |
+| `make spares-chip` | the chip-level session on the release 1.2 views | 1 min |
+| `make spares-timing` | the layout's own timing reports of release 1.2 before and after its hold stage | 2 min |
 | `make test-fullscale-patch` | the change stage must stop on a patch list without the read data change | 1 min |
 
 The build needs these installed tools:
@@ -231,8 +316,8 @@ The build needs these installed tools:
 | model/ | bit-exact reference model, vector generator, weight error check |
 | tests/cases/ | vectors generated by the model, and inputs of the own checks |
 | constraints/ | SDC for the func, shift and mbist modes and for the flow |
-| flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, views, chip-level session |
-| eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts |
+| flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, release 1.2 spare groups, views, chip-level session |
+| eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts; release 1.2: spare stage make file, control unit list, spare inventory and its generator |
 | scripts/ | own checks, drop analysis |
 | formal/ | ring handshake proof harness and job |
 | signoff/ | sign-off configuration, the specification's limits, bump feed points, pending items |
