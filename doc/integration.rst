@@ -19,9 +19,9 @@ function, ports and registers are specified in *Chives-DBF Specification*
 and *Chives-DBF Interface*, which these notes cite by section. The notes give
 what the chip needs to place, connect, time, supply and test the block.
 Release 1.1 at commit 2f73d20 adds the full-scale flags as a change of that
-layout, and is the current hand-off; what it changes for the chip is in
-section 11. Release 1.2 adds spare cells to release 1.1's layout for later
-changes in metal only (section 12).
+layout; what it changes for the chip is in section 11. Release 1.2 at
+commit 04b984d, the current hand-off, adds spare cells to release 1.1's
+layout for later changes in metal only (section 12).
 
 
 2 Views

@@ -93,6 +93,10 @@ Cells added                         182               562
 Nets rerouted                       357               139
 ==================================  ================  ================
 
+The release run at 04b984d (``--release``, with the record check) repeated
+the sign-off with 30 checks passed and the same figures
+(excerpts/release_spares_04b984d.txt).
+
 The frozen check found no change of ports, pins, pin order, outline,
 placement, logic or clock tree once the 62 spare flops were excepted, and
 no name of the exception unused. Of the 139 rerouted nets, 66 are the tie

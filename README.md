@@ -9,12 +9,14 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7 at 1.0625 GHz, with 12 SRAM macros,
 full scan, memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring.
 
-Release 1.2 adds 31 groups of spare cells, 562 cells with their ties, to
-release 1.1's routed layout, for later changes in metal only: no released
-cell moved, resized or removed, no hold buffer added, and the function,
-ports, pins and outline of release 1.1. Its sign-off run with `--record`
-at d8f16df ended in SIGNOFF PASS
-([runs/excerpts/signoff_spares_d8f16df.txt](runs/excerpts/signoff_spares_d8f16df.txt)).
+Release 1.2, the current hand-off, is commit 04b984d. It adds 31 groups of
+spare cells, 562 cells with their ties, to release 1.1's routed layout, for
+later changes in metal only: no released cell moved, resized or removed, no
+hold buffer added, and the function, ports, pins and outline of release
+1.1. Its sign-off run with the release bars (`signoff run
+signoff/chives_dbf_spares.toml --release`) ended in SIGNOFF PASS with
+nothing open
+([runs/excerpts/release_spares_04b984d.txt](runs/excerpts/release_spares_04b984d.txt)).
 The change is in
 [runs/spares_eco.rst](runs/spares_eco.rst), and the hand-off is listed under
 Release 1.2 below.
@@ -192,7 +194,7 @@ both.
 
 ## Release 1.2
 
-Release 1.2 adds 31 groups of spare cells, 562 cells with
+Release 1.2 (commit 04b984d) adds 31 groups of spare cells, 562 cells with
 their ties, to release 1.1's hold-repaired routed database, by the scripted
 stage of [doc/spec.rst](doc/spec.rst), section 14, so that a later change
 can be made in metal only once the chip freezes the base layers. Every
@@ -205,7 +207,9 @@ sign-off configuration is signoff/chives_dbf_spares.toml, with release
 and clock tree, and goals set before the layout run. The sign-off run with
 `--record` at d8f16df ended in SIGNOFF PASS
 ([runs/excerpts/signoff_spares_d8f16df.txt](runs/excerpts/signoff_spares_d8f16df.txt)),
-and nine DRC draws together checked every spare and tie cell. The change
+nine DRC draws together checked every spare and tie cell, and the release
+run at 04b984d repeated the sign-off with the record check, 30 checks
+passed. The change
 is recorded in [runs/spares_eco.rst](runs/spares_eco.rst). Its figures
 against release 1.1's are below.
 
