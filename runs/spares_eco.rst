@@ -195,7 +195,20 @@ swap case first failed to build, because the database refuses to change
 the master of a dont_touch spare. The case now leaves dont_touch cells
 alone (c0058fe).
 
-7 Not run or weak
+7 Clean build
+=============
+
+``make signoff`` ran in a fresh clone of e62d51f, with a copy of the
+specification's lock beside it, and exited 0 after 52 minutes
+(excerpts/make_signoff_e62d51f.txt). It built release 1.0 from the RTL,
+release 1.1 on its database and release 1.2 on release 1.1's, and each
+sign-off ended in SIGNOFF PASS with its record check (29, 30 and 30
+checks). The own checks, the equivalence runs, the spare inventory with
+its 21 bad layouts and the views of all three releases passed. The three
+filled DEFs are byte-identical to those of the runs above, and the three
+GDS files differ from them only in their date stamps.
+
+8 Not run or weak
 =================
 
 - The reach rules are straight lines from cell centres. They count spares
@@ -203,7 +216,12 @@ alone (c0058fe).
   same two flops, and a change that uses a spare for one unit takes it from
   the others.
 - The inventory reads the DEF only. dont_touch is set in the database and
-  is not in the DEF, so no check reads it.
+  is not in the DEF, so no committed check reads it. A query of the final
+  database, run once by hand, found it on all 562 spare and tie cells and
+  the 66 tie nets.
+- Three units (the TAP, the BIST controller and the set swap and load
+  control) have a register with exactly the two spare flops that the rule
+  asks for.
 - The spare flops are timed by nothing until a change clocks them. Their
   timing, and the hold of any path that a change builds from spares, is
   for that change's own sign-off.

@@ -209,7 +209,12 @@ and clock tree, and goals set before the layout run. The sign-off run with
 ([runs/excerpts/signoff_spares_d8f16df.txt](runs/excerpts/signoff_spares_d8f16df.txt)),
 nine DRC draws together checked every spare and tie cell, and the release
 run at 04b984d repeated the sign-off with the record check, 30 checks
-passed. The change
+passed. `make signoff` in a fresh clone of e62d51f built releases 1.0, 1.1
+and 1.2 and signed off all three with SIGNOFF PASS, own checks, spare
+inventory and views included, in 52 minutes, with filled layouts
+byte-identical to those runs
+([runs/excerpts/make_signoff_e62d51f.txt](runs/excerpts/make_signoff_e62d51f.txt)).
+The change
 is recorded in [runs/spares_eco.rst](runs/spares_eco.rst). Its figures
 against release 1.1's are below.
 
