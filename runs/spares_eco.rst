@@ -208,6 +208,11 @@ its 21 bad layouts and the views of all three releases passed. The three
 filled DEFs are byte-identical to those of the runs above, and the three
 GDS files differ from them only in their date stamps.
 
+CI (``bash .ci/run`` in a fresh clone of a3f36e7, with an empty HOME) passed
+in 6 minutes. For release 1.2 it only reads the sign-off configuration
+(``signoff validate``), since the other checks that CI can run without a
+layout are release 1.1's on the same sources.
+
 8 Not run or weak
 =================
 
