@@ -221,5 +221,5 @@ signoff-spares: sram-libs
 	$(MAKE) --no-print-directory spares-gds
 	status=0; \
 	signoff run signoff/$(SP_NAME).toml --out $(SP_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory spares-equivalence spares-checks spares-views || status=1; \
+	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory check-spares-db test-check-spares-db spares-equivalence spares-checks spares-views || status=1; \
 	exit $$status

@@ -1158,6 +1158,8 @@ Target                          Check
                                 level, a connected output, a spare on a clock or scan net, a
                                 kind on the don't-use list, or a mix other than section 14.1.
 ``make test-spares-inventory``  Feeds the inventory check bad copies of the final layout.
+``make check-spares-db``        Fails when a spare, a tie cell or a tie net of the final
+                                database lacks ``dont_touch``, which the DEF does not hold.
 ``make spares-checks``          Scan shift through every chain, control outputs known after
                                 reset, the targets and the step memory reads, on the final
                                 layout.

@@ -220,10 +220,12 @@ layout are release 1.1's on the same sources.
   whatever their use, so two registers of neighbouring units can count the
   same two flops, and a change that uses a spare for one unit takes it from
   the others.
-- The inventory reads the DEF only. dont_touch is set in the database and
-  is not in the DEF, so no committed check reads it. A query of the final
-  database, run once by hand, found it on all 562 spare and tie cells and
-  the 66 tie nets.
+- The inventory reads the DEF only, which holds no dont_touch. ``make
+  check-spares-db`` reads the final database for it and found it on all
+  562 spare and tie cells and the 66 tie nets, and ``make
+  test-check-spares-db`` shows it failing on a spare, a tie net and a
+  layout without spares. Both were added after the clean build of
+  e62d51f and ran on the same layout, so that build did not run them.
 - Three units (the TAP, the BIST controller and the set swap and load
   control) have a register with exactly the two spare flops that the rule
   asks for.

@@ -232,6 +232,7 @@ against release 1.1's are below.
 | Spare reach, every placed cell | a group within 40 um | n/a | 25.2 um worst | make spares-inventory, d8f16df | met |
 | Spare reach, control unit registers | 2 flops (TAP: reset flops) and 8 gates within 20 um | n/a | at least 2 and 14 | make spares-inventory, d8f16df | met |
 | Spare ties, kinds, chains, clocks | inputs at idle levels, outputs open, no barred kind | n/a | 1,178 inputs tied, 0 faults | make spares-inventory, d8f16df | met |
+| Spare dont_touch | every spare, tie cell and tie net | n/a | 562 cells, 66 nets | make check-spares-db, d8f16df layout | met |
 | Equivalence of the final netlist | equal to the resynthesized netlist and the patched RTL | equal, scan_en at 0 | equal, scan_en at 0 | sign-off equiv and rtl, make spares-equivalence, d8f16df | met |
 | Bench on the final netlist | passes | 24 of 24 | 24 of 24 | sign-off gatesim, d8f16df | met |
 | DRC | no marker | 0 in 4 draws over every added cell | 0 in 9 draws over every spare and tie (59 tiles) | sign-off drc, d8f16df, runs/spares_eco.rst | met |
