@@ -225,7 +225,11 @@ layout are release 1.1's on the same sources.
   562 spare and tie cells and the 66 tie nets, and ``make
   test-check-spares-db`` shows it failing on a spare, a tie net and a
   layout without spares. Both were added after the clean build of
-  e62d51f and ran on the same layout, so that build did not run them.
+  e62d51f, so that build did not run them. ``make signoff-spares`` then
+  ran again in the same clone at 3af02bd and exited 0 after 16 minutes:
+  SIGNOFF PASS with 30 checks, both new targets passing, and the own
+  checks and views again. Its inventory targets were up to date and did
+  not run again.
 - Three units (the TAP, the BIST controller and the set swap and load
   control) have a register with exactly the two spare flops that the rule
   asks for.
