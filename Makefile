@@ -90,6 +90,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/drop.mk
 include formal/formal.mk
+include eco/change.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/inventory.mk

@@ -58,14 +58,6 @@ fullscale-synth: $(FS_SYNTH)
 # The start is release 1.0's hold-repaired routed database, before fill
 FS_START := $(BUILD)/6_3_hold.odb
 
-# $(call fs_layout,SCRIPT,STAGE) runs a layout script in the change's build
-define fs_layout
-	@mkdir -p $(FS_BUILD)/logs
-	@echo "layout: $2 (release 1.1)"
-	@FLOW_BUILD=$(FS_BUILD) taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/$1.tcl > $(FS_BUILD)/logs/$2.log 2>&1 \
-	  || { tail -n 30 $(FS_BUILD)/logs/$2.log; exit 1; }
-endef
-
 $(FS_BUILD)/start.odb: $(FS_START)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -73,7 +65,7 @@ $(FS_BUILD)/start.odb: $(FS_START)
 $(FS_BUILD)/release.v: private export NETLIST_DB  := $(FS_BUILD)/start.odb
 $(FS_BUILD)/release.v: private export NETLIST_OUT := $(FS_BUILD)/release.v
 $(FS_BUILD)/release.v: $(FS_BUILD)/start.odb $(FLOW_DIR)/netlist.tcl
-	$(call fs_layout,netlist,release_netlist)
+	$(call change_layout,$(FS_BUILD),1.1,netlist,release_netlist)
 
 FS_CHANGES := $(FS_BUILD)/changes
 
@@ -113,43 +105,19 @@ test-fullscale-patch: $(FS_CHANGES)/changed_points.txt $(FS_TERM)
 # Layout change
 # ============================================================================
 
-# $(call fs_hash,STAGE,FILES) as stage_hash, in the change's build
-fs_hash = $(call content_hash,$(FS_BUILD)/stamps/$1.hash,$(FLOW_LIB) $2,$(PNR_VERSION) $(FLOW_THREADS))
-
 # The new cells on the routed release, rerouted incrementally
 $(FS_BUILD)/stamps/6_2_fullscale.hash: FORCE $(FS_BUILD)/start.odb $(FS_PATCH)
-	$(call fs_hash,6_2_fullscale,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fullscale.tcl $(FLOW_DIR)/scan.tcl $(FS_BUILD)/start.odb $(FS_PATCH) $(FLOW_SDCS))
+	$(call change_hash,$(FS_BUILD),6_2_fullscale,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fullscale.tcl $(FLOW_DIR)/scan.tcl $(FS_BUILD)/start.odb $(FS_PATCH) $(FLOW_SDCS))
 
 $(FS_BUILD)/6_2_fullscale.odb: private export ECO_SOURCE      := start
 $(FS_BUILD)/6_2_fullscale.odb: private export ECO_STAGE       := 6_2_fullscale
 $(FS_BUILD)/6_2_fullscale.odb: private export ECO_SCRIPT      := $(FLOW_DIR)/fullscale.tcl
 $(FS_BUILD)/6_2_fullscale.odb: private export FULLSCALE_PATCH := $(FS_PATCH)
 $(FS_BUILD)/6_2_fullscale.odb: $(FS_BUILD)/stamps/6_2_fullscale.hash
-	$(call fs_layout,eco,6_2_fullscale)
+	$(call change_layout,$(FS_BUILD),1.1,eco,6_2_fullscale)
 
-# The release's hold stage again, unchanged, over every endpoint
-$(FS_BUILD)/stamps/6_3_hold.hash: FORCE $(FS_BUILD)/6_2_fullscale.odb
-	$(call fs_hash,6_3_hold,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_repair.tcl $(FS_BUILD)/6_2_fullscale.odb $(FLOW_SDCS))
-
-$(FS_BUILD)/6_3_hold.odb: private export ECO_SOURCE := 6_2_fullscale
-$(FS_BUILD)/6_3_hold.odb: private export ECO_STAGE  := 6_3_hold
-$(FS_BUILD)/6_3_hold.odb: private export ECO_SCRIPT := $(FLOW_DIR)/hold_repair.tcl
-$(FS_BUILD)/6_3_hold.odb: $(FS_BUILD)/stamps/6_3_hold.hash
-	$(call fs_layout,eco,6_3_hold)
-
-# Fill and GDS as in the release flow
-$(FS_BUILD)/stamps/7_1_fill.hash: FORCE $(FS_BUILD)/6_3_hold.odb
-	$(call fs_hash,7_1_fill,$(FLOW_DIR)/fill.tcl $(FS_BUILD)/6_3_hold.odb $(FLOW_SDCS))
-
-$(FS_BUILD)/7_1_fill.odb: $(FS_BUILD)/stamps/7_1_fill.hash
-	$(call fs_layout,fill,7_1_fill)
-
-$(FS_BUILD)/7_2_gds.gds: $(FS_BUILD)/7_1_fill.odb flow/lib/gds_merge.py
-	@echo "layout: 7_2_gds (release 1.1)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(FLOW_CPUS) $(PYTHON_GDS) flow/lib/gds_merge.py \
-	  $(FS_BUILD)/7_1_fill.def $@ $(GDS_LEFS) > $(FS_BUILD)/logs/7_2_gds.log 2>&1 \
-	  || { tail -n 20 $(FS_BUILD)/logs/7_2_gds.log; exit 1; }
-	@tail -n 2 $(FS_BUILD)/logs/7_2_gds.log
+# Hold, fill, GDS and routed timing as every change has them
+$(eval $(call change_stages,$(FS_BUILD),1.1,6_2_fullscale))
 
 .PHONY: fullscale-route fullscale-hold fullscale-fill fullscale-gds
 fullscale-route: $(FS_BUILD)/6_2_fullscale.odb
@@ -157,40 +125,15 @@ fullscale-hold:  $(FS_BUILD)/6_3_hold.odb
 fullscale-fill:  $(FS_BUILD)/7_1_fill.odb
 fullscale-gds:   $(FS_BUILD)/7_2_gds.gds
 
-# Routed timing of the change before and after its hold stage
-# $(call fs_routed_report,STAGE,MODE)
-define fs_routed_report
-	@mkdir -p $(FS_BUILD)/logs
-	@FLOW_BUILD=$(FS_BUILD) REPORT_STAGE=$1 REPORT_MODE=$2 REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
-	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(FS_BUILD)/logs/$1_$2.log 2>&1 \
-	  || { tail -n 30 $(FS_BUILD)/logs/$1_$2.log; exit 1; }
-	@grep -h "$1_$2_" $(FS_BUILD)/reports/metrics.tsv
-endef
-
-$(FS_BUILD)/reports/6_2_fullscale_%.rpt: $(FS_BUILD)/6_2_fullscale.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
-	$(call fs_routed_report,6_2_fullscale,$*)
-
-$(FS_BUILD)/reports/6_3_hold_%.rpt: $(FS_BUILD)/6_3_hold.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
-	$(call fs_routed_report,6_3_hold,$*)
-
 .PHONY: fullscale-timing
 fullscale-timing: $(foreach stage,6_2_fullscale 6_3_hold,$(foreach mode,func mbist shift,$(FS_BUILD)/reports/$(stage)_$(mode).rpt))
-
-$(FS_BUILD)/7_1_fill.v $(FS_BUILD)/7_1_fill.pg.v $(FS_BUILD)/7_1_fill.def: $(FS_BUILD)/7_1_fill.odb
 
 # ============================================================================
 # Checks of the change
 # ============================================================================
 
 # The changed layout's netlist against the patched RTL, with scan_en at 0
-$(FS_BUILD)/equivalence/equiv.hash: FORCE $(FS_BUILD)/7_1_fill.v
-	$(call content_hash,$@,$(FS_RTL) $(FS_BUILD)/7_1_fill.v $(FS_BUILD)/stamps/synth.hash $(EQUIV_JOB) tools/drop_outputs.py,$(SYNTH_VERSION) $(EQUIV_VERSION))
-
-$(FS_BUILD)/equivalence/pass: private RTL := $(FS_RTL)
-$(FS_BUILD)/equivalence/pass: $(FS_BUILD)/equivalence/equiv.hash
-	rm -f $@
-	$(call run_equivalence,$(FS_BUILD)/7_1_fill.v,$(FS_BUILD)/synth_stages,$(FS_BUILD)/equivalence)
-	touch $@
+$(eval $(call change_equivalence,$(FS_BUILD)))
 
 .PHONY: fullscale-equivalence
 fullscale-equivalence: $(FS_BUILD)/equivalence/pass
