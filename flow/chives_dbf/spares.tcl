@@ -404,8 +404,9 @@ proc tie_net {name driver pin} {
   return $net
 }
 
-# Set and reset stay high, every other input low. The inputs are shared
-# between the two tie-low cells by which of them lies nearer.
+# Set and reset stay high, every other input low. The low inputs are
+# ordered by how much nearer the first tie-low cell lies than the second,
+# and split in halves between them, so that each drives about 19.
 set tie_inputs 0
 dict for {group entry} $groups {
   set insts [lindex $entry 4]

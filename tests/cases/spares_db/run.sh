@@ -12,44 +12,34 @@ mkdir -p "$work"
 
 passed=0
 failed=0
-
-check() {
-  CHECK_DB=$1 $runner scripts/check_spares_db.tcl > "$2" 2>&1
+tally() {
+  if [ "$1" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
-# $1 case, $2 expected FAIL text, $3 recipe run on a copy of the database
-expect_fail() {
-  local name=$1 expected=$2 log=$work/$1.log
+if CHECK_DB=$database $runner scripts/check_spares_db.tcl > "$work/clean.log" 2>&1; then
+  echo "clean: passes as it must"
+  tally 0
+else
+  echo "clean: the check failed the final database, see $work/clean.log"
+  tally 1
+fi
+
+# Each recipe runs on a copy of the database, which must then fail
+for entry in "cell_touchable|cell: spare_g00_nand2_0 has no dont_touch" \
+             "net_touchable|net: spare_g00_lo0 on a spare pin has no dont_touch" \
+             "no_spares|cell: no spare cell"; do
+  name=${entry%%|*}
   if ! MUTATE_SOURCE=$database MUTATE_RECIPE=$here/$name.tcl MUTATE_TARGET=$work/$name.odb \
       $runner "$here/../check_targets/mutate.tcl" > "$work/$name.mutate.log" 2>&1; then
     echo "$name: the recipe did not apply, see $work/$name.mutate.log"
-    failed=$((failed + 1))
-    return
+    tally 1
+    continue
   fi
-  if check "$work/$name.odb" "$log"; then
-    echo "$name: the check passed a bad input"
-    failed=$((failed + 1))
-  elif grep -q "^FAIL $expected" "$log"; then
-    echo "$name: fails as it must: $(grep -m 1 "^FAIL $expected" "$log")"
-    passed=$((passed + 1))
-  else
-    echo "$name: fails, but not with '$expected', see $log"
-    failed=$((failed + 1))
-  fi
+  bash scripts/expect_fail.sh "$name" "^FAIL ${entry#*|}" "$work/$name.log" \
+    env CHECK_DB="$work/$name.odb" $runner scripts/check_spares_db.tcl
+  tally $?
   rm -f "$work/$name.odb"
-}
-
-if check "$database" "$work/clean.log"; then
-  echo "clean: passes as it must"
-  passed=$((passed + 1))
-else
-  echo "clean: the check failed the final database, see $work/clean.log"
-  failed=$((failed + 1))
-fi
-
-expect_fail cell_touchable "cell: spare_g00_nand2_0 has no dont_touch"
-expect_fail net_touchable "net: spare_g00_lo0 on a spare pin has no dont_touch"
-expect_fail no_spares "cell: no spare cell"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
