@@ -213,7 +213,39 @@ in 6 minutes. For release 1.2 it only reads the sign-off configuration
 (``signoff validate``), since the other checks that CI can run without a
 layout are release 1.1's on the same sources.
 
-8 Not run or weak
+8 Runs that failed
+==================
+
+The runs below failed or stopped, and each was run again after its cause
+was mended.
+
+- The first run of the stage, before any layout was written, stopped with
+  ODB-0369 when it tied the first group: the database refuses to connect a
+  pin of a dont_touch cell, and the stage set dont_touch as it created each
+  cell. It now sets dont_touch once every input is tied.
+- A first plan of the control groups gave 7 groups, none beside the BIST
+  controller, the rounding control or the set swap and load control,
+  though it met the reach rules. That plan was read from the stage's report
+  in a scratch session and not routed. The middle-register pass was added
+  before the layout run.
+- A sign-off run with ``--only size,structure,frozen,goals,placement`` on
+  the first layout passed frozen and reported 562 cells added and 139 nets
+  rerouted. Its goals check failed only on the figures of checks that it
+  had left out, as a partial run must.
+- ``make spares-equivalence`` and ``make spares-checks``, started together,
+  raced on the stamp of release 1.0's synthesis (mv of a stamp that the
+  other make had moved), and the equivalence run stopped before it began.
+  It passed when run alone.
+- ``make spares-checks`` failed in its SLVT swap case (section 6), mended
+  in c0058fe.
+- The first ``make check-spares-db`` gave its single thread to the stage
+  stamps of its prerequisites, so the layout stages of releases 1.0, 1.1
+  and 1.2 ran again once with another thread count. Every stage after them
+  found its input unchanged by content and did not run, and the filled
+  layouts stayed byte-identical. The thread setting is now private to the
+  check.
+
+9 Not run or weak
 =================
 
 - The reach rules are straight lines from cell centres. They count spares
