@@ -64,6 +64,7 @@ sign-off d8f16df      sign-off        +23.1      0        +11.3      0          
 1.2 DRC, 9 draws      drc             n/a        n/a      n/a        n/a          0      n/a         spares_eco.rst
 release 04b984d       sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
 clean make signoff    sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
+clean make signoff    sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

@@ -208,6 +208,13 @@ its 21 bad layouts and the views of all three releases passed. The three
 filled DEFs are byte-identical to those of the runs above, and the three
 GDS files differ from them only in their date stamps.
 
+After the rules that every change repeats were written once for releases
+1.1 and 1.2 (59e2e5b), ``make signoff`` ran again in a fresh clone of
+f3b5b2a and exited 0 after 51 minutes (excerpts/make_signoff_f3b5b2a.txt).
+All three sign-off runs passed as before, and so did the dont_touch check
+with its three bad databases, now part of the run. The filled DEFs were
+again byte-identical.
+
 CI (``bash .ci/run`` in a fresh clone of a3f36e7, with an empty HOME) passed
 in 6 minutes. For release 1.2 it only reads the sign-off configuration
 (``signoff validate``), since the other checks that CI can run without a

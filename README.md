@@ -209,11 +209,13 @@ and clock tree, and goals set before the layout run. The sign-off run with
 ([runs/excerpts/signoff_spares_d8f16df.txt](runs/excerpts/signoff_spares_d8f16df.txt)),
 nine DRC draws together checked every spare and tie cell, and the release
 run at 04b984d repeated the sign-off with the record check, 30 checks
-passed. `make signoff` in a fresh clone of e62d51f built releases 1.0, 1.1
+passed. `make signoff` in a fresh clone of f3b5b2a built releases 1.0, 1.1
 and 1.2 and signed off all three with SIGNOFF PASS, own checks, spare
-inventory and views included, in 52 minutes, with filled layouts
-byte-identical to those runs
-([runs/excerpts/make_signoff_e62d51f.txt](runs/excerpts/make_signoff_e62d51f.txt)).
+inventory, dont_touch check and views included, in 51 minutes, with filled
+layouts byte-identical to those runs
+([runs/excerpts/make_signoff_f3b5b2a.txt](runs/excerpts/make_signoff_f3b5b2a.txt);
+the first such run, of e62d51f, is in
+[runs/excerpts/make_signoff_e62d51f.txt](runs/excerpts/make_signoff_e62d51f.txt)).
 The change
 is recorded in [runs/spares_eco.rst](runs/spares_eco.rst). Its figures
 against release 1.1's are below.
@@ -232,7 +234,7 @@ against release 1.1's are below.
 | Spare reach, every placed cell | a group within 40 um | n/a | 25.2 um worst | make spares-inventory, d8f16df | met |
 | Spare reach, control unit registers | 2 flops (TAP: reset flops) and 8 gates within 20 um | n/a | at least 2 and 14 | make spares-inventory, d8f16df | met |
 | Spare ties, kinds, chains, clocks | inputs at idle levels, outputs open, no barred kind | n/a | 1,178 inputs tied, 0 faults | make spares-inventory, d8f16df | met |
-| Spare dont_touch | every spare, tie cell and tie net | n/a | 562 cells, 66 nets | make check-spares-db, d8f16df layout | met |
+| Spare dont_touch | every spare, tie cell and tie net | n/a | 562 cells, 66 nets | make check-spares-db, make signoff of f3b5b2a | met |
 | Equivalence of the final netlist | equal to the resynthesized netlist and the patched RTL | equal, scan_en at 0 | equal, scan_en at 0 | sign-off equiv and rtl, make spares-equivalence, d8f16df | met |
 | Bench on the final netlist | passes | 24 of 24 | 24 of 24 | sign-off gatesim, d8f16df | met |
 | DRC | no marker | 0 in 4 draws over every added cell | 0 in 9 draws over every spare and tie (59 tiles) | sign-off drc, d8f16df, runs/spares_eco.rst | met |
