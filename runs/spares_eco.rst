@@ -215,8 +215,8 @@ All three sign-off runs passed as before, and so did the dont_touch check
 with its three bad databases, now part of the run. The filled DEFs were
 again byte-identical.
 
-CI (``bash .ci/run`` in a fresh clone of a3f36e7, with an empty HOME) passed
-in 6 minutes. For release 1.2 it only reads the sign-off configuration
+CI (``bash .ci/run`` in a fresh clone, with an empty HOME) passed in 6
+minutes at a3f36e7 and again at 96d1517. For release 1.2 it only reads the sign-off configuration
 (``signoff validate``), since the other checks that CI can run without a
 layout are release 1.1's on the same sources.
 
