@@ -94,6 +94,7 @@ include eco/change.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/inventory.mk
+include eco/overflow.mk
 
 
 # ============================================================================
