@@ -46,3 +46,70 @@ $(OV_SYNTH): $(OV_BUILD)/stamps/synth.hash
 
 .PHONY: overflow-synth
 overflow-synth: $(OV_SYNTH)
+
+# ============================================================================
+# Metal change
+# ============================================================================
+
+# The start is release 1.2's filled database, fill and spares included
+OV_PATCH_LIST ?= eco/overflow/patch_list.txt
+
+$(OV_BUILD)/start.odb: $(SP_BUILD)/7_1_fill.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Connections of the patch list by odb
+$(OV_BUILD)/stamps/6_1_patch.hash: FORCE $(OV_BUILD)/start.odb
+	$(call change_hash,$(OV_BUILD),6_1_patch,$(FLOW_DIR)/metal_patch.tcl $(OV_BUILD)/start.odb $(OV_PATCH_LIST))
+
+$(OV_BUILD)/6_1_patch.odb: private export PATCH_LIST := $(OV_PATCH_LIST)
+$(OV_BUILD)/6_1_patch.odb: $(OV_BUILD)/stamps/6_1_patch.hash
+	$(call change_layout,$(OV_BUILD),1.3,metal_patch,6_1_patch)
+
+$(OV_BUILD)/6_1_patch.def $(OV_BUILD)/reports/patch_pins.txt: $(OV_BUILD)/6_1_patch.odb
+
+# Branches to the pins that leave a net cut, and the route plan
+$(OV_BUILD)/6_2_cut.def: $(OV_BUILD)/6_1_patch.def $(OV_BUILD)/reports/patch_pins.txt $(OV_PATCH_LIST) flow/lib/metal_wires.py
+	python3 flow/lib/metal_wires.py prune --def $(OV_BUILD)/6_1_patch.def --pins $(OV_BUILD)/reports/patch_pins.txt \
+	  --patch-list $(OV_PATCH_LIST) --output $@ --plan $(OV_BUILD)/reports/route_plan.txt \
+	  --report $(OV_BUILD)/reports/wire_cuts.txt
+
+$(OV_BUILD)/reports/route_plan.txt $(OV_BUILD)/reports/wire_cuts.txt: $(OV_BUILD)/6_2_cut.def
+
+# New branches on M2 to M4 in a scratch session with every wire held
+$(OV_BUILD)/stamps/6_2_scratch.hash: FORCE $(OV_BUILD)/6_2_cut.def
+	$(call change_hash,$(OV_BUILD),6_2_scratch,$(FLOW_DIR)/metal_route.tcl $(OV_BUILD)/6_2_cut.def $(OV_BUILD)/reports/route_plan.txt)
+
+$(OV_BUILD)/6_2_scratch.def: private export METAL_CUT_DEF := $(OV_BUILD)/6_2_cut.def
+$(OV_BUILD)/6_2_scratch.def: private export METAL_PLAN    := $(OV_BUILD)/reports/route_plan.txt
+$(OV_BUILD)/6_2_scratch.def: private export METAL_ROUTED  := $(OV_BUILD)/6_2_scratch.def
+$(OV_BUILD)/6_2_scratch.def: $(OV_BUILD)/stamps/6_2_scratch.hash
+	$(call change_layout,$(OV_BUILD),1.3,metal_route,6_2_route)
+
+$(OV_BUILD)/6_2_route.def: $(OV_BUILD)/6_2_scratch.def $(OV_BUILD)/6_2_cut.def flow/lib/metal_wires.py
+	python3 flow/lib/metal_wires.py splice --def $(OV_BUILD)/6_2_cut.def --routed $(OV_BUILD)/6_2_scratch.def \
+	  --plan $(OV_BUILD)/reports/route_plan.txt --output $@
+
+# The spliced DEF as the final database, fill as release 1.2 placed it
+$(OV_BUILD)/stamps/7_1_fill.hash: FORCE $(OV_BUILD)/6_2_route.def
+	$(call change_hash,$(OV_BUILD),7_1_fill,$(FLOW_DIR)/metal_final.tcl $(OV_BUILD)/6_2_route.def $(OV_PATCH_LIST))
+
+$(OV_BUILD)/7_1_fill.odb: private export METAL_ROUTE_DEF := $(OV_BUILD)/6_2_route.def
+$(OV_BUILD)/7_1_fill.odb: private export PATCH_LIST      := $(OV_PATCH_LIST)
+$(OV_BUILD)/7_1_fill.odb: $(OV_BUILD)/stamps/7_1_fill.hash
+	$(call change_layout,$(OV_BUILD),1.3,metal_final,7_1_fill)
+
+$(OV_BUILD)/7_1_fill.v $(OV_BUILD)/7_1_fill.pg.v $(OV_BUILD)/7_1_fill.def: $(OV_BUILD)/7_1_fill.odb
+
+$(OV_BUILD)/7_2_gds.gds: $(OV_BUILD)/7_1_fill.odb flow/lib/gds_merge.py
+	@echo "layout: 7_2_gds (release 1.3)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(FLOW_CPUS) $(PYTHON_GDS) flow/lib/gds_merge.py \
+	  $(OV_BUILD)/7_1_fill.def $@ $(GDS_LEFS) > $(OV_BUILD)/logs/7_2_gds.log 2>&1 \
+	  || { tail -n 20 $(OV_BUILD)/logs/7_2_gds.log; exit 1; }
+	@tail -n 2 $(OV_BUILD)/logs/7_2_gds.log
+
+.PHONY: overflow-patch overflow-route overflow-fill overflow-gds
+overflow-patch: $(OV_BUILD)/6_1_patch.odb
+overflow-route: $(OV_BUILD)/6_2_route.def
+overflow-fill:  $(OV_BUILD)/7_1_fill.odb
+overflow-gds:   $(OV_BUILD)/7_2_gds.gds
