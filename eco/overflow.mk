@@ -113,3 +113,32 @@ overflow-patch: $(OV_BUILD)/6_1_patch.odb
 overflow-route: $(OV_BUILD)/6_2_route.def
 overflow-fill:  $(OV_BUILD)/7_1_fill.odb
 overflow-gds:   $(OV_BUILD)/7_2_gds.gds
+
+# ============================================================================
+# Checks of the change
+# ============================================================================
+
+# Every net but the patch list's, and every held shape of those, as in
+# release 1.2's DEF
+.PHONY: check-overflow-wires test-overflow-wires
+check-overflow-wires: $(OV_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.def flow/lib/metal_wires.py
+	python3 flow/lib/metal_wires.py compare --start $(SP_BUILD)/7_1_fill.def --final $(OV_BUILD)/7_1_fill.def \
+	  --report $(OV_BUILD)/reports/nets_changed.txt --patch-list $(OV_PATCH_LIST)
+
+test-overflow-wires: $(OV_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.def flow/lib/metal_wires.py
+	bash tests/cases/overflow_wires/run.sh $(SP_BUILD)/7_1_fill.def $(OV_BUILD)/7_1_fill.def \
+	  $(OV_PATCH_LIST) $(OV_BUILD)/test_wires
+
+# Slack of the changed and sample input paths, release 1.2 against 1.3
+$(SP_BUILD)/reports/7_1_fill_paths.tsv: $(SP_BUILD)/7_1_fill.odb $(FLOW_DIR)/report_paths.tcl constraints/func.sdc
+	@FLOW_BUILD=$(SP_BUILD) REPORT_STAGE=7_1_fill taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_paths.tcl \
+	  > $(SP_BUILD)/logs/7_1_fill_paths.log 2>&1 || { tail -n 20 $(SP_BUILD)/logs/7_1_fill_paths.log; exit 1; }
+
+$(OV_BUILD)/reports/7_1_fill_paths.tsv: $(OV_BUILD)/7_1_fill.odb $(FLOW_DIR)/report_paths.tcl constraints/func.sdc
+	@FLOW_BUILD=$(OV_BUILD) REPORT_STAGE=7_1_fill taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_paths.tcl \
+	  > $(OV_BUILD)/logs/7_1_fill_paths.log 2>&1 || { tail -n 20 $(OV_BUILD)/logs/7_1_fill_paths.log; exit 1; }
+
+.PHONY: overflow-paths
+overflow-paths: $(SP_BUILD)/reports/7_1_fill_paths.tsv $(OV_BUILD)/reports/7_1_fill_paths.tsv
+	@join -t '	' <(cut -f1-3 $(SP_BUILD)/reports/7_1_fill_paths.tsv) <(cut -f1-3 $(OV_BUILD)/reports/7_1_fill_paths.tsv) \
+	  | sed '1s/^/release 1.2 | release 1.3\n/' | column -t -s '	'

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 """prune: cuts the branch to every pin that leaves a net from the net's
 released wiring, writes the DEF and the route plan of the new branches.
-splice: adds the branches routed in the scratch session to that DEF."""
+splice: adds the branches routed in the scratch session to that DEF.
+compare: checks a final DEF against its start for a metal-only change."""
 
 import argparse
 import re
@@ -439,6 +440,100 @@ def splice(arguments):
     return 0
 
 
+def sections(text):
+    """Every part of a DEF but its NETS section and comment lines."""
+    head, entries, tail = split_def(text)
+    head = re.sub(r"^NETS \d+ ;\n", "", head, flags=re.M)
+    keep = [line for line in (head + tail).splitlines() if not line.startswith("#")]
+    groups = re.search(r"^GROUPS .*?^END GROUPS$", "\n".join(keep), re.M | re.S)
+
+    # The group members come back in another order from a DEF round trip
+    text = "\n".join(keep)
+    if groups:
+        members = sorted(re.findall(r"[^\s;]+", groups.group(0)))
+        text = text.replace(groups.group(0), " ".join(members))
+    return text, {entry_name(entry): entry for entry in entries}
+
+
+def patch_nets(path, start_nets):
+    """Nets that the patch list changes, with the tie nets that lose a pin."""
+    nets = set()
+    pins_on = {}
+    for name, entry in start_nets.items():
+        if name.startswith("spare_"):
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", split_entry(entry)[0]):
+                pins_on[(inst, pin)] = name
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "spare":
+                for word in words[2:]:
+                    pin, _, net = word.partition("=")
+                    if not net:
+                        raise WireError(f"{path}:{number}: '{word}' is not PIN=NET")
+                    nets.add(net)
+                    if (words[1], pin) in pins_on:
+                        nets.add(pins_on[(words[1], pin)])
+            elif words[0] == "move":
+                if len(words) != 5:
+                    raise WireError(f"{path}:{number}: move needs INSTANCE PIN OLD NEW")
+                nets |= {words[3], words[4]}
+            elif words[0] != "tap":
+                raise WireError(f"{path}:{number}: unknown line '{words[0]}'")
+    return nets
+
+
+def compare(arguments):
+    with open(arguments.start) as handle:
+        start_rest, start_nets = sections(handle.read())
+    with open(arguments.final) as handle:
+        final_rest, final_nets = sections(handle.read())
+
+    faults = []
+    if start_rest != final_rest:
+        faults.append("the DEF differs outside its NETS section (cells, pins, special nets or rows)")
+    removed = sorted(set(start_nets) - set(final_nets))
+    if removed:
+        faults.append(f"{len(removed)} nets removed, {removed[0]} first")
+
+    changed = []
+    for name, entry in sorted(final_nets.items()):
+        if start_nets.get(name) == entry:
+            continue
+        changed.append(name)
+        kept = split_entry(start_nets[name])[1] if name in start_nets else []
+        now = split_entry(entry)[1]
+        before = set(kept)
+        for statement in kept:
+            if not cuttable(parse_statement(statement)) and statement not in now:
+                faults.append(f"{name}: held statement '{statement}' is gone")
+        for statement in now:
+            if statement not in before and not cuttable(parse_statement(statement)):
+                faults.append(f"{name}: new statement '{statement}' lies above M4")
+        if kept and name in start_nets:
+            head_before = split_entry(start_nets[name])[0].split("+")[1:]
+            head_now = split_entry(entry)[0].split("+")[1:]
+            if head_before != head_now:
+                faults.append(f"{name}: its attributes changed")
+
+    with open(arguments.report, "w") as handle:
+        handle.write(f"# nets changed against {arguments.start}\n")
+        handle.write("\n".join(changed) + "\n")
+    listed = patch_nets(arguments.patch_list, start_nets)
+    for name in sorted(set(changed) - listed):
+        faults.append(f"{name} changed, but the patch list does not change it")
+    for name in sorted(listed - set(changed)):
+        faults.append(f"{name} is changed by the patch list, but not in the final DEF")
+    for fault in faults:
+        print(f"metal wires: FAIL {fault}")
+    if faults:
+        return 1
+    print(f"metal wires: {len(changed)} nets changed, every other net and every held shape as in the start")
+    return 0
+
+
 def main(argv):
     parser = argparse.ArgumentParser(prog="metal_wires.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -458,9 +553,15 @@ def main(argv):
     splice_parser.add_argument("--output", required=True)
     splice_parser.add_argument("--net")
 
+    compare_parser = commands.add_parser("compare")
+    compare_parser.add_argument("--start", required=True)
+    compare_parser.add_argument("--final", required=True)
+    compare_parser.add_argument("--report", required=True)
+    compare_parser.add_argument("--patch-list", required=True)
+
     arguments = parser.parse_args(argv)
     try:
-        return prune(arguments) if arguments.command == "prune" else splice(arguments)
+        return {"prune": prune, "splice": splice, "compare": compare}[arguments.command](arguments)
     except (WireError, OSError) as error:
         print(f"metal wires: {error}", file=sys.stderr)
         return 1
