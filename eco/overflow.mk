@@ -123,7 +123,8 @@ overflow-gds:   $(OV_BUILD)/7_2_gds.gds
 .PHONY: check-overflow-wires test-overflow-wires
 check-overflow-wires: $(OV_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.def flow/lib/metal_wires.py
 	python3 flow/lib/metal_wires.py compare --start $(SP_BUILD)/7_1_fill.def --final $(OV_BUILD)/7_1_fill.def \
-	  --report $(OV_BUILD)/reports/nets_changed.txt --patch-list $(OV_PATCH_LIST)
+	  --report $(OV_BUILD)/reports/nets_changed.txt --patch-list $(OV_PATCH_LIST) \
+	  --wires $(OV_BUILD)/reports/changed_wires.txt
 
 test-overflow-wires: $(OV_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.def flow/lib/metal_wires.py
 	bash tests/cases/overflow_wires/run.sh $(SP_BUILD)/7_1_fill.def $(OV_BUILD)/7_1_fill.def \
@@ -142,3 +143,70 @@ $(OV_BUILD)/reports/7_1_fill_paths.tsv: $(OV_BUILD)/7_1_fill.odb $(FLOW_DIR)/rep
 overflow-paths: $(SP_BUILD)/reports/7_1_fill_paths.tsv $(OV_BUILD)/reports/7_1_fill_paths.tsv
 	@join -t '	' <(cut -f1-3 $(SP_BUILD)/reports/7_1_fill_paths.tsv) <(cut -f1-3 $(OV_BUILD)/reports/7_1_fill_paths.tsv) \
 	  | sed '1s/^/release 1.2 | release 1.3\n/' | column -t -s '	'
+
+# Picture of the used spares and the changed wires on release 1.2's cells
+OV_PICTURE := runs/chives_dbf_overflow.png
+
+$(OV_PICTURE): $(OV_BUILD)/7_1_fill.def $(OV_BUILD)/7_1_fill.odb scripts/eco_picture.py check-overflow-wires
+	python3 scripts/eco_picture.py --wires $(OV_BUILD)/reports/changed_wires.txt $(OV_BUILD)/7_1_fill.def \
+	  $(OV_BUILD)/reports/used_spares.txt $@ $(GDS_LEFS)
+	pngquant --force --quality 40-70 --speed 1 --output $@ $@
+
+.PHONY: overflow-picture
+overflow-picture: $(OV_PICTURE)
+
+# ============================================================================
+# Equivalence and own checks
+# ============================================================================
+
+# The final netlist against release 1.3's patched RTL, with scan_en at 0
+$(OV_BUILD)/equivalence/equiv.hash: FORCE $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/stamps/synth.hash
+	$(call content_hash,$@,$(OV_RTL) $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/stamps/synth.hash $(EQUIV_JOB) tools/drop_outputs.py,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(OV_BUILD)/equivalence/pass: private RTL := $(OV_RTL)
+$(OV_BUILD)/equivalence/pass: $(OV_BUILD)/equivalence/equiv.hash $(OV_SYNTH)
+	rm -f $@
+	$(call run_equivalence,$(OV_BUILD)/7_1_fill.v,$(OV_BUILD)/synth_stages,$(OV_BUILD)/equivalence)
+	touch $@
+
+.PHONY: overflow-equivalence
+overflow-equivalence: $(OV_BUILD)/equivalence/pass
+
+# The own checks on the final layout with release 1.3's sources. The
+# chains are release 1.1's, since no flop joins or leaves one.
+OV_CHECK_VARS := FINAL_NETLIST=$(OV_BUILD)/7_1_fill.v FINAL_DB=$(OV_BUILD)/7_1_fill.odb \
+                 SCAN_REPORT=$(FS_BUILD)/reports/scan_chains.txt CHECKS_DIR=$(OV_BUILD)/checks \
+                 CHECK_RTL='$(OV_RTL)' CHECK_BENCH=$(OV_SRC)/tb/chives_dbf_tb.sv
+
+.PHONY: overflow-checks overflow-views overflow-chip
+overflow-checks: $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/7_1_fill.odb $(OV_SRC)/applied
+	$(MAKE) --no-print-directory -k own-checks test-own-checks $(OV_CHECK_VARS)
+
+# Hand-off views of release 1.3 from its own layout
+overflow-views: $(OV_BUILD)/7_2_gds.gds $(OV_BUILD)/7_1_fill.v
+	$(MAKE) --no-print-directory views test-views VIEW_BUILD=$(OV_BUILD)
+
+# The views of release 1.3 read into the chip-level session
+overflow-chip: $(OV_BUILD)/7_2_gds.gds $(OV_BUILD)/7_1_fill.v
+	$(MAKE) --no-print-directory chip-session VIEW_BUILD=$(OV_BUILD)
+
+# dont_touch on the free spares and their tie nets in the final database,
+# by release 1.2's check with the used spares left out
+.PHONY: check-overflow-db test-overflow-db
+check-overflow-db test-overflow-db: private PNR_THREADS = 1
+
+check-overflow-db: $(OV_BUILD)/7_1_fill.odb scripts/check_spares_db.tcl $(OV_PATCH_LIST)
+	@mkdir -p $(OV_BUILD)/checks
+	@CHECK_DB=$(OV_BUILD)/7_1_fill.odb CHECK_PATCH_LIST=$(OV_PATCH_LIST) taskset -c $(INVENTORY_CPUS) $(PNR) \
+	  scripts/check_spares_db.tcl > $(OV_BUILD)/checks/check_spares_db.log 2>&1 \
+	  || { grep -E '^(FAIL|check_spares_db)' $(OV_BUILD)/checks/check_spares_db.log || tail -n 5 $(OV_BUILD)/checks/check_spares_db.log; exit 1; }
+	@grep -E '^check_spares_db' $(OV_BUILD)/checks/check_spares_db.log
+
+# A used spare left out of the patch list lacks dont_touch and must fail
+test-overflow-db: $(OV_BUILD)/7_1_fill.odb scripts/check_spares_db.tcl $(OV_PATCH_LIST)
+	@mkdir -p $(OV_BUILD)/checks/test_db
+	@grep -v '^spare spare_g23_or2 ' $(OV_PATCH_LIST) > $(OV_BUILD)/checks/test_db/patch_list.txt
+	@bash scripts/expect_fail.sh used_spare_unlisted '^FAIL cell: spare_g23_or2 has no dont_touch' \
+	  $(OV_BUILD)/checks/test_db/used_spare_unlisted.log \
+	  env CHECK_DB=$(OV_BUILD)/7_1_fill.odb CHECK_PATCH_LIST=$(OV_BUILD)/checks/test_db/patch_list.txt \
+	  taskset -c $(INVENTORY_CPUS) $(PNR) scripts/check_spares_db.tcl

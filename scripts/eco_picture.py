@@ -2,14 +2,16 @@
 # ----------------------------------------------------------------------------
 # eco_picture.py - picture of the cells that a change added
 # ----------------------------------------------------------------------------
-"""Usage: eco_picture.py DEF CELLS PNG LEF...
+"""Usage: eco_picture.py [--wires WIRES] DEF CELLS PNG LEF...
 
 Draws the die of DEF at 4 pixels a micron: macros in dark grey, the
 release's standard cells in light grey, the added cells listed in CELLS
 (the change's cell report) in red and its registers in blue. Where the
 report has a kind column, as the spare report has, each kind takes its own
-colour instead: grid red, control blue, tap green. A listed cell that the
-DEF does not hold is an error.
+colour instead: grid red, control blue, tap green, used spare green. With
+--wires (a metal change's wire report), the wires that it added are drawn
+in magenta and those that it cut in orange. A listed cell that the DEF
+does not hold is an error.
 """
 
 import re
@@ -20,7 +22,8 @@ import zlib
 import numpy
 
 SCALE = 4
-KIND_COLOURS = {"grid": (220, 30, 30), "control": (30, 60, 220), "tap": (0, 150, 60)}
+KIND_COLOURS = {"grid": (220, 30, 30), "control": (30, 60, 220), "tap": (0, 150, 60), "used": (0, 150, 60)}
+WIRE_COLOURS = {"new": (200, 0, 200), "cut": (255, 140, 0)}
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)?", re.M)
 
 
@@ -52,7 +55,24 @@ def write_png(path, image):
         stream.write(chunk(b"IEND", b""))
 
 
+def read_wires(path):
+    wires = []
+    lines = open(path).read().splitlines()
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 7 or words[1] not in WIRE_COLOURS:
+            sys.exit(f"eco_picture: {path}: unparsed wire line '{line}'")
+        wires.append((words[1], [float(value) for value in words[3:]]))
+    if not wires:
+        sys.exit(f"eco_picture: {path} lists no wire")
+    return wires
+
+
 def main(argv):
+    wires = []
+    if len(argv) > 2 and argv[1] == "--wires":
+        wires = read_wires(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) < 5:
         sys.exit(__doc__)
     def_path, cells_path, png_path = argv[1:4]
@@ -107,10 +127,14 @@ def main(argv):
     # Added cells drawn last and widened to 3 pixels, so that each is seen
     for (x0, y0, x1, y1), colour in marks:
         image[max(y0 - 1, 0):y1 + 1, max(x0 - 1, 0):x1 + 1] = colour
+    for change, (x0, y0, x1, y1) in sorted(wires, key=lambda wire: wire[0] == "new"):
+        left, bottom = int(x0 * SCALE), int(y0 * SCALE)
+        right, top = int(x1 * SCALE), int(y1 * SCALE)
+        image[max(bottom - 1, 0):top + 2, max(left - 1, 0):right + 2] = WIRE_COLOURS[change]
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 
     write_png(png_path, image[::-1].copy())
-    print(f"eco_picture: {len(found)} added cells drawn in {png_path}")
+    print(f"eco_picture: {len(found)} cells and {len(wires)} wires drawn in {png_path}")
 
 
 if __name__ == "__main__":

@@ -48,6 +48,17 @@ foreach net [[block] getNets] {
     incr ties
   }
 }
+# Used spares for the picture and the windows of the DRC draws
+set out [open [report_file used_spares.txt] w]
+puts $out [format "%-24s %-24s %-6s %-8s %9s %9s" cell master group kind x_um y_um]
+foreach name $used {
+  set inst [[block] findInst $name]
+  lassign [inst_box $inst] x0 y0 x1 y1
+  regexp {^spare_(g\d+)_} $name -> group
+  puts $out [format "%-24s %-24s %-6s %-8s %9.3f %9.3f" $name [[$inst getMaster] getName] $group used \
+    [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+close $out
 puts "metal final: [llength $used] spares used, $free spare and tie cells and $ties tie nets hold dont_touch"
 
 write_stage 7_1_fill
