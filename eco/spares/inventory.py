@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 """Usage:
   inventory.py check --def DEF --lef LEF... --units UNITS --dont-use PATTERNS
-                     --output TSV
+                     --output TSV [--patch-list FILE [--strict]]
   inventory.py nearest --def DEF --lef LEF... (--cell NAME | --point X Y)
                        [--kind KIND] [--count N]
 """
@@ -455,7 +455,7 @@ def tie_nets(groups, components, on_pin, report):
     return levels
 
 
-def check_pins(groups, components, macros, on_pin, levels, report):
+def check_pins(groups, components, macros, on_pin, levels, report, used=None):
     # Every connection must be a pin of the master
     for (name, pin), connected in sorted(on_pin.items()):
         master = components[name]["master"]
@@ -468,14 +468,16 @@ def check_pins(groups, components, macros, on_pin, levels, report):
             kind = kind_of(master)
             if kind in TIE_KINDS:
                 continue
+            listed = used.get(name, {}) if used is not None else {}
+            note = unlisted_note(used, name)
             for pin, info in sorted(macros[master]["pins"].items()):
-                if info["use"] in ("POWER", "GROUND"):
+                if info["use"] in ("POWER", "GROUND") or pin in listed:
                     continue
                 connected = on_pin.get((name, pin), [])
                 clocks = [net for net in connected if net["use"] == "CLOCK"]
                 scans = [net for net in connected if net["use"] == "SCAN"]
                 if clocks:
-                    report.fault("clock", f"{name} {pin} is on clock net {plain(clocks[0]['name'])}")
+                    report.fault("clock", f"{name} {pin} is on clock net {plain(clocks[0]['name'])}{note}")
                     continue
 
                 if info["direction"] == "OUTPUT":
@@ -483,22 +485,31 @@ def check_pins(groups, components, macros, on_pin, levels, report):
                         continue
                     net = plain(connected[0]["name"])
                     if kind in FLOP_KINDS and pin == "QN" or scans:
-                        report.fault("scan", f"{name} {pin} drives net {net}")
+                        report.fault("scan", f"{name} {pin} drives net {net}{note}")
                     else:
-                        report.fault("output", f"{name} {pin} drives net {net}")
+                        report.fault("output", f"{name} {pin} drives net {net}{note}")
                     continue
 
                 level = "high" if pin in HIGH_PINS else "low"
                 if not connected:
-                    report.fault("tie", f"{name} {pin} is on no net, not on a tie-{level} net of {group}")
+                    report.fault("tie", f"{name} {pin} is on no net, not on a tie-{level} net of {group}{note}")
                     continue
                 for net in connected:
                     tie = levels.get(net["name"])
                     if pin == "SI" and tie is None or net["use"] == "SCAN":
-                        report.fault("scan", f"{name} {pin} is on net {plain(net['name'])}, which is not a tie net")
+                        report.fault("scan", f"{name} {pin} is on net {plain(net['name'])}, "
+                                             f"which is not a tie net{note}")
                     elif tie != (group, level):
                         report.fault("tie", f"{name} {pin} is on net {plain(net['name'])}, "
-                                            f"not on a tie-{level} net of {group}")
+                                            f"not on a tie-{level} net of {group}{note}")
+
+
+def unlisted_note(used, name):
+    if used is None:
+        return ""
+    if name in used:
+        return ", a pin that the patch list leaves tied"
+    return ", on a spare that the patch list does not use"
 
 
 def free_spares(groups, components, macros, on_pin, levels):
@@ -520,6 +531,142 @@ def free_spares(groups, components, macros, on_pin, levels):
             if usable:
                 free.append(name)
     return free
+
+
+# ============================================================================
+# Patch list
+# ============================================================================
+
+def read_patch_list(path):
+    try:
+        with open(path) as stream:
+            lines = stream.readlines()
+    except OSError as error:
+        raise InputError(f"cannot read patch list {path}: {error.strerror}")
+
+    used = {}
+    moves = []
+    taps = 0
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        where = f"{path}:{number}"
+        key = words[0]
+
+        if key == "spare":
+            if len(words) < 3:
+                raise InputError(f"{where}: expected spare NAME PIN=NET...")
+            name = words[1]
+            if name in used:
+                raise InputError(f"{where}: spare {name} is listed twice")
+            pins = {}
+            for word in words[2:]:
+                pin, _, net = word.partition("=")
+                if not pin or not net or "=" in net:
+                    raise InputError(f"{where}: '{word}' is not PIN=NET")
+                if pin in pins:
+                    raise InputError(f"{where}: pin {pin} of {name} is listed twice")
+                pins[pin] = net
+            used[name] = pins
+        elif key == "move":
+            if len(words) != 5:
+                raise InputError(f"{where}: expected move INSTANCE PIN OLD NEW")
+            if words[3] == words[4]:
+                raise InputError(f"{where}: {words[1]} {words[2]} moves to the net that it is on")
+            if any(move[:2] == tuple(words[1:3]) for move in moves):
+                raise InputError(f"{where}: {words[1]} {words[2]} is moved twice")
+            moves.append(tuple(words[1:5]))
+        # Tap points guide the router and are not checked here
+        elif key == "tap":
+            if len(words) < 3:
+                raise InputError(f"{where}: expected tap NET and its tap point")
+            taps += 1
+        else:
+            raise InputError(f"{where}: '{key}' is not spare, move or tap")
+    if not used:
+        raise InputError(f"{path}: no spare line")
+    return {"used": used, "moves": moves, "taps": taps}
+
+
+def check_patch(patch, groups, components, macros, nets, on_pin, levels, report):
+    spare_names = {name for cells in groups.values() for name in cells.values()}
+    tie_names = {plain(name) for name in levels}
+    by_name = {plain(name): name for name in components}
+    outputs = []
+
+    # Used spares, each listed pin on exactly its net
+    for name, pins in patch["used"].items():
+        if name not in spare_names:
+            report.fault("patch", f"{name} is not a spare of the layout")
+            continue
+        master = components[name]["master"]
+        if kind_of(master) in TIE_KINDS:
+            report.fault("patch", f"{name} is a tie cell, not a spare gate or flop")
+            continue
+        signal_pins = {pin: info for pin, info in macros[master]["pins"].items()
+                       if info["use"] not in ("POWER", "GROUND")}
+        if not any(signal_pins.get(pin, {}).get("direction") == "OUTPUT" for pin in pins):
+            report.fault("patch", f"{name} is listed without its output")
+        for pin, net in pins.items():
+            if pin not in signal_pins:
+                report.fault("patch", f"{name} ({master}) has no signal pin {pin}")
+                continue
+            if net in tie_names:
+                report.fault("patch", f"{name} {pin} is listed on tie net {net}, which a used pin leaves")
+                continue
+            if signal_pins[pin]["direction"] == "OUTPUT":
+                outputs.append((name, pin, net))
+            connected = [plain(found["name"]) for found in on_pin.get((name, pin), [])]
+            if not connected:
+                report.fault("used", f"{name} {pin} is on no net, the patch list puts it on {net}")
+            elif connected != [net]:
+                report.fault("used", f"{name} {pin} is on net {', '.join(connected)}, "
+                                     f"the patch list puts it on {net}")
+
+    # Released pins that leave one net for another
+    moved = {}
+    for instance, pin, old, new in patch["moves"]:
+        component = by_name.get(instance)
+        if component is None:
+            report.fault("move", f"{instance} is not a cell of the layout")
+            continue
+        if component in spare_names:
+            report.fault("patch", f"move names spare {instance}, whose pins go on its spare line")
+            continue
+        if pin not in macros[components[component]["master"]]["pins"]:
+            report.fault("move", f"{instance} ({components[component]['master']}) has no pin {pin}")
+            continue
+        moved[(component, pin)] = (old, new)
+    on_moved = pin_nets(nets, {component for component, _ in moved})
+    for (component, pin), (old, new) in moved.items():
+        connected = [plain(found["name"]) for found in on_moved.get((component, pin), [])]
+        if connected != [new]:
+            report.fault("move", f"{plain(component)} {pin} is on net {', '.join(connected) or 'none'}, "
+                                 f"the patch list moves it from {old} to {new}")
+
+    # A net that a spare drives holds only the pins that the list puts on it,
+    # unless it is a released net that its old driver left
+    by_net = {plain(name): net for name, net in nets.items()}
+    placed = {(name, pin) for name, pins in patch["used"].items() for pin in pins}
+    for name, pin, net_name in outputs:
+        net = by_net.get(net_name)
+        if net is None:
+            continue
+        drivers = [f"{plain(component)} {other}" for component, other in net["pins"]
+                   if component in components
+                   and macros[components[component]["master"]]["pins"].get(other, {}).get("direction") == "OUTPUT"]
+        if len(drivers) > 1:
+            report.fault("driver", f"net {net_name} has {len(drivers)} drivers: {', '.join(drivers[:3])}")
+        if any(old == net_name for old, _ in moved.values()):
+            continue
+        listed = {(spare, other) for spare, other in placed if patch["used"][spare][other] == net_name}
+        listed |= {(plain(component), other) for (component, other), (_, new) in moved.items() if new == net_name}
+        others = [f"{plain(component)} {other}" for component, other in net["pins"]
+                  if (plain(component), other) not in listed]
+        if others:
+            report.fault("load", f"net {net_name} of {name} {pin} also reaches {', '.join(others[:3])}, "
+                                 f"which the patch list does not put on it")
 
 
 # ============================================================================
@@ -577,13 +724,13 @@ def check_cell_reach(components, macros, spare_names, places, report):
     return count, worst
 
 
-def check_units(units, registers, groups, components, places, report):
+def check_units(units, registers, groups, components, places, report, free=None, strict=True):
     spares = []
     for group, cells in groups.items():
         for name in cells.values():
             centre = components[name]["centre"]
             kind = kind_of(components[name]["master"])
-            if centre is None or kind in TIE_KINDS:
+            if centre is None or kind in TIE_KINDS or free is not None and name not in free:
                 continue
             spares.append((name, group, kind, centre))
 
@@ -598,6 +745,7 @@ def check_units(units, registers, groups, components, places, report):
         flop_kinds = RESET_KINDS if unit["flops"] == "reset" else FLOP_KINDS
         flop_text = "reset spare flops (DFFASRHQNx1)" if unit["flops"] == "reset" else "spare flops"
         fewest_flops = fewest_gates = (math.inf, None)
+        short_flops = short_gates = 0
         reached = set()
         for register in members:
             centre = components[register]["centre"]
@@ -619,10 +767,12 @@ def check_units(units, registers, groups, components, places, report):
             gates = sum(count[1] for count in counted.values())
             fewest_flops = min(fewest_flops, (flops, register))
             fewest_gates = min(fewest_gates, (gates, register))
-            if flops < UNIT_FLOPS:
+            short_flops += flops < UNIT_FLOPS
+            short_gates += gates < UNIT_GATES
+            if flops < UNIT_FLOPS and strict:
                 report.fault("unit", f"{unit['name']} register {plain(register)} has {flops} {flop_text} "
                                      f"within {UNIT_REACH:g} um, {UNIT_FLOPS} needed")
-            if gates < UNIT_GATES:
+            if gates < UNIT_GATES and strict:
                 report.fault("unit", f"{unit['name']} register {plain(register)} has {gates} spare gates "
                                      f"within {UNIT_REACH:g} um, {UNIT_GATES} needed")
 
@@ -639,7 +789,8 @@ def check_units(units, registers, groups, components, places, report):
                 have_gates += counted[group][1]
 
         results.append({"unit": unit, "registers": len(members), "flops": fewest_flops,
-                        "gates": fewest_gates, "reached": sorted(reached)})
+                        "gates": fewest_gates, "reached": sorted(reached),
+                        "short_flops": short_flops, "short_gates": short_gates, "flop_text": flop_text})
     return results, serves, reaches
 
 
@@ -663,7 +814,9 @@ TABLE_COLUMNS = ["group", "kind", "x_um", "y_um", "SDFHx1", "DFFASRHQNx1", "gate
 # A group reaches a unit when one of its spares is within the unit reach of
 # one of the unit's registers, and serves it when it is among the nearest
 # of those groups that together meet the unit's limits at one register.
-def write_table(path, groups, components, places, core, units, registers, serves, reaches):
+# With a patch list the kind counts, serves and reaches take free spares
+# only, and a last column names the used cells.
+def write_table(path, groups, components, places, core, units, registers, serves, reaches, used=None):
     grid = grid_groups(places, core)
     placed_registers = [(name, components[name]["centre"]) for name in registers if components[name]["centre"]]
     rows = []
@@ -671,7 +824,8 @@ def write_table(path, groups, components, places, core, units, registers, serves
         if group not in places:
             continue
         place = places[group]
-        kinds = [kind_of(components[name]["master"]) for name in groups[group].values()]
+        kinds = [kind_of(components[name]["master"]) for name in groups[group].values()
+                 if used is None or name not in used]
         reach, register = min(((distance(place, centre), name) for name, centre in placed_registers),
                               default=(math.inf, None))
         near = (unit_of(register, units) or top_module(register)) if register else "-"
@@ -680,10 +834,12 @@ def write_table(path, groups, components, places, core, units, registers, serves
                      str(sum(1 for kind in kinds if kind not in FLOP_KINDS and kind not in TIE_KINDS)),
                      str(kinds.count("TIELOx1")), str(kinds.count("TIEHIx1")),
                      near, f"{reach:.2f}", ",".join(serves[group]) or "-", ",".join(reaches[group]) or "-"])
+        if used is not None:
+            rows[-1].append(",".join(cell for cell, name in sorted(groups[group].items()) if name in used) or "-")
 
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as stream:
-        stream.write("\t".join(TABLE_COLUMNS) + "\n")
+        stream.write("\t".join(TABLE_COLUMNS + (["used"] if used is not None else [])) + "\n")
         for row in rows:
             stream.write("\t".join(row) + "\n")
     return rows
@@ -699,6 +855,7 @@ def check(arguments):
     if not patterns:
         raise InputError("no don't-use pattern given")
     units = read_units(arguments.units)
+    patch = read_patch_list(arguments.patch_list) if arguments.patch_list else None
     macros = read_lefs(arguments.lef)
     components, nets, core = read_def(arguments.def_path, macros)
 
@@ -714,15 +871,23 @@ def check(arguments):
     check_mix(groups, components, report)
     check_dont_use(groups, components, macros, patterns, report)
     levels = tie_nets(groups, components, on_pin, report)
-    check_pins(groups, components, macros, on_pin, levels, report)
+    used = patch["used"] if patch else None
+    check_pins(groups, components, macros, on_pin, levels, report, used)
+    if patch:
+        check_patch(patch, groups, components, macros, nets, on_pin, levels, report)
 
-    # Reach
+    # Reach, over free spares only when a patch list is given
     places = group_places(groups, components)
     cells, worst = check_cell_reach(components, macros, spare_names, places, report)
     registers = [name for name, component in components.items()
                  if REGISTER.match(component["master"]) and name not in spare_names]
-    results, serves, reaches = check_units(units, registers, groups, components, places, report)
-    rows = write_table(arguments.output, groups, components, places, core, units, registers, serves, reaches)
+    free = None
+    if patch:
+        free = set(free_spares(groups, components, macros, on_pin, levels)) - set(used)
+    results, serves, reaches = check_units(units, registers, groups, components, places, report,
+                                           free, strict=not patch or arguments.strict)
+    rows = write_table(arguments.output, groups, components, places, core, units, registers, serves, reaches,
+                       used)
 
     # Summary
     reset_groups = sum(1 for members in groups.values() if "dffasr0" in members)
@@ -734,7 +899,14 @@ def check(arguments):
     if worst[1]:
         print(f"inventory: worst reach {worst[0]:.1f} um (limit {CELL_REACH:g}) over {cells} placed standard "
               f"cells, at {plain(worst[1])} to {worst[2]}")
-    print(f"inventory: fewest spares within {UNIT_REACH:g} um of a unit register "
+    if patch:
+        print(f"inventory: patch list {arguments.patch_list}: {len(used)} used spares, "
+              f"{len(patch['moves'])} moved pins, {patch['taps']} tap lines not read")
+        for group in sorted(groups):
+            names = [name for name in groups[group].values() if name in used]
+            if names:
+                print(f"  {group:<6}{' '.join(sorted(names))}")
+    print(f"inventory: fewest {'free ' if patch else ''}spares within {UNIT_REACH:g} um of a unit register "
           f"(limits {UNIT_FLOPS} flops, {UNIT_GATES} gates)")
     print(f"  {'unit':<16}{'flops':<7}{'registers':>9}{'flops':>7}{'gates':>7}  {'fewest flops at':<44}fewest gates at")
     for result in results:
@@ -748,6 +920,23 @@ def check(arguments):
         if result["unit"]["flops"] == "reset":
             listed = ", ".join(result["reached"]) or "none"
             print(f"inventory: {result['unit']['name']} reset flops within {UNIT_REACH:g} um of its registers: {listed}")
+
+    # A unit below its reach rule is listed, and fails only with --strict
+    if patch:
+        below = 0
+        for result in results:
+            name = result["unit"]["name"]
+            for short, needed, what, (fewest, register) in (
+                    (result["short_flops"], UNIT_FLOPS, result["flop_text"], result["flops"]),
+                    (result["short_gates"], UNIT_GATES, "spare gates", result["gates"])):
+                if short:
+                    below += 1
+                    print(f"inventory: below rule: {name}, {short} of {result['registers']} registers have fewer "
+                          f"than {needed} free {what} within {UNIT_REACH:g} um (fewest {fewest} at {plain(register)})")
+        if not below:
+            print("inventory: every unit keeps its reach rule over free spares")
+        elif not arguments.strict:
+            print("inventory: below rule is listed, not failed, without --strict")
     print(f"inventory: table in {arguments.output}")
 
     faults = report.close()
@@ -801,6 +990,8 @@ def main(argv):
     check_parser.add_argument("--units", required=True)
     check_parser.add_argument("--dont-use", action="append", default=[])
     check_parser.add_argument("--output", required=True)
+    check_parser.add_argument("--patch-list")
+    check_parser.add_argument("--strict", action="store_true")
 
     nearest_parser = commands.add_parser("nearest")
     nearest_parser.add_argument("--def", dest="def_path", required=True)
@@ -812,6 +1003,8 @@ def main(argv):
     nearest_parser.add_argument("--count", type=int, default=5)
 
     arguments = parser.parse_args(argv)
+    if arguments.command == "check" and arguments.strict and not arguments.patch_list:
+        parser.error("--strict is for a check with --patch-list")
     try:
         return check(arguments) if arguments.command == "check" else nearest(arguments)
     except (InputError, ValueError, IndexError) as error:
