@@ -485,6 +485,35 @@ def patch_nets(path, start_nets):
     return nets
 
 
+def extent(shape):
+    """Box in um of a statement's centre line, patch or via point."""
+    if shape["rect"]:
+        x0, y0, x1, y1 = shape["rect"]
+    else:
+        xs = [x for x, _ in shape["points"]]
+        ys = [y for _, y in shape["points"]]
+        x0, y0, x1, y1 = min(xs), min(ys), max(xs), max(ys)
+    return tuple(value / 1000 for value in (x0, y0, x1, y1))
+
+
+def write_wires(path, changed, start_nets, final_nets):
+    """Every statement that the change cut or added, one a line."""
+    lines = ["net                  change layer    x0_um      y0_um      x1_um      y1_um"]
+    for name in changed:
+        before = split_entry(start_nets[name])[1] if name in start_nets else []
+        now = split_entry(final_nets[name])[1]
+        for change, statements, other in (("cut", before, set(now)), ("new", now, set(before))):
+            for statement in statements:
+                if statement in other:
+                    continue
+                shape = parse_statement(statement)
+                layer = shape["layer"] if not shape["via"] else shape["via"]
+                box = " ".join(f"{value:10.3f}" for value in extent(shape))
+                lines.append(f"{plain(name):<20} {change:<6} {layer:<6} {box}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def compare(arguments):
     with open(arguments.start) as handle:
         start_rest, start_nets = sections(handle.read())
@@ -521,6 +550,8 @@ def compare(arguments):
     with open(arguments.report, "w") as handle:
         handle.write(f"# nets changed against {arguments.start}\n")
         handle.write("\n".join(changed) + "\n")
+    if arguments.wires:
+        write_wires(arguments.wires, changed, start_nets, final_nets)
     listed = patch_nets(arguments.patch_list, start_nets)
     for name in sorted(set(changed) - listed):
         faults.append(f"{name} changed, but the patch list does not change it")
@@ -558,6 +589,7 @@ def main(argv):
     compare_parser.add_argument("--final", required=True)
     compare_parser.add_argument("--report", required=True)
     compare_parser.add_argument("--patch-list", required=True)
+    compare_parser.add_argument("--wires")
 
     arguments = parser.parse_args(argv)
     try:
