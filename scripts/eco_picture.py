@@ -124,13 +124,14 @@ def main(argv):
     if missing:
         sys.exit(f"eco_picture: {len(missing)} added cells are not in {def_path}, first {missing[0]}")
 
-    # Added cells drawn last and widened to 3 pixels, so that each is seen
-    for (x0, y0, x1, y1), colour in marks:
-        image[max(y0 - 1, 0):y1 + 1, max(x0 - 1, 0):x1 + 1] = colour
     for change, (x0, y0, x1, y1) in sorted(wires, key=lambda wire: wire[0] == "new"):
         left, bottom = int(x0 * SCALE), int(y0 * SCALE)
         right, top = int(x1 * SCALE), int(y1 * SCALE)
         image[max(bottom - 1, 0):top + 2, max(left - 1, 0):right + 2] = WIRE_COLOURS[change]
+
+    # Added cells drawn last, over the wires, and widened to 3 pixels, so that each is seen
+    for (x0, y0, x1, y1), colour in marks:
+        image[max(y0 - 1, 0):y1 + 1, max(x0 - 1, 0):x1 + 1] = colour
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 
     write_png(png_path, image[::-1].copy())
