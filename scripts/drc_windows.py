@@ -13,7 +13,10 @@ The grid straps on M5 to M9 run over the macros too. The extent found can
 fall short of the window by up to a strap pitch where no wire runs near
 its edge, so a cell counts as covered only when its whole box lies inside
 it. With --cells, only the cells listed in that file (the first word of
-each line after the header, as in a change's cell report) count."""
+each line after the header, as in a change's cell report) count. With
+--boxes, every box of that file (lines of name, x0, y0, x1, y1 in um) must
+lie wholly inside one drawn window, and the cells count only when --cells
+is given as well."""
 
 import argparse
 import glob
@@ -55,6 +58,30 @@ def window_boxes(folder):
     return boxes
 
 
+def read_boxes(path, width, height):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"drc_windows: cannot read {path}: {error.strerror}")
+    boxes = []
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            x0, y0, x1, y1 = (float(value) for value in fields[1:])
+        except ValueError:
+            sys.exit(f"drc_windows: {path} line {number} is not 'name x0 y0 x1 y1': {line.strip()}")
+        if not (0 <= x0 <= x1 <= width and 0 <= y0 <= y1 <= height):
+            sys.exit(f"drc_windows: {path} line {number} is not a box inside the die: {line.strip()}")
+        boxes.append((fields[0], (x0, y0, x1, y1)))
+    if not boxes:
+        sys.exit(f"drc_windows: {path} lists no box")
+    return boxes
+
+
 def cell_sizes(lef_paths):
     sizes = {}
     for path in lef_paths:
@@ -73,6 +100,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--cells", help="report of the cells that alone count")
+    parser.add_argument("--boxes", help="boxes that must each lie inside a drawn window")
     parser.add_argument("draws", nargs="+", help="SEED=FOLDER of each sign-off DRC draw")
     args = parser.parse_args()
 
@@ -83,6 +111,8 @@ def main():
         sys.exit("drc_windows: no DIEAREA in the DEF")
     width, height = int(die.group(1)) / units, int(die.group(2)) / units
     pitch_x, pitch_y = width / COLUMNS, height / ROWS
+    changed = read_boxes(args.boxes, width, height) if args.boxes else None
+    count_cells = changed is None or args.cells is not None
 
     sizes = cell_sizes(args.lef)
     listed = None
@@ -125,11 +155,16 @@ def main():
         return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
     cell_tiles = {(column, row) for column in range(COLUMNS) for row in range(ROWS)
-                  if any(overlaps(cell, tile_box((column, row))) for cell in cells)}
+                  if count_cells and any(overlaps(cell, tile_box((column, row))) for cell in cells)}
 
     covered_tiles = set()
     drawn = []
-    print(f"die {width:.1f} x {height:.1f} um, {COLUMNS * ROWS} windows, {len(cell_tiles)} with standard cells, {len(cells)} cells")
+    drawn_seeds = []
+    if count_cells:
+        print(f"die {width:.1f} x {height:.1f} um, {COLUMNS * ROWS} windows, {len(cell_tiles)} with standard cells, {len(cells)} cells")
+    else:
+        box_tiles = {tile_of(box) for _, box in changed}
+        print(f"die {width:.1f} x {height:.1f} um, {COLUMNS * ROWS} windows, {len(box_tiles)} with boxes, {len(changed)} boxes")
     print("draw      windows  new  tiles covered")
     for entry in args.draws:
         seed, folder = entry.split("=", 1)
@@ -138,20 +173,38 @@ def main():
         new = tiles - covered_tiles
         covered_tiles |= tiles
         drawn.extend(boxes)
+        drawn_seeds.extend([seed] * len(boxes))
         print(f"{seed:<9} {len(boxes):>7}  {len(new):>3}  {len(covered_tiles):>3}")
 
     def inside(cell):
         return any(box[0] <= cell[0] and box[1] <= cell[1] and cell[2] <= box[2] and cell[3] <= box[3]
                    for box in drawn)
 
-    missing_tiles = sorted(cell_tiles - covered_tiles)
-    uncovered = [cell for cell in cells if not inside(cell)]
-    print(f"tiles with cells never drawn: {len(missing_tiles)} {missing_tiles}")
-    print(f"tiles without cells, never drawn: {COLUMNS * ROWS - len(cell_tiles) - len(covered_tiles - cell_tiles)}")
-    print(f"cells outside every drawn window: {len(uncovered)} of {len(cells)}")
-    for cell in uncovered[:20]:
-        print(f"  cell at ({cell[0]:.3f}, {cell[1]:.3f}) to ({cell[2]:.3f}, {cell[3]:.3f})")
-    return 0 if not uncovered and not missing_tiles else 1
+    status = 0
+    if count_cells:
+        missing_tiles = sorted(cell_tiles - covered_tiles)
+        uncovered = [cell for cell in cells if not inside(cell)]
+        print(f"tiles with cells never drawn: {len(missing_tiles)} {missing_tiles}")
+        print(f"tiles without cells, never drawn: {COLUMNS * ROWS - len(cell_tiles) - len(covered_tiles - cell_tiles)}")
+        print(f"cells outside every drawn window: {len(uncovered)} of {len(cells)}")
+        for cell in uncovered[:20]:
+            print(f"  cell at ({cell[0]:.3f}, {cell[1]:.3f}) to ({cell[2]:.3f}, {cell[3]:.3f})")
+        status = 0 if not uncovered and not missing_tiles else 1
+
+    if changed is not None:
+        # First draw whose window holds each box whole
+        outside = 0
+        print(f"{'box':<32} {'x0':>9} {'y0':>9} {'x1':>9} {'y1':>9}  drawn by")
+        for name, box in changed:
+            seeds = [seed for seed, window in zip(drawn_seeds, drawn)
+                     if window[0] <= box[0] and window[1] <= box[1] and box[2] <= window[2] and box[3] <= window[3]]
+            if not seeds:
+                outside += 1
+            print(f"{name:<32} {box[0]:>9.3f} {box[1]:>9.3f} {box[2]:>9.3f} {box[3]:>9.3f}  {seeds[0] if seeds else 'none'}")
+        print(f"boxes outside every drawn window: {outside} of {len(changed)}")
+        if outside:
+            status = 1
+    return status
 
 
 if __name__ == "__main__":
