@@ -96,6 +96,7 @@ include eco/spares.mk
 include eco/inventory.mk
 include eco/overflow.mk
 include eco/overflow_inventory.mk
+include eco/overflow_masks.mk
 
 
 # ============================================================================
