@@ -104,8 +104,10 @@ head -n $((lines / 2)) "$views/${design}_ff.lib" > "$work/truncated.lib"
 expect_fail truncated "the library is not closed" ff="$work/truncated.lib"
 
 # Parasitics
-sed -e 's/^\*5 _00005_$/*5 _x00005_/' "$views/${design}_ss.spef" > "$work/net_missing.spef"
-expect_fail net_missing "misses 1 nets of the netlist: _00005_" spef="$work/net_missing.spef"
+# The name map's fifth net, whichever the database's net order puts there
+fifth=$(sed -n 's/^\*5 \(\S*\)$/\1/p' "$views/${design}_ss.spef")
+sed -e "s/^\*5 .*$/*5 x_missing/" "$views/${design}_ss.spef" > "$work/net_missing.spef"
+expect_fail net_missing "misses 1 nets of the netlist: ${fifth//[/\\[}" spef="$work/net_missing.spef"
 
 # Constraints
 # The mode is read from the file name
