@@ -496,6 +496,27 @@ def extent(shape):
     return tuple(value / 1000 for value in (x0, y0, x1, y1))
 
 
+def write_boxes(wires_path, boxes_path, margin=0.06, piece=1.0):
+    """Wire boxes widened by the widest half width and via enclosure, and
+    long ones cut into pieces of 1 um, so that each piece of a wire that
+    runs through several DRC windows can lie whole inside one of them."""
+    lines = open(wires_path).read().splitlines()[1:]
+    with open(boxes_path, "w") as handle:
+        for number, line in enumerate(lines):
+            words = line.split()
+            x0, y0, x1, y1 = map(float, words[3:])
+            steps = max(1, int(max(x1 - x0, y1 - y0) / piece + 0.999))
+            for step in range(steps):
+                if x1 - x0 >= y1 - y0:
+                    a0, a1 = x0 + (x1 - x0) * step / steps, x0 + (x1 - x0) * (step + 1) / steps
+                    box = (a0, y0, a1, y1)
+                else:
+                    a0, a1 = y0 + (y1 - y0) * step / steps, y0 + (y1 - y0) * (step + 1) / steps
+                    box = (x0, a0, x1, a1)
+                handle.write(f"{words[0]}:{words[1]}:{words[2]}:{number}.{step} {box[0] - margin:.3f} "
+                             f"{box[1] - margin:.3f} {box[2] + margin:.3f} {box[3] + margin:.3f}\n")
+
+
 def write_wires(path, changed, start_nets, final_nets):
     """Every statement that the change cut or added, one a line."""
     lines = ["net                  change layer    x0_um      y0_um      x1_um      y1_um"]
@@ -552,6 +573,7 @@ def compare(arguments):
         handle.write("\n".join(changed) + "\n")
     if arguments.wires:
         write_wires(arguments.wires, changed, start_nets, final_nets)
+        write_boxes(arguments.wires, re.sub(r"\.txt$", "", arguments.wires) + "_boxes.txt")
     listed = patch_nets(arguments.patch_list, start_nets)
     for name in sorted(set(changed) - listed):
         faults.append(f"{name} changed, but the patch list does not change it")
