@@ -193,18 +193,21 @@ test-sram-libs:
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 FS_SIGNOFF_OUT ?= build/signoff/$(FS_NAME)
 SP_SIGNOFF_OUT ?= build/signoff/$(SP_NAME)
+OV_SIGNOFF_OUT ?= build/signoff/$(OV_NAME)
 
 # Release 1.0 to GDS and its sign-off run with the own checks and views,
-# then the release 1.1 change on its routed database and the release 1.2
-# spares on release 1.1's, each with its own sign-off run, checks and
-# views. Each step runs even when one before it is open or fails, and make
-# fails if any step failed.
-.PHONY: signoff signoff-release signoff-fullscale signoff-spares
+# then the release 1.1 change on its routed database, the release 1.2
+# spares on release 1.1's and the release 1.3 metal change on release
+# 1.2's filled database, each with its own sign-off run, checks and views.
+# Each step runs even when one before it is open or fails, and make fails
+# if any step failed.
+.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-fullscale || status=1; \
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
+	$(MAKE) --no-print-directory signoff-overflow || status=1; \
 	exit $$status
 
 signoff-release: sram-libs
@@ -226,4 +229,14 @@ signoff-spares: sram-libs
 	status=0; \
 	signoff run signoff/$(SP_NAME).toml --out $(SP_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory check-spares-db test-check-spares-db spares-equivalence spares-checks spares-views || status=1; \
+	exit $$status
+
+signoff-overflow: sram-libs
+	$(MAKE) --no-print-directory overflow-gds
+	status=0; \
+	signoff run signoff/$(OV_NAME).toml --out $(OV_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k overflow-equivalence check-overflow-wires test-overflow-wires \
+	  overflow-inventory check-overflow-inventory-file test-overflow-inventory check-overflow-db test-overflow-db \
+	  overflow-masks check-overflow-masks-file test-gds-layers test-drc-windows overflow-paths \
+	  overflow-checks overflow-views || status=1; \
 	exit $$status
