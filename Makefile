@@ -151,7 +151,9 @@ model-check:
 # reset run and the step read count of the RTL, the bench, coverage and
 # mutants, the release 1.1 patches with their bench, the release 1.2
 # sign-off configuration read without a run (its sources are release
-# 1.1's, and its layout needs the routed release), the flow through
+# 1.1's, and its layout needs the routed release), the release 1.3
+# patches with their bench, the mask list's and DRC window reader's small
+# cases, the flow through
 # global placement with stitched chains, equivalence of that netlist with
 # the RTL, the early sign-off on the placed DEF, then the floorplan and scan
 # checks.
@@ -161,6 +163,9 @@ ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-l
 	$(MAKE) --no-print-directory fullscale-src
 	signoff run signoff/$(FS_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-fullscale
 	signoff validate signoff/$(SP_NAME).toml
+	$(MAKE) --no-print-directory overflow-src
+	signoff run signoff/$(OV_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-overflow
+	$(MAKE) --no-print-directory test-gds-layers test-drc-windows
 	$(MAKE) --no-print-directory place-global
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
