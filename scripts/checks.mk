@@ -153,8 +153,10 @@ test-check-targets:
 # The top-level testbench runs inside tb/step_reads_tb.sv, which counts the
 # reads at each lane's step memory pins. Runs with BIST or a core reset in
 # mid-traffic are left out, because their March reads and cut subcarriers
-# are not judged.
+# are not judged. A change that patches the count of k names its patched
+# copy in STEP_TOP.
 STEP_DIR     := $(CHECKS_DIR)/step_reads
+STEP_TOP     ?= tb/step_reads_tb.sv
 STEP_RTL     ?= $(CHECK_RTL)
 STEP_SECONDS ?= 120
 STEP_RUNS    := workload sets stall errors
@@ -162,7 +164,7 @@ STEP_ARGS_stall := +seed=1
 
 $(STEP_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' tb/step_reads_tb.sv $(CHECK_BENCH) $(STEP_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	@printf '%s\n' $(STEP_TOP) $(CHECK_BENCH) $(STEP_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
 	@for file in $$(cat $@); do \
 	  [ -f $$file ] || { echo "step-reads: FAIL, $$file is missing"; exit 1; }; \
 	done
