@@ -262,7 +262,8 @@ simulated.
 -------
 
 Each slice has its own IEEE 1149.1 TAP with a 4-bit instruction register and
-the IDCODE ``0x0DB40001`` (*Chives-DBF Interface*, section 5). The 16 TAPs
+the IDCODE ``0x0DB40001``, or ``0x1DB40001`` from release 1.3 (*Chives-DBF
+Interface*, section 5). The 16 TAPs
 can be chained as one scan path, with ``tap_tck``, ``tap_tms`` and
 ``tap_trst_n`` common to all slices and the ``tap_tdo`` of one slice driving
 the ``tap_tdi`` of the next. ``tap_tdo`` changes on the falling edge of
@@ -504,3 +505,22 @@ Sign-off                The change is signed off with its own configuration and 
                         table on release 1.2's layout, and its views and the inventory are
                         written again.
 ======================  ===================================================================
+
+
+13 Release 1.3
+==============
+
+Release 1.3 changes two points of the function of release 1.2 (*Chives-DBF
+Specification*, section 5.3, and *Chives-DBF Interface*, section 5.1). The
+ports, registers and port budgets are unchanged. The differences that the chip sees are below.
+
+- A beat without ``smp_first`` at ``k`` = 4,095 still sets ``overflow``,
+  but it is discarded, and so are the beats after it until the next beat
+  with ``smp_first`` (*Chives-DBF Interface*, section 3.2). A symbol of more
+  than 4,096 beats therefore gives 4,096 beam beats. Releases 1.0 to 1.2
+  gave one for every beat, those after the first 4,096 with wrong weights.
+  Logic downstream that counts beam beats for each symbol must allow for
+  this. Slices that see the same ``smp_first`` beats discard the same
+  beats, so their partial beams stay aligned.
+- The IDCODE is ``0x1DB40001``, with version field 1, so that test software
+  can tell a slice with the new overflow rule from releases 1.0 to 1.2.

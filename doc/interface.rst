@@ -18,8 +18,11 @@ named clock unless stated otherwise.
 
 Release 1.1 adds the full-scale flags of section 4.4, the register FULLSCALE
 and bit 2 of CLEAR. Text marked *(release 1.1)* does not hold for release
-1.0, in which address 0x05 reads 0 and bit 2 of CLEAR does nothing. The ports
-of the two releases are the same.
+1.0, in which address 0x05 reads 0 and bit 2 of CLEAR does nothing. Release
+1.2 adds spare cells only and behaves as release 1.1. Release 1.3 discards
+the beat that overflows ``k`` (section 3.2) and has a new IDCODE (section
+5.1). Text marked *(release 1.3)* holds for release 1.3 only. The ports of
+all releases are the same.
 
 
 2 Ports
@@ -116,6 +119,16 @@ the output buffer. The first beat
 after such a reset may therefore come from the middle of a symbol without
 harm. Discarded beats may move on consecutive edges, and the spacing of SLOTS
 edges counts from the last beat that was not discarded.
+
+``k`` counts the beats of a symbol from 0 and has 12 bits. In releases 1.0
+to 1.2 a beat without ``smp_first`` that moves at ``k`` = 4,095 sets
+``overflow``, and ``k`` wraps to 0. *(release 1.3)* That beat, the overflow
+beat, sets ``overflow`` and is discarded, and the beats after it are
+discarded until a beat with ``smp_first`` moves, as after a reset. It is
+taken like any other discarded beat, so ``smp_ready`` does not fall for it
+and the next beat can move at the next edge. A beat discarded while
+resynchronising sets nothing, and a beat with ``smp_first`` at ``k`` = 4,095
+starts a symbol as usual.
 
 3.3 Beams
 ---------
@@ -235,7 +248,8 @@ Addr     Name    Access  Reset  Fields
 
 ``bist_fail`` in STATUS is the OR of the fail flags of all memories. Bits not
 listed read 0. ``load_error`` and ``overflow`` are sticky until cleared
-through CLEAR or by a core reset.
+through CLEAR or by a core reset. ``overflow`` is set at the edge at which a
+beat without ``smp_first`` moves at ``k`` = 4,095 (section 3.2).
 
 4.3 Transfer to the core
 ------------------------
@@ -314,7 +328,7 @@ least significant bit first. The instructions are below.
 =========  ==============  ======  ================================================================
 Code       Instruction     Length  Data register
 =========  ==============  ======  ================================================================
-``0001``   IDCODE          32      ``0x0DB40001``, captured
+``0001``   IDCODE          32      ``0x0DB40001``, captured, ``0x1DB40001`` *(release 1.3)*
 ``1000``   MBIST_CTRL      1       start bit, captured from and updated into the TAP's start bit
 ``1001``   MBIST_STATUS    14      status below, captured (2 + 8 + LANES bits)
 ``1111``   BYPASS          1       captures 0
@@ -466,7 +480,18 @@ testbench must accept both.
      - Discarded until a beat with ``smp_first`` moves (section 3.2).
    * - Subcarrier 4,096 of a symbol
      - ``overflow`` is set, ``k`` wraps to 0 and the weights reload from
-       point 0.
+       point 0. *(release 1.3)* ``overflow`` is set, the beat is discarded
+       with ``k`` left at 4,095, and beats are discarded until a beat with
+       ``smp_first`` moves.
+   * - Overflow beat against a clear of ``overflow`` at the same edge
+       *(release 1.3)*
+     - ``overflow`` stays set, and the beat is discarded.
+   * - Overflow beat offered while the core reset asserts *(release 1.3)*
+     - The beat does not move, since ``smp_ready`` is low, and sets nothing.
+       After the reset it is discarded like any beat without ``smp_first``.
+   * - Beat with ``smp_first`` at ``k`` = 4,095 *(release 1.3)*
+     - An ordinary first beat: beams are given, ``k`` restarts at 0 and no
+       flag is set.
    * - CTRL enable cleared while a sample beat is offered
      - Free whether that beat moves before ``smp_ready`` falls. No beat moves
        after the core has taken enable 0.

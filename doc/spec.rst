@@ -387,10 +387,49 @@ stays invalid, and the next word is word 0 of a new load. Words already
 written by the failed load stay in the banks and are overwritten by the next
 load.
 
-The subcarrier count ``k`` is 12 bits. A beat without ``smp_first`` that
-arrives when ``k`` is 4,095 sets the sticky ``overflow`` flag, and ``k`` wraps
-to 0, which reloads from point 0. The beams of the rest of that symbol are
-computed with the weights of its first subcarriers and are not meaningful.
+The subcarrier count ``k`` is 12 bits. In releases 1.0 to 1.2 a beat
+without ``smp_first`` that arrives when ``k`` is 4,095 sets the sticky
+``overflow`` flag, and ``k`` wraps to 0, which reloads from point 0. The
+beams of the rest of that symbol are computed with the weights of its first
+subcarriers and are not meaningful.
+
+*(release 1.3)* That beat, the overflow beat, still sets ``overflow`` by the
+same sticky and clear rules, but it is discarded without a beam and without
+a change of ``k``, and the sample staging enters resynchronisation (section
+5.4). No beam computed with the wrong reload points then leaves the block. A
+beat with ``smp_first`` at ``k`` = 4,095 is an ordinary first beat, and a
+beat discarded in resynchronisation sets nothing. The overflow beat is
+taken like any other discarded beat, with the same ``smp_ready`` and slot
+timing. With ``move`` for a beat that moves, the sample staging
+decides as follows:
+
+   ``k_last = (count_k == 4,095)``
+
+   ``move_real = move & (smp_first | ~(resync | k_last))``
+
+   ``overflow_beat = move & ~smp_first & ~resync & k_last``
+
+Every register of the sample staging that follows a beat (``count_k``, the
+set swap, the slot sequencer, ``since``, ``credit`` and the lane copies) uses
+``move_real``, so the overflow beat changes nothing else. The next state of
+the three registers of the rule is below, the first condition that holds
+taking effect.
+
+============  ==========================  ========================================
+Register      Condition                   Next state
+============  ==========================  ========================================
+``count_k``   core reset or BIST clear    0
+``count_k``   ``move_real``               0 with ``smp_first``, else ``k`` + 1
+``resync``    core reset or BIST clear    1
+``resync``    ``move_real``               0
+``resync``    ``overflow_beat``           1
+``overflow``  core reset                  0
+``overflow``  ``overflow_beat``           1
+``overflow``  ``clr_overflow``            0
+============  ==========================  ========================================
+
+A register holds its value when no condition holds. A set of ``overflow``
+therefore wins over a clear at the same edge, and a core reset clears it.
 
 5.4 Resynchronisation
 ---------------------
@@ -400,7 +439,8 @@ until a set is active. The source may then still hold a beat from the middle of
 a symbol. Once a set is active, sample beats without ``smp_first`` are
 accepted and discarded, without beams and without a change of ``k``, until a
 beat with ``smp_first`` moves. The beams that follow are therefore always
-computed with the right reload points.
+computed with the right reload points. *(release 1.3)* The overflow beat of
+section 5.3 also enters this state, with its set still active.
 
 5.5 Full-scale flags *(release 1.1)*
 ------------------------------------
@@ -885,6 +925,55 @@ model/test_model.py checks the arithmetic corner cases and the set rules of
 the model, and model/check_error.py checks the weight error (section 4.5).
 ``python3 model/gen_cases.py --check`` fails when a committed vector file
 differs from what the model generates.
+
+*(release 1.3)* The model, the generator and the testbenches of release 1.3
+are patches in eco/overflow/, applied after release 1.1's to the copies in
+build/chives_dbf_overflow/src (``make overflow-src``). The committed vectors
+stay those of releases 1.0 to 1.2. ``make overflow-cases``, which
+``make overflow-src`` runs, checks the patched model with its own
+model/test_model.py and writes every case with the patched generator into
+build/chives_dbf_overflow/src/tests/cases, where the release 1.3 testbench
+reads them. It fails when a case other than overflow differs from the
+committed one. In the overflow case each beat that release 1.3 discards has
+the beams.hex line ``2 << 128`` (bit 129 set), and the testbench fails when
+it expects beams for such a beat or discards a different number of beats.
+
+The run ``test=overflow`` of the release 1.3 testbench checks the cases
+below. Each starts after 4,096 beats of the overflow case from a symbol
+start, whose beams are checked. The sign-off allows twelve runs, so release
+1.3's design file runs it in one run with ``test=errors``, as
+``+test=overflow +next=errors``.
+
+==================================  =============================================================
+Case                                Checked
+==================================  =============================================================
+IDCODE                              ``0x1DB40001`` through the TAP
+First beat at ``k`` = 4,095         beams of the new symbol, no beat discarded, ``overflow`` 0
+Overflow beat against a clear       a CLEAR of bits 0 and 1 that acts at the edge of the
+                                    overflow beat keeps ``overflow`` and clears a load error
+                                    set one edge earlier, and the next beat is taken one edge
+                                    after the overflow beat
+Discards after a clear              68 beats discarded after a clear of ``overflow`` leave it
+                                    at 0, and the next symbol resynchronises with its beams
+                                    checked
+Stall after the overflow beat       with ``bm_ready`` low, four subcarriers are taken, so the
+                                    overflow beat took no room in the output buffer
+Overflow beat at a core reset       offered as the core reset asserts, the beat does not move,
+                                    ``overflow`` is 0 after the reset, and the beat and the rest
+                                    of its symbol are discarded after the reload
+Overflow beat before a core reset   moved half a cycle before the core reset asserts, the beat
+                                    leaves ``overflow`` at 0 after the reset
+Overflow beat waiting for enable    offered with CTRL enable 0, the beat does not move and
+                                    ``overflow`` stays 0, and after a core reset the beat is
+                                    discarded
+==================================  =============================================================
+
+``test=errors`` runs the whole overflow case, with 70 beats discarded and
+``overflow`` set and cleared, and ``test=tap`` and ``test=reset_min`` read
+the new IDCODE. ``make overflow-bench-sim`` runs ``test=overflow``,
+``test=errors`` and ``test=tap`` in the simulator, and ``make
+overflow-step-reads`` counts the step memory reads of release 1.3 with the
+overflow run added.
 
 
 13 Release 1.1 change
