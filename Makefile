@@ -95,6 +95,7 @@ include eco/eco.mk
 include eco/spares.mk
 include eco/inventory.mk
 include eco/overflow.mk
+include eco/overflow_bench.mk
 include eco/overflow_inventory.mk
 include eco/overflow_masks.mk
 

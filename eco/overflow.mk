@@ -176,7 +176,8 @@ overflow-equivalence: $(OV_BUILD)/equivalence/pass
 # chains are release 1.1's, since no flop joins or leaves one.
 OV_CHECK_VARS := FINAL_NETLIST=$(OV_BUILD)/7_1_fill.v FINAL_DB=$(OV_BUILD)/7_1_fill.odb \
                  SCAN_REPORT=$(FS_BUILD)/reports/scan_chains.txt CHECKS_DIR=$(OV_BUILD)/checks \
-                 CHECK_RTL='$(OV_RTL)' CHECK_BENCH=$(OV_SRC)/tb/chives_dbf_tb.sv
+                 CHECK_RTL='$(OV_RTL)' CHECK_BENCH=$(OV_SRC)/tb/chives_dbf_tb.sv \
+                 STEP_TOP=$(OV_SRC)/tb/step_reads_tb.sv
 
 .PHONY: overflow-checks overflow-views overflow-chip
 overflow-checks: $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/7_1_fill.odb $(OV_SRC)/applied
