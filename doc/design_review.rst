@@ -423,7 +423,86 @@ below. Their IDs S1 to S4 are not those of section 2.
      - fixed and tested: every kind passes, SDFHx1 as DFFHQNx1, and the barred-kind cases fail
 
 
-5 Status of the checks
+5 Release 1.3 review
+====================
+
+Release 1.3 changes the overflow rule and the IDCODE in metal only, with
+release 1.2's spares (*Chives-DBF Specification*, release 1.3 notes). The
+plan was reviewed against the requirements, the released RTL, change
+patches, spare stage, inventory, run records and sign-off configurations,
+and the sign-off command's notes on frozen tables and ECOs. The overflow
+beat was run by hand through the sample staging at full rate, against a
+pending swap, a clear at the same edge, a BIST request, an enable change, a
+core reset, resynchronisation already set, step claims and FULLSCALE, and
+the stated rule held in each, as did the IDCODE change. The faults found lay
+in the method and are below. Their IDs N1 to N4 are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 23 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - Release 1.3's inventory committed over release 1.2's makes release
+       1.2's check fail, which compares the committed file with its own
+       layout. On release 1.3's layout the same check fails on every used
+       spare and still counts used spares toward the reach, and the set
+       swap and load control's worst register has exactly 14 spare gates
+       within 20 um, so taking 7 of them can break the 8-gate rule unseen.
+     - serious
+     - Release 1.2's inventory and check stay. Release 1.3 gets its own
+       inventory that accepts exactly the patch list's connections and
+       counts reach over free spares only, and a unit below its rule is
+       listed.
+     - ``make overflow-inventory`` and its 25 bad inputs in ``make
+       test-overflow-inventory`` (a connection not in the patch list, a
+       used spare counted as free and others), and release 1.2's
+       ``check-spares-inventory-file`` in ``make signoff``
+     - fixed and tested: release 1.3's inventory passed with every unit at its rule over free spares and its 25 bad inputs failed; release 1.2's inventory file check passes unchanged
+   * - N2
+     - The overflow set term can no longer read ``move_real``, so the patch
+       adds loads to nets of the sample staging that climb to M5 to M7.
+       Ripping up and routing such a net again, as the earlier changes did,
+       changes masks above M4.
+     - serious
+     - A changed net keeps its released wiring. Only the branch to a pin
+       that leaves it is cut, and a branch to a joining pin is added from a
+       released wire, both on M1 to M4, with every other net held. The
+       added load on the sample input paths is reported before and after.
+     - The frozen check of signoff/chives_dbf_overflow.toml with M5 to M9
+       and V4 to V9 held, ``make check-overflow-wires`` with its bad
+       layouts, the GDS layer list, and the sample input paths against
+       release 1.2's in runs/overflow_eco.rst
+     - fixed and tested: frozen passed at 332bbe6 with 0 changes on M5 to M9 and V4 to V9, 6 masks of M2 to M4 and V1 to V3 changed, sample input paths within 5.3 ps of release 1.2's
+   * - N3
+     - Release 1.2 marks every tie net ``dont_touch``, and a pin cannot be
+       taken off such a net.
+     - minor
+     - The stage clears the mark on each used spare and on each tie net
+       that loses a pin, and sets it again on the tie nets.
+     - Release 1.2's ``dont_touch`` check on release 1.3's database for the
+       free spares and their tie nets (``make check-overflow-db``), and its
+       bad case (``make test-overflow-db``)
+     - fixed and tested: 557 free cells and 66 tie nets hold dont_touch, and the unlisted used spare fails
+   * - N4
+     - Spare outputs were never routed, so nothing kept their access
+       points free, and with every other net held a blocked pin cannot be
+       reached.
+     - minor
+     - A connection that cannot be routed takes another spare or another
+       tap, the patch list and goals are revised before the next run, and
+       no held net moves.
+     - The nets-rerouted goal equal to the patch list's count, and the list
+       of revised runs in runs/overflow_eco.rst
+     - fixed and tested: 15 nets rerouted against a goal of 15; one blocked pin (OR3 A) and one tap took another way, listed in the record
+
+
+6 Status of the checks
 ======================
 
 The model checks have been run: model/check_error.py passes with -54.8 dB
@@ -447,3 +526,9 @@ The checks of S1 to S4 ran on the layout of release 1.2: the sign-off run
 with ``--record`` at d8f16df, ``make spares-inventory``, ``make
 test-spares-inventory`` and nine DRC draws counted by
 ``scripts/drc_windows.py --cells`` (runs/spares_eco.rst).
+
+The checks of N1 to N4 ran on the layout of release 1.3: the sign-off run
+with ``--record`` at 332bbe6, ``make overflow-inventory`` and its bad inputs,
+``make check-overflow-wires`` and its bad layouts, ``make check-overflow-db``
+and its bad case, the GDS layer list, and three DRC draws counted by
+``scripts/drc_windows.py --boxes --cells`` (runs/overflow_eco.rst).

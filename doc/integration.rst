@@ -20,8 +20,10 @@ and *Chives-DBF Interface*, which these notes cite by section. The notes give
 what the chip needs to place, connect, time, supply and test the block.
 Release 1.1 at commit 2f73d20 adds the full-scale flags as a change of that
 layout; what it changes for the chip is in section 11. Release 1.2 at
-commit 04b984d, the current hand-off, adds spare cells to release 1.1's
-layout for later changes in metal only (section 12).
+commit 04b984d adds spare cells to release 1.1's layout for later changes
+in metal only (section 12). Release 1.3, the current hand-off, changes the
+overflow rule and the IDCODE in metal only on release 1.2's layout
+(section 13).
 
 
 2 Views
@@ -524,3 +526,32 @@ ports, registers and port budgets are unchanged. The differences that the chip s
   beats, so their partial beams stay aligned.
 - The IDCODE is ``0x1DB40001``, with version field 1, so that test software
   can tell a slice with the new overflow rule from releases 1.0 to 1.2.
+
+13.1 Layout and hand-off
+------------------------
+
+Release 1.3 is a metal-only change of release 1.2's layout (*Chives-DBF
+Specification*, section 15). Every cell of release 1.2, fill included, keeps
+its master, place and orientation, and M1, M5 to M9 and V4 to V9 are
+release 1.2's. The masks to be remade are those of M2, M3, M4, V1, V2 and
+V3, from a layer XOR of the two GDS files (eco/overflow/masks_changed.txt).
+The pins, ports, outline, port budgets and scan chains are release 1.2's.
+``make overflow-views`` writes the views of release 1.3 into
+build/chives_dbf_overflow/views/, with the file names and checks of section
+2, and ``make overflow-chip`` reads them into the session of section 10.
+
+The patch uses five spares, four of group g28 beside the sample staging and
+one of g23 beside the TAP, so the free spares of a later change are those of
+eco/overflow/inventory.tsv, and its lister counts only free spares
+(``inventory.py nearest`` on build/chives_dbf_overflow/7_1_fill.def). Every
+control unit keeps two spare flops and eight spare gates within 20 um of
+each register.
+
+At the 376 ps budget the sample inputs keep 61.5 ps (``smp_valid``) and
+61.6 ps (``smp_first``) of setup slack in the chip-level session, and
+``smp_valid`` 81.1 ps of hold slack. The slice's clock tree path in the
+release 1.3 Liberty views reads up to 5.5 ps longer than in release 1.2's,
+from the database that the views are written from, while the sign-off gives
+both releases the same clock arrival (runs/overflow_eco.rst, section 6). A
+chip that balanced its tree to release 1.2's views should check its slice
+clock against release 1.3's.

@@ -1304,3 +1304,75 @@ Sign-off                The change has its own sign-off configuration, with a fr
                         table on release 1.2's layout, and rebuilds the views and the
                         inventory.
 ======================  ===================================================================
+
+
+15 Release 1.3 metal change
+===========================
+
+Release 1.3 makes the function changes of sections 5.3 and 5.4 marked
+release 1.3 with release 1.2's spare cells and new wiring only, since the
+slice's base layers are fixed with the chip's from release 1.2. Every cell
+of release 1.2, spares, ties and fill included, keeps its master, place
+and orientation, and M5 to M9 with V4 to V9 stay as they are, so that only
+masks of M1 to M4 and V1 to V3 are remade. Releases 1.0 to 1.2 still build
+unchanged, and ``make signoff`` builds and signs off all four in turn.
+
+15.1 Patch list
+---------------
+
+The change is given as a patch list, eco/overflow/patch_list.txt, written
+from release 1.2's netlist and the patched RTL with the inventory's lister
+of the free spares nearest the changed logic (section 14.5). Its lines are
+below, with ``#`` starting a comment.
+
+=======================================  ====================================================
+Line                                     Meaning
+=======================================  ====================================================
+``spare NAME PIN=NET ...``               a free spare of release 1.2 and the nets on the pins
+                                         that the change uses, its output included; a pin
+                                         left out stays on its tie net
+``move INSTANCE PIN OLD NEW``            a released pin that leaves net OLD for net NEW
+``tap NET LAYER X Y``                    the released wire of NET on LAYER through (X, Y) um,
+                                         from which the new branch of NET starts
+=======================================  ====================================================
+
+A net that release 1.2 lacks is new and is driven by a spare. A released
+gate that no longer drives anything stays in place with its inputs as they
+were. The patch must be proven by equivalence of the final netlist with the
+patched RTL and with its resynthesized netlist. The changed nets of a patch
+list are its new nets, the released nets that it names and the tie nets
+whose spare inputs it uses. Their count bounds the nets-rerouted goal, so no
+neighbour may move.
+
+15.2 Method
+-----------
+
+The stage starts from release 1.2's filled database. It applies the patch
+list by odb queries, clearing ``dont_touch`` on each used spare and on each
+tie net that loses a pin, and setting it again on the tie nets afterwards.
+A changed net keeps its released wiring. Only the branch to a pin that
+leaves it is cut, from the pin inward to the first junction, staying pin or
+V4 via, and a branch to a pin that joins it is routed on M2 to M4 from its
+``tap`` wire. Every other net, and the rest of each changed net, is held as
+special wiring in a scratch session from the DEF, and the new branches are
+spliced into release 1.2's DEF. A connection that cannot be routed so takes
+another free spare or another tap, and the patch list and goals are revised
+before the next run. A setup, hold, slew or antenna miss on a changed path
+is mended in metal, by another spare, an inverter pair, another tap or a
+jumper within M1 to M4, never by an added cell.
+
+15.3 Checks
+-----------
+
+The sign-off configuration signoff/chives_dbf_overflow.toml keeps ports,
+pins, pin order, outline, base layers and clock tree of release 1.2's layout
+and holds M5 to M9 and V4 to V9, with no exception. Its goals hold cells
+added, removed, resized and moved to 0 and nets rerouted to the patch list's
+count. ``make check-overflow-wires`` fails unless exactly the patch list's
+nets differ from release 1.2's DEF, every held shape of them stays, and
+every new one lies on M1 to M4. Release 1.3's inventory accepts exactly the
+patch list's connections and counts reach over free spares only, and a
+unit below the reach rule of section 14.3 is listed. The list of GDS layers
+that differ from release 1.2's GDS, from a layer XOR, goes with the
+hand-off as the masks to be remade, and the DRC draws together check every
+window that holds a changed wire or a used spare.

@@ -11,7 +11,8 @@ without taps.
 1 Runs
 ======
 
-The runs so far are below.
+The runs so far are below. (1) is the layout's own timing of the worst
+``smp_valid`` path, not of the block.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -65,6 +66,10 @@ sign-off d8f16df      sign-off        +23.1      0        +11.3      0          
 release 04b984d       sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
 clean make signoff    sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
 clean make signoff    sign-off        +23.1      0        +11.3      0            0      8,051       spares_eco.rst
+1.3 metal stage       GDS             +43.0 (1)  0        +19.4 (1)  n/a          0      8,051       overflow_eco.rst
+1.3 partial sign-off  sign-off part   +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
+sign-off 332bbe6      sign-off        +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
+1.3 DRC, 3 draws      drc             n/a        n/a      n/a        n/a          0      n/a         overflow_eco.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

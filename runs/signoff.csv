@@ -33,6 +33,23 @@ chives_dbf_fullscale,subcarrier_rate_mps,132.837
 chives_dbf_fullscale,synth_cells,43141
 chives_dbf_fullscale,timed_endpoints,59895
 chives_dbf_fullscale,wire_length_um,413765
+chives_dbf_overflow,bench_latency_cycles,17
+chives_dbf_overflow,bench_subcarrier_cycles,8
+chives_dbf_overflow,cell_area_um2,8050.92
+chives_dbf_overflow,core_area_um2,26970.3
+chives_dbf_overflow,die_area_um2,27753.7
+chives_dbf_overflow,excepted_endpoints,1082
+chives_dbf_overflow,exceptions,19
+chives_dbf_overflow,hold_slack_ns,0.011305
+chives_dbf_overflow,latency_over_interval_cycles,9
+chives_dbf_overflow,max_delays_ns,10.941
+chives_dbf_overflow,period_ns,0.941
+chives_dbf_overflow,power_mw,58.959
+chives_dbf_overflow,setup_slack_ns,0.023117
+chives_dbf_overflow,subcarrier_rate_mps,132.837
+chives_dbf_overflow,synth_cells,42837
+chives_dbf_overflow,timed_endpoints,59895
+chives_dbf_overflow,wire_length_um,414178
 chives_dbf_spares,bench_latency_cycles,17
 chives_dbf_spares,bench_subcarrier_cycles,8
 chives_dbf_spares,cell_area_um2,8050.92

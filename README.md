@@ -9,7 +9,17 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7 at 1.0625 GHz, with 12 SRAM macros,
 full scan, memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring.
 
-Release 1.2, the current hand-off, is commit 04b984d. It adds 31 groups of
+Release 1.3, the current hand-off, changes the overflow rule of the sample
+staging and the IDCODE version field in metal only, with five of release
+1.2's spare cells and new wiring on M1 to M4: no cell created, moved,
+resized or removed, fill as release 1.2 placed it, and M5 to M9 with V4 to
+V9 unchanged, so the masks of M2, M3, M4, V1, V2 and V3 are remade. Its
+sign-off run with `--record` at 332bbe6 ended in SIGNOFF PASS
+([runs/excerpts/signoff_overflow_332bbe6.txt](runs/excerpts/signoff_overflow_332bbe6.txt)).
+The change is in [runs/overflow_eco.rst](runs/overflow_eco.rst), and the
+hand-off, with its mask list, is listed under Release 1.3 below.
+
+Release 1.2 is commit 04b984d. It adds 31 groups of
 spare cells, 562 cells with their ties, to release 1.1's routed layout, for
 later changes in metal only: no released cell moved, resized or removed, no
 hold buffer added, and the function, ports, pins and outline of release
@@ -64,8 +74,8 @@ views are in [doc/integration.rst](doc/integration.rst), the power grid is in
 
 ## Status
 
-Release 1.0's status is below, release 1.1's under Release 1.1 and release
-1.2's under Release 1.2.
+Release 1.0's status is below, release 1.1's under Release 1.1, release
+1.2's under Release 1.2 and release 1.3's under Release 1.3.
 
 The block is signed off on the 235.6 x 117.8 um outline that 52% utilization
 gives at RTL freeze: the full sign-off run of the layout at commit e8e886a
@@ -269,6 +279,81 @@ release 1.2, and signs off all three.
 | Chip-level session on the views | `make spares-chip` | build/chives_dbf_spares/chip/chip_session.txt |
 | Integration notes | written from the runs | [doc/integration.rst](doc/integration.rst), section 12 |
 
+## Release 1.3
+
+Release 1.3 changes the function of release 1.2 in
+metal only, with five of its spare cells and new wiring on M1 to M4, by
+the scripted stage of [doc/spec.rst](doc/spec.rst), section 15. A beat
+without `smp_first` at k = 4,095 still sets `overflow` by its sticky and
+clear rules, but it is discarded without a beam and without a change of k,
+and the sample staging resynchronises on the next beat with `smp_first`
+(specification, section 5.3). The IDCODE becomes `0x1DB40001`. No cell was
+created, moved, resized or removed, fill stayed, and M5 to M9 with V4 to
+V9 are release 1.2's, so six masks are remade. The patch list is
+[eco/overflow/patch_list.txt](eco/overflow/patch_list.txt), and the RTL,
+bench and model changes are patches in eco/overflow/ applied after release
+1.1's. Its sign-off configuration is signoff/chives_dbf_overflow.toml, with
+release 1.3's patched RTL, resynthesized netlist and bench, a frozen table
+on release 1.2's filled layout that keeps ports, pins, pin order, outline,
+base layers and clock tree and holds M5 to M9 and V4 to V9, and goals of
+no cell changed and 15 nets rerouted. The sign-off run with `--record` at 332bbe6 ended in SIGNOFF PASS, 29
+checks
+([runs/excerpts/signoff_overflow_332bbe6.txt](runs/excerpts/signoff_overflow_332bbe6.txt)),
+and three DRC draws together checked every window with a changed wire or a
+used spare. The change is
+recorded in [runs/overflow_eco.rst](runs/overflow_eco.rst). Its figures
+against release 1.2's are below.
+
+| Target | Limit | Release 1.2 | Release 1.3 | Source | Status |
+|---|---|---|---|---|---|
+| Setup at SS | slack >= 0 | +23.1 ps | +23.1 ps | sign-off slack, 332bbe6 | met |
+| Hold at FF and SS | slack >= 0 | +11.3 ps, +32.4 ps | +11.3 ps, +32.4 ps | sign-off slack, 332bbe6 | met |
+| Shift setup | slack >= 0 | +716.0 ps | +716.0 ps | sign-off slack, 332bbe6 | met |
+| Sample input paths, setup at SS | slack >= 0 | count_k[4] +98.2 ps | count_k[4] +96.4 ps | sign-off slack, 332bbe6, runs/overflow_eco.rst | met |
+| Sample input paths, hold at FF | slack >= 0 | resync +38.8 ps | resync +24.4 ps | sign-off slack, 332bbe6 | met |
+| Clock-pin slew at TT | <= 60 ps | 27.6 ps | 27.6 ps | sign-off clocks, 332bbe6 | met |
+| Static drop at 1x | <= 2.4% per rail | 0.975%, 0.820% | 0.975%, 0.820% (estimates) | sign-off ir, 332bbe6 | met |
+| Workload power | none | 58.96 mW | 58.96 mW | sign-off power, 332bbe6 | recorded |
+| Frozen start | ports, pins, pin order, outline, base layers, clock tree, M5 to M9 and V4 to V9 | n/a | 0 changes in 17 items, no exception | sign-off frozen, 332bbe6 | met |
+| Cells added, removed, resized, moved | 0 each (set before the sign-off run) | 562, 0, 0, 0 | 0, 0, 0, 0 | sign-off goals, 332bbe6 | met |
+| Nets rerouted | <= 15, the patch list's count | 139 | 15 | sign-off goals, make check-overflow-wires, 332bbe6 | met |
+| Held nets | every net outside the patch list as release 1.2 | n/a | 57,521 nets unchanged, new wires on M1 to M4 only | make check-overflow-wires, 332bbe6 | met |
+| Masks remade | M1 to M4 and V1 to V3 at most | n/a | M2, M3, M4, V1, V2, V3 | make overflow-masks, eco/overflow/masks_changed.txt | met |
+| Spare reach over free spares | 2 flops and 8 gates within 20 um of each control unit register | at least 2 and 14 | at least 2 and 14, no unit below | make overflow-inventory, 332bbe6 | met |
+| Spare dont_touch | every free spare, tie cell and tie net | 562 cells, 66 nets | 557 cells, 66 nets | make check-overflow-db, 332bbe6 | met |
+| Equivalence of the final netlist | equal to the resynthesized netlist and the patched RTL | equal, scan_en at 0 | equal, scan_en at 0 | sign-off equiv and rtl, make overflow-equivalence, 332bbe6 | met |
+| Bench on the final netlist, test=overflow included | passes | 24 of 24 | 24 of 24 | sign-off gatesim, 332bbe6 | met |
+| Coverage, mutants | 90% lines and branches, 85% and 70% caught | 99.5%, 95.9%; 100%, 95% | 99.5%, 95.9%; 96.7%, 95% | sign-off coverage and mutants, 332bbe6 | met |
+| DRC | no marker | 0 in 9 draws over every spare | 0 in 3 draws over every changed wire and used spare | sign-off drc, 332bbe6, runs/overflow_eco.rst | met |
+| Subcarrier rate, latency | as release 1.0 | 132.8 M/s, 9 cycles | 132.8 M/s, 9 cycles | sign-off goals, 332bbe6 | met |
+
+No worst figure moved. The endpoints that moved by more than 1 ps, all on
+the changed paths or beside the new 47 um wire, are listed with their causes
+in runs/overflow_eco.rst, section 3.
+
+![Release 1.3 metal change](runs/chives_dbf_overflow.png)
+
+The picture shows the five used spares (green) and the wires that the change
+added (magenta) and cut (orange) on release 1.2's standard cells (light
+grey) and banks (dark grey) (`make overflow-picture`): the spares of g28
+beside the sample staging with the 47 um branch south to the overflow
+register, and the spare of g23 beside the TAP.
+
+The hand-off of release 1.3 and the command that builds each part are
+below. `make signoff` builds releases 1.0, 1.1, 1.2 and 1.3 in turn and
+signs off all four.
+
+| Deliverable | Built by | Where |
+|---|---|---|
+| GDS | `make overflow-gds` (copied by `make overflow-views`) | build/chives_dbf_overflow/7_2_gds.gds, build/chives_dbf_overflow/views/chives_dbf.gds |
+| Masks to remake: M2, M3, M4, V1, V2, V3 | `make overflow-masks`, `make overflow-masks-file` | build/chives_dbf_overflow/reports/masks_changed.txt, [eco/overflow/masks_changed.txt](eco/overflow/masks_changed.txt) |
+| Patch list | written by hand from release 1.2's netlist and the patched RTL | [eco/overflow/patch_list.txt](eco/overflow/patch_list.txt) |
+| Final netlist, LEF, Liberty and SPEF per corner, SDC per mode | `make overflow-views` | build/chives_dbf_overflow/views/ (the file names of release 1.0) |
+| Filled database | `make overflow-fill` | build/chives_dbf_overflow/7_1_fill.odb |
+| Spare inventory over free spares | `make overflow-inventory`, `make overflow-inventory-file` | build/chives_dbf_overflow/reports/spares_inventory.tsv, [eco/overflow/inventory.tsv](eco/overflow/inventory.tsv) |
+| Chip-level session on the views | `make overflow-chip` | build/chives_dbf_overflow/chip/chip_session.txt |
+| Integration notes | written from the runs | [doc/integration.rst](doc/integration.rst), section 13 |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -290,8 +375,13 @@ release 1.1 change on that layout and runs its sign-off, equivalence, own
 checks and views in the same way (`make signoff-fullscale`), and last the
 release 1.2 spares on release 1.1's layout with their sign-off, spare
 inventory and its bad layouts, equivalence, own checks and views (`make
-signoff-spares`). For release 1.2, whose sources are release 1.1's, CI
-only reads its sign-off configuration (`signoff validate`).
+signoff-spares`), and then the release 1.3 metal change on release 1.2's
+filled layout with its sign-off, equivalence, wiring comparison, inventory,
+`dont_touch` check, mask list and views, each with its bad inputs (`make
+signoff-overflow`). For release 1.2, whose sources are release 1.1's, CI
+only reads its sign-off configuration (`signoff validate`). For release
+1.3, CI runs the lock, design and bench checks on its patched copy and the
+small cases of the mask list and DRC window reader.
 
 Other targets run outside CI:
 
@@ -307,6 +397,10 @@ Other targets run outside CI:
 | `make spares-chip` | the chip-level session on the release 1.2 views | 1 min |
 | `make spares-timing` | the layout's own timing reports of release 1.2 before and after its hold stage | 2 min |
 | `make test-fullscale-patch` | the change stage must stop on a patch list without the read data change | 1 min |
+| `make overflow-picture` | the picture of the release 1.3 spares and wires | 1 min |
+| `make overflow-chip` | the chip-level session on the release 1.3 views | 1 min |
+| `make overflow-paths` | the layout's own timing of the changed and sample input paths, releases 1.2 and 1.3 | 2 min |
+| `make overflow-bench-sim`, `make overflow-step-reads` | release 1.3's bench runs and step read count in the simulator | 3 min |
 
 The build needs these installed tools:
 
@@ -328,9 +422,9 @@ The build needs these installed tools:
 | model/ | bit-exact reference model, vector generator, weight error check |
 | tests/cases/ | vectors generated by the model, and inputs of the own checks |
 | constraints/ | SDC for the func, shift and mbist modes and for the flow |
-| flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, release 1.2 spare groups, views, chip-level session |
-| eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts; release 1.2: spare stage make file, control unit list, spare inventory and its generator |
-| scripts/ | own checks, drop analysis |
+| flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, release 1.2 spare groups, release 1.3 metal change (patch, held-net routing, cut and splice), views, chip-level session |
+| eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts; release 1.2: spare stage make file, control unit list, spare inventory and its generator; release 1.3: patches of the RTL, model and testbench, design file, patch list, mask list, spare inventory and their make files |
+| scripts/ | own checks, drop analysis, GDS layer XOR, DRC window count, slack moves between sign-off runs |
 | formal/ | ring handshake proof harness and job |
 | signoff/ | sign-off configuration, the specification's limits, bump feed points, pending items |
 | tools/ | tool command lines, synthesis script, equivalence job, versions |
