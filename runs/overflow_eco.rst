@@ -167,6 +167,10 @@ against the patched RTL. The bench passed its 12 runs on the patched RTL,
 and ``gatesim`` passed all 24 runs on the resynthesized and the final
 netlist, ``test=overflow`` among them.
 
+The release run at 3677743, the release commit, repeated the sign-off with
+the record check and ended in SIGNOFF PASS, 30 checks passed, with the same
+figures (runs/excerpts/release_overflow_3677743.txt).
+
 The figures against release 1.2's release run are below.
 
 ================================  ==================  ==================

@@ -13,9 +13,11 @@ Release 1.3, the current hand-off, changes the overflow rule of the sample
 staging and the IDCODE version field in metal only, with five of release
 1.2's spare cells and new wiring on M1 to M4: no cell created, moved,
 resized or removed, fill as release 1.2 placed it, and M5 to M9 with V4 to
-V9 unchanged, so the masks of M2, M3, M4, V1, V2 and V3 are remade. Its
-sign-off run with `--record` at 332bbe6 ended in SIGNOFF PASS
-([runs/excerpts/signoff_overflow_332bbe6.txt](runs/excerpts/signoff_overflow_332bbe6.txt)).
+V9 unchanged, so the masks of M2, M3, M4, V1, V2 and V3 are remade. It is
+commit 3677743, and its sign-off run with the release bars (`signoff run
+signoff/chives_dbf_overflow.toml --release`) ended in SIGNOFF PASS with
+nothing open
+([runs/excerpts/release_overflow_3677743.txt](runs/excerpts/release_overflow_3677743.txt)).
 The change is in [runs/overflow_eco.rst](runs/overflow_eco.rst), and the
 hand-off, with its mask list, is listed under Release 1.3 below.
 
@@ -281,7 +283,7 @@ release 1.2, and signs off all three.
 
 ## Release 1.3
 
-Release 1.3 changes the function of release 1.2 in
+Release 1.3 (commit 3677743) changes the function of release 1.2 in
 metal only, with five of its spare cells and new wiring on M1 to M4, by
 the scripted stage of [doc/spec.rst](doc/spec.rst), section 15. A beat
 without `smp_first` at k = 4,095 still sets `overflow` by its sticky and
@@ -299,8 +301,10 @@ base layers and clock tree and holds M5 to M9 and V4 to V9, and goals of
 no cell changed and 15 nets rerouted. The sign-off run with `--record` at 332bbe6 ended in SIGNOFF PASS, 29
 checks
 ([runs/excerpts/signoff_overflow_332bbe6.txt](runs/excerpts/signoff_overflow_332bbe6.txt)),
-and three DRC draws together checked every window with a changed wire or a
-used spare. The change is
+three DRC draws together checked every window with a changed wire or a
+used spare, and the release run at 3677743 repeated the sign-off with the
+record check, 30 checks passed
+([runs/excerpts/release_overflow_3677743.txt](runs/excerpts/release_overflow_3677743.txt)). The change is
 recorded in [runs/overflow_eco.rst](runs/overflow_eco.rst). Its figures
 against release 1.2's are below.
 
