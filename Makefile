@@ -242,7 +242,7 @@ signoff-overflow: sram-libs
 	status=0; \
 	signoff run signoff/$(OV_NAME).toml --out $(OV_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k overflow-equivalence check-overflow-wires test-overflow-wires \
-	  overflow-inventory check-overflow-inventory-file test-overflow-inventory check-overflow-db test-overflow-db \
+	  test-overflow-patch overflow-inventory check-overflow-inventory-file test-overflow-inventory check-overflow-db test-overflow-db \
 	  overflow-masks check-overflow-masks-file test-gds-layers test-drc-windows overflow-paths \
 	  overflow-checks overflow-views || status=1; \
 	exit $$status

@@ -211,3 +211,9 @@ test-overflow-db: $(OV_BUILD)/7_1_fill.odb scripts/check_spares_db.tcl $(OV_PATC
 	  $(OV_BUILD)/checks/test_db/used_spare_unlisted.log \
 	  env CHECK_DB=$(OV_BUILD)/7_1_fill.odb CHECK_PATCH_LIST=$(OV_BUILD)/checks/test_db/patch_list.txt \
 	  taskset -c $(INVENTORY_CPUS) $(PNR) scripts/check_spares_db.tcl
+
+# Bad patch lists stop the connection step or the cut
+.PHONY: test-overflow-patch
+test-overflow-patch: private PNR_THREADS = 1
+test-overflow-patch: $(OV_BUILD)/6_1_patch.odb $(OV_BUILD)/reports/patch_pins.txt
+	@bash tests/cases/overflow_patch/run.sh "taskset -c $(INVENTORY_CPUS) $(PNR)" $(OV_PATCH_LIST) $(OV_BUILD)

@@ -111,7 +111,7 @@ staying pin or a held V4 via, and dropped what was then left hanging from
 one pin alone. It cut 56 statements of 6 nets (wire_cuts.txt in the build),
 all on M1 to M4. On ``net3508``, the branch to ``_79332_`` A2 reaches that
 cell from an M7 wire through a V4 via, so the M4 wire under the via stays
-with the via and the branch above it: a dead end of 25 um on M5 to M7 that
+with the via and the branch above it: a dead end of about 34 um on M5 to M7 that
 keeps release 1.2's masks. The whole released wire of ``_45814_`` was a
 branch to the pin that left it, so that net was routed again from its
 driver.
