@@ -237,8 +237,10 @@ signoff-spares: sram-libs
 	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory check-spares-db test-check-spares-db spares-equivalence spares-checks spares-views || status=1; \
 	exit $$status
 
+# Release 1.3's layout needs neither its patched sources nor their
+# synthesis, which its sign-off reads, so both are built here
 signoff-overflow: sram-libs
-	$(MAKE) --no-print-directory overflow-gds
+	$(MAKE) --no-print-directory overflow-gds overflow-src overflow-synth
 	status=0; \
 	signoff run signoff/$(OV_NAME).toml --out $(OV_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k overflow-equivalence check-overflow-wires test-overflow-wires \

@@ -180,7 +180,7 @@ OV_CHECK_VARS := FINAL_NETLIST=$(OV_BUILD)/7_1_fill.v FINAL_DB=$(OV_BUILD)/7_1_f
                  STEP_TOP=$(OV_SRC)/tb/step_reads_tb.sv
 
 .PHONY: overflow-checks overflow-views overflow-chip
-overflow-checks: $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/7_1_fill.odb $(OV_SRC)/applied
+overflow-checks: $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/7_1_fill.odb overflow-src
 	$(MAKE) --no-print-directory -k own-checks test-own-checks $(OV_CHECK_VARS)
 
 # Hand-off views of release 1.3 from its own layout
