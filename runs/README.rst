@@ -71,6 +71,7 @@ clean make signoff    sign-off        +23.1      0        +11.3      0          
 sign-off 332bbe6      sign-off        +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
 1.3 DRC, 3 draws      drc             n/a        n/a      n/a        n/a          0      n/a         overflow_eco.rst
 release 3677743       sign-off        +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
+clean make signoff    sign-off        +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

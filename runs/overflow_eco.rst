@@ -299,7 +299,7 @@ releases.
 ====================================
 
 ``make overflow-views`` wrote the views of release 1.3, and the view check
-passed with its 12 bad copies failing (section 7 gives the one case that had
+passed with its 12 bad copies failing (section 8 gives the one case that had
 to be mended). ``make overflow-chip`` read them into the chip-level
 session. Its slice clock tree path reads 3.8 to 5.5 ps longer than release
 1.2's views give, at every corner. The same happens with release 1.2's own
@@ -322,7 +322,22 @@ simulator runs of ``test=overflow``, ``test=errors`` and ``test=tap`` passed on
 the patched RTL (``make overflow-bench-sim``). Release 1.2's ``dont_touch``
 check passed as described in section 4.
 
-7 Runs that failed or were revised
+7 Clean build and CI
+====================
+
+``make signoff`` in a fresh clone of 1ee035b built releases 1.0, 1.1, 1.2
+and 1.3 in turn and signed off all four with SIGNOFF PASS, their own
+checks, inventories, ``dont_touch`` checks, equivalence, mask list and views
+included, in 62 minutes, exit 0
+(runs/excerpts/make_signoff_1ee035b.txt). The filled DEF of each release,
+comment lines aside, was byte-identical to the builds of this record.
+
+The CI rehearsal, ``.ci/run`` in a fresh clone of 3677743 with an empty
+HOME, passed in 6 minutes. It adds release 1.3's lock, design and bench
+checks on the patched copy and the small cases of the mask list and DRC
+window reader to what CI ran before.
+
+8 Runs that failed or were revised
 ==================================
 
 - The first patch list used six spares. It set the overflow beat through
@@ -360,11 +375,17 @@ check passed as described in section 4.
 - A thread count given on make's command line rebuilt release 1.0's
   floorplan, power grid and global placement once. The rebuild at the
   pinned count gave the same databases, and no later stage ran again.
+- The first clean ``make signoff``, in a fresh clone of 7a9c27a, built
+  and signed off releases 1.0 to 1.2 with SIGNOFF PASS and their own checks,
+  built release 1.3's layout byte-identical to this record's, and failed
+  release 1.3's sign-off and own checks, since nothing built its patched
+  sources, vectors and synthesis, which the layout does not need. The
+  target now builds them first (1ee035b).
 - The view check's missing-net case renamed the net ``_00005_`` of the
   parasitics' name map, which release 1.3's database, read from DEF, maps
   elsewhere. The case now renames whichever net the map has fifth.
 
-8 Not run or weak
+9 Not run or weak
 =================
 
 - The patch list was written by hand from release 1.2's netlist and proven

@@ -304,8 +304,13 @@ checks
 three DRC draws together checked every window with a changed wire or a
 used spare, and the release run at 3677743 repeated the sign-off with the
 record check, 30 checks passed
-([runs/excerpts/release_overflow_3677743.txt](runs/excerpts/release_overflow_3677743.txt)). The change is
-recorded in [runs/overflow_eco.rst](runs/overflow_eco.rst). Its figures
+([runs/excerpts/release_overflow_3677743.txt](runs/excerpts/release_overflow_3677743.txt)).
+`make signoff` in a fresh clone of 1ee035b built releases 1.0 to 1.3 and
+signed off all four with SIGNOFF PASS, own checks, inventories, mask list
+and views included, in 62 minutes, with filled layouts byte-identical to
+those runs
+([runs/excerpts/make_signoff_1ee035b.txt](runs/excerpts/make_signoff_1ee035b.txt)).
+The change is recorded in [runs/overflow_eco.rst](runs/overflow_eco.rst). Its figures
 against release 1.2's are below.
 
 | Target | Limit | Release 1.2 | Release 1.3 | Source | Status |
