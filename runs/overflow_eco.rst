@@ -332,8 +332,8 @@ included, in 62 minutes, exit 0
 (runs/excerpts/make_signoff_1ee035b.txt). The filled DEF of each release,
 comment lines aside, was byte-identical to the builds of this record.
 
-The CI rehearsal, ``.ci/run`` in a fresh clone of 3677743 with an empty
-HOME, passed in 6 minutes. It adds release 1.3's lock, design and bench
+The CI rehearsal, ``.ci/run`` in a fresh clone with an empty HOME, passed
+in 6 minutes at 3677743 and again at fa2d107. It adds release 1.3's lock, design and bench
 checks on the patched copy and the small cases of the mask list and DRC
 window reader to what CI ran before.
 
