@@ -124,7 +124,7 @@ overflow-gds:   $(OV_BUILD)/7_2_gds.gds
 check-overflow-wires: $(OV_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.def flow/lib/metal_wires.py
 	python3 flow/lib/metal_wires.py compare --start $(SP_BUILD)/7_1_fill.def --final $(OV_BUILD)/7_1_fill.def \
 	  --report $(OV_BUILD)/reports/nets_changed.txt --patch-list $(OV_PATCH_LIST) \
-	  --wires $(OV_BUILD)/reports/changed_wires.txt
+	  --wires $(OV_BUILD)/reports/changed_wires.txt --boxes $(OV_BUILD)/reports/changed_wires_boxes.txt
 
 test-overflow-wires: $(OV_BUILD)/7_1_fill.def $(SP_BUILD)/7_1_fill.def flow/lib/metal_wires.py
 	bash tests/cases/overflow_wires/run.sh $(SP_BUILD)/7_1_fill.def $(OV_BUILD)/7_1_fill.def \
@@ -177,7 +177,7 @@ overflow-equivalence: $(OV_BUILD)/equivalence/pass
 OV_CHECK_VARS := FINAL_NETLIST=$(OV_BUILD)/7_1_fill.v FINAL_DB=$(OV_BUILD)/7_1_fill.odb \
                  SCAN_REPORT=$(FS_BUILD)/reports/scan_chains.txt CHECKS_DIR=$(OV_BUILD)/checks \
                  CHECK_RTL='$(OV_RTL)' CHECK_BENCH=$(OV_SRC)/tb/chives_dbf_tb.sv \
-                 STEP_TOP=$(OV_SRC)/tb/step_reads_tb.sv
+                 STEP_TOP=$(OV_SRC)/tb/step_reads_tb.sv STEP_RUNS='workload sets stall errors overflow'
 
 .PHONY: overflow-checks overflow-views overflow-chip
 overflow-checks: $(OV_BUILD)/7_1_fill.v $(OV_BUILD)/7_1_fill.odb overflow-src

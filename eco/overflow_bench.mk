@@ -51,6 +51,4 @@ overflow-bench-sim: $(OV_SIM)/files.f $(OV_CASES)
 # Step memory reads with the patched count of k, the overflow run included
 .PHONY: overflow-step-reads
 overflow-step-reads: $(OV_CASES)
-	$(MAKE) --no-print-directory step-reads CHECKS_DIR=$(OV_BUILD)/checks CHECK_RTL='$(OV_RTL)' \
-	  CHECK_BENCH=$(OV_SRC)/tb/chives_dbf_tb.sv STEP_TOP=$(OV_SRC)/tb/step_reads_tb.sv \
-	  STEP_RUNS='workload sets stall errors overflow'
+	$(MAKE) --no-print-directory step-reads $(OV_CHECK_VARS)

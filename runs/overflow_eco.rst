@@ -317,7 +317,11 @@ The own checks passed on the final netlist and database with release 1.3's
 sources (``make overflow-checks``): scan shift through all nine chains at
 release 1.1's lengths, every control output known after reset, the targets
 (utilization 52.4%, SLVT 12.4%), and the step memory reads of the patched
-step read bench in four runs, each check with its bad inputs. The
+step read bench in four runs, each check with its bad inputs. After the
+review the own checks count the step reads of ``test=overflow`` too, with
+the same variables as ``make overflow-step-reads``: five runs passed, the
+overflow run judging 20,540 subcarriers, in this build only, not in a clean
+one. The
 simulator runs of ``test=overflow``, ``test=errors`` and ``test=tap`` passed on
 the patched RTL (``make overflow-bench-sim``). Release 1.2's ``dont_touch``
 check passed as described in section 4.

@@ -573,7 +573,8 @@ def compare(arguments):
         handle.write("\n".join(changed) + "\n")
     if arguments.wires:
         write_wires(arguments.wires, changed, start_nets, final_nets)
-        write_boxes(arguments.wires, re.sub(r"\.txt$", "", arguments.wires) + "_boxes.txt")
+        if arguments.boxes:
+            write_boxes(arguments.wires, arguments.boxes)
     listed = patch_nets(arguments.patch_list, start_nets)
     for name in sorted(set(changed) - listed):
         faults.append(f"{name} changed, but the patch list does not change it")
@@ -612,6 +613,7 @@ def main(argv):
     compare_parser.add_argument("--report", required=True)
     compare_parser.add_argument("--patch-list", required=True)
     compare_parser.add_argument("--wires")
+    compare_parser.add_argument("--boxes")
 
     arguments = parser.parse_args(argv)
     try:
