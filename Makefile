@@ -17,7 +17,9 @@ include tools/tools.mk
 # Sources and kit
 # ============================================================================
 
-RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Release 1.0's sources; a grade with patched copies sets RTL to those
+BASE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL          := $(BASE_RTL)
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
@@ -65,11 +67,15 @@ SYNTH_LIBS    := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt)))
 SYNTH_LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(SYNTH_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
                  $(MACRO_LEFS)
-SYNTH_SDC     := constraints/flow.sdc
+# The speed grade's mode files are constraints/MODE$(SDC_SUFFIX).sdc, all of
+# them sourcing constraints/common.sdc; release 1.0's grade has no suffix
+SDC_SUFFIX    ?=
+mode_sdc       = constraints/$1$(SDC_SUFFIX).sdc
+SYNTH_SDC     := $(call mode_sdc,flow)
 SYNTH_NETLIST := $(BUILD)/synth.v
 
 $(BUILD)/synth.hash: FORCE
-	$(call content_hash,$@,$(RTL) design.json tools/synth.tcl constraints/*.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
+	$(call content_hash,$@,$(RTL) design.json tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
 
 $(SYNTH_NETLIST): $(BUILD)/synth.hash
 	$(call run_synthesis,$(BUILD))
@@ -81,7 +87,7 @@ synth: $(SYNTH_NETLIST)
 # Layout
 # ============================================================================
 
-FLOW_SDC     := constraints/flow.sdc
+FLOW_SDC     := $(call mode_sdc,flow)
 export PLATFORM_DIR SYNTH_NETLIST FLOW_SDC
 export FLOW_BUILD := $(BUILD)
 
@@ -98,6 +104,7 @@ include eco/overflow.mk
 include eco/overflow_bench.mk
 include eco/overflow_inventory.mk
 include eco/overflow_masks.mk
+include grade_1125/grade.mk
 
 
 # ============================================================================

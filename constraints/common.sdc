@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # common.sdc - clocks, ports and crossings of every mode
 # ----------------------------------------------------------------------------
-# The mode file sets its case analysis, core_period and the core_clk port
-# budgets, then sources this file. Units are ps and fF.
+# The mode file sets its case analysis, core_period, func_period (the
+# functional core period of the speed grade), core_reset_bound and the
+# core_clk port budgets, then sources this file. Units are ps and fF.
 
 set ring_period 10000
 set tap_period  20000
@@ -120,13 +121,14 @@ set_input_delay  {*}$tap_outside -min 0           [get_ports tap_trst_n]
 # ============================================================================
 
 # core_rst_n and ring_rst_n assert at any time and release through rst_sync.
-# Every path from them is bounded to one period of their own clock. In test
-# mode the synchronizers are bypassed, and the resets stay still during shift.
+# Every path from them is bounded to one period of their own clock, the core
+# reset to core_reset_bound, which the mode file sets. In test mode the
+# synchronizers are bypassed, and the resets stay still during shift.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # core_rst_n is asynchronous to core_clk
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_reset_bound -from [get_ports core_rst_n]
 # core_rst_n release is taken up by rst_sync, so it has no hold relation
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -141,8 +143,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # The three clocks are asynchronous. Each crossing enters a two-stage
 # synchronizer or is held data qualified by one, so its delay is bounded to
-# one functional core period and its hold check is left to the handshake.
-set crossing_bound 941
+# one functional core period of the speed grade in every mode, and its hold
+# check is left to the handshake.
+set crossing_bound $func_period
 
 # Ring handshake, core side to ring_clk synchronizers
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]

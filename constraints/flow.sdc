@@ -2,7 +2,10 @@
 # flow.sdc - placement and repair, all modes at once
 # ----------------------------------------------------------------------------
 
-set core_period 941
+# Release 1.0's grade, 1.0625 GHz
+set func_period      941
+set core_period      $func_period
+set core_reset_bound $core_period
 
 set smp_budget  376
 set ld_budget   470

@@ -11,7 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 # flop stores 1, which its QN output shows as 0.
 set_case_analysis 0 [get_pins {u_mbist_ctrl.mbist_select*/QN}]
 
-set core_period 941
+# Release 1.0's grade, 1.0625 GHz
+set func_period      941
+set core_period      $func_period
+set core_reset_bound $core_period
 
 set smp_budget  376
 set ld_budget   470

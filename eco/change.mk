@@ -17,7 +17,7 @@ change_hash = $(call content_hash,$1/stamps/$2.hash,$(FLOW_LIB) $3,$(PNR_VERSION
 # $(call change_report,BUILD,STAGE,MODE) writes the routed timing of a stage
 define change_report
 	@mkdir -p $1/logs
-	@FLOW_BUILD=$1 REPORT_STAGE=$2 REPORT_MODE=$3 REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
+	@FLOW_BUILD=$1 REPORT_STAGE=$2 REPORT_MODE=$3 REPORT_SDC=$(call mode_sdc,$3) REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
 	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $1/logs/$2_$3.log 2>&1 \
 	  || { tail -n 30 $1/logs/$2_$3.log; exit 1; }
 	@grep -h "$2_$3_" $1/reports/metrics.tsv
@@ -55,10 +55,10 @@ $1/7_2_gds.gds: $1/7_1_fill.odb flow/lib/gds_merge.py
 
 $1/7_1_fill.v $1/7_1_fill.pg.v $1/7_1_fill.def: $1/7_1_fill.odb
 
-$1/reports/$3_%.rpt: $1/$3.odb $$(FLOW_DIR)/report_timing.tcl $$(MODE_SDCS) constraints/shift.sdc
+$1/reports/$3_%.rpt: $1/$3.odb $$(FLOW_DIR)/report_timing.tcl $$(MODE_SDCS) $$(SHIFT_SDC)
 	$$(call change_report,$1,$3,$$*)
 
-$1/reports/6_3_hold_%.rpt: $1/6_3_hold.odb $$(FLOW_DIR)/report_timing.tcl $$(MODE_SDCS) constraints/shift.sdc
+$1/reports/6_3_hold_%.rpt: $1/6_3_hold.odb $$(FLOW_DIR)/report_timing.tcl $$(MODE_SDCS) $$(SHIFT_SDC)
 	$$(call change_report,$1,6_3_hold,$$*)
 endef
 

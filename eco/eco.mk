@@ -9,8 +9,8 @@ FS_NAME     := $(DESIGN)_fullscale
 FS_BUILD    := build/$(FS_NAME)
 FS_SRC      := $(FS_BUILD)/src
 FS_PATCHES  := $(sort $(wildcard eco/fullscale/*.patch))
-FS_SOURCES  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py))
-FS_RTL      := $(patsubst rtl/%,$(FS_SRC)/rtl/%,$(RTL))
+FS_SOURCES  := $(BASE_RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py))
+FS_RTL      := $(patsubst rtl/%,$(FS_SRC)/rtl/%,$(BASE_RTL))
 
 # ============================================================================
 # Patched sources
@@ -42,7 +42,7 @@ fullscale-src: $(FS_SRC)/applied
 FS_SYNTH := $(FS_BUILD)/synth.v
 
 $(FS_BUILD)/stamps/synth.hash: FORCE $(FS_SRC)/applied
-	$(call content_hash,$@,$(FS_RTL) tools/synth.tcl constraints/*.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
+	$(call content_hash,$@,$(FS_RTL) tools/synth.tcl constraints/flow.sdc constraints/common.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
 
 $(FS_SYNTH): private RTL := $(FS_RTL)
 $(FS_SYNTH): $(FS_BUILD)/stamps/synth.hash

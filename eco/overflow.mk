@@ -6,7 +6,7 @@ OV_NAME    := $(DESIGN)_overflow
 OV_BUILD   := build/$(OV_NAME)
 OV_SRC     := $(OV_BUILD)/src
 OV_PATCHES := $(FS_PATCHES) $(sort $(wildcard eco/overflow/*.patch))
-OV_RTL     := $(patsubst rtl/%,$(OV_SRC)/rtl/%,$(RTL))
+OV_RTL     := $(patsubst rtl/%,$(OV_SRC)/rtl/%,$(BASE_RTL))
 
 # ============================================================================
 # Patched sources
@@ -38,7 +38,7 @@ overflow-src: $(OV_SRC)/applied
 OV_SYNTH := $(OV_BUILD)/synth.v
 
 $(OV_BUILD)/stamps/synth.hash: FORCE $(OV_SRC)/applied
-	$(call content_hash,$@,$(OV_RTL) tools/synth.tcl constraints/*.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
+	$(call content_hash,$@,$(OV_RTL) tools/synth.tcl constraints/flow.sdc constraints/common.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
 
 $(OV_SYNTH): private RTL := $(OV_RTL)
 $(OV_SYNTH): $(OV_BUILD)/stamps/synth.hash

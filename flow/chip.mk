@@ -35,10 +35,10 @@ endef
 # ============================================================================
 
 $(CHIP_DIR)/chip_%.txt $(CHIP_DIR)/chip_%.ports: $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN)_%.lib $(CHIP_NETLIST) \
-    $(CHIP_SDC) $(CHIP_SOURCES)/chip_timing.tcl $(CHIP_COMMON) constraints/func.sdc
+    $(CHIP_SDC) $(CHIP_SOURCES)/chip_timing.tcl $(CHIP_COMMON) $(call mode_sdc,func)
 	$(call run_chip,chip_timing,chip_$*,CHIP_CORNER=$* CHIP_SLICE_LEF=$(VIEW_LEF) \
 	  CHIP_SLICE_LIB=$(VIEWS_DIR)/$(DESIGN)_$*.lib CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_SDC) \
-	  CHIP_MODE_SDC=constraints/func.sdc)
+	  CHIP_MODE_SDC=$(call mode_sdc,func))
 
 $(CHIP_PINS): $(VIEW_LEF) $(CHIP_NETLIST) $(CHIP_SOURCES)/chip_floorplan.tcl $(CHIP_COMMON)
 	$(call run_chip,chip_floorplan,chip_floorplan,CHIP_SLICE_LEF=$(VIEW_LEF) CHIP_NETLIST=$(CHIP_NETLIST))
@@ -56,9 +56,9 @@ FLAT_DRIVE    := $(FLAT_SDC_DIR)/drive.sdc
 STREAM_DELAYS := ^set_(input|output)_delay +\{\*\}\$$core_outside .*get_ports \{?(smp|ld|bm|dlb)_
 PORT_DRIVE    := ^(set_driving_cell|set_load)[[:space:]]
 
-$(FLAT_SDC) $(FLAT_DRIVE) &: constraints/func.sdc constraints/common.sdc
+$(FLAT_SDC) $(FLAT_DRIVE) &: $(call mode_sdc,func) constraints/common.sdc
 	@mkdir -p $(FLAT_SDC_DIR)
-	@cp constraints/func.sdc $(FLAT_SDC)
+	@cp $(call mode_sdc,func) $(FLAT_SDC)
 	@grep -v -E '$(STREAM_DELAYS)|$(PORT_DRIVE)' constraints/common.sdc > $(FLAT_SDC_DIR)/common.sdc
 	@grep -E '$(PORT_DRIVE)' constraints/common.sdc > $(FLAT_DRIVE)
 	@delays=$$(grep -c -E '$(STREAM_DELAYS)' constraints/common.sdc || true); \

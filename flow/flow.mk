@@ -3,9 +3,13 @@
 # ----------------------------------------------------------------------------
 
 FLOW_DIR      := flow/$(DESIGN)
-FLOW_LIB      := flow/lib/common.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl
+# A speed grade other than release 1.0's names its settings file here
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_LIB      := flow/lib/common.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SETTINGS)
 FLOW_SDCS     := $(FLOW_SDC) constraints/common.sdc
-MODE_SDCS     := constraints/func.sdc constraints/mbist.sdc constraints/common.sdc
+MODE_SDCS     := $(call mode_sdc,func) $(call mode_sdc,mbist) constraints/common.sdc
+SHIFT_SDC     := $(call mode_sdc,shift)
 
 # Runs are pinned so that they repeat, and kept off the synthesis cores
 FLOW_CPUS     ?= 7-14
@@ -30,7 +34,7 @@ endef
 
 # $(call routed_report,STAGE,MODE)
 define routed_report
-	@REPORT_STAGE=$1 REPORT_MODE=$2 REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
+	@REPORT_STAGE=$1 REPORT_MODE=$2 REPORT_SDC=$(call mode_sdc,$2) REPORT_PROPAGATED=1 REPORT_EXTRACT=1 \
 	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(BUILD)/logs/$1_$2.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/$1_$2.log; exit 1; }
 	@grep -h "$1_$2_" $(BUILD)/reports/metrics.tsv
@@ -43,8 +47,11 @@ stage_hash = $(call content_hash,$(BUILD)/stamps/$1.hash,$(FLOW_LIB) $2,$(PNR_VE
 # Floorplan and power grid
 # ============================================================================
 
+# A grade in another release's slot names its pin table here
+FLOORPLAN_INPUTS ?=
+
 $(BUILD)/stamps/2_floorplan.hash: FORCE $(SYNTH_NETLIST)
-	$(call stage_hash,2_floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SYNTH_NETLIST) $(FLOW_SDCS))
+	$(call stage_hash,2_floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SYNTH_NETLIST) $(FLOW_SDCS) $(FLOORPLAN_INPUTS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan.hash
 	$(call run_stage,floorplan,2_floorplan)
@@ -88,7 +95,7 @@ $(BUILD)/4_2_place.odb: $(BUILD)/stamps/4_2_place.hash
 
 # Placed timing of each mode at the slow corner, hold at the fast one
 $(BUILD)/reports/4_2_place_%.rpt: $(BUILD)/4_2_place.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS)
-	@REPORT_STAGE=4_2_place REPORT_MODE=$* \
+	@REPORT_STAGE=4_2_place REPORT_MODE=$* REPORT_SDC=$(call mode_sdc,$*) \
 	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_timing.tcl > $(BUILD)/logs/4_2_place_$*.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/4_2_place_$*.log; exit 1; }
 	@grep -h "4_2_place_$*_" $(BUILD)/reports/metrics.tsv
@@ -140,9 +147,42 @@ $(BUILD)/6_3_hold.odb: $(BUILD)/stamps/6_3_hold.hash
 # Fill and GDS
 # ============================================================================
 
-$(BUILD)/stamps/7_1_fill.hash: FORCE $(BUILD)/6_3_hold.odb
-	$(call stage_hash,7_1_fill,$(FLOW_DIR)/fill.tcl $(BUILD)/6_3_hold.odb $(FLOW_SDCS))
+# A grade that carries spare groups adds them to the hold-repaired routed
+# database by release 1.2's stage, where FLOW_SPARE_UNITS names their unit
+# list, repairs hold again and fills that database
+FLOW_SPARE_UNITS ?=
+ifneq ($(FLOW_SPARE_UNITS),)
+FILL_SOURCE := 6_5_hold
 
+$(BUILD)/stamps/6_4_spares.hash: FORCE $(BUILD)/6_3_hold.odb
+	$(call stage_hash,6_4_spares,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan.tcl $(FLOW_SPARE_UNITS) $(BUILD)/6_3_hold.odb $(FLOW_SDCS))
+
+$(BUILD)/6_4_spares.odb: private export ECO_SOURCE  := 6_3_hold
+$(BUILD)/6_4_spares.odb: private export ECO_STAGE   := 6_4_spares
+$(BUILD)/6_4_spares.odb: private export ECO_SCRIPT  := $(FLOW_DIR)/spares.tcl
+$(BUILD)/6_4_spares.odb: private export SPARE_UNITS := $(FLOW_SPARE_UNITS)
+$(BUILD)/6_4_spares.odb: $(BUILD)/stamps/6_4_spares.hash
+	$(call run_stage,eco,6_4_spares)
+
+$(BUILD)/stamps/6_5_hold.hash: FORCE $(BUILD)/6_4_spares.odb
+	$(call stage_hash,6_5_hold,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_repair.tcl $(BUILD)/6_4_spares.odb $(FLOW_SDCS))
+
+$(BUILD)/6_5_hold.odb: private export ECO_SOURCE := 6_4_spares
+$(BUILD)/6_5_hold.odb: private export ECO_STAGE  := 6_5_hold
+$(BUILD)/6_5_hold.odb: private export ECO_SCRIPT := $(FLOW_DIR)/hold_repair.tcl
+$(BUILD)/6_5_hold.odb: $(BUILD)/stamps/6_5_hold.hash
+	$(call run_stage,eco,6_5_hold)
+
+$(BUILD)/reports/6_5_hold_%.rpt: $(BUILD)/6_5_hold.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) $(SHIFT_SDC)
+	$(call routed_report,6_5_hold,$*)
+else
+FILL_SOURCE := 6_3_hold
+endif
+
+$(BUILD)/stamps/7_1_fill.hash: FORCE $(BUILD)/$(FILL_SOURCE).odb
+	$(call stage_hash,7_1_fill,$(FLOW_DIR)/fill.tcl $(BUILD)/$(FILL_SOURCE).odb $(FLOW_SDCS))
+
+$(BUILD)/7_1_fill.odb: private export FILL_SOURCE := $(FILL_SOURCE)
 $(BUILD)/7_1_fill.odb: $(BUILD)/stamps/7_1_fill.hash
 	$(call run_stage,fill,7_1_fill)
 
@@ -160,11 +200,23 @@ $(BUILD)/7_2_gds.gds: $(BUILD)/7_1_fill.odb flow/lib/gds_merge.py
 
 # Routed timing with extracted wires and the built trees, before and after
 # the hold repair
-$(BUILD)/reports/6_2_droute_%.rpt: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
+$(BUILD)/reports/6_2_droute_%.rpt: $(BUILD)/6_2_droute.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) $(SHIFT_SDC)
 	$(call routed_report,6_2_droute,$*)
 
-$(BUILD)/reports/6_3_hold_%.rpt: $(BUILD)/6_3_hold.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) constraints/shift.sdc
+$(BUILD)/reports/6_3_hold_%.rpt: $(BUILD)/6_3_hold.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) $(SHIFT_SDC)
 	$(call routed_report,6_3_hold,$*)
+
+# Worst path of each class in the functional mode: placed stages with ideal
+# clocks and estimated wires, stages after the tree with propagated clocks,
+# and routed stages with extracted wires
+class_flags = $(if $(filter 2_% 3_% 4_%,$1),,REPORT_PROPAGATED=1) $(if $(filter 6_2% 6_3% 6_4% 6_5% 7_%,$1),REPORT_EXTRACT=1)
+
+$(BUILD)/reports/%_classes.tsv: $(BUILD)/%.odb $(FLOW_DIR)/report_classes.tcl $(MODE_SDCS)
+	@mkdir -p $(BUILD)/logs
+	@REPORT_STAGE=$* REPORT_SDC=$(call mode_sdc,func) $(call class_flags,$*) \
+	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_classes.tcl > $(BUILD)/logs/$*_classes.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/$*_classes.log; exit 1; }
+	@column -t -s '	' $@
 
 # ============================================================================
 # Engineering change

@@ -66,9 +66,9 @@ $(VIEW_LEF): $(VIEW_DB) $(VIEW_SCRIPT)
 MODEL_SDC_DIR := $(VIEW_BUILD)/view_sdc
 MODEL_SDC     := $(MODEL_SDC_DIR)/func.sdc
 
-$(MODEL_SDC): constraints/func.sdc constraints/common.sdc
+$(MODEL_SDC): $(call mode_sdc,func) constraints/common.sdc
 	@mkdir -p $(@D)
-	@cp constraints/func.sdc $@
+	@cp $(call mode_sdc,func) $@
 	@grep -v -E '^[[:space:]]*set_driving_cell' constraints/common.sdc > $(@D)/common.sdc
 	@dropped=$$(diff constraints/common.sdc $(@D)/common.sdc | grep -c '^<' || true); \
 	if [ "$$dropped" != 1 ] || grep -q set_driving_cell $(@D)/common.sdc; then \
@@ -82,8 +82,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) $(VIEW_SC
 # Constraints
 # ============================================================================
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEW_DB) $(VIEW_SCRIPT) $(VIEWS_DIR)/$(DESIGN)_ss.spef
-	$(call run_view,constraints,constraints_$*,VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_ss.spef)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%$(SDC_SUFFIX).sdc constraints/common.sdc $(VIEW_DB) $(VIEW_SCRIPT) $(VIEWS_DIR)/$(DESIGN)_ss.spef
+	$(call run_view,constraints,constraints_$*,VIEW_MODE=$* VIEW_SDC=$(call mode_sdc,$*) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_ss.spef)
 
 # ============================================================================
 # Checks

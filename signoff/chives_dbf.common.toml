@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# chives_dbf.common.toml - macros, modes, ports, scan and crossings
+# chives_dbf.common.toml - macros, ports, scan and crossings
 # ----------------------------------------------------------------------------
-# Shared by the sign-off of release 1.0 and of the release 1.1 change.
+# Shared by the sign-off of every release of both speed grades; the modes,
+# which hold the period, stand in each grade's own file.
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -18,21 +19,6 @@ lib   = { slow = "build/sram-libs/fakeram_256x64.lib", typical = "build/sram-lib
 name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 lib   = { slow = "build/sram-libs/fakeram7_64x28.lib", typical = "build/sram-libs/fakeram7_64x28.lib", fast = "build/sram-libs/fakeram7_64x28.lib" }
-
-# ----------------------------------------------------------------------------
-# Timing modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Ports beyond the specification's streams

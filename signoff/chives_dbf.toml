@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # chives_dbf.toml - sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
-include = ["signoff/chives_dbf.limits.toml", "signoff/chives_dbf.bumps.toml", "signoff/chives_dbf.common.toml"]
+include = ["signoff/chives_dbf.limits.toml", "signoff/chives_dbf.bumps.toml", "signoff/chives_dbf.common.toml",
+           "signoff/chives_dbf.modes.toml"]
 design  = "design.json"
 
 [files]

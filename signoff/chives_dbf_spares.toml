@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # chives_dbf_spares.toml - sign-off of the release 1.2 spare cells
 # ----------------------------------------------------------------------------
-include = ["signoff/chives_dbf.limits.toml", "signoff/chives_dbf.bumps.toml", "signoff/chives_dbf.common.toml"]
+include = ["signoff/chives_dbf.limits.toml", "signoff/chives_dbf.bumps.toml", "signoff/chives_dbf.common.toml",
+           "signoff/chives_dbf.modes.toml"]
 name    = "chives_dbf_spares"
 design  = "eco/fullscale/design.json"
 

@@ -5,7 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 6_3_hold 1
+# The hold-repaired routed database, or a later one where FILL_SOURCE
+# names it
+load_stage [flow_env FILL_SOURCE 6_3_hold] 1
 
 filler_placement $fill_cells
 global_connect

@@ -196,8 +196,53 @@ set_io_pin_constraint -pin_names [port_names {
   bm_* ring_* tap_* test_mode scan_* core_clk core_rst_n
 }] -region bottom:*
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 2 -min_distance_in_tracks {*}$pin_excludes
+# A grade that takes another release's slot reads that release's pin
+# shapes from a pin table (scripts/slot_pins.py): every signal port gets
+# the same layer and box, and a port that either side lacks stops the stage
+proc place_pins_from_table {path} {
+  set in [open $path]
+  set lines [split [read $in] "\n"]
+  close $in
+  set scale ""
+  set placed 0
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^units (\d+)$} $line - units]} {
+      set scale [expr {[[block] getDbUnitsPerMicron] / $units}]
+      continue
+    }
+    if {$scale eq "" || ![regexp {^(\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line - name layer_name x0 y0 x1 y1]} {
+      error "flow: unread line in $path: $line"
+    }
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "flow: $path has pin $name, which the netlist lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] \
+      [expr {$x0 * $scale}] [expr {$y0 * $scale}] [expr {$x1 * $scale}] [expr {$y1 * $scale}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$bterm getBPins]] != 1} {
+      error "flow: port [$bterm getName] has [llength [$bterm getBPins]] pins from $path, one expected"
+    }
+  }
+  flow_metric pins_from_table $placed
+}
+
+if {$pin_table ne ""} {
+  place_pins_from_table $pin_table
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance 2 -min_distance_in_tracks {*}$pin_excludes
+}
 
 # ----------------------------------------------------------------------
 # Scan flops

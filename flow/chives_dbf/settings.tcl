@@ -25,6 +25,8 @@ set utilization_band       {51.0 53.0}
 set placed_band            {48.8 50.8}
 set pin_layers_horizontal  {M4 M6}
 set pin_layers_vertical    {M5}
+# A pin table whose shapes the floorplan takes over; none places them anew
+set pin_table              ""
 
 # ----------------------------------------------------------------------
 # Scan
@@ -107,3 +109,13 @@ set route_time_limit       3600
 # Fillers of every threshold flavour, since each row piece takes the
 # implant of its neighbours
 set fill_cells             {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# Another speed grade's values, where FLOW_SETTINGS names its file, are
+# set over these; release 1.0's grade has none
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

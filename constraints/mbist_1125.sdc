@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# mbist_1125.sdc - memory BIST at core clock, 1.125 GHz grade (release 2.0)
+# ----------------------------------------------------------------------------
+
+# BIST runs in functional mode: reset synchronizers in use, SRAMs enabled
+set_case_analysis 0 [get_ports test_mode]
+# BIST runs in functional mode: flops and clock gates take their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# BIST run: every memory takes the March through its BIST port. The select
+# flop stores 1, which its QN output shows as 0.
+set_case_analysis 0 [get_pins {u_mbist_ctrl.mbist_select*/QN}]
+
+# The 1.125 GHz grade, 888 ps rounded down; the port budgets stay the
+# chip's figures in ps
+set func_period      888
+set core_period      $func_period
+set core_reset_bound $core_period
+
+set smp_budget  376
+set ld_budget   470
+set bm_budget   423
+set dlb_budget  470
+
+source [file join [file dirname [info script]] common.sdc]
