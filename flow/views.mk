@@ -10,6 +10,12 @@ VIEW_SCRIPT   := $(FLOW_DIR)/views.tcl
 VIEW_CORNERS  := ss tt ff
 VIEW_MODES    := func mbist shift
 
+# The grade's functional core period in ps, read from its func SDC for the
+# view check and the chip session. A recipe that uses it stops when the
+# file does not set it exactly once.
+FUNC_PERIOD_PS := $(shell sed -n -E 's/^set[[:space:]]+func_period[[:space:]]+([0-9]+(\.[0-9]+)?)[[:space:]]*$$/\1/p' $(call mode_sdc,func))
+func_period    = $(if $(filter 1,$(words $(FUNC_PERIOD_PS))),$(FUNC_PERIOD_PS),$(error views: $(call mode_sdc,func) sets func_period '$(FUNC_PERIOD_PS)' and not one period in ps))
+
 # Four threads on four of the layout cores, so that runs repeat
 VIEW_THREADS  := 4
 VIEW_CPUS     ?= 7-10
@@ -89,11 +95,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%$(SDC_SUFFIX).sdc constraints/common.
 # Checks
 # ============================================================================
 
-VIEW_CHECK     = python3 scripts/check_views.py --def $(VIEW_BUILD)/7_1_fill.def --netlist $(VIEW_NETLIST) \
-                 --lef $(VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+VIEW_CHECK     = python3 scripts/check_views.py --def $(VIEW_BUILD)/7_1_fill.def --func-period $(func_period) \
+                 --netlist $(VIEW_NETLIST) --lef $(VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
                  $(addprefix --spef ,$(VIEW_SPEFS)) $(addprefix --sdc ,$(VIEW_SDCS))
 
-$(VIEWS_DIR)/check_views.txt: $(VIEW_FILES) $(VIEW_BUILD)/7_1_fill.def scripts/check_views.py
+$(VIEWS_DIR)/check_views.txt: $(VIEW_FILES) $(VIEW_BUILD)/7_1_fill.def scripts/check_views.py $(call mode_sdc,func)
 	@mkdir -p $(VIEW_BUILD)/logs
 	@$(VIEW_CHECK) > $(VIEW_BUILD)/logs/check_views.log 2>&1 \
 	  || { grep -E '^(FAIL|check_views)' $(VIEW_BUILD)/logs/check_views.log || tail -n 5 $(VIEW_BUILD)/logs/check_views.log; exit 1; }
@@ -103,7 +109,7 @@ $(VIEWS_DIR)/check_views.txt: $(VIEW_FILES) $(VIEW_BUILD)/7_1_fill.def scripts/c
 # Each bad copy of a view must fail the check for its own cause
 .PHONY: test-views
 test-views: $(VIEW_FILES) $(VIEW_BUILD)/7_1_fill.def
-	@bash tests/cases/check_views/run.sh $(VIEW_BUILD)/7_1_fill.def $(VIEWS_DIR) $(VIEW_BUILD)/checks/test_views
+	@bash tests/cases/check_views/run.sh $(VIEW_BUILD)/7_1_fill.def $(VIEWS_DIR) $(VIEW_BUILD)/checks/test_views $(func_period)
 
 # ============================================================================
 # Targets

@@ -19,14 +19,19 @@ DESIGN = "chives_dbf"
 CORNER_CONDITIONS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
 CORNER_ORDER = ["ss", "tt", "ff"]
 
-# Clock periods of each mode, in ps
-MODE_PERIODS = {
-    "func":  {"core_clk": 941.0, "ring_clk": 10000.0, "tap_tck": 20000.0},
-    "mbist": {"core_clk": 941.0, "ring_clk": 10000.0, "tap_tck": 20000.0},
-    "shift": {"core_clk": 10000.0, "ring_clk": 10000.0, "tap_tck": 20000.0},
-}
-CLOCK_PORTS = set(MODE_PERIODS["func"])
+# Clock periods of each mode, in ps. core_clk runs at the grade's period in
+# func and mbist, which --func-period gives.
+SHIFT_PERIOD = 10000.0
+RING_PERIOD = 10000.0
+TAP_PERIOD = 20000.0
+CLOCK_PORTS = {"core_clk", "ring_clk", "tap_tck"}
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
+
+
+def mode_periods(func_period):
+    grade = {"core_clk": func_period, "ring_clk": RING_PERIOD, "tap_tck": TAP_PERIOD}
+    return {"func": grade, "mbist": dict(grade),
+            "shift": {"core_clk": SHIFT_PERIOD, "ring_clk": RING_PERIOD, "tap_tck": TAP_PERIOD}}
 
 
 class ViewError(Exception):
@@ -450,9 +455,9 @@ def check_spef(report, path, spef, netlist):
                  f"{path} port missing or of the wrong direction: {sample(wrong)}")
 
 
-def check_sdc(report, path, sdc, netlist):
+def check_sdc(report, path, sdc, netlist, modes):
     mode = re.search(r"_([a-z]+)\.sdc$", path)
-    periods = MODE_PERIODS.get(mode.group(1)) if mode else None
+    periods = modes.get(mode.group(1)) if mode else None
     if periods is None:
         report.fault(f"{path}: mode not known from the file name")
         return
@@ -469,12 +474,17 @@ def check_sdc(report, path, sdc, netlist):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the final layout.")
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--func-period", type=float, required=True, metavar="PS",
+                        help="core_clk period of func and mbist in ps")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--spef", action="append", required=True)
     parser.add_argument("--sdc", action="append", required=True)
     arguments = parser.parse_args()
+    if not 0 < arguments.func_period < SHIFT_PERIOD:
+        parser.error(f"--func-period {arguments.func_period:g} ps is not a core clock period")
+    modes = mode_periods(arguments.func_period)
 
     report = Report()
     try:
@@ -495,7 +505,7 @@ def main():
         for path in arguments.spef:
             check_spef(report, path, parse_spef(path), netlist)
         for path in arguments.sdc:
-            check_sdc(report, path, parse_sdc(path), netlist)
+            check_sdc(report, path, parse_sdc(path), netlist, modes)
     except ViewError as error:
         print(f"FAIL {error}")
         print("check_views: FAIL, a view could not be read")

@@ -7,26 +7,28 @@ set -u
 layout=$1
 views=$2
 work=$3
+period=$4
 design=chives_dbf
 mkdir -p "$work"
 
 passed=0
 failed=0
 
-# $1 log, then NAME=FILE pairs that replace the good views
+# $1 log, then NAME=FILE pairs that replace the good views, or period=PS
 check() {
   local log=$1
   shift
   local -A file=(
     [netlist]=$views/$design.v [lef]=$views/$design.lef
     [ss]=$views/${design}_ss.lib [tt]=$views/${design}_tt.lib [ff]=$views/${design}_ff.lib
-    [spef]=$views/${design}_ss.spef [func]=$views/${design}_func.sdc
+    [spef]=$views/${design}_ss.spef [func]=$views/${design}_func.sdc [period]=$period
   )
   local pair
   for pair in "$@"; do
     file[${pair%%=*}]=${pair#*=}
   done
-  python3 scripts/check_views.py --def "$layout" --netlist "${file[netlist]}" --lef "${file[lef]}" \
+  python3 scripts/check_views.py --def "$layout" --func-period "${file[period]}" \
+    --netlist "${file[netlist]}" --lef "${file[lef]}" \
     --lib ss="${file[ss]}" --lib tt="${file[tt]}" --lib ff="${file[ff]}" \
     --spef "${file[spef]}" --sdc "${file[func]}" --sdc "$views/${design}_mbist.sdc" \
     --sdc "$views/${design}_shift.sdc" > "$log" 2>&1
@@ -113,6 +115,31 @@ expect_fail net_missing "misses 1 nets of the netlist: ${fifth//[/\\[}" spef="$w
 # The mode is read from the file name
 grep -v '^set_driving_cell' "$views/${design}_func.sdc" > "$work/${design}_func.sdc"
 expect_fail no_driver "gives no driving cell to" func="$work/${design}_func.sdc"
+
+# The other grades' periods, as their func SDC files set them. A view of
+# one grade must fail when checked as another's, and so must a func SDC
+# that carries another grade's core clock.
+others=$(sed -n -E 's/^set[[:space:]]+func_period[[:space:]]+([0-9.]+)[[:space:]]*$/\1/p' constraints/func.sdc constraints/func_*.sdc \
+  | sort -u | grep -v -x -F "$period" || true)
+if [ -z "$others" ]; then
+  echo "other_grade: no grade in constraints/func*.sdc other than $period ps"
+  exit 1
+fi
+core_clock='^create_clock -name core_clk -period [0-9.]+ '
+if [ "$(grep -c -E "$core_clock" "$views/${design}_func.sdc")" != 1 ]; then
+  echo "other_grade: $views/${design}_func.sdc has no single core_clk clock"
+  exit 1
+fi
+mkdir -p "$work/other_grade"
+for other in $others; do
+  expect_fail "checked_as_$other" "_func.sdc clocks are {'core_clk': $period\.0.*}, {'core_clk': $other\.0" \
+    period="$other"
+
+  sed -E "s/$core_clock/create_clock -name core_clk -period $other.0000 /" "$views/${design}_func.sdc" \
+    > "$work/other_grade/${design}_func.sdc"
+  expect_fail "clocked_at_$other" "_func.sdc clocks are {'core_clk': $other\.0.*}, {'core_clk': $period\.0" \
+    func="$work/other_grade/${design}_func.sdc"
+done
 
 # Netlist
 sed -e 's/\bbm_ready\b/bm_readx/g' "$views/$design.v" > "$work/netlist_renamed.v"
