@@ -38,7 +38,7 @@ $(CHIP_DIR)/chip_%.txt $(CHIP_DIR)/chip_%.ports: $(VIEW_LEF) $(VIEWS_DIR)/$(DESI
     $(CHIP_SDC) $(CHIP_SOURCES)/chip_timing.tcl $(CHIP_COMMON) $(call mode_sdc,func)
 	$(call run_chip,chip_timing,chip_$*,CHIP_CORNER=$* CHIP_SLICE_LEF=$(VIEW_LEF) \
 	  CHIP_SLICE_LIB=$(VIEWS_DIR)/$(DESIGN)_$*.lib CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_SDC) \
-	  CHIP_MODE_SDC=$(call mode_sdc,func))
+	  CHIP_MODE_SDC=$(call mode_sdc,func) CHIP_PERIOD=$(func_period))
 
 $(CHIP_PINS): $(VIEW_LEF) $(CHIP_NETLIST) $(CHIP_SOURCES)/chip_floorplan.tcl $(CHIP_COMMON)
 	$(call run_chip,chip_floorplan,chip_floorplan,CHIP_SLICE_LEF=$(VIEW_LEF) CHIP_NETLIST=$(CHIP_NETLIST))

@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
 # chip.sdc - core clock of the chip-level slice session
 # ----------------------------------------------------------------------------
-# Units are ps and fF. The session sets slice_latency before reading this
-# file.
+# Units are ps and fF. The session sets period, the grade's functional core
+# period, and slice_latency before reading this file.
 
-set period       941
 set setup_margin 28
 set hold_margin  8
 

@@ -10,8 +10,13 @@ set slice_lib  [chip_env CHIP_SLICE_LIB]
 set netlist    [chip_env CHIP_NETLIST]
 set chip_sdc   [chip_env CHIP_SDC]
 set mode_sdc   [chip_env CHIP_MODE_SDC]
+set period     [chip_env CHIP_PERIOD]
 set out_dir    [chip_env CHIP_OUT]
 file mkdir $out_dir
+
+if {![string is double -strict $period] || $period <= 0} {
+  error "chip: CHIP_PERIOD $period is not a period in ps"
+}
 
 set_thread_count [chip_env CHIP_THREADS]
 
@@ -81,6 +86,7 @@ puts $table "# port direction group budget setup_slack hold_slack chip_setup chi
 set report [open [file join $out_dir chip_$corner.txt] w]
 puts $report "== chip session $corner"
 puts $report "model library $model_library"
+puts $report "core_clk period $period ps"
 puts $report "slice clock tree path at zero slew: min $tree_min ps, max $tree_max ps, chip registers at [format %.1f $slice_latency] ps"
 puts $report ""
 puts $report [format "%-20s %-6s %8s %8s %8s %9s %8s %9s" \
