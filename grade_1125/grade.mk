@@ -58,6 +58,15 @@ $(addprefix g2-,$(G2_STEPS)): g2-%: g2-src
 g2-classes-%: g2-src
 	$(call g2_make,$(G2_BUILD)/reports/$*_classes.tsv)
 
+# Hand-off views and the chip-level session of release 2.0, from its own
+# layout at its own period
+.PHONY: g2-views g2-chip
+g2-views: g2-src
+	$(call g2_make,views test-views)
+
+g2-chip: g2-src
+	$(call g2_make,chip-session)
+
 # Early sign-off of the placed layout
 G2_EARLY_OUT ?= build/signoff/$(G2_NAME).early
 
