@@ -13,6 +13,9 @@ TARGET_SDCS    ?= $(sort constraints/common.sdc $(foreach mode,flow func mbist s
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_SECONDS  ?= 900
 RESET_PLUSARGS ?=
+# The grade's core period for the reset and step read runs; release 1.0's
+# benches default to 941 ps
+CHECK_PERIOD_ARGS ?=
 CHECK_CPUS     ?= $(SIM_CPUS)
 CHECK_RTL      ?= $(RTL)
 CHECK_BENCH    ?= tb/chives_dbf_tb.sv
@@ -104,10 +107,10 @@ $(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) tb/reset_known_tb
 reset-known: reset-known-rtl reset-known-netlist
 
 reset-known-rtl: $(RESET_DIR)/rtl.f
-	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS),$(RESET_DIR)/rtl.log,RESET)
+	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS) $(CHECK_PERIOD_ARGS),$(RESET_DIR)/rtl.log,RESET)
 
 reset-known-netlist: $(RESET_DIR)/netlist.f
-	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS),$(RESET_DIR)/netlist.log,RESET)
+	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS) $(CHECK_PERIOD_ARGS),$(RESET_DIR)/netlist.log,RESET)
 
 # An input left unknown on the RTL, and the TAP reset left out on the
 # netlist, must each fail on the output behind it
@@ -172,7 +175,7 @@ $(STEP_DIR)/files.f: FORCE
 # Each run must end cleanly with the bench's and the count's PASS lines
 define run_step_reads
 	@status=0; log=$(STEP_DIR)/$1.log; \
-	timeout $(STEP_SECONDS) $(call simulate,step_reads_tb,$(STEP_DIR)/files.f,+test=$1 $(STEP_ARGS_$1)) > $$log 2>&1 || status=$$?; \
+	timeout $(STEP_SECONDS) $(call simulate,step_reads_tb,$(STEP_DIR)/files.f,+test=$1 $(STEP_ARGS_$1) $(CHECK_PERIOD_ARGS)) > $$log 2>&1 || status=$$?; \
 	grep -E '^(STEPS|steps:|BENCH)' $$log | sed 's/^/$1: /' || true; \
 	if [ $$status -ne 0 ] || ! grep -q '^STEPS PASS' $$log || grep -q 'STEPS FAIL' $$log \
 	   || ! grep -q '^BENCH PASS' $$log; then \
@@ -203,6 +206,44 @@ test-step-reads:
 	  $(STEP_TEST_DIR)/mutant/step_reads/workload.log \
 	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) step-reads CHECKS_DIR=$(STEP_TEST_DIR)/mutant \
 	  STEP_RTL='$(patsubst %/rot_lane.sv,$(STEP_MUTANT),$(CHECK_RTL))'
+
+# ============================================================================
+# Clock-pin slew
+# ============================================================================
+
+# The worst slew at every flop, SRAM and clock gate clock pin, in each mode
+# at each corner, one session each, against the sign-off's 60 ps
+SLEW_CORNERS  := ss tt ff
+SLEW_MODES    := func mbist shift
+SLEW_LIMIT_PS ?= 60
+SLEW_DIR      := $(CHECKS_DIR)/clock_pin_slew
+
+# $(call run_slew,CORNER,MODE,LIMIT,DIR)
+define run_slew
+	@mkdir -p $4
+	@status=0; \
+	CHECK_DB=$(FINAL_DB) CHECK_CORNER=$1 CHECK_MODE=$2 CHECK_SDC=$(call mode_sdc,$2) CHECK_SLEW_LIMIT_PS=$3 \
+	  timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(PNR) scripts/clock_pin_slew.tcl > $4/$1_$2.log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL)' $4/$1_$2.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^clock_pin_slew: PASS' $4/$1_$2.log; then \
+	  echo "clock-pin-slew $1 $2: FAIL (exit $$status, log $4/$1_$2.log)"; exit 1; \
+	fi
+
+endef
+
+.PHONY: clock-pin-slew test-clock-pin-slew
+clock-pin-slew test-clock-pin-slew: PNR_THREADS = 1
+
+clock-pin-slew: scripts/clock_pin_slew.tcl
+	$(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),$(call run_slew,$(corner),$(mode),$(SLEW_LIMIT_PS),$(SLEW_DIR))))
+	@echo "clock-pin-slew: PASS, $(words $(SLEW_CORNERS)) corners and $(words $(SLEW_MODES)) modes"
+
+# A 20 ps limit, which most clock pins exceed, must fail
+test-clock-pin-slew: scripts/clock_pin_slew.tcl
+	@bash scripts/expect_fail.sh slew_limit_20 'FAIL ss func: worst .* clock pins over 20 ps' \
+	  $(SLEW_DIR)/test/ss_func.log \
+	  $(MAKE) --no-print-directory -f $(CHECKS_TOP) clock-pin-slew SLEW_CORNERS=ss SLEW_MODES=func \
+	  SLEW_LIMIT_PS=20 SLEW_DIR=$(SLEW_DIR)/test
 
 # ============================================================================
 # All own checks
