@@ -164,6 +164,8 @@ model-check:
 # cases, the flow through
 # global placement with stitched chains, equivalence of that netlist with
 # the RTL, the early sign-off on the placed DEF, then the floorplan and scan
+# checks, and last release 2.0's configuration read without a run, its flow
+# through global placement at 888 ps, its early sign-off and its floorplan
 # checks.
 .PHONY: ci
 ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
@@ -178,6 +180,10 @@ ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-l
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+	signoff validate signoff/$(G2_NAME).toml
+	$(MAKE) --no-print-directory g2-place-global
+	$(MAKE) --no-print-directory g2-early G2_EARLY_OUT=$(CI_OUT)/ci-early-1125
+	$(MAKE) --no-print-directory g2-check-floorplan g2-test-check-floorplan
 
 # ============================================================================
 # Sign-off
@@ -207,20 +213,23 @@ SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 FS_SIGNOFF_OUT ?= build/signoff/$(FS_NAME)
 SP_SIGNOFF_OUT ?= build/signoff/$(SP_NAME)
 OV_SIGNOFF_OUT ?= build/signoff/$(OV_NAME)
+G2_SIGNOFF_OUT ?= build/signoff/$(G2_NAME)
 
 # Release 1.0 to GDS and its sign-off run with the own checks and views,
 # then the release 1.1 change on its routed database, the release 1.2
 # spares on release 1.1's and the release 1.3 metal change on release
-# 1.2's filled database, each with its own sign-off run, checks and views.
+# 1.2's filled database, and last release 2.0, the 1.125 GHz grade, laid
+# out again from synthesis, each with its own sign-off run, checks and views.
 # Each step runs even when one before it is open or fails, and make fails
 # if any step failed.
-.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow
+.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow signoff-1125
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-fullscale || status=1; \
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	$(MAKE) --no-print-directory signoff-overflow || status=1; \
+	$(MAKE) --no-print-directory signoff-1125 || status=1; \
 	exit $$status
 
 signoff-release: sram-libs
@@ -254,4 +263,15 @@ signoff-overflow: sram-libs
 	  test-overflow-patch overflow-inventory check-overflow-inventory-file test-overflow-inventory check-overflow-db test-overflow-db \
 	  overflow-masks check-overflow-masks-file test-gds-layers test-drc-windows overflow-paths \
 	  overflow-checks overflow-views || status=1; \
+	exit $$status
+
+# Release 2.0 from synthesis at 888 ps, with its sign-off, own checks,
+# spare checks, equivalence, pin table, views, chip session and drop. Its
+# pin table is compared with release 1.3's filled layout, built before it.
+signoff-1125: sram-libs
+	$(MAKE) --no-print-directory g2-gds overflow-src
+	status=0; \
+	signoff run signoff/$(G2_NAME).toml --out $(G2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k g2-final-equivalence g2-checks g2-inventory check-g2-inventory-file \
+	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins g2-views g2-chip g2-drop || status=1; \
 	exit $$status

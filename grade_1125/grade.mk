@@ -186,3 +186,19 @@ $(G2_PICTURE): $(G2_BUILD)/7_1_fill.def $(G2_BUILD)/reports/spare_cells.txt scri
 
 .PHONY: g2-picture
 g2-picture: $(G2_PICTURE)
+
+# ============================================================================
+# Static drop
+# ============================================================================
+
+# Both rails at 1.25 times release 2.0's own workload power, from the
+# instance powers of its last whole sign-off run; the bump currents go to
+# section 4 of the power grid document
+G2_DROP_VARS := DROP_DIR=$(G2_BUILD)/drop_125 DROP_SIGNOFF=$(G2_SIGNOFF_OUT) \
+                DROP_LIMITS=signoff/$(G2_NAME).limits.toml \
+                DROP_MAPS='runs/drop_vdd_125_1125.png runs/drop_vss_125_1125.png' \
+                DROP_LAYOUT_NAME='final layout of release 2.0'
+
+.PHONY: g2-drop
+g2-drop: g2-src
+	+$(call g2_make,drop-125 $(G2_DROP_VARS))

@@ -12,6 +12,7 @@ DROP_POWER    := $(DROP_SIGNOFF)/power/instances.tsv
 DROP_REPORT   := $(DROP_SIGNOFF)/report.json
 DROP_LIMITS   := signoff/$(DESIGN).limits.toml
 DROP_MAPS     := runs/drop_vdd_125.png runs/drop_vss_125.png
+DROP_LAYOUT_NAME ?= final layout
 DROP_FILES    := $(addprefix $(DROP_DIR)/,power.tsv VDD.vsrc VSS.vsrc VDD.voltage.csv VSS.voltage.csv \
                    VDD.current.csv VSS.current.csv layout.tsv analysis.tsv bumps.tsv summary.tsv)
 
@@ -50,7 +51,7 @@ $(DROP_DIR)/summary.tsv $(DROP_MAPS) &: $(DROP_DIR)/analysis.tsv $(DROP_REPORT) 
     $(BUMPS_FILE) scripts/drop_report.py
 	@python3 scripts/drop_report.py report --dir $(DROP_DIR) --report $(DROP_REPORT) \
 	  --bumps $(BUMPS_FILE) --scale $(DROP_SCALE) --supply $(DROP_SUPPLY) --limits $(DROP_LIMITS) \
-	  --doc $(GRID_TABLE) --maps $(DROP_MAPS)
+	  --doc $(GRID_TABLE) --maps $(DROP_MAPS) --layout-name '$(DROP_LAYOUT_NAME)'
 
 .PHONY: drop-125
 drop-125: $(DROP_DIR)/summary.tsv

@@ -507,7 +507,7 @@ def section(rails, bumps, currents, power_mw, args):
     """Section 4 of the power grid document."""
     lines = [SECTION_MARKER, "", "4 Bump currents", "===============", "",
              "The currents below come from the router's static drop analysis of the",
-             f"final layout at {args.scale:g} times the workload power of the sign-off run",
+             f"{args.layout_name} at {args.scale:g} times the workload power of its sign-off run",
              f"({power_mw:.2f} mW at 1x). Every instance's power is scaled, the SRAMs'",
              f"specification figures too, and the feed points of section 3 are held",
              f"at {args.supply:.2f} V and 0 V. The totals and worst drops of the two rails are",
@@ -647,6 +647,7 @@ def main():
     second.add_argument("--limits", required=True)
     second.add_argument("--doc", required=True)
     second.add_argument("--maps", nargs=2, required=True)
+    second.add_argument("--layout-name", default="final layout")
     args = parser.parse_args()
     prepare(args) if args.command == "prepare" else report(args)
 
