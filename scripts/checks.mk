@@ -13,8 +13,8 @@ TARGET_SDCS    ?= $(sort constraints/common.sdc $(foreach mode,flow func mbist s
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_SECONDS  ?= 900
 RESET_PLUSARGS ?=
-# The grade's core period for the reset and step read runs; release 1.0's
-# benches default to 941 ps
+# The grade's core period for the step read runs, whose bench defaults to
+# 941 ps
 CHECK_PERIOD_ARGS ?=
 CHECK_CPUS     ?= $(SIM_CPUS)
 CHECK_RTL      ?= $(RTL)
@@ -107,10 +107,10 @@ $(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) tb/reset_known_tb
 reset-known: reset-known-rtl reset-known-netlist
 
 reset-known-rtl: $(RESET_DIR)/rtl.f
-	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS) $(CHECK_PERIOD_ARGS),$(RESET_DIR)/rtl.log,RESET)
+	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS),$(RESET_DIR)/rtl.log,RESET)
 
 reset-known-netlist: $(RESET_DIR)/netlist.f
-	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS) $(CHECK_PERIOD_ARGS),$(RESET_DIR)/netlist.log,RESET)
+	$(call run_bench,reset_known_tb,$<,$(RESET_PLUSARGS),$(RESET_DIR)/netlist.log,RESET)
 
 # An input left unknown on the RTL, and the TAP reset left out on the
 # netlist, must each fail on the output behind it

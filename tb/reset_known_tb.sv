@@ -59,24 +59,10 @@ module reset_known_tb;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
-  // The core period (+period_ns, 941 ps by default) is split into whole
-  // picoseconds, 470 plus 471 at 941 ps, so that every edge falls on one
-  real core_low_ns  = 0.470;
-  real core_high_ns = 0.471;
-
-  initial begin
-    real period_ns;
-    int  period_ps;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      period_ps    = $rtoi(period_ns * 1000.0 + 0.5);
-      core_low_ns  = (period_ps / 2) / 1000.0;
-      core_high_ns = (period_ps - period_ps / 2) / 1000.0;
-    end
-  end
-
+  // 941 ps as 470 plus 471 ps, so that every edge falls on a whole picosecond
   always begin
-    #(core_low_ns) core_clk = 1'b1;
-    #(core_high_ns) core_clk = 1'b0;
+    #0.470 core_clk = 1'b1;
+    #0.471 core_clk = 1'b0;
   end
 
   initial begin
