@@ -502,7 +502,84 @@ in the method and are below. Their IDs N1 to N4 are the review's own.
      - fixed and tested: 15 nets rerouted against a goal of 15; one blocked pin (OR3 A) and one tap took another way, listed in the record
 
 
-6 Status of the checks
+6 Release 2.0 review
+====================
+
+Release 2.0 is the 1.125 GHz grade in release 1.3's slot (*Chives-DBF
+Specification*, section 16). The plan was reviewed against the
+requirements, the grade's limits, the released constraints, flow, bench,
+patches and run records, and the sign-off command's notes on locks, timing
+and frozen tables, by reading them and by ``signoff validate`` and the lock
+check on a copy, with no flow run. The limits, the scan period, the SRAM
+power scaling, the drop limit, the die area, the rate and latency goals,
+the SRAM read margin and the period independence of the hold and spare
+stages held. The faults found are below. Their IDs V1 to V5 are the
+review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 23 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - The rule for an RTL change allowed a register more between the MAC
+       products and the accumulators, but the locked bench fails any beam
+       later than 17 edges and checks the BIST run at exactly 2,566 edges.
+     - serious
+     - Only latency-neutral retiming is allowed: latency exactly 17 cycles,
+       one subcarrier every 8 cycles and BIST 2,566 edges.
+     - The locked bench on release 2.0's RTL and final netlist in its
+       sign-off
+     - no RTL change was needed; latency 17, interval 8 and the BIST run passed on the RTL and both netlists, and the bench's ``test=overflow`` run fails at 888 ps on the unchanged RTL (open, runs/release_2_0.rst section 3)
+   * - V2
+     - Release 1.0's utilization band of 51.5 to 52.5% cannot hold release
+       1.3's logic with its spares (52.4%) closed at a faster clock.
+     - serious
+     - The 52% target sized the slot at release 1.0's RTL freeze. Release
+       2.0 reports its utilization against it, and its checks take a
+       written band from its first routed layout. Threshold swaps come
+       before upsizing.
+     - Release 2.0's targets check with its band and its bad layouts, and
+       the utilization row of its target table
+     - fixed and tested: 52.8% within the band of 52.3 to 53.3%, and the bad layouts fail
+   * - V3
+     - The plan scaled the stream budgets to 355, 444 and 400 ps, kinder
+       than the chip's figures, under which ``bm_ready`` into ``ready_q``
+       would have failed by about 14 ps.
+     - medium
+     - The budgets stay 376, 470 and 423 ps.
+     - The sign-off's sdc and slack checks of ``chives_dbf_1125``, and the
+       port path table of the run record
+     - fixed and tested: sdc and slack passed at the chip's budgets, worst port path +69.9 ps in the flow's own timing
+   * - V4
+     - The crossing bound, the chip-level session's SDC, the view check and
+       the design files held 941 ps as a number, so release 2.0 would have
+       been timed 53 ps too kindly at the crossings and in the chip session.
+     - medium
+     - Each is derived from the grade's period in every mode, and releases
+       1.0 to 1.3 keep their values.
+     - The crossings and power checks of ``chives_dbf_1125``, release 2.0's
+       view check and chip session at 888 ps, and byte-identical layouts
+       of releases 1.0 to 1.3 in ``make signoff``
+     - fixed and tested: the view check fails 941 ps views checked as 888 ps; the chip session ran at 888 ps; release 1.0 rebuilt to the same DEFs
+   * - V5
+     - The sample port hazard counted the clock insertion twice and named
+       ``smp_valid`` into the lane copies, which it reaches only through
+       registers.
+     - minor
+     - The hazard is restated with the port registers' paths, from the mean
+       clock arrival.
+     - The port register path table of the first placement and of the
+       signed-off layout
+     - fixed and tested: both tables are in runs/release_2_0.rst
+
+
+7 Status of the checks
 ======================
 
 The model checks have been run: model/check_error.py passes with -54.8 dB
@@ -532,3 +609,9 @@ with ``--record`` at 332bbe6, ``make overflow-inventory`` and its bad inputs,
 ``make check-overflow-wires`` and its bad layouts, ``make check-overflow-db``
 and its bad case, the GDS layer list, and three DRC draws counted by
 ``scripts/drc_windows.py --boxes --cells`` (runs/overflow_eco.rst).
+
+The checks of V1 to V5 ran on the layout of release 2.0: its sign-off run
+with ``--record``, ``make g2-checks``, ``make g2-views``, ``make g2-chip``
+and the path class reports of its first placement and final layout
+(runs/release_2_0.rst).
+

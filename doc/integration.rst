@@ -555,3 +555,60 @@ from the database that the views are written from, while the sign-off gives
 both releases the same clock arrival (runs/overflow_eco.rst, section 6). A
 chip that balanced its tree to release 1.2's views should check its slice
 clock against release 1.3's.
+
+
+14 Release 2.0
+==============
+
+Release 2.0 is the 1.125 GHz grade (*Chives-DBF Specification*, section
+16). Its function, IDCODE, ports, registers and port budgets in ps are
+release 1.3's, its outline is release 1.3's 235.6 x 117.8 um, its pins
+have release 1.3's shapes, places and order, and its bumps and grid are the
+same, so a chip that holds release 1.3 takes release 2.0 by swapping the
+views. ``core_clk`` is 888 ps in func and mbist, so each stream port keeps
+53 ps less of the cycle on the chip's side of the budget than at 941 ps.
+
+14.1 Views
+----------
+
+``make g2-views`` writes the views of release 2.0 into
+build/chives_dbf_1125/views/ with the file names and checks of section 2.
+The SDC of each mode clocks ``core_clk`` at 888 ps in func and mbist and
+at 10 ns in shift, and bounds the crossings at 888 ps in every mode. The
+view check takes the period from the grade's functional SDC, and it fails
+views of one grade checked against the other's period. The latency from
+``core_clk`` to the register clock pins in the timing models is below, at
+zero input slew.
+
+==========  ==========  ================  ================  ================
+Clock       Period      Latency, SS       Latency, TT       Latency, FF
+==========  ==========  ================  ================  ================
+core_clk    888 ps      205.2-243.0 ps    153.0-179.9 ps    121.7-144.2 ps
+==========  ==========  ================  ================  ================
+
+The tree is longer than release 1.3's by up to 11 ps at SS, so a chip tree
+balanced to release 1.3's views must be balanced again to these. The scan
+chains are release 2.0's own: chains 0 to 7 on ``core_clk`` hold 1,158 or
+1,159 flops and chain 8 on ``ring_clk`` 66.
+
+14.2 Chip-level session
+-----------------------
+
+``make g2-chip`` reads release 2.0's views into the session of section 10
+at 888 ps, with the chip registers at the slice's mean clock arrival. The
+worst setup and hold slack at the chip's budget of each stream at SS, from
+the 26 port bits that the session times, is below.
+
+============  ===========  ============================  ==========================
+Stream        Budget       Setup at budget, SS           Hold at budget, FF
+============  ===========  ============================  ==========================
+Samples       376 ps       90.7 ps (``smp_first``)       27.4 ps (``smp_data[79]``)
+Load          470 ps       103.0 ps (``ld_valid``)       39.1 ps (``ld_last``)
+Beams         423 ps       93.7 ps (``bm_data[0]``)      38.6 ps (``bm_ready``)
+Bus           470 ps       173.5 ps (``dlb_in_data``)    28.4 ps (``dlb_in_data[255]``)
+============  ===========  ============================  ==========================
+
+Every stream keeps more setup slack at 888 ps than release 1.3 kept at 941
+ps (61.5 ps for ``smp_valid`` there). The paths were not traced to say why.
+The flat session over every bit finds ``bm_data[13]`` 15.5 ps worse than
+``bm_data[0]``, a bit that the model session does not time.

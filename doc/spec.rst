@@ -17,8 +17,9 @@ subcarrier every element-beam weight is rotated by a fixed step phasor that is
 set by the element's delay. Every 64 subcarriers the weight is reloaded from a
 stored exact checkpoint, which keeps its error below -40 dB.
 
-The slice is one flat level, ``chives_dbf``, in the ASAP7 kit. It is timed at
-1.0625 GHz at the SS corner (0.63 V, 100 C) with 5% on-chip variation and
+The slice is one flat level, ``chives_dbf``, in the ASAP7 kit. Releases 1.0
+to 1.3 are timed at 1.0625 GHz and release 2.0 at 1.125 GHz (section 16),
+at the SS corner (0.63 V, 100 C) with 5% on-chip variation. The slice
 contains about 53,000 standard cells and 12 SRAM macros at the planned lane
 count. A downlink bus of 256 bits passes through the block in two register
 stages.
@@ -29,9 +30,10 @@ The main figures are below.
 Item                                         Value                       Source
 ===========================================  ==========================  ==========================
 Core clock                                   1.0625 GHz (941 ps)         requirement
+Core clock, release 2.0                      1.125 GHz (888 ps)          section 16
 Lanes (``LANES``)                            4 (3 to 6 supported)        section 4.2
 Subcarrier interval                          ``SLOTS`` = 8 cycles        section 4.4
-Subcarrier rate                              132.8 M/s                   section 4.4
+Subcarrier rate                              132.8 M/s, 140.8 M/s (2.0)  section 4.4
 Latency, sample beat to beam beat            ``SLOTS`` + 9 = 17 cycles   section 4.4
 Worst weight error between reloads           -54.8 dB                    section 4.5
 Element delays checked                       0.5 to 50 ns, either sign   section 4.6
@@ -1376,3 +1378,113 @@ unit below the reach rule of section 14.3 is listed. The list of GDS layers
 that differ from release 1.2's GDS, from a layer XOR, goes with the
 hand-off as the masks to be remade, and the DRC draws together check every
 window that holds a changed wire or a used spare.
+
+
+16 Release 2.0, the 1.125 GHz grade
+===================================
+
+Release 2.0 is a new base-layer revision of the slice with release 1.3's
+function and IDCODE (``0x1DB40001``), closed with ``core_clk`` at 888 ps
+(1.125 GHz, rounded down) in func and mbist. It takes release 1.3's slot:
+the 235.6 x 117.8 um outline, the same ports with release 1.3's pin shapes
+and order, and the same bumps, so that chip integration swaps only the
+views. Releases 1.0 to 1.3 stay the 1.0625 GHz grade and build as they
+were. Every other rule of this specification holds at the new clock.
+
+16.1 Constraints
+----------------
+
+The grade's limits are in signoff/chives_dbf_1125.limits.toml and its mode
+files are constraints/func_1125.sdc, mbist_1125.sdc, shift_1125.sdc and
+flow_1125.sdc, which source constraints/common.sdc as release 1.0's do. The
+differences from section 8 are below.
+
+=====================================  ================  ================
+Item                                   Release 1.3       Release 2.0
+=====================================  ================  ================
+``core_clk``, func and mbist           941 ps            888 ps
+``core_clk`` in shift                  10 ns             10 ns
+Crossing bound, every mode             941 ps            888 ps
+Core reset bound, func and mbist       941 ps            888 ps
+Core reset bound, shift                10 ns             10 ns
+Stream port budgets                    section 8.3       section 8.3
+SRAM power for the drop analysis       3 and 1 mW        3.18 and 1.06 mW
+Subcarrier rate                        132.8 M/s         140.8 M/s
+=====================================  ================  ================
+
+Each mode file sets ``func_period``, the grade's functional core period,
+which bounds every crossing, and ``core_reset_bound``, so that no bound
+holds 941 as a number. The stream budgets stay the chip's figures in ps,
+since the logic across each port is the chip's own, so each stream port
+keeps 888 ps less its budget and 28 ps of uncertainty for its side. The
+core reset keeps the shift period as its bound in shift, because its paths
+end at output ports whose shift budget is 4.5 ns, and 888 ps there would
+fail them by 4 ns. The ring and TAP budgets stay 45% of their periods. The
+latency (``SLOTS`` + 9 = 17 cycles), the interval (8 cycles) and the BIST
+run (2,566 edges) are those of section 4.4 and 6.4, since the RTL is
+unchanged.
+
+16.2 Implementation
+-------------------
+
+Release 1.3's patched RTL is synthesized at 888 ps with the LVT, RVT and
+SLVT flavours, and laid out by release 1.0's stages with release 1.0's
+floorplan: the banks at the north and south edges, the channel, the bus
+stage regions, the step memories and the grid. The pins are not placed
+anew. The floorplan reads release 1.3's pin shapes from
+grade_1125/slot_pins.txt, which scripts/slot_pins.py writes from release
+1.3's filled DEF, and ``make check-g2-pins`` compares the two. Release 1.2's
+spare stage (section 14) adds the spare groups to the hold-repaired routed
+layout, the routed hold stage runs again, and fill and GDS follow.
+
+The 52% utilization of section 9 sized the slot at release 1.0's RTL
+freeze. Release 2.0 reports its utilization against it and against release
+1.3's 52.4%, and its checks take bands of their own, a point either side of
+its first run's figures for the floorplan check and half a point either
+side for the targets check, as release 1.0's did around 52%.
+
+=================================  =================  =================
+Check                              Release 1.0        Release 2.0
+=================================  =================  =================
+Floorplan, after global placement  48.8 to 50.8%      49.3 to 51.3%
+Floorplan, filled layout           51.0 to 53.0%      51.8 to 53.8%
+Targets, filled layout             51.5 to 52.5%      52.3 to 53.3%
+=================================  =================  =================
+
+16.3 Build and checks
+---------------------
+
+The targets of release 2.0 are below. ``make g2-STEP`` runs release 1.0's
+target STEP in build/chives_dbf_1125 with the grade's constraints,
+settings and pin table.
+
+==============================  ================================================================
+Target                          Does
+==============================  ================================================================
+``make g2-gds``                 Synthesis at 888 ps, layout, spares, hold, fill and GDS.
+``make g2-classes-STAGE``       Worst path of each path class on a stage, setup at SS and
+                                hold at FF.
+``make g2-early``               Early sign-off of the placed layout.
+``make g2-check-floorplan``     Floorplan check with the grade's bands, and its bad
+                                floorplans (``g2-test-check-floorplan``).
+``make g2-checks``              Scan shift, reset-known, targets with the grade's band,
+                                step reads at 888 ps with ``test=overflow``, and
+                                clock-pin slew in every mode at SS, TT and FF.
+``make g2-final-equivalence``   Final netlist against release 2.0's RTL, ``scan_en`` at 0.
+``make g2-inventory``           Spare inventory and reach check, with
+                                ``check-g2-inventory-file``, ``test-g2-inventory``,
+                                ``check-g2-spares-db`` and ``test-g2-spares-db``.
+``make g2-views``               Hand-off views and the view check at 888 ps.
+``make g2-chip``                Chip-level session on the views at 888 ps.
+``make g2-drop``                Drop of both rails at 1.25 times release 2.0's power.
+``make signoff-1125``           Layout, sign-off run and every check above.
+==============================  ================================================================
+
+The reset-known run uses its own bench, which clocks the core at 941 ps.
+The run is zero-delay and judges only unknown outputs after each reset, so
+the period does not enter it. The locked testbench of section 12 fails its
+``test=overflow`` run at 888 ps on the unchanged RTL, because its
+set-against-clear trial lands the CLEAR one core edge later than its own
+search found (runs/release_2_0.rst). That run, its gate-level runs,
+coverage and mutants are open items of the sign-off.
+

@@ -194,7 +194,7 @@ g2-picture: $(G2_PICTURE)
 # Both rails at 1.25 times release 2.0's own workload power, from the
 # instance powers of its last whole sign-off run; the bump currents go to
 # section 4 of the power grid document
-G2_DROP_VARS := DROP_DIR=$(G2_BUILD)/drop_125 DROP_SIGNOFF=$(G2_SIGNOFF_OUT) \
+G2_DROP_VARS  = DROP_DIR=$(G2_BUILD)/drop_125 DROP_SIGNOFF=$(G2_SIGNOFF_OUT) \
                 DROP_LIMITS=signoff/$(G2_NAME).limits.toml \
                 DROP_MAPS='runs/drop_vdd_125_1125.png runs/drop_vss_125_1125.png' \
                 DROP_LAYOUT_NAME='final layout of release 2.0'

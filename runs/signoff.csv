@@ -16,6 +16,23 @@ chives_dbf,subcarrier_rate_mps,132.837
 chives_dbf,synth_cells,42562
 chives_dbf,timed_endpoints,59805
 chives_dbf,wire_length_um,412645
+chives_dbf_1125,bench_latency_cycles,17
+chives_dbf_1125,bench_subcarrier_cycles,8
+chives_dbf_1125,cell_area_um2,8165.06
+chives_dbf_1125,core_area_um2,26970.3
+chives_dbf_1125,die_area_um2,27753.7
+chives_dbf_1125,excepted_endpoints,1082
+chives_dbf_1125,exceptions,19
+chives_dbf_1125,hold_slack_ns,0.011029
+chives_dbf_1125,latency_over_interval_cycles,9
+chives_dbf_1125,max_delays_ns,10.888
+chives_dbf_1125,period_ns,0.888
+chives_dbf_1125,power_mw,62.5594
+chives_dbf_1125,setup_slack_ns,0.026019
+chives_dbf_1125,subcarrier_rate_mps,140.766
+chives_dbf_1125,synth_cells,43882
+chives_dbf_1125,timed_endpoints,59895
+chives_dbf_1125,wire_length_um,412686
 chives_dbf_fullscale,bench_latency_cycles,17
 chives_dbf_fullscale,bench_subcarrier_cycles,8
 chives_dbf_fullscale,cell_area_um2,7982.43
