@@ -11,20 +11,86 @@ releases. Releases 1.0 to 1.3 are the 1.0625 GHz part, with ``core_clk`` at
 941 ps. Release 1.0 is built from the RTL, and each later 1.x release is a
 change of the routed layout of the release before it, so the ports, pins,
 pin order and outline stay those of release 1.0. Release 2.0 is the
-1.125 GHz grade. The run that made each figure is named beside it, and the
-run records are in runs/.
+1.125 GHz grade, a new base-layer revision in release 1.3's slot. The run
+that made each figure is named beside it, and the run records are in
+runs/.
 
 
 1 Release 2.0
 =============
 
+1.1 Change and sign-off
+-----------------------
+
 Release 2.0 is the 1.125 GHz speed grade. It is a new base-layer revision of
 the block, closed with ``core_clk`` at 888 ps (1.125 GHz, rounded down) in
 the func and mbist modes. The function is release 1.3's, and the IDCODE
 stays ``0x1DB40001``. Release 2.0 drops into release 1.3's slot, with the
-same 235.6 x 117.8 um outline, the same ports with the same pin places and
+same 235.6 x 117.8 um outline, the same ports with the same pin shapes and
 pin order, and the same bumps, so that chip integration only swaps the
-views. Release 1.3 stays the 1.0625 GHz part.
+views. Release 1.3 stays the 1.0625 GHz part. The grade's constraints,
+implementation and checks are in *Chives-DBF Specification*, section 16,
+and its runs in runs/release_2_0.rst.
+
+Release 1.3's patched RTL was synthesized at 888 ps and laid out by release
+1.0's stages, with release 1.3's pin table and release 1.2's spare stage.
+The first run met setup and hold at sign-off, so it is the release layout,
+and no RTL patch and no physical fix was needed. The sign-off
+configuration is signoff/chives_dbf_1125.toml, which includes the grade's
+locked limits, and its frozen table on release 1.3's filled layout keeps
+ports, pins, pin order and outline. The sign-off run with ``--record`` at
+9b24fb7 ended in SIGNOFF OPEN: 25 checks passed, among them slack, clocks,
+sdc, crossings, power, ir, equiv, rtl, routing, lvs, drc and frozen, and
+bench, gatesim, coverage and mutants stand open
+(runs/excerpts/signoff_1125_9b24fb7.txt). The locked testbench fails its
+``test=overflow`` run at 888 ps on the RTL that passes it at 941 ps,
+because the bench's set-against-clear trial lands its CLEAR one core edge
+later than its own search found (runs/release_2_0.rst, section 3).
+Coverage and mutants need every run to pass first, so neither was
+measured at 888 ps. Release 2.0 is therefore not signed off.
+
+1.2 Figures
+-----------
+
+Release 2.0's figures against every target, with release 1.3's beside
+them, are in the README's target table, and against release 1.3 in detail
+in runs/release_2_0.rst, section 4. The path classes of its first
+placement and of its final layout, the port register paths of both, and
+the 16 DRC draws that together check every window with cells are in the
+same record. Its drop maps at 1.25 times its own workload power are
+runs/drop_vdd_125_1125.png and runs/drop_vss_125_1125.png, and its bump
+currents are in *Chives-DBF Power Grid*, section 4.
+
+.. image:: ../runs/chives_dbf_1125.png
+
+The picture shows release 2.0's filled layout at 9b24fb7 (``make
+g2-picture``): SLVT cells in red, LVT in blue, RVT in grey, the spare
+groups in green and the SRAMs in dark grey.
+
+1.3 Hand-off
+------------
+
+The hand-off of release 2.0 and the command that builds each part are
+below. ``make signoff`` builds releases 1.0, 1.1, 1.2 and 1.3 and then
+release 2.0, and runs the sign-off of all five.
+
+=============================================================  ================================  ===========================================================
+Deliverable                                                    Built by                          Where
+=============================================================  ================================  ===========================================================
+GDS                                                            ``make g2-gds`` (copied by        build/chives_dbf_1125/7_2_gds.gds,
+                                                               ``make g2-views``)                build/chives_dbf_1125/views/chives_dbf.gds
+Final netlist, with and without supply pins, LEF, Liberty and  ``make g2-views``                 build/chives_dbf_1125/views/ (the file names of release
+SPEF per corner, SDC per mode at 888 ps                                                          1.0)
+Filled database                                                ``make g2-gds``                   build/chives_dbf_1125/7_1_fill.odb
+Pin table of the slot                                          ``make g2-pins``,                 grade_1125/slot_pins.txt
+                                                               ``make check-g2-pins``
+Spare inventory                                                ``make g2-inventory``,            build/chives_dbf_1125/reports/spares_inventory.tsv,
+                                                               ``make g2-inventory-file``        grade_1125/inventory.tsv
+Drop maps and bump currents at 1.25 times                      ``make g2-drop``                  runs/drop_vdd_125_1125.png, runs/drop_vss_125_1125.png,
+                                                                                                 doc/power_grid.rst, section 4
+Chip-level session on the views at 888 ps                      ``make g2-chip``                  build/chives_dbf_1125/chip/chip_session.txt
+Integration notes                                              written from the runs             doc/integration.rst, section 14
+=============================================================  ================================  ===========================================================
 
 
 2 Release 1.3

@@ -12,7 +12,10 @@ without taps.
 ======
 
 The runs so far are below. (1) is the layout's own timing of the worst
-``smp_valid`` path, not of the block.
+``smp_valid`` path, not of the block. (2) is release 2.0's first global placement
+in the layout's own timing, with ideal clocks and before repair. (3) ended
+in SIGNOFF OPEN, with the locked bench's ``test=overflow`` run open at 888
+ps.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -72,6 +75,10 @@ sign-off 332bbe6      sign-off        +23.1      0        +11.3      0          
 1.3 DRC, 3 draws      drc             n/a        n/a      n/a        n/a          0      n/a         overflow_eco.rst
 release 3677743       sign-off        +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
 clean make signoff    sign-off        +23.1      0        +11.3      0            0      8,051       overflow_eco.rst
+2.0 first placement   global place    -26.1 (2)  n/a      -6.5 (2)   n/a          n/a    n/a         release_2_0.rst
+2.0 first run         GDS             +17.7      0        +10.6      0            0      8,165       release_2_0.rst
+2.0 timing sign-off   sign-off part   +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+sign-off 9b24fb7      sign-off (3)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
