@@ -273,5 +273,5 @@ signoff-1125: sram-libs
 	status=0; \
 	signoff run signoff/$(G2_NAME).toml --out $(G2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k g2-final-equivalence g2-checks g2-inventory check-g2-inventory-file \
-	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins g2-views g2-chip g2-drop || status=1; \
+	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins test-g2-pins g2-views g2-chip g2-drop || status=1; \
 	exit $$status

@@ -83,6 +83,22 @@ g2-pins: $(OV_BUILD)/7_1_fill.def
 check-g2-pins: $(OV_BUILD)/7_1_fill.def
 	python3 scripts/slot_pins.py $< $(G2_PINS) --check
 
+# A table with one pin moved must fail the comparison, and a table that
+# lacks a port must stop the floorplan
+G2_PIN_TEST := $(G2_BUILD)/test_pins
+
+test-g2-pins: private PNR_THREADS = 1
+test-g2-pins: $(OV_BUILD)/7_1_fill.def
+	@mkdir -p $(G2_PIN_TEST)
+	@awk '$$1 == "smp_valid" { $$3 += 48; $$5 += 48 } { print }' $(G2_PINS) > $(G2_PIN_TEST)/moved.txt
+	@bash scripts/expect_fail.sh pin_moved 'is not the pin table' $(G2_PIN_TEST)/moved.log \
+	  python3 scripts/slot_pins.py $< $(G2_PIN_TEST)/moved.txt --check
+	@grep -v '^bm_ready ' $(G2_PINS) > $(G2_PIN_TEST)/missing.txt
+	@{ cat $(G2_SETTINGS); echo 'set pin_table $(G2_PIN_TEST)/missing.txt'; } > $(G2_PIN_TEST)/settings.tcl
+	@bash scripts/expect_fail.sh pin_missing 'port bm_ready has 0 pins' $(G2_PIN_TEST)/missing.log \
+	  env FLOW_BUILD=$(G2_PIN_TEST) FLOW_SETTINGS=$(G2_PIN_TEST)/settings.tcl SYNTH_NETLIST=$(G2_BUILD)/synth.v \
+	  FLOW_SDC=constraints/flow_1125.sdc taskset -c $(INVENTORY_CPUS) $(PNR) $(FLOW_DIR)/floorplan.tcl
+
 # ============================================================================
 # Equivalence of the final netlist
 # ============================================================================
@@ -202,3 +218,27 @@ G2_DROP_VARS  = DROP_DIR=$(G2_BUILD)/drop_125 DROP_SIGNOFF=$(G2_SIGNOFF_OUT) \
 .PHONY: g2-drop
 g2-drop: g2-src
 	+$(call g2_make,drop-125 $(G2_DROP_VARS))
+
+# ============================================================================
+# DRC draws
+# ============================================================================
+
+# The sign-off's default draw and fifteen seeds, chosen from screened draws
+# so that together they check every window that holds a cell
+G2_DRC_SEEDS := 54 22 11 12 13 29 16 56 15 53 25 39 26 101 81
+G2_DRC_CPUS  ?= 7-10
+
+# make g2-drc-draws runs the seeded draws that are missing, four cores each
+.PHONY: g2-drc-draws g2-drc-windows
+g2-drc-draws:
+	@for seed in $(G2_DRC_SEEDS); do \
+	  [ -f build/signoff/$(G2_NAME)-drc-$$seed/report.json ] && continue; \
+	  taskset -c $(G2_DRC_CPUS) signoff run signoff/$(G2_NAME).toml -j 4 --only drc --seed $$seed \
+	    --out build/signoff/$(G2_NAME)-drc-$$seed || exit 1; \
+	done
+
+# Every window with cells checked by the default draw of the sign-off run
+# and the seeded draws together
+g2-drc-windows:
+	$(PYTHON_GDS) scripts/drc_windows.py --def $(G2_BUILD)/7_1_fill.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  default=$(G2_SIGNOFF_OUT) $(foreach seed,$(G2_DRC_SEEDS),$(seed)=build/signoff/$(G2_NAME)-drc-$(seed))

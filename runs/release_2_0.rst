@@ -102,6 +102,12 @@ density and skew were left as release 1.0 set them, and no useful skew was
 used. The flow's routed figures were +17.7 ps setup against sign-off's
 +26.0 ps, so the flow's timing was the more pessimistic of the two here.
 
+The SLVT share, counted over the placed standard cells with taps and
+without fill, was 13.1% after global placement (6,599 of 50,205), 13.1%
+after the routed hold stage (7,374 of 56,260) and 13.0% on the filled
+layout (7,374 of 56,860, ``make g2-checks``), against the limit of 35%.
+The spare stage added 600 cells, all of them LVT and none SLVT.
+
 3 The locked bench at 888 ps
 ============================
 
