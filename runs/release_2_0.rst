@@ -1,6 +1,6 @@
-=================================================
+======================================================
 Release 2.0: the 1.125 GHz grade in release 1.3's slot
-=================================================
+======================================================
 
 Release 2.0 is release 1.3's function, synthesized and laid out again with
 ``core_clk`` at 888 ps in func and mbist, in release 1.3's 235.6 x 117.8 um
@@ -235,3 +235,69 @@ Column 23 at the east edge came up in 3 of the first 25 seeds screened, so
 seeds 61, 81 and 101 were screened too, of which 81 and 101 reached the
 two east tiles still missing. The screens kept each draw's window files,
 about 400 MB, which filled the disk once and stopped the first record run.
+
+Each draw is ``signoff run signoff/chives_dbf_1125.toml --only drc --seed N``
+into its own folder (``make g2-drc-draws``), and the default draw is that of
+the record run at 9b24fb7. Every draw passed, with no marker in a rule that
+stock blocks keep clean. The draws, in the order that
+``scripts/drc_windows.py`` counts them (``make g2-drc-windows``), are below.
+
+=======  =======  =========  =============  ===================================
+Seed     Windows  New tiles  Tiles checked  Markers in rules stock blocks break
+=======  =======  =========  =============  ===================================
+default  58       58         58             182,342 in 16 rules
+54       58       46         104            183,476 in 15 rules
+22       58       32         136            181,605 in 15 rules
+11       58       23         159            183,007 in 14 rules
+12       58       15         174            180,785 in 17 rules
+13       58       12         186            182,487 in 15 rules
+29       58       10         196            183,374 in 17 rules
+16       58       6          202            183,515 in 14 rules
+56       58       7          209            182,312 in 17 rules
+15       58       3          212            181,272 in 16 rules
+53       58       3          215            179,637 in 17 rules
+25       58       2          217            184,667 in 15 rules
+39       58       2          219            183,406 in 16 rules
+26       58       4          223            182,689 in 14 rules
+101      58       5          228            179,001 in 16 rules
+81       58       1          229            183,024 in 16 rules
+=======  =======  =========  =============  ===================================
+
+The stock-rule markers are counted by the sign-off and not judged. The last
+lines of the window count read as follows.
+
+.. code-block:: text
+
+   die 235.6 x 117.8 um, 288 windows, 217 with standard cells, 133513 cells
+   tiles with cells never drawn: 0 []
+   tiles without cells, never drawn: 59
+   cells outside every drawn window: 0 of 133513
+
+Every window that holds a standard cell was checked, and every cell lies
+inside a checked window. The 59 windows never drawn are among the 71
+without a standard cell, over the banks and step memories, whose interiors
+hold only grid straps and the macros' own LEF shapes.
+
+6 Not checked and weak
+======================
+
+- The locked bench's ``test=overflow`` run fails at 888 ps (section 3), so
+  coverage and mutants were not measured at 888 ps. The overflow test ran
+  to its end with the one error, but ``test=errors``, which follows it in
+  the same sign-off run, did not run there at 888 ps. It passed at 888 ps
+  on the RTL as a run of its own in the step read check, and coverage,
+  mutants and both tests passed on the same RTL at 941 ps in release 1.3's
+  sign-off.
+- The reset-known run uses the locked reset bench, whose core clock is
+  941 ps. The run is zero-delay, so the period does not enter it.
+- The first placement's class report is the flow's own timing, with ideal
+  clocks and before repair, not the sign-off's. The class reports of the
+  final layout are the flow's own too; the sign-off's worst setup and hold
+  are quoted beside them.
+- The chip-level session times 26 port bits; the flat session found
+  ``bm_data[13]`` 15.5 ps worse than ``bm_data[0]``.
+- Paths through the SRAMs, their power and the drop rest on typical-only
+  views and the specification's SRAM power figures, so they are estimates.
+- The flow's global route left 131 gcell edges over their adjusted capacity
+  with free tracks on all of them, and detailed routing ended with no
+  marker, as in release 1.0.

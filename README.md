@@ -85,7 +85,7 @@ Each target, release 2.0's figure and release 1.3's are below.
 | SLVT share | <= 35% of cells | 13.0% (7,374 of 56,860) | 12.4% | met |
 | Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | same | met |
 | Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | same | met |
-| Routing and DRC | no marker | 6 of 6 routing items; DRC draws in runs/release_2_0.rst | 0 in 3 draws | see section 5 of the record |
+| Routing and DRC | no marker | 6 of 6 routing items; no DRC marker in a judged rule in 16 draws that checked every window with cells (217 of 288, `make g2-drc-windows`) | 0 in 3 draws over every change | met |
 | LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | 7 of 7 | met |
 | Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0 (sign-off equiv and rtl, `make g2-final-equivalence`) | equal | met |
 | Scan, 9 chains | chains flush | 8 x 1,158 or 1,159 and 1 x 66 flops | 1,157 to 1,166, 66 | met |
