@@ -47,7 +47,11 @@ bench, gatesim, coverage and mutants stand open
 because the bench's set-against-clear trial lands its CLEAR one core edge
 later than its own search found (runs/release_2_0.rst, section 3).
 Coverage and mutants need every run to pass first, so neither was
-measured at 888 ps. Release 2.0 is therefore not signed off.
+measured at 888 ps. The run with ``--release`` at 977db7e repeated the
+figures, with the record check passed, and ended in SIGNOFF FAIL with 26
+checks passed and bench, coverage, mutants and gatesim failed on the open
+items (runs/excerpts/release_1125_977db7e.txt). Release 2.0 is therefore
+not signed off.
 
 1.2 Figures
 -----------

@@ -15,7 +15,7 @@ The runs so far are below. (1) is the layout's own timing of the worst
 ``smp_valid`` path, not of the block. (2) is release 2.0's first global placement
 in the layout's own timing, with ideal clocks and before repair. (3) ended
 in SIGNOFF OPEN, with the locked bench's ``test=overflow`` run open at 888
-ps.
+ps, and (4) in SIGNOFF FAIL on the same open items under the release bars.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -79,6 +79,8 @@ clean make signoff    sign-off        +23.1      0        +11.3      0          
 2.0 first run         GDS             +17.7      0        +10.6      0            0      8,165       release_2_0.rst
 2.0 timing sign-off   sign-off part   +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 sign-off 9b24fb7      sign-off (3)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+2.0 DRC, 16 draws     drc             n/a        n/a      n/a        n/a          0      n/a         release_2_0.rst
+release 977db7e       sign-off (4)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

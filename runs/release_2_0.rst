@@ -84,7 +84,9 @@ Bench, gate runs, coverage,        sign-off part     ``test=overflow,next=errors
 mutants                                              mutants stop on it (section 3)
 First record run                   stopped           The disk filled while DRC windows of seed screens were kept, and the run
                                                      was stopped; it was run again
-Record run, see section 4          sign-off          see section 4
+Record run, 9b24fb7                sign-off          SIGNOFF OPEN, 25 passed, the overflow run open (section 4)
+16 DRC draws                       sign-off part     all pass, every window with cells checked (section 5)
+Release run, 977db7e               sign-off          SIGNOFF FAIL on the open items, 26 passed, record check passed
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to

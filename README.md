@@ -36,7 +36,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.1 | 2f73d20 | 941 ps | four sticky full-scale flags in FULLSCALE (0x05), 182 cells added to release 1.0's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_fullscale_2f73d20.txt)) |
 | 1.2 | 04b984d | 941 ps | 31 groups of spare cells, 562 cells with their ties, added to release 1.1's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_spares_04b984d.txt)) |
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
-| 2.0 | 9b24fb7 | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups | SIGNOFF OPEN, record run ([excerpt](runs/excerpts/signoff_1125_9b24fb7.txt)): the locked bench's `test=overflow` fails at 888 ps |
+| 2.0 | 977db7e | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups | not signed off: SIGNOFF OPEN with `--record` at 9b24fb7 ([excerpt](runs/excerpts/signoff_1125_9b24fb7.txt)), SIGNOFF FAIL with `--release` at 977db7e on the open items ([excerpt](runs/excerpts/release_1125_977db7e.txt)): the locked bench's `test=overflow` fails at 888 ps |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
@@ -55,7 +55,8 @@ That run, its two gate-level runs, coverage and mutants, which need every
 run to pass, stand open in signoff/pending.
 
 The release 2.0 figures below come from its sign-off run with `--record`
-at 9b24fb7 and from `make g2-checks`, `make g2-chip`, `make g2-drop` and
+at 9b24fb7, which the run with `--release` at 977db7e repeated on the same
+layout with the same figures and the record check passed, and from `make g2-checks`, `make g2-chip`, `make g2-drop` and
 `make g2-final-equivalence` on the same layout
 ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.3's come from its
 run with `--record` at 332bbe6 and `make overflow-checks`. The weight error
