@@ -566,7 +566,7 @@ review's own.
      - The crossings and power checks of ``chives_dbf_1125``, release 2.0's
        view check and chip session at 888 ps, and byte-identical layouts
        of releases 1.0 to 1.3 in ``make signoff``
-     - fixed and tested: the view check fails 941 ps views checked as 888 ps; the chip session ran at 888 ps; release 1.0 rebuilt to the same DEFs
+     - fixed and tested: crossings and power passed at 888 ps; the view check fails 941 ps views checked as 888 ps; the chip session ran at 888 ps; ``make signoff`` of 977db7e rebuilt releases 1.0 to 1.3 byte-identical
    * - V5
      - The sample port hazard counted the clock insertion twice and named
        ``smp_valid`` into the lane copies, which it reaches only through

@@ -51,7 +51,11 @@ measured at 888 ps. The run with ``--release`` at 977db7e repeated the
 figures, with the record check passed, and ended in SIGNOFF FAIL with 26
 checks passed and bench, coverage, mutants and gatesim failed on the open
 items (runs/excerpts/release_1125_977db7e.txt). Release 2.0 is therefore
-not signed off.
+not signed off. ``make signoff`` in a fresh clone of 977db7e built releases
+1.0 to 1.3 and then release 2.0 in 84 minutes, signed off releases 1.0 to
+1.3 with SIGNOFF PASS and release 2.0 with SIGNOFF OPEN, passed every own
+check but release 2.0's step read run of ``test=overflow``, and rebuilt
+all five filled layouts byte-identical (runs/excerpts/make_signoff_977db7e.txt).
 
 1.2 Figures
 -----------

@@ -81,6 +81,7 @@ clean make signoff    sign-off        +23.1      0        +11.3      0          
 sign-off 9b24fb7      sign-off (3)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 2.0 DRC, 16 draws     drc             n/a        n/a      n/a        n/a          0      n/a         release_2_0.rst
 release 977db7e       sign-off (4)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+clean make signoff    sign-off (3)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

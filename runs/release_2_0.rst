@@ -87,6 +87,9 @@ First record run                   stopped           The disk filled while DRC w
 Record run, 9b24fb7                sign-off          SIGNOFF OPEN, 25 passed, the overflow run open (section 4)
 16 DRC draws                       sign-off part     all pass, every window with cells checked (section 5)
 Release run, 977db7e               sign-off          SIGNOFF FAIL on the open items, 26 passed, record check passed
+Clean make signoff, 977db7e        sign-off          releases 1.0 to 1.3 SIGNOFF PASS, 2.0 SIGNOFF OPEN, all five
+                                                     filled DEFs byte-identical, 84 minutes, exit 2 on the step read
+                                                     run of ``test=overflow``
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to

@@ -66,6 +66,13 @@ Figures that rest on the kit's typical-only SRAM views are estimates. What
 each release's checks sampled or left out is listed with it in
 [doc/releases.rst](doc/releases.rst).
 
+`make signoff` in a fresh clone of 977db7e built releases 1.0 to 1.3 and
+then release 2.0 in 84 minutes. Releases 1.0 to 1.3 ended in SIGNOFF PASS
+with every own check, and release 2.0 in SIGNOFF OPEN with every own check
+passed but its step read run of `test=overflow`, so make exited with 2. The
+filled layouts of all five are byte-identical to those that were signed off
+([runs/excerpts/make_signoff_977db7e.txt](runs/excerpts/make_signoff_977db7e.txt)).
+
 Each target, release 2.0's figure and release 1.3's are below.
 
 | Target | Limit | Release 2.0, 888 ps | Release 1.3, 941 ps | Status of 2.0 |
