@@ -84,7 +84,7 @@ check-g2-pins: $(OV_BUILD)/7_1_fill.def
 	python3 scripts/slot_pins.py $< $(G2_PINS) --check
 
 # A table with one pin moved must fail the comparison, and a table that
-# lacks a port must stop the floorplan
+# lacks a port or is in other units must stop the floorplan
 G2_PIN_TEST := $(G2_BUILD)/test_pins
 
 test-g2-pins: private PNR_THREADS = 1
@@ -97,6 +97,11 @@ test-g2-pins: $(OV_BUILD)/7_1_fill.def
 	@{ cat $(G2_SETTINGS); echo 'set pin_table $(G2_PIN_TEST)/missing.txt'; } > $(G2_PIN_TEST)/settings.tcl
 	@bash scripts/expect_fail.sh pin_missing 'port bm_ready has 0 pins' $(G2_PIN_TEST)/missing.log \
 	  env FLOW_BUILD=$(G2_PIN_TEST) FLOW_SETTINGS=$(G2_PIN_TEST)/settings.tcl SYNTH_NETLIST=$(G2_BUILD)/synth.v \
+	  FLOW_SDC=constraints/flow_1125.sdc taskset -c $(INVENTORY_CPUS) $(PNR) $(FLOW_DIR)/floorplan.tcl
+	@sed 's/^units 1000$$/units 2000/' $(G2_PINS) > $(G2_PIN_TEST)/units.txt
+	@{ cat $(G2_SETTINGS); echo 'set pin_table $(G2_PIN_TEST)/units.txt'; } > $(G2_PIN_TEST)/settings_units.tcl
+	@bash scripts/expect_fail.sh pin_units 'is in 2000 units a micron' $(G2_PIN_TEST)/units.log \
+	  env FLOW_BUILD=$(G2_PIN_TEST) FLOW_SETTINGS=$(G2_PIN_TEST)/settings_units.tcl SYNTH_NETLIST=$(G2_BUILD)/synth.v \
 	  FLOW_SDC=constraints/flow_1125.sdc taskset -c $(INVENTORY_CPUS) $(PNR) $(FLOW_DIR)/floorplan.tcl
 
 # ============================================================================

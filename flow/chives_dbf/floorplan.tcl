@@ -203,17 +203,19 @@ proc place_pins_from_table {path} {
   set in [open $path]
   set lines [split [read $in] "\n"]
   close $in
-  set scale ""
+  set units ""
   set placed 0
   foreach line $lines {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
     if {[regexp {^units (\d+)$} $line - units]} {
-      set scale [expr {[[block] getDbUnitsPerMicron] / $units}]
+      if {$units != [[block] getDbUnitsPerMicron]} {
+        error "flow: $path is in $units units a micron, the database in [[block] getDbUnitsPerMicron]"
+      }
       continue
     }
-    if {$scale eq "" || ![regexp {^(\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line - name layer_name x0 y0 x1 y1]} {
+    if {$units eq "" || ![regexp {^(\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line - name layer_name x0 y0 x1 y1]} {
       error "flow: unread line in $path: $line"
     }
     set bterm [[block] findBTerm $name]
@@ -221,8 +223,7 @@ proc place_pins_from_table {path} {
       error "flow: $path has pin $name, which the netlist lacks"
     }
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] \
-      [expr {$x0 * $scale}] [expr {$y0 * $scale}] [expr {$x1 * $scale}] [expr {$y1 * $scale}]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
     $bpin setPlacementStatus PLACED
     incr placed
   }
