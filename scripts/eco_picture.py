@@ -68,6 +68,15 @@ def read_wires(path):
     return wires
 
 
+def read_def(path):
+    """Units, die box in um and COMPONENTS section of a DEF."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(
+        r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    return units, die, text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+
+
 def main(argv):
     wires = []
     if len(argv) > 2 and argv[1] == "--wires":
@@ -78,11 +87,7 @@ def main(argv):
     def_path, cells_path, png_path = argv[1:4]
     sizes = read_sizes(argv[4:])
 
-    text = open(def_path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(
-        r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    units, die, section = read_def(def_path)
 
     lines = open(cells_path).read().splitlines()
     header = lines[0].split()

@@ -16,7 +16,7 @@ import sys
 
 import numpy
 
-from eco_picture import COMPONENT, SCALE, read_sizes, write_png
+from eco_picture import COMPONENT, SCALE, read_def, read_sizes, write_png
 
 FLAVOUR_COLOURS = {"R": (215, 215, 215), "L": (70, 110, 220), "SL": (220, 30, 30)}
 SPARE_COLOUR = (0, 150, 60)
@@ -29,11 +29,7 @@ def main(argv):
     def_path, spares_path, png_path = argv[1:4]
     sizes = read_sizes(argv[4:])
 
-    text = open(def_path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(
-        r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    units, die, section = read_def(def_path)
     spares = {line.split()[0] for line in open(spares_path).read().splitlines()[1:] if line.strip()}
 
     image = numpy.full((int(die[3] * SCALE) + 1, int(die[2] * SCALE) + 1, 3), 255, dtype=numpy.uint8)
