@@ -90,6 +90,9 @@ Release run, 977db7e               sign-off          SIGNOFF FAIL on the open it
 Clean make signoff, 977db7e        sign-off          releases 1.0 to 1.3 SIGNOFF PASS, 2.0 SIGNOFF OPEN, all five
                                                      filled DEFs byte-identical, 84 minutes, exit 2 on the step read
                                                      run of ``test=overflow``
+Mends after 977db7e, 46a812f       layout part       floorplan stops on a pin table in other units (test-g2-pins),
+                                                     picture scripts share their DEF reading; floorplans of releases
+                                                     1.0 and 2.0 and both pictures byte-identical
 CI rehearsal, 0c590ef              CI                ``.ci/run`` in a fresh clone with an empty HOME, with
                                                      release 2.0's flow to global placement, early sign-off and
                                                      floorplan checks: passed in 8 minutes

@@ -52,7 +52,8 @@ unchanged RTL, which passes it at 941 ps, because the bench's
 set-against-clear trial lands its CLEAR one core edge later than its own
 search found ([runs/release_2_0.rst](runs/release_2_0.rst), section 3).
 That run, its two gate-level runs, coverage and mutants, which need every
-run to pass, stand open in signoff/pending.
+run to pass, stand open in signoff/pending, and so does release 2.0's own
+step read run of `test=overflow`, which fails on the same bench.
 
 The release 2.0 figures below come from its sign-off run with `--record`
 at 9b24fb7, which the run with `--release` at 977db7e repeated on the same
@@ -72,6 +73,10 @@ with every own check, and release 2.0 in SIGNOFF OPEN with every own check
 passed but its step read run of `test=overflow`, so make exited with 2. The
 filled layouts of all five are byte-identical to those that were signed off
 ([runs/excerpts/make_signoff_977db7e.txt](runs/excerpts/make_signoff_977db7e.txt)).
+The commits after 977db7e change records, the floorplan's check of the pin
+table's units and the DEF reading of the picture scripts; the floorplans of
+releases 1.0 and 2.0 and both pictures were rebuilt from them
+byte-identical, and nothing else was run again.
 
 Each target, release 2.0's figure and release 1.3's are below.
 
