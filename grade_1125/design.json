@@ -58,7 +58,7 @@
   "bench": {
     "top": "chives_dbf_tb",
     "files": [
-      "build/chives_dbf_overflow/src/tb/chives_dbf_tb.sv"
+      "build/chives_dbf_1125/src/tb/chives_dbf_tb.sv"
     ],
     "inc": [],
     "data": [

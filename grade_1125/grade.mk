@@ -9,7 +9,8 @@
 G2_NAME     := $(DESIGN)_1125
 G2_BUILD    := build/$(G2_NAME)
 G2_SRC      := $(G2_BUILD)/src
-G2_PATCHES  := $(sort $(wildcard grade_1125/*.patch))
+G2_TB_PATCH := grade_1125/tb.patch
+G2_PATCHES  := $(filter-out $(G2_TB_PATCH),$(sort $(wildcard grade_1125/*.patch)))
 G2_RTL      := $(patsubst rtl/%,$(G2_SRC)/rtl/%,$(BASE_RTL))
 G2_SETTINGS := grade_1125/settings.tcl
 G2_PINS     := grade_1125/slot_pins.txt
@@ -18,22 +19,28 @@ G2_PINS     := grade_1125/slot_pins.txt
 # Sources
 # ============================================================================
 
-# Release 1.3's patched RTL, with the grade's own patches on top, each
-# without fuzz. The bench, model and vectors are release 1.3's, unchanged.
+# Release 1.3's patched RTL with the grade's own RTL patches on top, and
+# release 1.3's patched bench with the grade's bench patch, each without
+# fuzz. Release 1.3's copies are read, never written. The model and vectors
+# are release 1.3's, unchanged.
+G2_OV_BENCH := $(wildcard tb/*.sv tb/models/*.sv)
+G2_OV_BENCH := $(patsubst tb/%,$(OV_SRC)/tb/%,$(G2_OV_BENCH))
+G2_BENCH    := $(G2_SRC)/tb/chives_dbf_tb.sv
+
 $(G2_BUILD)/stamps/src.hash: FORCE $(OV_SRC)/applied
-	$(call content_hash,$@,$(OV_RTL) $(G2_PATCHES),)
+	$(call content_hash,$@,$(OV_RTL) $(G2_OV_BENCH) $(G2_PATCHES) $(G2_TB_PATCH),)
 
 $(G2_SRC)/applied: $(G2_BUILD)/stamps/src.hash
 	@rm -rf $(G2_SRC) && mkdir -p $(G2_SRC)
-	@cp -r $(OV_SRC)/rtl $(G2_SRC)/
-	@for patch in $(G2_PATCHES); do \
+	@cp -r $(OV_SRC)/rtl $(OV_SRC)/tb $(G2_SRC)/
+	@for patch in $(G2_PATCHES) $(G2_TB_PATCH); do \
 	  patch --quiet --forward --batch --fuzz=0 -p1 -d $(G2_SRC) < $$patch \
 	    || { echo "grade: $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
-	@echo "grade: sources of release 2.0 in $(G2_SRC)"
+	@echo "grade: sources and bench of release 2.0 in $(G2_SRC)"
 
-$(G2_RTL): $(G2_SRC)/applied
+$(G2_RTL) $(G2_BENCH): $(G2_SRC)/applied
 
 .PHONY: g2-src
 g2-src: $(G2_SRC)/applied overflow-src
@@ -134,14 +141,57 @@ g2-final-equivalence: g2-src $(G2_FINAL_EQUIV)/pass
 # with its spares already read 52.4%, and the faster grade adds repair.
 G2_UTILIZATION_BAND := 52.3 53.3
 
-# The chains are release 2.0's own, the bench and step count release 1.3's
-G2_CHECK_VARS := CHECK_RTL='$(G2_RTL)' CHECK_BENCH=$(OV_SRC)/tb/chives_dbf_tb.sv \
-                 STEP_TOP=$(OV_SRC)/tb/step_reads_tb.sv STEP_RUNS='workload sets stall errors overflow' \
+# The chains are release 2.0's own, the step count release 1.3's, and the
+# benches are release 2.0's copies
+G2_CHECK_VARS := CHECK_RTL='$(G2_RTL)' CHECK_BENCH=$(G2_BENCH) STEP_TOP=$(G2_SRC)/tb/step_reads_tb.sv \
+                 SCAN_BENCH=$(G2_SRC)/tb/scan_shift_tb.sv RESET_BENCH=$(G2_SRC)/tb/reset_known_tb.sv \
+                 STEP_RUNS='workload sets stall errors overflow' \
                  CHECK_UTILIZATION_BAND='$(G2_UTILIZATION_BAND)' CHECK_PERIOD_ARGS=+period_ns=0.888
 
 .PHONY: g2-checks
 g2-checks: g2-src
 	+$(call g2_make,-k own-checks test-own-checks clock-pin-slew test-clock-pin-slew $(G2_CHECK_VARS))
+
+# ============================================================================
+# Bench correction
+# ============================================================================
+
+# Release 1.3's patched bench must come through release 2.0's build and
+# checks byte-identical: make g2-bench-sums before them, check-g2-bench-sums
+# after, and test-g2-bench-sums shows that one changed byte fails
+G2_BENCH_SUMS := $(G2_BUILD)/release_1_3_bench.sha256
+
+.PHONY: g2-bench-sums check-g2-bench-sums test-g2-bench-sums
+g2-bench-sums: overflow-src
+	@mkdir -p $(G2_BUILD)
+	@sha256sum $(G2_OV_BENCH) > $(G2_BENCH_SUMS)
+	@echo "grade: sums of release 1.3's bench in $(G2_BENCH_SUMS)"
+
+check-g2-bench-sums:
+	@sha256sum --quiet --check $(G2_BENCH_SUMS) \
+	  && echo "grade: release 1.3's bench is byte-identical to its sums before release 2.0's build" \
+	  || { echo "grade: release 1.3's bench differs from its sums in $(G2_BENCH_SUMS)"; exit 1; }
+
+test-g2-bench-sums:
+	@rm -rf $(G2_BUILD)/test_bench_sums && mkdir -p $(G2_BUILD)/test_bench_sums
+	@sed 's#  $(OV_SRC)/tb/#  $(G2_BUILD)/test_bench_sums/#' $(G2_BENCH_SUMS) > $(G2_BUILD)/test_bench_sums/sums
+	@cp -r $(OV_SRC)/tb/. $(G2_BUILD)/test_bench_sums/
+	@sed -i '1s/^/ /' $(G2_BUILD)/test_bench_sums/chives_dbf_tb.sv
+	@bash scripts/expect_fail.sh bench_changed 'differs from its sums' $(G2_BUILD)/test_bench_sums/check.log \
+	  $(MAKE) --no-print-directory check-g2-bench-sums G2_BENCH_SUMS=$(G2_BUILD)/test_bench_sums/sums
+
+# The period sweep, probe and bad cases of the bench correction, on eight
+# cores (tests/cases/bench_align/run.sh); not part of CI
+G2_ALIGN_CPUS ?= 7 8 9 10 11 12 13 14
+
+.PHONY: test-g2-bench-align
+test-g2-bench-align: g2-src
+	@mkdir -p $(G2_BUILD)/bench_align_lists
+	@printf '%s\n' $(abspath $(G2_RTL)) > $(G2_BUILD)/bench_align_lists/rtl.f
+	@printf '%s\n' $(abspath $(SRAM_MODELS)) $(CELL_MODELS) > $(G2_BUILD)/bench_align_lists/models.f
+	bash tests/cases/bench_align/run.sh $(G2_BUILD)/bench_align $(OV_SRC)/tb/chives_dbf_tb.sv $(G2_BENCH) \
+	  $(G2_BUILD)/bench_align_lists/rtl.f $(G2_BUILD)/bench_align_lists/models.f '$(G2_ALIGN_CPUS)' \
+	  $(SIM) -nospecify --threads 1 --top chives_dbf_tb
 
 # ============================================================================
 # Spare groups

@@ -19,6 +19,8 @@ CHECK_PERIOD_ARGS ?=
 CHECK_CPUS     ?= $(SIM_CPUS)
 CHECK_RTL      ?= $(RTL)
 CHECK_BENCH    ?= tb/chives_dbf_tb.sv
+SCAN_BENCH     ?= tb/scan_shift_tb.sv
+RESET_BENCH    ?= tb/reset_known_tb.sv
 
 # The specification's 52% utilization at RTL freeze, to the whole percent
 CHECK_UTILIZATION_BAND ?= 51.5 52.5
@@ -63,10 +65,10 @@ $(CHECKS_DIR)/netlist.v: $(FINAL_NETLIST) scripts/sim_netlist.py
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 
 .PHONY: scan-shift
-scan-shift: $(CHECKS_DIR)/netlist.v $(SCAN_REPORT) tb/scan_shift_tb.sv
+scan-shift: $(CHECKS_DIR)/netlist.v $(SCAN_REPORT) $(SCAN_BENCH)
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_lengths.py $(SCAN_REPORT) $(SCAN_DIR)/lengths.f
-	@printf '%s\n' tb/scan_shift_tb.sv $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(CELL_MODELS) > $(SCAN_DIR)/files.f
+	@printf '%s\n' $(SCAN_BENCH) $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(CELL_MODELS) > $(SCAN_DIR)/files.f
 	$(call run_bench,scan_shift_tb,$(SCAN_DIR)/files.f $(SCAN_DIR)/lengths.f,,$(SCAN_DIR)/shift.log,SCAN)
 
 # A chain cut in the middle, a report one flop off, and a report line that
@@ -95,13 +97,13 @@ test-scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
 
 RESET_DIR := $(CHECKS_DIR)/reset_known
 
-$(RESET_DIR)/rtl.f: $(CHECK_RTL) $(SRAM_MODELS) tb/reset_known_tb.sv
+$(RESET_DIR)/rtl.f: $(CHECK_RTL) $(SRAM_MODELS) $(RESET_BENCH)
 	@mkdir -p $(@D)
-	@printf '%s\n' tb/reset_known_tb.sv $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
+	@printf '%s\n' $(RESET_BENCH) $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $@
 
-$(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) tb/reset_known_tb.sv
+$(RESET_DIR)/netlist.f: $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(RESET_BENCH)
 	@mkdir -p $(@D)
-	@printf '%s\n' tb/reset_known_tb.sv $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(CELL_MODELS) > $@
+	@printf '%s\n' $(RESET_BENCH) $(CHECKS_DIR)/netlist.v $(SRAM_MODELS) $(CELL_MODELS) > $@
 
 .PHONY: reset-known reset-known-rtl reset-known-netlist
 reset-known: reset-known-rtl reset-known-netlist
