@@ -181,6 +181,8 @@ ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-l
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
 	signoff validate signoff/$(G2_NAME).toml
+	$(MAKE) --no-print-directory g2-src
+	signoff run signoff/$(G2_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-1125
 	$(MAKE) --no-print-directory g2-place-global
 	$(MAKE) --no-print-directory g2-early G2_EARLY_OUT=$(CI_OUT)/ci-early-1125
 	$(MAKE) --no-print-directory g2-check-floorplan g2-test-check-floorplan
@@ -267,11 +269,15 @@ signoff-overflow: sram-libs
 
 # Release 2.0 from synthesis at 888 ps, with its sign-off, own checks,
 # spare checks, equivalence, pin table, views, chip session and drop. Its
-# pin table is compared with release 1.3's filled layout, built before it.
+# pin table is compared with release 1.3's filled layout, built before it,
+# and release 1.3's patched bench must come through byte-identical.
 signoff-1125: sram-libs
-	$(MAKE) --no-print-directory g2-gds overflow-src
+	$(MAKE) --no-print-directory g2-bench-sums
+	$(MAKE) --no-print-directory g2-gds g2-src
 	status=0; \
 	signoff run signoff/$(G2_NAME).toml --out $(G2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k g2-final-equivalence g2-checks g2-inventory check-g2-inventory-file \
-	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins test-g2-pins g2-views g2-chip g2-drop || status=1; \
+	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins test-g2-pins g2-views g2-chip g2-drop \
+	  test-g2-bench-sums || status=1; \
+	$(MAKE) --no-print-directory check-g2-bench-sums || status=1; \
 	exit $$status
