@@ -51,6 +51,14 @@ if cmp -s "$OUT/probe_tb.sv" "$OUT/byte2_tb.sv"; then
   echo "bench_align: FS_LAUNCH_PS not found in $BENCH20"; exit 1
 fi
 
+# No guard band: at 888 ps no launch of residue 0 meets a core edge, so
+# this must still pass there, with every launch where the probe expects it
+sed 's/^  localparam longint FS_GUARD_PS = 50;$/  localparam longint FS_GUARD_PS = 0;/' \
+  "$OUT/probe_tb.sv" > "$OUT/guard0_tb.sv"
+if cmp -s "$OUT/probe_tb.sv" "$OUT/guard0_tb.sv"; then
+  echo "bench_align: FS_GUARD_PS not found in $BENCH20"; exit 1
+fi
+
 # RTL copies with one flag's clear placed before its set
 rtl_copy() {
   local name=$1 patch=$2
@@ -71,6 +79,7 @@ file_list() {
 }
 file_list "$OUT/probe_tb.sv" "$RTL_LIST" "$OUT/probe.f"
 file_list "$OUT/byte2_tb.sv" "$RTL_LIST" "$OUT/byte2.f"
+file_list "$OUT/guard0_tb.sv" "$RTL_LIST" "$OUT/guard0.f"
 file_list "$BENCH13" "$RTL_LIST" "$OUT/release_1_3.f"
 file_list "$BENCH20" "$OUT/overflow_clear_first/rtl.f" "$OUT/overflow_clear_first.f"
 file_list "$BENCH20" "$OUT/fullscale_clear_first/rtl.f" "$OUT/fullscale_clear_first.f"
@@ -94,6 +103,8 @@ overflow_clear_first_0.941 overflow_clear_first.f +test=overflow +next=errors +p
 fullscale_clear_first_0.888 fullscale_clear_first.f +test=fullscale +period_ns=0.888
 fullscale_clear_first_0.941 fullscale_clear_first.f +test=fullscale +period_ns=0.941
 byte2_reference_0.888 byte2.f +test=overflow +next=errors +period_ns=0.888
+guard_zero_overflow_0.888 guard0.f +test=overflow +next=errors +period_ns=0.888
+guard_zero_fullscale_0.888 guard0.f +test=fullscale +period_ns=0.888
 EOF
 
 # Each core takes every n-th job in turn
@@ -174,6 +185,13 @@ expect overflow_clear_first_0.941 'set against clear fault: clear at the overflo
 expect fullscale_clear_first_0.888 'set against clear fault: clear against set'
 expect fullscale_clear_first_0.941 'set against clear fault: clear against set'
 expect byte2_reference_0.888 'misalignment: clear at the overflow beat'
+for name in guard_zero_overflow_0.888 guard_zero_fullscale_0.888; do
+  if grep -q '^PROBE [0-9]* launches checked, 0 misses' "$OUT/logs/$name.log"; then
+    expect $name pass
+  else
+    echo "$name: FAIL, no probe line with 0 misses" | tee -a "$OUT/cases.txt"; status=1
+  fi
+done
 if grep -q '^PROBE MISS' "$OUT/logs/byte2_reference_0.888.log"; then
   echo "byte2_reference_0.888 probe: PASS, $(grep -m 1 '^PROBE MISS' "$OUT/logs/byte2_reference_0.888.log")" \
     | tee -a "$OUT/cases.txt"
