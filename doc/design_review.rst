@@ -535,7 +535,7 @@ review's own.
        one subcarrier every 8 cycles and BIST 2,566 edges.
      - The locked bench on release 2.0's RTL and final netlist in its
        sign-off
-     - no RTL change was needed; latency 17, interval 8 and the BIST run passed on the RTL and both netlists, and the bench's ``test=overflow`` run fails at 888 ps on the unchanged RTL (open, runs/release_2_0.rst section 3)
+     - fixed and tested: no RTL change was needed; release 1.3's bench failed ``test=overflow`` at 888 ps on its alignment, which grade_1125/tb.patch corrects (section 6.1); at b2886ea all twelve runs, with latency 17, interval 8 and the BIST run, pass on the RTL and both netlists
    * - V2
      - Release 1.0's utilization band of 51.5 to 52.5% cannot hold release
        1.3's logic with its spares (52.4%) closed at a faster clock.
@@ -578,6 +578,84 @@ review's own.
        signed-off layout
      - fixed and tested: both tables are in runs/release_2_0.rst
 
+6.1 Bench alignment at the new period
+-------------------------------------
+
+The first sign-off of release 2.0 met every timing, layout, power and drop
+target at 888 ps, but the locked bench's ``test=overflow`` failed on the
+unchanged RTL. The plan to correct the bench's alignment (*Chives-DBF
+Specification*, section 16.4) was reviewed against the requirements, the
+locked bench patches, release 2.0's build and the failing run's record.
+The faults found are below. Their IDs W1 to W5 are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 23 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - A bench patch in grade_1125/ could not apply: the build copied only
+       release 1.3's RTL, and the design file and own checks read release
+       1.3's bench copy, so the sign-off would still have run the old
+       bench, and patching that copy would have changed release 1.3's
+       signed-off bench.
+     - serious
+     - Release 2.0 copies release 1.3's bench into its own build folder,
+       applies grade_1125/tb.patch there, hashes both into its source
+       stamp, and points its design file and own checks at that copy.
+     - ``make check-g2-bench-sums`` in ``make signoff-1125`` and its bad
+       case ``make test-g2-bench-sums``
+     - fixed and tested: release 1.3's bench byte-identical after release 2.0's build; one changed byte fails
+   * - W2
+     - The first diagnosis placed the fault in the 35 ns from the aligning
+       edge to byte 2, which is exact. The crossing launches 20 ns later
+       on every third ring edge, and the reference edge was read at the
+       aligning edge, so at 888 ps the window admitted launches on both
+       sides of a core edge (offset 65 in the search, 66 in the final
+       trial). Retuning the constant would have failed at 941 ps and at
+       about 20 other periods.
+     - serious
+     - The reference is the last core edge before the launch, and edge
+       indices are computed from times with the period.
+     - Both set-against-clear tests with a probe of the crossing at 20
+       periods (``make test-g2-bench-align``), and a bench whose reference
+       is byte 2's edge, which must fail as misalignment at 888 ps
+     - fixed and tested: CLEAR at offset 4 at every period, the probe saw every launch at its computed time; the byte 2 reference fails at 888 ps
+   * - W3
+     - No phase window can be met at every period: at 1.0 ns every ring
+       edge sits 882 ps into a core cycle and at 0.96 ns the residue-0
+       phases miss the window, so the alignment never ends; at 0.889 and
+       0.934 ns a launch or an aligning edge coincides with a core edge.
+     - medium
+     - Any launch at least 50 ps from a core edge is taken, and an
+       alignment that finds none in 2,000 launches fails with its reason.
+     - The sweep at every 10 ps from 0.85 to 1.0 ns and at 0.888, 0.889,
+       0.934 and 0.941 ns
+     - fixed and tested: both tests pass at all 20 periods
+   * - W4
+     - STATUS alone cannot tell a late CLEAR from an RTL fault in which
+       clear beats set, so a patch that retried or accepted either outcome
+       would have hidden a real priority fault.
+     - serious
+     - Load-error-only trials at the CLEAR's edge and the edge before it,
+       on the launch phase of the final trial, and separate messages for
+       misalignment and a set-against-clear fault. No expectation changes.
+     - Two RTL copies with a flag's clear placed before its set, for the
+       overflow flag and for a FULLSCALE flag, at 888 and 941 ps
+     - fixed and tested: all four runs fail as set against clear faults; the patched bench passed on the RTL and both netlists in the sign-off at b2886ea
+   * - W5
+     - Nothing checked that release 1.3 stays untouched by release 2.0's
+       build.
+     - medium
+     - As W1.
+     - As W1
+     - fixed and tested, as W1
+
 
 7 Status of the checks
 ======================
@@ -614,4 +692,9 @@ The checks of V1 to V5 ran on the layout of release 2.0: its sign-off run
 with ``--record``, ``make g2-checks``, ``make g2-views``, ``make g2-chip``
 and the path class reports of its first placement and final layout
 (runs/release_2_0.rst).
+
+The checks of W1 to W5 ran on release 2.0's patched bench and RTL: ``make
+test-g2-bench-align``, ``make check-g2-bench-sums`` and ``make
+test-g2-bench-sums``, and the sign-off runs of release 2.0 with the patched
+bench (runs/release_2_0.rst, section 3).
 

@@ -38,24 +38,36 @@ The first run met setup and hold at sign-off, so it is the release layout,
 and no RTL patch and no physical fix was needed. The sign-off
 configuration is signoff/chives_dbf_1125.toml, which includes the grade's
 locked limits, and its frozen table on release 1.3's filled layout keeps
-ports, pins, pin order and outline. The sign-off run with ``--record`` at
-9b24fb7 ended in SIGNOFF OPEN: 25 checks passed, among them slack, clocks,
-sdc, crossings, power, ir, equiv, rtl, routing, lvs, drc and frozen, and
-bench, gatesim, coverage and mutants stand open
-(runs/excerpts/signoff_1125_9b24fb7.txt). The locked testbench fails its
-``test=overflow`` run at 888 ps on the RTL that passes it at 941 ps,
-because the bench's set-against-clear trial lands its CLEAR one core edge
-later than its own search found (runs/release_2_0.rst, section 3).
-Coverage and mutants need every run to pass first, so neither was
-measured at 888 ps. The run with ``--release`` at 977db7e repeated the
-figures, with the record check passed, and ended in SIGNOFF FAIL with 26
-checks passed and bench, coverage, mutants and gatesim failed on the open
-items (runs/excerpts/release_1125_977db7e.txt). Release 2.0 is therefore
-not signed off. ``make signoff`` in a fresh clone of 977db7e built releases
-1.0 to 1.3 and then release 2.0 in 84 minutes, signed off releases 1.0 to
-1.3 with SIGNOFF PASS and release 2.0 with SIGNOFF OPEN, passed every own
-check but release 2.0's step read run of ``test=overflow``, and rebuilt
-all five filled layouts byte-identical (runs/excerpts/make_signoff_977db7e.txt).
+ports, pins, pin order and outline.
+
+The first sign-off run with ``--record``, at 9b24fb7, ended in SIGNOFF
+OPEN: every timing, layout, power, drop and equivalence check passed, but
+release 1.3's bench failed its ``test=overflow`` run at 888 ps on the RTL
+that passes it at 941 ps (runs/excerpts/signoff_1125_9b24fb7.txt), and the
+run with ``--release`` at 977db7e failed on the same open items. The
+bench's set-against-clear trials aligned the CLEAR frame on a window of
+the core period at the ring edge of its data byte, while the CLEAR crosses
+into the core domain 20 ns later, so at 888 ps the CLEAR's edge moved by
+one between the search and the final trial. The RTL is right, so the
+bench was corrected for release 2.0 and the design was not: release 2.0
+applies a patch of its own, grade_1125/tb.patch, to a copy of release
+1.3's bench, and its design file, sign-off and own checks read that copy.
+The trials now take the core edge before the CLEAR's launch as their
+reference and use only launches at least 50 ps from a core edge, and
+load-error-only trials on the final trial's launch phase tell misalignment
+from a set-against-clear fault; every expectation is release 1.3's
+(*Chives-DBF Specification*, section 16.4). The patched bench passes both
+trials at 20 periods from 0.85 to 1.0 ns, two RTL copies with a flag's
+clear before its set fail it at 888 and 941 ps, and release 1.3's bench
+stays byte-identical through release 2.0's build (runs/release_2_0.rst,
+section 3).
+
+The sign-off run with ``--record`` at b2886ea, on the patched bench, ended
+in SIGNOFF PASS with 29 checks passed: all twelve bench runs, 24 of 24
+gate runs, coverage of 99.5% of lines and 95.9% of branches, 29 of 30 and
+19 of 20 mutants caught, and the same timing, layout, power and drop
+figures as at 9b24fb7 (runs/excerpts/signoff_1125_b2886ea.txt). Its own
+checks passed with ``make g2-checks`` at the same commit.
 
 1.2 Figures
 -----------
@@ -97,6 +109,8 @@ Spare inventory                                                ``make g2-invento
 Drop maps and bump currents at 1.25 times                      ``make g2-drop``                  runs/drop_vdd_125_1125.png, runs/drop_vss_125_1125.png,
                                                                                                  doc/power_grid.rst, section 4
 Chip-level session on the views at 888 ps                      ``make g2-chip``                  build/chives_dbf_1125/chip/chip_session.txt
+Testbench of release 2.0, release 1.3's with                   ``make g2-src``                   build/chives_dbf_1125/src/tb/
+grade_1125/tb.patch
 Integration notes                                              written from the runs             doc/integration.rst, section 14
 =============================================================  ================================  ===========================================================
 

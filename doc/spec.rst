@@ -1477,14 +1477,57 @@ Target                          Does
 ``make g2-views``               Hand-off views and the view check at 888 ps.
 ``make g2-chip``                Chip-level session on the views at 888 ps.
 ``make g2-drop``                Drop of both rails at 1.25 times release 2.0's power.
-``make signoff-1125``           Layout, sign-off run and every check above.
+``make test-g2-bench-align``    The bench correction's period sweep, probe and bad cases
+                                (section 16.4), on eight cores; not part of CI.
+``make signoff-1125``           Layout, sign-off run and every check above, with release 1.3's
+                                bench summed before the build (``g2-bench-sums``) and
+                                compared after it (``check-g2-bench-sums``).
 ==============================  ================================================================
 
 The reset-known run uses its own bench, which clocks the core at 941 ps.
 The run is zero-delay and judges only unknown outputs after each reset, so
-the period does not enter it. The locked testbench of section 12 fails its
-``test=overflow`` run at 888 ps on the unchanged RTL, because its
-set-against-clear trial lands the CLEAR one core edge later than its own
-search found (runs/release_2_0.rst). That run, its gate-level runs,
-coverage and mutants are open items of the sign-off.
+the period does not enter it.
+
+16.4 Bench
+----------
+
+Release 2.0's testbench is release 1.3's patched bench with one patch of
+its own, grade_1125/tb.patch, applied to a copy in
+build/chives_dbf_1125/src/tb. Release 2.0's design file, sign-off and own
+checks read that copy, and release 1.3's copy is only read. The patch
+changes how the set-against-clear trials of ``test=overflow`` and
+``test=fullscale`` align a CLEAR with the core clock, and nothing else:
+every expectation of the trials is release 1.3's.
+
+Release 1.3's bench placed its CLEAR frame so that byte 2 was sampled in a
+window of 0.42 to 0.55 of the core period, and counted offsets from the
+core edge at the frame's aligning ring edge. The CLEAR crosses into the
+core domain later: the write takes the ring edge after byte 2, and the
+configuration crossing launches it on the next edge of its handshake,
+which launches on every third ring edge, 55 ns after the aligning edge
+when byte 2's ring edge has residue 0. The CLEAR acts on the fourth core
+edge after the launch. At 941 ps the window kept every launch clear of a
+core edge, but at 888 ps it admitted launches on both sides of one, so the
+CLEAR acted one edge later in the final trial than in the search, and the
+bench failed the unchanged RTL (runs/release_2_0.rst, section 3).
+
+The patched trials take as their reference the last core edge before the
+launch, computed from the launch time, the time of the last core edge and
+the period in whole picoseconds, and use only launches at least 50 ps
+from a core edge. At a tie the order of the launch and the core edge is
+the simulator's event order, which a netlist's clock buffers can change,
+and the 100 ps of each period that the guard band takes leaves launches at
+every period from 0.85 to 1.0 ns. An alignment that finds no such launch in 2,000 fails with its
+reason. The CLEAR then acts at offset 4 at every period. Before the final
+trial of each test, load-error-only trials at the CLEAR's edge and the
+edge before it run on one launch phase, which the final trial then takes.
+A CLEAR that acts at another edge fails as ``misalignment``; a flag whose
+clear beats its set on the CLEAR's own edge fails as ``set against clear
+fault``.
+
+``make test-g2-bench-align`` runs both tests with a probe of the crossing
+at 20 periods from 0.85 to 1.0 ns, release 1.3's bench at 0.888 and
+0.941 ns, two RTL copies in which a flag's clear is placed before its set,
+and a bench whose reference is byte 2's ring edge, each of which must fail
+with its own message (tests/cases/bench_align/run.sh).
 

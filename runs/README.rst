@@ -105,3 +105,40 @@ Core                233.39 x 115.56 um
 Core area           26,970 um2
 Utilization         52.0%
 ==================  ====================
+
+3 Targets outside CI
+====================
+
+The targets below are not run by CI. Each needs the builds that ``make
+signoff`` makes, or the parts of them named.
+
+=========================================================  ================================================================  =====
+Target                                                     What it does                                                      Time
+=========================================================  ================================================================  =====
+``make proof``                                             ring handshake proofs, without a depth bound (``make              7 min
+                                                           test-proof`` runs six broken copies)
+``make drop-125``                                          drop of both rails at 1.25 times the workload power, maps and     1 min
+                                                           bump currents, after ``make signoff``
+``make chip-session``                                      the views read into a chip-level timing session at each corner,   1 min
+                                                           and the abstract placed in a chip floorplan
+``make picture``                                           the placed picture of release 1.0                                 1 min
+``make g2-picture``                                        the README's layout picture, release 2.0's cells by               1 min
+                                                           threshold flavour
+``make g2-classes-STAGE``                                  the worst path of each path class of release 2.0 on a stage       1 min
+``make fullscale-picture``                                 the picture of the cells added by release 1.1                     1 min
+``make fullscale-chip``                                    the chip-level session on the release 1.1 views                   1 min
+``make spares-picture``                                    the picture of the release 1.2 spare groups                       1 min
+``make spares-chip``                                       the chip-level session on the release 1.2 views                   1 min
+``make spares-timing``                                     the layout's own timing reports of release 1.2 before and after   2 min
+                                                           its hold stage
+``make test-fullscale-patch``                              the change stage must stop on a patch list without the read data  1 min
+                                                           change
+``make overflow-picture``                                  the picture of the release 1.3 spares and wires                   1 min
+``make overflow-chip``                                     the chip-level session on the release 1.3 views                   1 min
+``make overflow-paths``                                    the layout's own timing of the changed and sample input paths,    2 min
+                                                           releases 1.2 and 1.3
+``make overflow-bench-sim``, ``make overflow-step-reads``  release 1.3's bench runs and step read count in the simulator     3 min
+``make test-g2-bench-align``                               release 2.0's bench correction: both set-against-clear tests at   1 min
+                                                           20 periods from 0.85 to 1.0 ns with a probe of the crossing, and
+                                                           its bad cases (eight cores)
+=========================================================  ================================================================  =====

@@ -17,8 +17,10 @@ The whole flow takes about two minutes on eight threads.
 
 The first run met setup, hold and every port budget at sign-off, so no
 physical fix was made and the first layout is the signed-off one. What did
-not pass is the locked bench's ``test=overflow`` run, which fails at 888 ps
-on release 1.3's unchanged RTL (section 3).
+not pass at first was release 1.3's bench, whose ``test=overflow`` run
+fails at 888 ps on the unchanged RTL. Its alignment was corrected for
+release 2.0 by a bench patch of its own, grade_1125/tb.patch, and the
+sign-off then passed (section 3).
 
 1 First placement
 =================
@@ -96,6 +98,11 @@ Mends after 977db7e, 46a812f       layout part       floorplan stops on a pin ta
 CI rehearsal, 0c590ef              CI                ``.ci/run`` in a fresh clone with an empty HOME, with
                                                      release 2.0's flow to global placement, early sign-off and
                                                      floorplan checks: passed in 8 minutes
+Bench sweep, 577f1e1 and 966b07f   simulator         patched bench passes both set-against-clear tests at 20
+                                                     periods, bad cases fail with their messages (section 3)
+Own checks, b2886ea                own checks        ``make g2-checks`` with the patched bench: all pass, the
+                                                     step read run of ``test=overflow`` included
+Record run, b2886ea                sign-off          SIGNOFF PASS, 29 passed, figures unchanged (section 3.5)
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to
@@ -119,13 +126,16 @@ after the routed hold stage (7,374 of 56,260) and 13.0% on the filled
 layout (7,374 of 56,860, ``make g2-checks``), against the limit of 35%.
 The spare stage added 600 cells, all of them LVT and none SLVT.
 
-3 The locked bench at 888 ps
-============================
+3 The bench at 888 ps
+=====================
 
-The locked bench fails ``test=overflow`` at ``+period_ns=0.888``, which the
-sign-off adds to every run, on release 2.0's RTL. The RTL is release 1.3's,
-and release 1.3's sign-off passes the same run at 0.941 ns; a simulation
-of the patched RTL at both periods repeats both results.
+3.1 Cause
+---------
+
+Release 1.3's bench failed ``test=overflow`` at ``+period_ns=0.888``, which
+the sign-off adds to every run, on release 2.0's RTL, which is release
+1.3's unchanged. Release 1.3's sign-off passes the same run at 0.941 ns,
+and a simulation of the same RTL at both periods repeats both results.
 
 .. code-block:: text
 
@@ -133,31 +143,202 @@ of the patched RTL at both periods repeats both results.
    [65003.119 ns] overflow: clear trial, load error at offset 64, overflow beat at 65: STATUS 04
    ERROR 65003.119 ns: clear at the overflow beat: STATUS 04, expected overflow kept, load_error cleared
 
-The trial sends a CLEAR frame on the ring and first searches the core edge
-at which the clear acts, with a load error at each offset, then repeats the
-trial with the load error one edge earlier and the overflow beat at the
-clear's edge, expecting overflow to stay set. A probe of the RTL run
-(``$display`` of ``clr_load_error`` and ``overflow_beat`` against the
-bench's own edge count, outside the repository) gave the lines below at
+The trial sends a CLEAR frame on the ring, first searches the core edge at
+which the CLEAR acts with a load error at each offset, then repeats the
+trial with the load error one edge earlier and the overflow beat on the
+CLEAR's edge, and expects overflow to stay set. Release 1.3's bench starts
+the frame at a negedge of ``ring_clk`` chosen so that byte 2 is sampled on
+a ring edge of residue 0 modulo 3 at 0.42 to 0.55 of the core period, 35 ns
+later, and counts offsets from the core edge at that negedge. The CLEAR
+does not cross at byte 2's edge, though: the write takes the next ring
+edge, and ``u_config_cdc`` launches it into the core domain on the edge
+after that, since its handshake launches on every third ring edge, 55 ns
+after the aligning negedge. The CLEAR acts on the fourth core edge after
+the launch. 20 ns is 464 ps modulo 888 ps, so the window put the launch at
+858, 882, 906 or 930 ps after a core edge, that is, on both sides of the
+next one. A print of the launch phase in a copy of release 1.3's bench
+(outside the repository) gave the phases below for the overflow test at
 0.888 ns.
 
-.. code-block:: text
+===========================  ==================  =======================
+Trials                       Launch phase        CLEAR's offset
+===========================  ==================  =======================
+Search, offsets 40 to 72     858 or 882 ps       65
+Search, offsets 24 and 32    18 or 42 ps         (before the CLEAR)
+Final trial                  42 ps               66
+===========================  ==================  =======================
 
-   64605.789 ns: clear at bench edge 72755, last load word edge 72754 (1 after it)
-   64875.741 ns: overflow beat at bench edge 73059
-   64876.629 ns: clear at bench edge 73060, last load word edge 73058 (2 after it)
+The search's launches fell 30 and 6 ps before a core edge and the final
+trial's 42 ps after one, so the CLEAR acted one edge later in the final
+trial, and overflow was set by the beat and cleared on the next edge, as
+the RTL specifies. At 0.941 ns the launches fell 656 to 748 ps after a
+core edge, at least 193 ps before the next, and the CLEAR kept its edge.
+The figures 0.789, 0.813 and 0.629 ns that an earlier version of this
+section gave as the clear's place in its core cycle were the fractions of
+the clear's absolute times in ns, not phases, and are withdrawn; the clear
+acts on a core edge by construction.
 
-In every search trial the clear arrived 0.789 or 0.813 ns into its core
-cycle, and in the last trial 0.629 ns, one core edge later relative to the
-load word: the bench aligns its ring frame to a core phase window of 0.42
-to 0.55 of the period, and at 888 ps the ring-to-core crossing of that
-window straddles a core edge. The overflow flag is set by the beat and
-cleared one edge later, as the RTL specifies. At 0.941 ns the same probe
-gives the beat and the clear on one edge (bench edge 74460). The bench is
-locked and the RTL is release 1.3's, so the run, the two gate-level runs
-of it, coverage and mutants stand open in signoff/pending. The step read
-check's run of ``test=overflow`` fails the bench's own PASS line for the
-same cause, while its count of step reads passes.
+Worked from the bench's clocks, release 1.3's alignment gives a varying
+CLEAR edge at 34 of the 151 whole-picosecond periods from 0.85 to 1.0 ns,
+and never ends at 0.96 and 1.0 ns, where no residue-0 edge falls in the
+window; ``test=fullscale`` aligns its trial the same way and passed at
+0.888 ns by chance. Retuning the 35 ns or the window would fail at other
+periods, 0.941 ns among them.
+
+3.2 Correction
+--------------
+
+The bench is corrected for release 2.0, and the RTL is not changed
+(*Chives-DBF Specification*, section 16.4). grade_1125/tb.patch changes
+how the set-against-clear trials of ``test=overflow`` and
+``test=fullscale`` align the CLEAR, and nothing else:
+
+- The reference edge is the last core edge before the launch, computed
+  from the launch time (55 ns after the aligning negedge), the time of the
+  last core edge and the period in whole picoseconds, as the flag change
+  trials of ``test=fullscale`` already computed theirs.
+- Only launches at least 50 ps from a core edge are used. At a tie the
+  order of the launch and the core edge is the simulator's event order,
+  which a netlist's clock buffers can change. An alignment that finds no
+  such launch in 2,000 fails with its reason.
+- The searches start at the launch's edge (offsets 0 to 64 in steps of 8,
+  then every edge below the first kept), where release 1.3's started 24
+  edges after the aligning edge.
+- Before the final trial of each test, two load-error-only trials at the
+  CLEAR's edge and the edge before it run on one launch phase, which the
+  final trial then takes. A CLEAR that acts at another edge fails as
+  ``misalignment``, and a flag cleared on its own set edge fails as ``set
+  against clear fault``.
+
+Every expectation of the trials is release 1.3's. The patch is applied to
+a copy of release 1.3's patched bench in build/chives_dbf_1125/src/tb,
+which grade_1125/design.json and ``make g2-checks`` read, and ``make
+signoff-1125`` checks that release 1.3's bench is byte-identical after
+release 2.0's build (``check-g2-bench-sums``, with its bad case
+``test-g2-bench-sums``).
+
+3.3 Sweep
+---------
+
+``make test-g2-bench-align`` at 966b07f ran both tests on release 2.0's
+RTL with a probe copy of the patched bench at 20 periods, with its bad
+cases, six runs side by side (``G2_ALIGN_CPUS="1 2 3 4 5 6"``), in 36 s. The probe (tests/cases/bench_align/probe.py, outside the
+bench, since it reaches into the design) checks at every alignment that
+``u_config_cdc`` launched the CLEAR at the computed time and not one
+launch earlier, and that the CLEAR acted on the fourth core edge after the
+reference edge. Offset is the CLEAR's edge found by the search, phase the
+launch phase of the final trial after its reference edge, and probe the
+launches checked and missed.
+
+=========  ======  ========  =====  ======  ======  ========  =====  ======
+           test=overflow                    test=fullscale
+---------  -------------------------------  -------------------------------
+Period ns  Offset  Phase ps  Probe  Result  Offset  Phase ps  Probe  Result
+=========  ======  ========  =====  ======  ======  ========  =====  ======
+0.850      4       582       10/0   PASS    4       182       13/0   PASS
+0.860      4       642       10/0   PASS    4       62        13/0   PASS
+0.870      4       462       10/0   PASS    4       162       13/0   PASS
+0.880      4       482       10/0   PASS    4       82        13/0   PASS
+0.888      4       234       10/0   PASS    4       666       13/0   PASS
+0.889      4       607       10/0   PASS    4       550       13/0   PASS
+0.890      4       552       10/0   PASS    4       102       13/0   PASS
+0.900      4       282       10/0   PASS    4       282       13/0   PASS
+0.910      4       642       10/0   PASS    4       492       13/0   PASS
+0.920      4       322       10/0   PASS    4       522       13/0   PASS
+0.930      4       402       10/0   PASS    4       372       13/0   PASS
+0.934      4       154       10/0   PASS    4       812       13/0   PASS
+0.940      4       202       10/0   PASS    4       62        13/0   PASS
+0.941      4       455       10/0   PASS    4       885       13/0   PASS
+0.950      4       132       10/0   PASS    4       182       13/0   PASS
+0.960      4       642       10/0   PASS    4       882       13/0   PASS
+0.970      4       662       10/0   PASS    4       882       13/0   PASS
+0.980      4       562       10/0   PASS    4       702       13/0   PASS
+0.990      4       612       10/0   PASS    4       732       13/0   PASS
+1.000      4       882       10/0   PASS    4       882       13/0   PASS
+=========  ======  ========  =====  ======  ======  ========  =====  ======
+
+The CLEAR acted at offset 4 at every period, and every one of the 460
+launches checked was at its computed time.
+
+3.4 Bad cases
+-------------
+
+The same target runs the cases below, each of which must fail with its
+own message or, for release 1.3's bench at 0.941 ns, pass.
+
+==================================  =======  ===============================================================
+Case                                Period   Result
+==================================  =======  ===============================================================
+Release 1.3's bench                 0.888    fails: 'clear at the overflow beat: STATUS 04, expected
+                                             overflow kept, load_error cleared'
+Release 1.3's bench                 0.941    passes
+Overflow flag's clear before its    0.888,   fails: 'set against clear fault: clear at the overflow beat:
+set (sample staging)                0.941    STATUS 04, expected overflow kept, load_error cleared'
+FULLSCALE flags' clear before       0.888,   fails: 'set against clear fault: clear against set, offset 4:
+their set (output rounding)         0.941    STATUS 05 with FULLSCALE 00, load_error must follow the beam 0
+                                             flag'
+Reference at byte 2's ring edge     0.888    fails: 'misalignment: clear at the overflow beat: load error
+(35 ns, the locked bench's)                  at offset 26 cleared at launch phase 706 ps'; the probe
+                                             reports 'no CLEAR launched at 60233119 ps'
+Guard band of zero, both tests      0.888    passes, the probe with no miss
+==================================  =======  ===============================================================
+
+The two broken RTL copies are tests/cases/bench_align/\*_clear_first.patch,
+applied to a copy of release 2.0's RTL in the target's folder. A guard
+band of zero passes at 0.888 ns, since no launch of residue 0 meets a core
+edge at 888 ps (their phases are 18 ps plus multiples of 24 ps), so the
+reference at byte 2's edge is the case that shows the misalignment
+message. The guard band keeps the launch off a core edge at periods where
+some launch meets one, such as 0.889 ns, where the order at the tie would
+rest on the simulator's event order; no run here showed such a tie
+failing.
+
+3.5 Before and after
+--------------------
+
+The sign-off run with ``--record`` at b2886ea, on the patched bench,
+ended in SIGNOFF PASS with 29 checks passed
+(runs/excerpts/signoff_1125_b2886ea.txt), and wrote the same 17 figures
+to runs/signoff.csv as the run at 9b24fb7, since the layout is unchanged.
+The function checks before (release run at 977db7e, release 1.3's bench)
+and after are below.
+
+==================================  =================================  =================================
+Check                               977db7e, release 1.3's bench       b2886ea, patched bench
+==================================  =================================  =================================
+Bench runs, RTL                     11 of 12 (16 of 17 items);         12 of 12 (17 of 17 items);
+                                    ``test=overflow`` fails            all twelve runs 4.2 s
+Gate runs, synthesized and final    22 of 24 (each from three random   24 of 24
+netlists                            starts and all ones)
+Line and branch coverage            not measured (every run must       99.5% (739 of 743), 95.9%
+                                    pass first)                        (283 of 295)
+Mutants, all and control            not drawn                          29 of 30 (96.7%), 19 of 20 (95%)
+Step read run of ``test=overflow``  BENCH FAIL, STEPS PASS             BENCH PASS, STEPS PASS
+(``make g2-checks``)
+==================================  =================================  =================================
+
+Release 1.3's sign-off at 332bbe6 gave the same coverage and mutant
+figures at 941 ps, with the same two survivors: mutant 0,
+``write_index[10]`` stuck at 0 in the checkpoint banks' write enable
+(rtl/coef_mem.sv line 257), and mutant 97, ``seq_last`` stuck at 0 in lane
+1's step read term (rtl/rot_lane.sv line 116). Mutant 97 changes no port
+(runs/bench_status_and_step_reads.rst, section 2); the step read count of
+``make g2-checks`` catches it as its bad case ``lane1_reads_at_63``, but
+the bench cannot count reads without reaching into the design. Mutant 0
+was applied by hand to a copy of release 2.0's RTL and run with the
+patched bench in the simulator named in tools/: ``test=workload``,
+``test=sets`` and ``test=short`` each fail on wrong beam 0 data from the
+first subcarrier (1,200, 2,915 and 347 errors), since the load's step
+words then overwrite the first 32 checkpoint words of beam 0. In the
+sign-off's mutant run the same bench passes ``test=workload`` with the
+mutant on (its own command with ``+signoff_mutant=0``). The cause of the
+difference was not found, and no bench change was made for it; it is
+listed in section 6.
+
+``make g2-checks`` at b2886ea passed every own check at 888 ps with the
+patched bench copy: scan shift, reset-known on the RTL and the netlist,
+the targets, all five step read runs with BENCH PASS and STEPS PASS, and
+clock-pin slew, with every bad input failing.
 
 4 Signed-off layout
 ===================
@@ -204,10 +385,12 @@ Sample inputs to sequence registers    146.0   30.1
 -----------------------
 
 The sign-off run with ``--record`` at 9b24fb7 ended in SIGNOFF OPEN, with
-25 checks passed and bench, gatesim, coverage and mutants open on the run
-of section 3 (runs/excerpts/signoff_1125_9b24fb7.txt). Its figures and the
-project's own checks on the same layout are below, beside release 1.3's
-(sign-off at 332bbe6, ``make overflow-checks``).
+25 checks passed and bench, gatesim, coverage and mutants open on release
+1.3's bench (runs/excerpts/signoff_1125_9b24fb7.txt). The run at b2886ea
+with the patched bench ended in SIGNOFF PASS on the same layout with the
+same figures (runs/excerpts/signoff_1125_b2886ea.txt). These figures and
+the project's own checks on the same layout are below, beside release
+1.3's (sign-off at 332bbe6, ``make overflow-checks``).
 
 =====================================  ====================  ====================  ==================================
 Figure                                 Release 1.3, 941 ps   Release 2.0, 888 ps   Source
@@ -292,13 +475,15 @@ hold only grid straps and the macros' own LEF shapes.
 6 Not checked and weak
 ======================
 
-- The locked bench's ``test=overflow`` run fails at 888 ps (section 3), so
-  coverage and mutants were not measured at 888 ps. The overflow test ran
-  to its end with the one error, but ``test=errors``, which follows it in
-  the same sign-off run, did not run there at 888 ps. It passed at 888 ps
-  on the RTL as a run of its own in the step read check, and coverage,
-  mutants and both tests passed on the same RTL at 941 ps in release 1.3's
-  sign-off.
+- Release 2.0 is judged by its own bench patch, grade_1125/tb.patch, not
+  by release 1.3's bench unchanged. The patch changes only the alignment
+  of the set-against-clear trials; its sweep, probe and bad cases are in
+  section 3. The probe reaches into the design and is not part of the
+  bench, and the sweep runs in the simulator named in tools/, not in the
+  sign-off's Verilator; the sign-off ran the patched bench at 888 ps only.
+- Mutants 0 and 97 survive, as in release 1.3's sign-off (section 3.5).
+  Mutant 0 fails the bench in the simulator when applied by hand to the
+  RTL, but survives in the sign-off's mutant run, for a cause not found.
 - The reset-known run uses the locked reset bench, whose core clock is
   941 ps. The run is zero-delay, so the period does not enter it.
 - The first placement's class report is the flow's own timing, with ideal

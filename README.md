@@ -36,7 +36,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.1 | 2f73d20 | 941 ps | four sticky full-scale flags in FULLSCALE (0x05), 182 cells added to release 1.0's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_fullscale_2f73d20.txt)) |
 | 1.2 | 04b984d | 941 ps | 31 groups of spare cells, 562 cells with their ties, added to release 1.1's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_spares_04b984d.txt)) |
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
-| 2.0 | 977db7e | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups | not signed off: SIGNOFF OPEN with `--record` at 9b24fb7 ([excerpt](runs/excerpts/signoff_1125_9b24fb7.txt)), SIGNOFF FAIL with `--release` at 977db7e on the open items ([excerpt](runs/excerpts/release_1125_977db7e.txt)): the locked bench's `test=overflow` fails at 888 ps |
+| 2.0 | b2886ea | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS with `--record` at b2886ea ([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)); the release run is not recorded yet. Before the bench patch: SIGNOFF OPEN at 9b24fb7 and SIGNOFF FAIL with `--release` at 977db7e on release 1.3's bench ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
@@ -45,19 +45,20 @@ release 2.0 in section 1 down to release 1.0 in section 5.
 ## Status
 
 Release 1.3 at commit 3677743 is the signed-off hand-off of the 1.0625 GHz
-grade. Release 2.0, the 1.125 GHz grade, meets every timing, layout, power
-and equivalence target of its sign-off at 888 ps, but it is not signed off:
-the locked testbench's `test=overflow` run fails at 888 ps on release 1.3's
-unchanged RTL, which passes it at 941 ps, because the bench's
-set-against-clear trial lands its CLEAR one core edge later than its own
-search found ([runs/release_2_0.rst](runs/release_2_0.rst), section 3).
-That run, its two gate-level runs, coverage and mutants, which need every
-run to pass, stand open in signoff/pending, and so does release 2.0's own
-step read run of `test=overflow`, which fails on the same bench.
+grade. Release 2.0, the 1.125 GHz grade, meets every target of its
+sign-off at 888 ps. Release 1.3's bench failed its `test=overflow` run at
+888 ps on the unchanged RTL, because its set-against-clear trials aligned
+the CLEAR on the wrong ring edge; release 2.0 corrects that alignment with
+a bench patch of its own, grade_1125/tb.patch, with every expectation
+kept ([runs/release_2_0.rst](runs/release_2_0.rst), section 3). Its
+sign-off run with `--record` at b2886ea, on the patched bench, ended in
+SIGNOFF PASS ([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)), and
+signoff/pending is empty. The run with `--release` and `make signoff` in a
+fresh clone are the next steps and are not recorded yet.
 
-The release 2.0 figures below come from its sign-off run with `--record`
-at 9b24fb7, which the run with `--release` at 977db7e repeated on the same
-layout with the same figures and the record check passed, and from `make g2-checks`, `make g2-chip`, `make g2-drop` and
+The release 2.0 figures below come from its sign-off runs with `--record`
+at 9b24fb7 and b2886ea, which gave the same figures on the same layout,
+and from `make g2-checks` (b2886ea), `make g2-chip`, `make g2-drop` and
 `make g2-final-equivalence` on the same layout
 ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.3's come from its
 run with `--record` at 332bbe6 and `make overflow-checks`. The weight error
@@ -67,16 +68,13 @@ Figures that rest on the kit's typical-only SRAM views are estimates. What
 each release's checks sampled or left out is listed with it in
 [doc/releases.rst](doc/releases.rst).
 
-`make signoff` in a fresh clone of 977db7e built releases 1.0 to 1.3 and
-then release 2.0 in 84 minutes. Releases 1.0 to 1.3 ended in SIGNOFF PASS
-with every own check, and release 2.0 in SIGNOFF OPEN with every own check
-passed but its step read run of `test=overflow`, so make exited with 2. The
-filled layouts of all five are byte-identical to those that were signed off
+`make signoff` in a fresh clone of 977db7e, before the bench patch, built
+releases 1.0 to 1.3 and then release 2.0 in 84 minutes, with the filled
+layouts of all five byte-identical to those that were signed off
 ([runs/excerpts/make_signoff_977db7e.txt](runs/excerpts/make_signoff_977db7e.txt)).
-The commits after 977db7e change records, the floorplan's check of the pin
-table's units and the DEF reading of the picture scripts; the floorplans of
-releases 1.0 and 2.0 and both pictures were rebuilt from them
-byte-identical, and nothing else was run again.
+`make signoff` exits with 0 when every sign-off and own check passes, and
+with 2 (make's code for a failed recipe) otherwise; at 977db7e it exited
+with 2 on release 2.0's open bench run.
 
 Each target, release 2.0's figure and release 1.3's are below.
 
@@ -103,8 +101,8 @@ Each target, release 2.0's figure and release 1.3's are below.
 | Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0 (sign-off equiv and rtl, `make g2-final-equivalence`) | equal | met |
 | Scan, 9 chains | chains flush | 8 x 1,158 or 1,159 and 1 x 66 flops | 1,157 to 1,166, 66 | met |
 | Control outputs known after reset | no X | none X, RTL and netlist (bench clock 941 ps) | none X | met |
-| Bench on RTL and netlists | every run passes | 16 of 17 runs; 22 of 24 gate runs; `test=overflow` fails at 888 ps | 17 of 17, 24 of 24 | open |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | not measured: every run must pass first | 99.5%, 95.9%; 96.7%, 95% | open |
+| Bench on RTL and netlists | every run passes | 12 of 12 runs (17 of 17 items), 24 of 24 gate runs, on the patched bench | 12 of 12, 24 of 24 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5%, 95.9%; 96.7%, 95% (survivors 0 and 97, as in 1.3) | 99.5%, 95.9%; 96.7%, 95% | met |
 | Spare groups | release 1.2's kinds, ties and reach | 600 spare and tie cells, 72 tie nets, every unit within reach (`make g2-inventory`) | 557 free cells | met |
 | Cells | about 53,000 | 43,882 from synthesis, 56,860 with taps | 42,837, 55,771 | met |
 
@@ -123,9 +121,10 @@ design and bench checks on the patched copy. For release 1.2, whose sources
 are release 1.1's, CI only reads its sign-off configuration (`signoff
 validate`). For release 1.3, CI runs the lock, design and bench checks on
 its patched copy and the small cases of the mask list and DRC window
-reader. For release 2.0, CI reads its sign-off configuration, runs its
-flow at 888 ps through global placement, its early sign-off and its
-floorplan checks with their bad floorplans.
+reader. For release 2.0, CI reads its sign-off configuration, runs the
+lock, design and bench checks on its patched bench, its flow at 888 ps
+through global placement, its early sign-off and its floorplan checks with
+their bad floorplans.
 
 `make signoff` rebuilds the block from the RTL to the GDS, runs the whole
 sign-off and then the project's own checks (scan shift through every chain,
@@ -139,31 +138,13 @@ checks and views of each with their bad inputs (`make signoff-fullscale`,
 the wiring comparison, inventory, `dont_touch` check and mask list). Last it
 synthesizes and lays out release 2.0 at 888 ps and runs its sign-off, own
 checks, clock-pin slew, spare checks, final equivalence, pin table check,
-views, chip-level session and drop (`make signoff-1125`). Release 2.0's
-step read run of `test=overflow` fails on the bench's own PASS line, as in
-its sign-off, so `make signoff` ends with exit 1 there. The parts that each
+views, chip-level session and drop (`make signoff-1125`), and checks that
+release 1.3's bench came through release 2.0's build byte-identical. It
+exits with 0 only if every step passed, else with 2. The parts that each
 release hands off are listed in [doc/releases.rst](doc/releases.rst).
 
-Other targets run outside CI:
-
-| Target | What it does | Time |
-|---|---|---|
-| `make proof` | ring handshake proofs, without a depth bound (`make test-proof` runs six broken copies) | 7 min |
-| `make drop-125` | drop of both rails at 1.25 times the workload power, maps and bump currents, after `make signoff` | 1 min |
-| `make chip-session` | the views read into a chip-level timing session at each corner, and the abstract placed in a chip floorplan | 1 min |
-| `make picture` | the placed picture of release 1.0 | 1 min |
-| `make g2-picture` | the layout picture of this page, release 2.0's cells by threshold flavour | 1 min |
-| `make g2-classes-STAGE` | the worst path of each path class of release 2.0 on a stage | 1 min |
-| `make fullscale-picture` | the picture of the cells added by release 1.1 | 1 min |
-| `make fullscale-chip` | the chip-level session on the release 1.1 views | 1 min |
-| `make spares-picture` | the picture of the release 1.2 spare groups | 1 min |
-| `make spares-chip` | the chip-level session on the release 1.2 views | 1 min |
-| `make spares-timing` | the layout's own timing reports of release 1.2 before and after its hold stage | 2 min |
-| `make test-fullscale-patch` | the change stage must stop on a patch list without the read data change | 1 min |
-| `make overflow-picture` | the picture of the release 1.3 spares and wires | 1 min |
-| `make overflow-chip` | the chip-level session on the release 1.3 views | 1 min |
-| `make overflow-paths` | the layout's own timing of the changed and sample input paths, releases 1.2 and 1.3 | 2 min |
-| `make overflow-bench-sim`, `make overflow-step-reads` | release 1.3's bench runs and step read count in the simulator | 3 min |
+Targets that run outside CI, such as the pictures, the chip-level sessions
+and the proofs, are listed in [runs/README.rst](runs/README.rst), section 3.
 
 The build needs these installed tools:
 
