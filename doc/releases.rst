@@ -67,7 +67,11 @@ in SIGNOFF PASS with 29 checks passed: all twelve bench runs, 24 of 24
 gate runs, coverage of 99.5% of lines and 95.9% of branches, 29 of 30 and
 19 of 20 mutants caught, and the same timing, layout, power and drop
 figures as at 9b24fb7 (runs/excerpts/signoff_1125_b2886ea.txt). Its own
-checks passed with ``make g2-checks`` at the same commit.
+checks passed with ``make g2-checks`` at the same commit. The run with
+``--release`` at 445ccca ended in SIGNOFF PASS with 30 checks passed, the
+record check among them (runs/excerpts/release_1125_445ccca.txt), so
+release 2.0 is signed off at 445ccca. The two mutants that survive, as in
+release 1.3's sign-off, are discussed in runs/release_2_0.rst, section 3.5.
 
 1.2 Figures
 -----------

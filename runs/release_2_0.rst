@@ -103,6 +103,10 @@ Bench sweep, 577f1e1 and 966b07f   simulator         patched bench passes both s
 Own checks, b2886ea                own checks        ``make g2-checks`` with the patched bench: all pass, the
                                                      step read run of ``test=overflow`` included
 Record run, b2886ea                sign-off          SIGNOFF PASS, 29 passed, figures unchanged (section 3.5)
+Release run, 445ccca               sign-off          SIGNOFF PASS, 30 passed, record check passed
+CI rehearsal, 445ccca              CI                ``.ci/run`` in a fresh clone with an empty HOME, with
+                                                     release 2.0's lock, design and bench checks: passed in
+                                                     12 minutes
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to

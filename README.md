@@ -36,7 +36,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.1 | 2f73d20 | 941 ps | four sticky full-scale flags in FULLSCALE (0x05), 182 cells added to release 1.0's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_fullscale_2f73d20.txt)) |
 | 1.2 | 04b984d | 941 ps | 31 groups of spare cells, 562 cells with their ties, added to release 1.1's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_spares_04b984d.txt)) |
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
-| 2.0 | b2886ea | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS with `--record` at b2886ea ([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)); the release run is not recorded yet. Before the bench patch: SIGNOFF OPEN at 9b24fb7 and SIGNOFF FAIL with `--release` at 977db7e on release 1.3's bench ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
+| 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
@@ -45,19 +45,22 @@ release 2.0 in section 1 down to release 1.0 in section 5.
 ## Status
 
 Release 1.3 at commit 3677743 is the signed-off hand-off of the 1.0625 GHz
-grade. Release 2.0, the 1.125 GHz grade, meets every target of its
-sign-off at 888 ps. Release 1.3's bench failed its `test=overflow` run at
+grade, and release 2.0 at commit 445ccca that of the 1.125 GHz grade.
+Release 1.3's bench failed its `test=overflow` run at
 888 ps on the unchanged RTL, because its set-against-clear trials aligned
-the CLEAR on the wrong ring edge; release 2.0 corrects that alignment with
+the CLEAR frame on the ring edge of its data byte, 20 ns before the CLEAR
+crosses into the core domain; release 2.0 corrects that alignment with
 a bench patch of its own, grade_1125/tb.patch, with every expectation
-kept ([runs/release_2_0.rst](runs/release_2_0.rst), section 3). Its
-sign-off run with `--record` at b2886ea, on the patched bench, ended in
-SIGNOFF PASS ([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)), and
-signoff/pending is empty. The run with `--release` and `make signoff` in a
-fresh clone are the next steps and are not recorded yet.
+kept ([runs/release_2_0.rst](runs/release_2_0.rst), section 3). On the
+patched bench the sign-off run with `--record` at b2886ea
+([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)) and the run with
+`--release` at 445ccca ([excerpt](runs/excerpts/release_1125_445ccca.txt))
+ended in SIGNOFF PASS, with the record check
+passed and nothing in signoff/pending. `.ci/run` passed on a fresh clone
+of 445ccca with an empty HOME in 12 minutes.
 
-The release 2.0 figures below come from its sign-off runs with `--record`
-at 9b24fb7 and b2886ea, which gave the same figures on the same layout,
+The release 2.0 figures below come from its sign-off runs at 9b24fb7,
+b2886ea and 445ccca, which gave the same figures on the same layout,
 and from `make g2-checks` (b2886ea), `make g2-chip`, `make g2-drop` and
 `make g2-final-equivalence` on the same layout
 ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.3's come from its
