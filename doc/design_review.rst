@@ -610,7 +610,7 @@ The faults found are below. Their IDs W1 to W5 are the review's own.
        stamp, and points its design file and own checks at that copy.
      - ``make check-g2-bench-sums`` in ``make signoff-1125`` and its bad
        case ``make test-g2-bench-sums``
-     - fixed and tested: release 1.3's bench byte-identical after release 2.0's build; one changed byte fails
+     - fixed and tested: release 1.3's bench byte-identical after release 2.0's build in ``make signoff`` of a fresh clone of 445ccca; one changed byte fails
    * - W2
      - The first diagnosis placed the fault in the 35 ns from the aligning
        edge to byte 2, which is exact. The crossing launches 20 ns later

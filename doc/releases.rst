@@ -70,7 +70,11 @@ figures as at 9b24fb7 (runs/excerpts/signoff_1125_b2886ea.txt). Its own
 checks passed with ``make g2-checks`` at the same commit. The run with
 ``--release`` at 445ccca ended in SIGNOFF PASS with 30 checks passed, the
 record check among them (runs/excerpts/release_1125_445ccca.txt), so
-release 2.0 is signed off at 445ccca. The two mutants that survive, as in
+release 2.0 is signed off at 445ccca. ``make signoff`` in a fresh clone of
+445ccca built and signed off releases 1.0 to 1.3 and 2.0 with SIGNOFF PASS
+and every own check in 87 minutes and exited with 0, with all five filled
+layouts and release 1.3's bench byte-identical to the signed-off builds
+(runs/excerpts/make_signoff_445ccca.txt). The two mutants that survive, as in
 release 1.3's sign-off, are discussed in runs/release_2_0.rst, section 3.5.
 
 1.2 Figures

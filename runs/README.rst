@@ -14,8 +14,10 @@ without taps.
 The runs so far are below. (1) is the layout's own timing of the worst
 ``smp_valid`` path, not of the block. (2) is release 2.0's first global placement
 in the layout's own timing, with ideal clocks and before repair. (3) ended
-in SIGNOFF OPEN, with the locked bench's ``test=overflow`` run open at 888
-ps, and (4) in SIGNOFF FAIL on the same open items under the release bars.
+in SIGNOFF OPEN, with release 1.3's bench's ``test=overflow`` run open at
+888 ps, and (4) in SIGNOFF FAIL on the same open items under the release
+bars. (5) ran release 2.0's patched bench (grade_1125/tb.patch) on its RTL
+in the simulator, not a layout.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -82,6 +84,10 @@ sign-off 9b24fb7      sign-off (3)    +26.0      0        +11.0      0          
 2.0 DRC, 16 draws     drc             n/a        n/a      n/a        n/a          0      n/a         release_2_0.rst
 release 977db7e       sign-off (4)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 clean make signoff    sign-off (3)    +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+2.0 bench sweep       bench (5)       n/a        n/a      n/a        n/a          n/a    n/a         release_2_0.rst
+sign-off b2886ea      sign-off        +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+release 445ccca       sign-off        +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+clean make signoff    sign-off        +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

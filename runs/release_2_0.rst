@@ -107,6 +107,10 @@ Release run, 445ccca               sign-off          SIGNOFF PASS, 30 passed, re
 CI rehearsal, 445ccca              CI                ``.ci/run`` in a fresh clone with an empty HOME, with
                                                      release 2.0's lock, design and bench checks: passed in
                                                      12 minutes
+Clean make signoff, 445ccca        sign-off          releases 1.0 to 2.0 SIGNOFF PASS, every own check passed,
+                                                     exit 0 in 87 minutes; all five filled DEFs and release
+                                                     1.3's bench byte-identical; lock checks not applicable
+                                                     in a clone outside the project's folder
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to
@@ -286,6 +290,11 @@ Reference at byte 2's ring edge     0.888    fails: 'misalignment: clear at the 
                                              reports 'no CLEAR launched at 60233119 ps'
 Guard band of zero, both tests      0.888    passes, the probe with no miss
 ==================================  =======  ===============================================================
+
+The target's own verdict was seen to fail once: given a copy of the
+patched bench whose final overflow trial expects STATUS 01 instead of 10,
+run.sh marked all 20 overflow rows and the zero guard band case FAIL and
+exited 1 (run by hand at 5472a46).
 
 The two broken RTL copies are tests/cases/bench_align/\*_clear_first.patch,
 applied to a copy of release 2.0's RTL in the target's folder. A guard

@@ -46,18 +46,17 @@ release 2.0 in section 1 down to release 1.0 in section 5.
 
 Release 1.3 at commit 3677743 is the signed-off hand-off of the 1.0625 GHz
 grade, and release 2.0 at commit 445ccca that of the 1.125 GHz grade.
-Release 1.3's bench failed its `test=overflow` run at
-888 ps on the unchanged RTL, because its set-against-clear trials aligned
-the CLEAR frame on the ring edge of its data byte, 20 ns before the CLEAR
-crosses into the core domain; release 2.0 corrects that alignment with
-a bench patch of its own, grade_1125/tb.patch, with every expectation
-kept ([runs/release_2_0.rst](runs/release_2_0.rst), section 3). On the
-patched bench the sign-off run with `--record` at b2886ea
-([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)) and the run with
-`--release` at 445ccca ([excerpt](runs/excerpts/release_1125_445ccca.txt))
-ended in SIGNOFF PASS, with the record check
-passed and nothing in signoff/pending. `.ci/run` passed on a fresh clone
-of 445ccca with an empty HOME in 12 minutes.
+Release 1.3's bench failed its `test=overflow` run at 888 ps on the
+unchanged RTL, because its set-against-clear trials aligned the CLEAR
+frame on the ring edge of its data byte, 20 ns before the CLEAR crosses
+into the core domain; release 2.0 corrects that alignment with a bench
+patch of its own, grade_1125/tb.patch, with every expectation kept
+([runs/release_2_0.rst](runs/release_2_0.rst), section 3). On the patched
+bench the sign-off runs with `--record` at b2886ea
+([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)) and with `--release`
+at 445ccca ([excerpt](runs/excerpts/release_1125_445ccca.txt)) ended in
+SIGNOFF PASS, and signoff/pending is empty. `.ci/run` passed on a fresh
+clone of 445ccca with an empty HOME in 12 minutes.
 
 The release 2.0 figures below come from its sign-off runs at 9b24fb7,
 b2886ea and 445ccca, which gave the same figures on the same layout,
@@ -71,13 +70,14 @@ Figures that rest on the kit's typical-only SRAM views are estimates. What
 each release's checks sampled or left out is listed with it in
 [doc/releases.rst](doc/releases.rst).
 
-`make signoff` in a fresh clone of 977db7e, before the bench patch, built
-releases 1.0 to 1.3 and then release 2.0 in 84 minutes, with the filled
-layouts of all five byte-identical to those that were signed off
-([runs/excerpts/make_signoff_977db7e.txt](runs/excerpts/make_signoff_977db7e.txt)).
-`make signoff` exits with 0 when every sign-off and own check passes, and
-with 2 (make's code for a failed recipe) otherwise; at 977db7e it exited
-with 2 on release 2.0's open bench run.
+`make signoff` in a fresh clone of 445ccca built releases 1.0 to 1.3 and
+then release 2.0 in 87 minutes, ended in SIGNOFF PASS for all five with
+every own check passed, and exited with 0. The filled layouts of all five
+and release 1.3's bench are byte-identical to those that were signed off
+([runs/excerpts/make_signoff_445ccca.txt](runs/excerpts/make_signoff_445ccca.txt));
+the clone lay outside the project's folder, so its lock checks had no lock
+to compare. `make signoff` exits with 0 when every sign-off and own check
+passes, and with 2 (make's code for a failed recipe) otherwise.
 
 Each target, release 2.0's figure and release 1.3's are below.
 
