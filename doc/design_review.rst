@@ -617,8 +617,8 @@ The faults found are below. Their IDs W1 to W5 are the review's own.
        on every third ring edge, and the reference edge was read at the
        aligning edge, so at 888 ps the window admitted launches on both
        sides of a core edge (offset 65 in the search, 66 in the final
-       trial). Retuning the constant would have failed at 941 ps and at
-       about 20 other periods.
+       trial). Retuning the constant would have kept the window on an
+       edge that is not the crossing's.
      - serious
      - The reference is the last core edge before the launch, and edge
        indices are computed from times with the period.

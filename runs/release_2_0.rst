@@ -186,12 +186,14 @@ section gave as the clear's place in its core cycle were the fractions of
 the clear's absolute times in ns, not phases, and are withdrawn; the clear
 acts on a core edge by construction.
 
-Worked from the bench's clocks, release 1.3's alignment gives a varying
-CLEAR edge at 34 of the 151 whole-picosecond periods from 0.85 to 1.0 ns,
-and never ends at 0.96 and 1.0 ns, where no residue-0 edge falls in the
-window; ``test=fullscale`` aligns its trial the same way and passed at
-0.888 ns by chance. Retuning the 35 ns or the window would fail at other
-periods, 0.941 ns among them.
+Worked from the bench's clocks (tests/cases/bench_align/old_alignment.py,
+whose offsets at 0.888 and 0.941 ns match the simulations), release 1.3's
+alignment gives two CLEAR offsets at 34 of the 151 whole-picosecond
+periods from 0.85 to 1.0 ns, and never ends at 0.96 and 1.0 ns, where no
+residue-0 edge falls in the window; ``test=fullscale`` aligns its trial the
+same way and passed at 0.888 ns by chance. No fixed phase window serves
+every period: at 1.0 ns every launch falls 882 ps after a core edge, so a
+window that leaves that phase out never ends there.
 
 3.2 Correction
 --------------
@@ -230,8 +232,9 @@ release 2.0's build (``check-g2-bench-sums``, with its bad case
 
 ``make test-g2-bench-align`` at 966b07f ran both tests on release 2.0's
 RTL with a probe copy of the patched bench at 20 periods, with its bad
-cases, six runs side by side (``G2_ALIGN_CPUS="1 2 3 4 5 6"``), in 36 s. The probe (tests/cases/bench_align/probe.py, outside the
-bench, since it reaches into the design) checks at every alignment that
+cases, six runs side by side (``G2_ALIGN_CPUS="1 2 3 4 5 6"``), in 36 s.
+The probe (tests/cases/bench_align/probe.py, outside the bench, since it
+reaches into the design) checks at every alignment that
 ``u_config_cdc`` launched the CLEAR at the computed time and not one
 launch earlier, and that the CLEAR acted on the fourth core edge after the
 reference edge. Offset is the CLEAR's edge found by the search, phase the
