@@ -11,8 +11,16 @@ prints one PROBE line at the end of the run.
 """
 import sys
 
-CALL_AFTER = "            && (phase_ps < 0 || fs_launch_phase == phase_ps))\n"
-CALL = "          probe_launch(fs_ps($realtime) + FS_LAUNCH_PS, fs_launch_phase);\n"
+# The alignment's acceptance test and its return, and the same with the
+# probe's call before the return
+ACCEPT = """            && (phase_ps < 0 || fs_launch_phase == phase_ps))
+          return;
+"""
+PROBED = """            && (phase_ps < 0 || fs_launch_phase == phase_ps)) begin
+          probe_launch(fs_ps($realtime) + FS_LAUNCH_PS, fs_launch_phase);
+          return;
+        end
+"""
 
 PROBE = """
   // Probe of the alignment, written by tests/cases/bench_align/probe.py
@@ -55,11 +63,9 @@ PROBE = """
 def main():
     bench, output = sys.argv[1:3]
     text = open(bench).read()
-    if text.count(CALL_AFTER) != 1:
+    if text.count(ACCEPT) != 1:
         sys.exit(f"probe.py: the alignment's acceptance test is not found once in {bench}")
-    text = text.replace(CALL_AFTER, CALL_AFTER.rstrip("\n") + " begin\n" + CALL, 1)
-    # the return that followed the condition now closes the block
-    text = text.replace(CALL + "          return;\n", CALL + "          return;\n        end\n", 1)
+    text = text.replace(ACCEPT, PROBED)
     end = text.rstrip().rfind("endmodule")
     if end < 0:
         sys.exit(f"probe.py: no endmodule in {bench}")

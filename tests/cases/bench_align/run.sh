@@ -62,10 +62,8 @@ fi
 # RTL copies with one flag's clear placed before its set
 rtl_copy() {
   local name=$1 patch=$2
-  mkdir -p "$OUT/$name"
-  while read -r file; do
-    mkdir -p "$OUT/$name/rtl" && cp "$file" "$OUT/$name/rtl/"
-  done < "$RTL_LIST"
+  mkdir -p "$OUT/$name/rtl"
+  xargs cp -t "$OUT/$name/rtl/" < "$RTL_LIST" || { echo "bench_align: cannot copy the RTL of $RTL_LIST"; exit 1; }
   patch --quiet --forward --batch --fuzz=0 -p1 -d "$OUT/$name" < "$HERE/$patch" \
     || { echo "bench_align: $patch does not apply"; exit 1; }
   sed "s#.*/#$OUT/$name/rtl/#" "$RTL_LIST" > "$OUT/$name/rtl.f"
