@@ -110,7 +110,10 @@ CI rehearsal, 445ccca              CI                ``.ci/run`` in a fresh clon
 Clean make signoff, 445ccca        sign-off          releases 1.0 to 2.0 SIGNOFF PASS, every own check passed,
                                                      exit 0 in 87 minutes; all five filled DEFs and release
                                                      1.3's bench byte-identical; lock checks not applicable
-                                                     in a clone outside the project's folder
+                                                     in a clone outside the project's folder; chip session
+                                                     +90.7 ps (smp_first), drop at 1.25x 1.21% and 1.01%,
+                                                     final netlist equivalent, as before
+Bench sweep, 9c95114               simulator         probe insertion simplified: same table, 21 s on 8 cores
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to

@@ -59,9 +59,9 @@ SIGNOFF PASS, and signoff/pending is empty. `.ci/run` passed on a fresh
 clone of 445ccca with an empty HOME in 12 minutes.
 
 The release 2.0 figures below come from its sign-off runs at 9b24fb7,
-b2886ea and 445ccca, which gave the same figures on the same layout,
-and from `make g2-checks` (b2886ea), `make g2-chip`, `make g2-drop` and
-`make g2-final-equivalence` on the same layout
+b2886ea and 445ccca, which gave the same figures on the same layout, and
+from `make g2-checks`, `make g2-chip`, `make g2-drop` and `make
+g2-final-equivalence` in `make signoff` of a fresh clone of 445ccca
 ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.3's come from its
 run with `--record` at 332bbe6 and `make overflow-checks`. The weight error
 is that of the lane arithmetic (model/check_error.py,
