@@ -486,7 +486,7 @@ no tb/pending (runs/excerpts/release_25d8d94.txt), on the layout that the
 flow of that commit builds, which is the signed-off layout of e8e886a. The
 release run and ``make signoff`` from a clean checkout of 25d8d94 gave
 SIGNOFF PASS with the same figures, the record check included
-(runs/release_1_0.rst). signoff/pending is empty. The RTL and testbench of
+(runs/release_1_0.rst). signoff/pending was empty then. The RTL and testbench of
 release 1.0 are kept unchanged, and ``make signoff`` still builds and signs
 off its layout before the later changes.
 

@@ -114,6 +114,7 @@ Clean make signoff, 445ccca        sign-off          releases 1.0 to 2.0 SIGNOFF
                                                      +90.7 ps (smp_first), drop at 1.25x 1.21% and 1.01%,
                                                      final netlist equivalent, as before
 Bench sweep, 9c95114               simulator         probe insertion simplified: same table, 21 s on 8 cores
+                                                     (runs/excerpts/bench_align_9c95114.txt)
 =================================  ================  =========================================================
 
 The first run's shift mode failed by 4,076.9 ps on ``core_rst_n`` to
@@ -503,6 +504,9 @@ hold only grid straps and the macros' own LEF shapes.
 - Mutants 0 and 97 survive, as in release 1.3's sign-off (section 3.5).
   Mutant 0 fails the bench in the simulator when applied by hand to the
   RTL, but survives in the sign-off's mutant run, for a cause not found.
+  Neither has a better test, so both stand as a row of the project's own
+  in signoff/pending (``g2-mutants:survivors:0,97``), which the sign-off
+  does not judge.
 - The reset-known run uses the locked reset bench, whose core clock is
   941 ps. The run is zero-delay, so the period does not enter it.
 - The first placement's class report is the flow's own timing, with ideal

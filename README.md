@@ -55,8 +55,9 @@ patch of its own, grade_1125/tb.patch, with every expectation kept
 bench the sign-off runs with `--record` at b2886ea
 ([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)) and with `--release`
 at 445ccca ([excerpt](runs/excerpts/release_1125_445ccca.txt)) ended in
-SIGNOFF PASS, and signoff/pending is empty. `.ci/run` passed on a fresh
-clone of 445ccca with an empty HOME in 12 minutes.
+SIGNOFF PASS. signoff/pending holds one row of the project's own: mutants
+0 and 97 survive without a better test, as in 1.3. `.ci/run` passed on a
+fresh clone of 445ccca with an empty HOME in 12 minutes.
 
 The release 2.0 figures below come from its sign-off runs at 9b24fb7,
 b2886ea and 445ccca, which gave the same figures on the same layout, and
@@ -66,9 +67,8 @@ g2-final-equivalence` in `make signoff` of a fresh clone of 445ccca
 run with `--record` at 332bbe6 and `make overflow-checks`. The weight error
 is that of the lane arithmetic (model/check_error.py,
 [runs/weight_error.rst](runs/weight_error.rst)), which no release changed.
-Figures that rest on the kit's typical-only SRAM views are estimates. What
-each release's checks sampled or left out is listed with it in
-[doc/releases.rst](doc/releases.rst).
+Figures that rest on typical-only SRAM views are estimates. What each
+release's checks left out is in [doc/releases.rst](doc/releases.rst).
 
 `make signoff` in a fresh clone of 445ccca built releases 1.0 to 1.3 and
 then release 2.0 in 87 minutes, ended in SIGNOFF PASS for all five with
