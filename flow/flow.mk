@@ -47,14 +47,21 @@ stage_hash = $(call content_hash,$(BUILD)/stamps/$1.hash,$(FLOW_LIB) $2,$(PNR_VE
 # Floorplan and power grid
 # ============================================================================
 
-# A grade in another release's slot names its pin table here
+# A grade in another release's slot names its pin table here, and a part
+# with an outline of its own names its floorplan script and check
 FLOORPLAN_INPUTS ?=
+FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
+FLOORPLAN_CHECK  ?= scripts/check_floorplan.tcl
+FLOORPLAN_CASES  ?= tests/cases/check_floorplan/run.sh
 
 $(BUILD)/stamps/2_floorplan.hash: FORCE $(SYNTH_NETLIST)
-	$(call stage_hash,2_floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SYNTH_NETLIST) $(FLOW_SDCS) $(FLOORPLAN_INPUTS))
+	$(call stage_hash,2_floorplan,$(FLOORPLAN_SCRIPT) $(FLOW_DIR)/scan.tcl $(SYNTH_NETLIST) $(FLOW_SDCS) $(FLOORPLAN_INPUTS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan.hash
-	$(call run_stage,floorplan,2_floorplan)
+	@mkdir -p $(BUILD)/logs
+	@echo "layout: 2_floorplan"
+	@taskset -c $(FLOW_CPUS) $(PNR) $(FLOORPLAN_SCRIPT) > $(BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/2_floorplan.log; exit 1; }
 
 $(BUILD)/stamps/3_pdn.hash: FORCE $(BUILD)/2_floorplan.odb
 	$(call stage_hash,3_pdn,$(FLOW_DIR)/pdn.tcl $(BUILD)/2_floorplan.odb $(FLOW_SDCS))
@@ -64,8 +71,8 @@ $(BUILD)/3_pdn.odb: $(BUILD)/stamps/3_pdn.hash
 
 # Bump list and feed points for the power analysis, and the table of the
 # grid as built, both kept in the repository
-BUMPS_FILE    := signoff/chives_dbf.bumps.toml
-GRID_TABLE    := doc/power_grid.rst
+BUMPS_FILE    ?= signoff/chives_dbf.bumps.toml
+GRID_TABLE    ?= doc/power_grid.rst
 
 $(BUMPS_FILE) $(GRID_TABLE) &: $(BUILD)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
 	@BUMPS_OUT=$(BUMPS_FILE) GRID_TABLE_OUT=$(GRID_TABLE) \
@@ -240,24 +247,24 @@ eco: $(BUILD)/6_3_hold.odb $(FLOW_DIR)/eco.tcl
 # DATABASE; LEGAL = 1 also holds every cell to the keep-outs
 define floorplan_check
 	@mkdir -p $(dir $@)
-	@CHECK_ODB=$1 CHECK_LEGAL=$2 taskset -c $(FLOW_CPUS) $(PNR) scripts/check_floorplan.tcl \
+	@CHECK_ODB=$1 CHECK_LEGAL=$2 taskset -c $(FLOW_CPUS) $(PNR) $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/logs/$3.log 2>&1 \
 	  || { grep -E '^(pass|FAIL|check_floorplan|Error)' $(BUILD)/logs/$3.log; exit 1; }
 	@grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/logs/$3.log > $@
 	@cat $@
 endef
 
-$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb scripts/check_floorplan.tcl $(FLOW_LIB)
+$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb $(FLOORPLAN_CHECK) $(FLOW_LIB)
 	$(call floorplan_check,$(BUILD)/4_1_gplace.odb,0,check_floorplan)
 
 # The same check on the filled layout, with every cell held to the keep-outs
-$(BUILD)/reports/check_layout.txt: $(BUILD)/7_1_fill.odb scripts/check_floorplan.tcl $(FLOW_LIB)
+$(BUILD)/reports/check_layout.txt: $(BUILD)/7_1_fill.odb $(FLOORPLAN_CHECK) $(FLOW_LIB)
 	$(call floorplan_check,$(BUILD)/7_1_fill.odb,1,check_layout)
 
 # The bad floorplans of tests/cases/check_floorplan must each fail the check
 .PHONY: test-check-floorplan
 test-check-floorplan: $(BUILD)/4_1_gplace.odb
-	@bash tests/cases/check_floorplan/run.sh "taskset -c $(FLOW_CPUS) $(PNR)" $(BUILD)
+	@bash $(FLOORPLAN_CASES) "taskset -c $(FLOW_CPUS) $(PNR)" $(BUILD)
 
 $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/4_2_place.def PICTURE_PNG=$@ \
