@@ -105,6 +105,7 @@ include eco/overflow_bench.mk
 include eco/overflow_inventory.mk
 include eco/overflow_masks.mk
 include grade_1125/grade.mk
+include part_3lane/part.mk
 
 
 # ============================================================================
