@@ -49,21 +49,28 @@ proc clock_root {iterm} {
 }
 
 # A register whose data comes from a register of another clock is the
-# first stage of a synchronizer
+# first stage of a synchronizer. The source is traced back through buffers
+# and inverters, since a flop with only QN reaches its load through one.
 proc is_sync_first_stage {inst root} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[is_register [$source getMaster]]} {
+      return [expr {[clock_root [$source findITerm CLK]] ne $root}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 0
-  }
-  set source [$driver getInst]
-  if {![is_register [$source getMaster]]} {
-    return 0
-  }
-  return [expr {[clock_root [$source findITerm CLK]] ne $root}]
+  return 0
 }
 
 # ----------------------------------------------------------------------
