@@ -74,8 +74,10 @@ $(BUILD)/3_pdn.odb: $(BUILD)/stamps/3_pdn.hash
 BUMPS_FILE    ?= signoff/chives_dbf.bumps.toml
 GRID_TABLE    ?= doc/power_grid.rst
 
-$(BUMPS_FILE) $(GRID_TABLE) &: $(BUILD)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
-	@BUMPS_OUT=$(BUMPS_FILE) GRID_TABLE_OUT=$(GRID_TABLE) \
+GRID_NOTES    ?=
+
+$(BUMPS_FILE) $(GRID_TABLE) &: $(BUILD)/3_pdn.odb $(FLOW_DIR)/bumps.tcl $(GRID_NOTES)
+	@BUMPS_OUT=$(BUMPS_FILE) GRID_TABLE_OUT=$(GRID_TABLE) GRID_NOTES=$(GRID_NOTES) \
 	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/bumps.tcl > $(BUILD)/logs/bumps.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/bumps.log; exit 1; }
 
