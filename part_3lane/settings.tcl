@@ -8,8 +8,8 @@
 # Floorplan
 # ----------------------------------------------------------------------
 
-set die_width              223.7
-set die_height             111.85
+set die_width              223.6
+set die_height             111.8
 set utilization_band       {50.9 52.9}
 set placed_band            {48.2 50.2}
 
