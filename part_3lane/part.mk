@@ -54,8 +54,8 @@ p3-src: $(P3_SRC)/applied overflow-src
 p3_make = $(MAKE) --no-print-directory BUILD=$(P3_BUILD) RTL='$(P3_RTL)' \
   FLOW_SETTINGS=$(P3_SETTINGS) FLOORPLAN_SCRIPT=$(P3_FLOORPLAN) FLOORPLAN_INPUTS=grade_1125/slot_pins.txt \
   FLOORPLAN_CHECK=$(P3_CHECK) FLOORPLAN_CASES=part_3lane/cases/run.sh \
-  BUMPS_FILE=$(P3_BUMPS) GRID_TABLE=$(P3_GRID) \
-  FLOW_SPARE_UNITS=eco/spares/units.txt PICTURE=runs/chives_dbf_3lane_place.png $1
+  BUMPS_FILE=$(P3_BUMPS) GRID_TABLE=$(P3_GRID) GRID_NOTES=part_3lane/grid_notes.rst \
+  FLOW_SPARE_UNITS=eco/spares/units.txt PICTURE=$(P3_BUILD)/place.png $1
 
 P3_STEPS := synth floorplan pdn bumps place-global place place-timing cts groute route route-timing fill gds \
             check-floorplan check-layout test-check-floorplan equivalence picture
@@ -68,6 +68,31 @@ $(addprefix p3-,$(P3_STEPS)): p3-%: p3-src
 .PHONY: p3-classes-%
 p3-classes-%: p3-src
 	+$(call p3_make,$(P3_BUILD)/reports/$*_classes.tsv)
+
+# The final layout's cells by threshold flavour, with the spare groups
+P3_PICTURE := runs/chives_dbf_3lane.png
+
+$(P3_PICTURE): $(P3_BUILD)/7_1_fill.def $(P3_BUILD)/reports/spare_cells.txt scripts/vt_picture.py scripts/eco_picture.py
+	python3 scripts/vt_picture.py $(P3_BUILD)/7_1_fill.def $(P3_BUILD)/reports/spare_cells.txt $@ $(GDS_LEFS)
+	pngquant --force --quality 40-70 --speed 1 --output $@ $@
+
+.PHONY: p3-layout-picture
+p3-layout-picture: $(P3_PICTURE)
+
+# Track use across the channel clear of the step memories, at release
+# 1.0's four cuts scaled to the part's die: route guides of global routing
+# and wires of the filled layout
+P3_CUTS    := 9.5 66.5 161.4 218.4
+P3_CHANNEL := --low 43.08 --high 61.70
+
+$(P3_BUILD)/6_1_groute.guide: $(P3_BUILD)/6_1_groute.odb part_3lane/write_guides.tcl
+	@GUIDE_DB=$< GUIDE_OUT=$@ taskset -c $(FLOW_CPUS) $(PNR) part_3lane/write_guides.tcl > $(P3_BUILD)/logs/guides.log 2>&1 \
+	  || { tail -n 20 $(P3_BUILD)/logs/guides.log; exit 1; }
+
+.PHONY: p3-channel
+p3-channel: $(P3_BUILD)/6_1_groute.guide
+	python3 part_3lane/guide_cuts.py $< $(P3_BUILD)/4_1_gplace.def --cuts $(P3_CUTS) $(P3_CHANNEL)
+	@for cut in $(P3_CUTS); do python3 scripts/channel_usage.py $(P3_BUILD)/7_1_fill.def --cut $$cut $(P3_CHANNEL) || exit 1; done
 
 # Early sign-off of the placed layout
 P3_EARLY_OUT ?= build/signoff/$(P3_NAME).early
