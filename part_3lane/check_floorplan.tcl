@@ -290,6 +290,17 @@ foreach bterm [[block] getBTerms] {
         fault "port $name is on $layer"
         incr misplaced
       }
+      # The chip's wiring meets a pin at the die's edge, so each shape
+      # lies inside the die and reaches the edge
+      set edge [dict create west [$box xMin] east [expr {[dbu $die_x1] - [$box xMax]}] \
+                            south [$box yMin] north [expr {[dbu $die_y1] - [$box yMax]}]]
+      if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [dbu $die_x1] || [$box yMax] > [dbu $die_y1]} {
+        fault "port $name reaches outside the die"
+        incr misplaced
+      } elseif {[dict get $edge $side] != 0} {
+        fault "port $name stops [dict get $edge $side] database units short of the $side edge"
+        incr misplaced
+      }
     }
   }
 }

@@ -244,7 +244,7 @@ array set old_side $old_sides
 
 set pin_size(M4) {0.084 0.024}
 set pin_size(M5) {0.024 0.084}
-set pin_size(M6) {0.069 0.032}
+set pin_size(M6) {0.070 0.032}
 set track_offset(M4) 0.012
 set track_offset(M5) 0.012
 set track_offset(M6) 0.016

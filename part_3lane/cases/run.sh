@@ -15,6 +15,7 @@ cases=(
   "$here/step_moved|lane 1 step memory at .* is not under the set 0 bank of column 1"
   "$here/bank_turned|bank b1 s0 pins face west"
   "$here/bus_pin_east|port dlb_in_data\[5\] is on the east edge"
+  "$here/pin_outside|port dlb_out_data\[9\] reaches outside the die"
   "$here/pins_swapped|north pins leave release 1.3's order"
   "$here/staging_moved|sample staging centred at"
   "$shared/outline_tall|not 2:1"
