@@ -156,20 +156,32 @@ model-check:
 	python3 model/gen_cases.py --check
 	python3 model/check_error.py
 
-# Each step stops the run when it fails: the model checks, the four-state
-# reset run and the step read count of the RTL, the bench, coverage and
-# mutants, the release 1.1 patches with their bench, the release 1.2
-# sign-off configuration read without a run (its sources are release
-# 1.1's, and its layout needs the routed release), the release 1.3
+# make ci runs release 3.0's steps (ci-3lane) beside those of the other
+# releases (ci-levels), in a make of its own whose log follows theirs. Its
+# sources are made first, and its makes leave every source stamp alone, so
+# the two never write the same file.
+#
+# In ci-levels each step stops the run when it fails: the model checks,
+# the four-state reset run and the step read count of the RTL, the bench,
+# coverage and mutants, the release 1.1 patches with their bench, the
+# release 1.2 sign-off configuration read without a run (its sources are
+# release 1.1's, and its layout needs the routed release), the release 1.3
 # patches with their bench, the mask list's and DRC window reader's small
-# cases, the flow through
-# global placement with stitched chains, equivalence of that netlist with
-# the RTL, the early sign-off on the placed DEF, then the floorplan and scan
-# checks, and last release 2.0's configuration read without a run, its flow
-# through global placement at 888 ps, its early sign-off and its floorplan
-# checks.
-.PHONY: ci
-ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
+# cases, the flow through global placement with stitched chains,
+# equivalence of that netlist with the RTL, the early sign-off on the
+# placed DEF, then the floorplan and scan checks, and last release 2.0's
+# configuration read without a run, its flow through global placement at
+# 888 ps, its early sign-off and its floorplan checks.
+.PHONY: ci ci-levels ci-3lane
+ci: sram-libs
+	$(MAKE) --no-print-directory overflow-src p3-src
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-3lane > $(CI_OUT)/ci-3lane.log 2>&1 & part=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-levels || status=1; \
+	wait $$part || { echo "ci: release 3.0's steps failed"; status=1; }; \
+	echo "ci: release 3.0's steps:"; cat $(CI_OUT)/ci-3lane.log; exit $$status
+
+ci-levels: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
 	$(MAKE) --no-print-directory fullscale-src
 	signoff run signoff/$(FS_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-fullscale
@@ -187,6 +199,16 @@ ci: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-l
 	$(MAKE) --no-print-directory g2-place-global
 	$(MAKE) --no-print-directory g2-early G2_EARLY_OUT=$(CI_OUT)/ci-early-1125
 	$(MAKE) --no-print-directory g2-check-floorplan g2-test-check-floorplan
+
+# Release 3.0: lock, design and bench checks, its flow through global
+# placement with stitched chains, floorplan checks with their bad
+# floorplans, equivalence and the early sign-off
+P3_CI_KEEP := -o $(OV_SRC)/applied -o $(P3_SRC)/applied
+
+ci-3lane:
+	signoff run signoff/$(P3_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-3lane
+	+$(call p3_make,$(P3_CI_KEEP) place-global check-floorplan test-check-floorplan equivalence)
+	signoff run signoff/$(P3_NAME).toml --early $(P3_BUILD)/4_1_gplace.def --out $(CI_OUT)/ci-early-3lane
 
 # ============================================================================
 # Sign-off
@@ -221,11 +243,12 @@ G2_SIGNOFF_OUT ?= build/signoff/$(G2_NAME)
 # Release 1.0 to GDS and its sign-off run with the own checks and views,
 # then the release 1.1 change on its routed database, the release 1.2
 # spares on release 1.1's and the release 1.3 metal change on release
-# 1.2's filled database, and last release 2.0, the 1.125 GHz grade, laid
-# out again from synthesis, each with its own sign-off run, checks and views.
+# 1.2's filled database, release 2.0, the 1.125 GHz grade, laid out again
+# from synthesis, and last release 3.0, the three-lane part, each with its
+# own sign-off run, checks and views.
 # Each step runs even when one before it is open or fails, and make fails
 # if any step failed.
-.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow signoff-1125
+.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow signoff-1125 signoff-3lane
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
@@ -233,6 +256,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	$(MAKE) --no-print-directory signoff-overflow || status=1; \
 	$(MAKE) --no-print-directory signoff-1125 || status=1; \
+	$(MAKE) --no-print-directory signoff-3lane || status=1; \
 	exit $$status
 
 signoff-release: sram-libs
@@ -281,4 +305,15 @@ signoff-1125: sram-libs
 	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins test-g2-pins g2-views g2-chip g2-drop \
 	  test-g2-bench-sums || status=1; \
 	$(MAKE) --no-print-directory check-g2-bench-sums || status=1; \
+	exit $$status
+
+# Release 3.0 from synthesis on its own outline, with its sign-off, its
+# floorplan checks on the placed and filled layouts, own checks, spare
+# checks, final equivalence, views, chip session and drop
+signoff-3lane: sram-libs
+	$(MAKE) --no-print-directory p3-gds p3-src
+	status=0; \
+	signoff run signoff/$(P3_NAME).toml --out $(P3_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k p3-check-floorplan p3-test-check-floorplan p3-check-layout $(P3_OWN_CHECKS) \
+	  || status=1; \
 	exit $$status
