@@ -250,6 +250,8 @@ if {[info exists ::env(GRID_NOTES)] && $::env(GRID_NOTES) ne ""} {
   puts $out "at 1.25 times, from ``make drop-125``, is in runs/drop_125.rst, and its bump"
   puts $out "currents stood in section 4 of this document up to commit 9dd8c05. Widths"
   puts $out "and pitches are in um, cut sizes and cut pitches in nm."
+  puts $out "The grid, bumps and drop of the three-lane part of release 3.0 are in"
+  puts $out "doc/power_grid_3lane.rst."
   puts $out ""
 }
 
