@@ -657,7 +657,97 @@ The faults found are below. Their IDs W1 to W5 are the review's own.
      - fixed and tested, as W1
 
 
-7 Status of the checks
+7 Release 3.0 review
+====================
+
+Release 3.0 is the three-lane part (*Chives-DBF Specification*, section
+17). The plan was reviewed against the requirements, the part's limits, the
+sign-off command's help on limits, and the released RTL, bench, patches,
+floorplan, grid and bump scripts and outline records, by reading them with
+no flow run. The RTL's sizing by ``LANES`` and ``SLOTS`` (11 memories, a
+13-bit MBIST_STATUS, idle pair 32, the three pairs of a slot on three
+different banks), the bench's latency, interval and BIST edge counts, the
+model's use of the lane count for slot order only, release 2.0's alignment
+patch, the limits, and the area, channel, bump count and drop reasoning
+held. The faults found are below. Their IDs L1 to L5 are the review's own
+and not those of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 23 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - Release 1.0's floorplan keeps the west and east pins between the
+       channel's clear edges, on M4 and M6 with every second track free.
+       At the planned 222 x 111 um die that span is 13.8 um, with 144 M4
+       and 108 M6 places, 252 in all, while each bus side needs 257, so
+       the pin placer would stop and neither the part's floorplan nor its
+       CI flow would finish.
+     - serious
+     - Pin capacity is a second bound on the outline. The M6 bus pins may
+       extend over the bank rows, or the die grows and is listed against
+       52%.
+     - The outline's pin capacity beside its utilization, and release
+       1.3's pin table placed with 257 bus pins on each side
+       (*Chives-DBF Specification*, section 17.2)
+     - fixed and tested: at 223.6 x 111.8 um the clear span gives 267 places and utilization sets the die, with no growth for pins; the floorplan places 122 M4 and 135 M6 pins on each side, at 80% of the places with M6 over the bank rows
+   * - L2
+     - Release 1.0's floorplan script and check place and test lane
+       ``l``'s step memory in column ``l`` for lanes 0 to 3, so at three
+       lanes the check finds no fourth lane, and an east lane below
+       column 3 fails it even with the literal changed.
+     - serious
+     - The part has its own floorplan script and check, with the
+       lane-to-column map, its reason and bad cases. Release 1.0's stay
+       unchanged.
+     - The part's floorplan check and its bad floorplans (``make
+       p3-check-floorplan``, ``make p3-test-check-floorplan``), and the
+       filled DEFs of releases 1.0 to 2.0 rebuilt after a change to a
+       shared script
+     - fixed and tested: the check passes on the 223.6 um layout and its eight bad floorplans fail; after the shared scan.tcl change of 68f214a releases 1.0 to 2.0 rebuilt to the same five filled DEFs
+   * - L3
+     - The plan's track budget came from the taller channel before the
+       52% outline. At that outline the busiest cut already carried 55%
+       (48.3% of M4, 64.8% of M6), which scales to about 66% in the part,
+       and M6 alone to about 76%, beyond the router's 75%.
+     - medium
+     - The budget is written layer by layer from release 1.0's outline
+       record, and the M6 strap pitch in the channel and the bus on M6
+       over the banks are decided before the first placement.
+     - The part's global route, and its track use at release 1.0's cuts
+       (``make p3-channel``)
+     - fixed and tested: the 4.32 um strap pitch was kept and the bus takes M6 over the banks; global routing left no gcell edge short of tracks, with at most 58.4% of M4 and 64.5% of M6 in the route guides at the cuts (*Chives-DBF Specification*, section 17.4); its 272 tracks over the derated capacity lie almost all at the bus stages' inner edges, as at release 1.0
+   * - L4
+     - The sign-off allows synthesized cells up to 1.5 times the cell
+       ceiling, so 94,000 admits 141,000, and a four- or six-lane netlist
+       passes.
+     - medium
+     - The ceiling keeps release 1.0's rule, twice the placed estimate,
+       and the part's own targets check fails unless the package holds
+       three lanes, the netlist exactly 8 banks and 3 step memories, and
+       the synthesized count lies within 20% of 35,203.
+     - ``make check-p3-part`` on the part's build, and ``make
+       test-check-p3-part`` with release 1.3's four-lane package and
+       netlist among its bad inputs
+     - fixed and tested: the check passes with three lanes, 11 macros and 34,040 cells (-3.3%), and its 12 bad inputs fail, release 1.3's package and netlist among them
+   * - L5
+     - The 256x64 bank is 16.72 x 42 um with every pin on its x = 0 edge,
+       so an upright bank faces east or west and cannot face the channel.
+     - minor
+     - Each bank's pins face the lane region that it feeds, and each
+       bank's orientation is stated.
+     - The part's floorplan check of bank orientations, and its bad
+       floorplan with ``u_ckpt_b1_s0`` turned
+     - fixed and tested: columns 0 and 1 stand MY and R180 with pins east, columns 2 and 3 R0 and MX with pins west; the check passes and the turned bank fails
+
+
+8 Status of the checks
 ======================
 
 The model checks have been run: model/check_error.py passes with -54.8 dB
@@ -697,4 +787,11 @@ The checks of W1 to W5 ran on release 2.0's patched bench and RTL: ``make
 test-g2-bench-align``, ``make check-g2-bench-sums`` and ``make
 test-g2-bench-sums``, and the sign-off runs of release 2.0 with the patched
 bench (runs/release_2_0.rst, section 3).
+
+The checks of L1 to L5 of section 7 ran on the three-lane part's first
+full pass at 223.6 x 111.8 um: the part's floorplan check with its eight
+bad floorplans, ``make p3-channel``, ``make check-p3-part`` and ``make
+test-check-p3-part``, with the rebuild of releases 1.0 to 2.0 after the
+shared scan.tcl change of 68f214a. The part's sign-off runs are recorded in
+runs/release_3_0.rst, and the part is not yet signed off.
 

@@ -23,7 +23,9 @@ layout; what it changes for the chip is in section 11. Release 1.2 at
 commit 04b984d adds spare cells to release 1.1's layout for later changes
 in metal only (section 12). Release 1.3, the current hand-off, changes the
 overflow rule and the IDCODE in metal only on release 1.2's layout
-(section 13).
+(section 13). Release 3.0 is a second part of the slice, with three lanes,
+11 SRAM macros and a 223.6 x 111.8 um outline, which is not yet signed off
+(section 15).
 
 
 2 Views
@@ -264,7 +266,8 @@ simulated.
 -------
 
 Each slice has its own IEEE 1149.1 TAP with a 4-bit instruction register and
-the IDCODE ``0x0DB40001``, or ``0x1DB40001`` from release 1.3 (*Chives-DBF
+the IDCODE ``0x0DB40001``, or ``0x1DB40001`` from release 1.3, and
+``0x0DB30001`` in the three-lane part of release 3.0 (*Chives-DBF
 Interface*, section 5). The 16 TAPs
 can be chained as one scan path, with ``tap_tck``, ``tap_tms`` and
 ``tap_trst_n`` common to all slices and the ``tap_tdo`` of one slice driving
@@ -612,3 +615,66 @@ Every stream keeps more setup slack at 888 ps than release 1.3 kept at 941
 ps (61.5 ps for ``smp_valid`` there). The paths were not traced to say why.
 The flat session over every bit finds ``bm_data[13]`` 15.5 ps worse than
 ``bm_data[0]``, a bit that the model session does not time.
+
+
+15 Release 3.0, the three-lane part
+===================================
+
+Release 3.0 is a part of the slice with three lanes (*Chives-DBF
+Specification*, section 17). Its function, ports, registers and port
+budgets are release 1.3's, at 941 ps, and it gives one subcarrier every 11
+cycles with a latency of 20 cycles, where the four-lane part gives 8 and 17.
+The part is not yet signed off, and its first full pass is recorded in
+runs/release_3_0.rst.
+
+A chip holds one of the two parts. Both have the module name
+``chives_dbf``, and their views carry the same file, cell and library names,
+so one chip netlist or timing session cannot hold both. The parts also
+differ in die, pins and bumps, so the slice's place in the chip floorplan
+is drawn for one of them.
+
+15.1 Die, pins and bumps
+------------------------
+
+The part's die is 223.6 x 111.8 um, with 11 SRAM macros. Its pins keep
+release 1.3's sides and their order along each edge, with the groups of
+section 3 on the same edges and layers, but they stand at new positions on
+the shorter edges, so a chip that wired the four-lane part must take the
+part's pins from its LEF. The west and east edges hold 122 bus pins on M4
+and 135 on M6 each, and the M6 pins, unlike the four-lane part's, also
+stand beside the bank rows. The north and south pins are on M5.
+
+The bumps keep the checkerboard of section 6.1, 50 um apart with the origin
+25 um inside the lower-left corner and VDD where ``i + j`` is even. The
+narrower die holds four columns, at x = 25, 75, 125 and 175 um, and two
+rows, at y = 25 and 75 um, so the part has 8 bumps, four VDD and four VSS.
+The chip's bump grid serves either part by the same rule, and every slice
+is placed in R0. The bumps, the M9 straps that each feeds and the grid are
+listed in *Chives-DBF three-lane part power grid* (doc/power_grid_3lane.rst).
+
+15.2 Views, TAP and test
+------------------------
+
+``make p3-views`` writes the part's views into
+build/chives_dbf_3lane/views/ from the layout that ``make p3-gds`` builds,
+with the file names and checks of section 2 (chives_dbf.gds,
+chives_dbf.lef, chives_dbf_ss.lib and so on). ``make p3-chip`` reads them
+into the session of section 10 at 941 ps.
+
+The part's IDCODE is ``0x0DB30001``, with part number ``0xDB30``, and its
+MBIST_STATUS is 13 bits wide, with the bits of *Chives-DBF Interface*,
+section 5.1. Test software reads the IDCODE to know which MBIST_STATUS
+length to shift. In a chain of slices each TAP keeps its 4-bit instruction
+register and one-bit BYPASS path.
+
+The chip-level session times the views at the chip's budgets and does not
+read the IDCODE or MBIST_STATUS, because its chip netlist leaves the TAP
+unconnected, as it does for release 2.0. The part's IDCODE and 13-bit
+MBIST_STATUS are checked by the bench's TAP and BIST runs, which passed in
+the sign-off's bench check at a4cc572, and the netlist is held to them by
+the final equivalence of the layout with the part's patched RTL and by
+``make check-p3-part``, which holds the package to three lanes.
+
+The part's scan chains are its own. In the first full pass, chains 0 to 7
+on ``core_clk`` hold 989 or 990 flops and chain 8 on ``ring_clk`` holds 66,
+as flushed by the scan shift run of ``make p3-checks``.

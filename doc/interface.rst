@@ -21,8 +21,9 @@ and bit 2 of CLEAR. Text marked *(release 1.1)* does not hold for release
 1.0, in which address 0x05 reads 0 and bit 2 of CLEAR does nothing. Release
 1.2 adds spare cells only and behaves as release 1.1. Release 1.3 discards
 the beat that overflows ``k`` (section 3.2) and has a new IDCODE (section
-5.1). Text marked *(release 1.3)* holds for release 1.3 only. The ports of
-all releases are the same.
+5.1). Text marked *(release 1.3)* holds from release 1.3 on, except that
+release 3.0, a part with three lanes, has an IDCODE of its own and a 13-bit
+MBIST_STATUS (section 5.1). The ports of all releases are the same.
 
 
 2 Ports
@@ -328,9 +329,10 @@ least significant bit first. The instructions are below.
 =========  ==============  ======  ================================================================
 Code       Instruction     Length  Data register
 =========  ==============  ======  ================================================================
-``0001``   IDCODE          32      ``0x0DB40001``, captured, ``0x1DB40001`` *(release 1.3)*
+``0001``   IDCODE          32      ``0x0DB40001``, captured, ``0x1DB40001`` *(release 1.3)*,
+                                   ``0x0DB30001`` *(release 3.0)*
 ``1000``   MBIST_CTRL      1       start bit, captured from and updated into the TAP's start bit
-``1001``   MBIST_STATUS    14      status below, captured (2 + 8 + LANES bits)
+``1001``   MBIST_STATUS    14      status below, captured (2 + 8 + LANES bits, 13 in release 3.0)
 ``1111``   BYPASS          1       captures 0
 others     as BYPASS       1       captures 0
 =========  ==============  ======  ================================================================
@@ -347,6 +349,35 @@ Bit       Content
 ========  ============================================================================
 
 The fail bits read 0 while done is 0.
+
+The slice comes as two parts, the four-lane part of releases 1.0 to 2.0 and
+the three-lane part of release 3.0 (*Chives-DBF Specification*, section
+17). Test software tells them apart by the IDCODE, whose bits 31:28 hold the
+version, bits 27:12 the part number and bit 0 a 1, with bits 11:1 at 0. The
+IDCODE and the MBIST_STATUS width of each are below.
+
+==========  ==============  ==============  ===========  =======  ============  =================
+Part        Releases        IDCODE          Part number  Version  MBIST_STATUS  Step memory bits
+==========  ==============  ==============  ===========  =======  ============  =================
+Four-lane   1.0 to 1.2      ``0x0DB40001``  ``0xDB40``   0        14 bits       10 to 13
+Four-lane   1.3, 2.0        ``0x1DB40001``  ``0xDB40``   1        14 bits       10 to 13
+Three-lane  3.0             ``0x0DB30001``  ``0xDB30``   0        13 bits       10 to 12
+==========  ==============  ==============  ===========  =======  ============  =================
+
+The part number tells test software which MBIST_STATUS length to shift.
+Version 0 of part ``0xDB30`` already has release 1.3's overflow rule
+(section 3.2). The MBIST_STATUS bits of the three-lane part are below. They
+keep the order of the four-lane part, without the bit of lane 3's step
+memory.
+
+========  ============================================================================
+Bit       Content
+========  ============================================================================
+0         done, the last run has finished and its fail flags are valid
+1         running
+2 to 9    fail of checkpoint bank ``u_ckpt_b<beam>_s<set>``, bit ``2 + 2*beam + set``
+10 to 12  fail of the step memory of lane ``l``, bit ``10 + l``
+========  ============================================================================
 
 5.2 Starting BIST
 -----------------

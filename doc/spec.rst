@@ -18,11 +18,11 @@ set by the element's delay. Every 64 subcarriers the weight is reloaded from a
 stored exact checkpoint, which keeps its error below -40 dB.
 
 The slice is one flat level, ``chives_dbf``, in the ASAP7 kit. Releases 1.0
-to 1.3 are timed at 1.0625 GHz and release 2.0 at 1.125 GHz (section 16),
-at the SS corner (0.63 V, 100 C) with 5% on-chip variation. The slice
-contains about 53,000 standard cells and 12 SRAM macros at the planned lane
-count. A downlink bus of 256 bits passes through the block in two register
-stages.
+to 1.3 and release 3.0, the three-lane part of section 17, are timed at
+1.0625 GHz and release 2.0 at 1.125 GHz (section 16), at the SS corner
+(0.63 V, 100 C) with 5% on-chip variation. The slice contains about 53,000
+standard cells and 12 SRAM macros at the planned lane count. A downlink
+bus of 256 bits passes through the block in two register stages.
 
 The main figures are below.
 
@@ -1530,4 +1530,330 @@ at 20 periods from 0.85 to 1.0 ns, release 1.3's bench at 0.888 and
 0.941 ns, two RTL copies in which a flag's clear is placed before its set,
 and a bench whose reference is byte 2's ring edge, each of which must fail
 with its own message (tests/cases/bench_align/run.sh).
+
+
+17 Release 3.0, the three-lane part
+===================================
+
+Release 3.0 is a cost-reduced part of the slice with ``LANES = 3``. It has
+release 1.3's function, timed with ``core_clk`` at 941 ps, and takes one
+subcarrier every 11 cycles, 96.6 M/s against the 92 M/s that a carrier
+needs. It has one lane and one step memory fewer than the four-lane part,
+11 SRAM macros and an outline of its own at 52% utilization. Its level,
+sign-off configuration and limits are named ``chives_dbf_3lane``. The top
+module stays ``chives_dbf``, with the clocks, resets, modes, port names and
+widths of release 1.3. Releases 1.0 to 2.0 build as they were. The rules
+of sections 1 to 12 hold for the part, with release 1.2's spare groups
+(section 14) and release 2.0's bench (section 16.4). Where an earlier
+section gives a figure at four lanes, the part's figure is the one in this
+section.
+The part is not yet signed off. Its first full pass and sign-off runs are
+recorded in runs/release_3_0.rst.
+
+The part's main figures are below, beside those of release 1.3, whose
+function it takes.
+
+=====================================  ==============================  ==============================
+Figure                                 Release 1.3                     Release 3.0
+=====================================  ==============================  ==============================
+``LANES``, ``SLOTS``                   4, 8                            3, 11
+Subcarrier rate at 941 ps              132.8 M/s                       96.6 M/s
+Latency, limit                         17, 18 cycles                   20, 21 cycles
+SRAM macros                            8 x 256x64, 4 x 64x28           8 x 256x64, 3 x 64x28
+Macro area                             5,969 um2                       5,881 um2
+MBIST_STATUS                           14 bits (2 + 8 + 4)             13 bits (2 + 8 + 3)
+IDCODE                                 ``0x1DB40001``                  ``0x0DB30001``
+Die                                    235.6 x 117.8 um (27,754 um2)   223.6 x 111.8 um (24,998 um2)
+Supply bumps                           10                              8
+SRAM power for the drop analysis       28 mW (8 x 3 + 4 x 1)           27 mW (8 x 3 + 3 x 1)
+Cell ceiling of the limits             106,000                         94,000
+=====================================  ==============================  ==============================
+
+The part's rate and latency are those of the sign-off's lock, design and
+bench checks at a4cc572, which passed all 17 bench items in twelve runs at
+941 ps with ``bench_subcarrier_cycles`` 11 and ``bench_latency_cycles`` 20.
+The macro areas follow from the kit's LEF. The cell ceiling is twice the
+part's estimate of 47,000 placed cells, by release 1.0's rule.
+
+17.1 Sources
+------------
+
+The part's RTL and bench are copies of release 1.3's patched RTL and bench,
+from build/chives_dbf_overflow/src, with release 2.0's bench patch and the
+part's two patches applied without fuzz in build/chives_dbf_3lane/src
+(``make p3-src``). All the patches, in the order applied, are below.
+
+==================================  ===========  ==========================================================
+Patch                               Source       Change
+==================================  ===========  ==========================================================
+eco/fullscale/rtl.patch, tb.patch   RTL, bench   Release 1.1, the full-scale flags (section 5.5)
+eco/overflow/rtl.patch, tb.patch    RTL, bench   Release 1.3, the overflow beat and IDCODE ``0x1DB40001``
+                                                 (section 5.3)
+grade_1125/tb.patch                 bench        Release 2.0, the alignment of the set-against-clear
+                                                 trials on the CLEAR's launch (section 16.4)
+part_3lane/rtl.patch                RTL          ``LANES = 3`` in ``chives_pkg``, IDCODE ``0x0DB30001``
+part_3lane/tb.patch                 bench        The IDCODE that the TAP must capture
+==================================  ===========  ==========================================================
+
+``LANES = 3`` gives ``SLOTS = 11`` and ``NMEM = 11``, eight banks and three
+step memories. The part number ``0xDB30`` (version 0) tells test software
+that MBIST_STATUS is 13 bits wide (*Chives-DBF Interface*, section 5.1).
+Nothing else in the RTL changes. The bench takes ``LANES``, ``SLOTS``,
+``NMEM`` and the MBIST_STATUS width from ``chives_pkg``, so only its IDCODE
+changes. The model, its release 1.3 patch and the vectors are used as they
+are, because the vectors do not depend on ``LANES`` (section 12). The values
+of the own checks that held at four lanes only are listed in
+part_3lane/LITERALS.rst, with what the part uses in their place.
+
+Synthesis at 941 ps gives 34,040 cells, 11 of them macros, and 8,050
+registers, with 10,953.8 um2 of area including the macros (``make
+p3-synth`` on the sources of a4cc572). The lane study estimated 35,203 cells
+at three lanes (runs/synthesis_lanes.rst), 3.3% more.
+
+17.2 Outline
+------------
+
+The outline is a 2:1 rectangle whose core holds the placed standard cells
+(taps and spare groups included, fill excluded) and the macros at 52%
+utilization, as in section 9. It was derived from the cell area of the
+layout passes below.
+
+===================  ==================  =============
+Die                  Cell area           Utilization
+===================  ==================  =============
+222 x 111 um         6,721.2 um2         52.69%
+223.4 x 111.7 um     6,754.1 um2         52.23%
+223.7 x 111.85 um    6,715.0 um2         51.88%
+223.6 x 111.8 um     6,673 um2           51.7%
+223.6 x 111.8 um     6,744 um2           52.0%
+===================  ==================  =============
+
+The first pass, at the planned 222 x 111 um, held 46,028 placed cells and
+5,881.3 um2 of macros in a core of 23,920 um2. At 52% that area needs a
+core of 24,235 um2, a die of 223.4 x 111.7 um. 52% of the area of the
+pass at that die gave 223.7 x 111.85 um (1f9c359). The bump file and the
+targets check give the die to a tenth of a micron, so the die is set on the
+0.1 um grid at 223.6 x 111.8 um (0d0b69d). It has the same 406 rows and a
+core of 221.40 x 109.62 um (24,270 um2). Its pass at 0d0b69d fills 51.7%,
+and the pass at a7443ca, whose only change is the length of the M6 bus
+pins, 52.0%. The cell area moves by about 1% between passes on one die, so
+the band of the targets check holds the outline.
+
+The bus pins are a second bound on the outline. Release 1.0's rule keeps
+the west and east pins in the channel clear of the step memories, on M4
+and M6 with every second track free. At 222 x 111 um that span is 13.81 um
+and gives 144 M4 and 108 M6 places, 252 in all, while each bus side needs
+257 pins, so the pin placer would stop. With every place used the rule
+needs a die height of 111.26 um (222.5 x 111.26 um), and at 80% of the
+places 115.0 um (230 x 115 um, 26,450 um2), which is about 49%
+utilization. At 223.6 x 111.8 um the span is 14.62 um with 153 M4 and 114
+M6 places, 267 in all, of which 257 pins would use 96%. Utilization
+therefore sets the die. The M6 bus pins also run over the bank rows
+(section 17.3), which keeps the pin density at 80% without a larger die,
+so the part has no miss against 52%.
+
+17.3 Floorplan
+--------------
+
+Release 1.0's floorplan rules of section 9 hold with the changes below,
+which are made in the part's own floorplan script, floorplan check and
+layout values (part_3lane/floorplan.tcl, check_floorplan.tcl and
+settings.tcl). Release 1.0's script and check place and test the step
+memory of lane ``l`` in column ``l``, and they stay unchanged so that
+releases 1.0 to 2.0 rebuild byte-identical.
+
+The set 0 banks stand flush with the north core edge and the set 1 banks
+flush with the south core edge, one pair in each of four beam columns in
+beam order from the west. Columns 0 and 3 stand flush with the west and
+east core edges, and columns 1 and 2 on the site grid so that the three
+lane regions between the columns are equal, about 51 um each. Every bank
+has its pins on the LEF's x = 0 edge and faces a lane region, with the
+orientations below.
+
+======  ==========  ==============  ==============  ==========================
+Column  Beam        Set 0 (north)   Set 1 (south)   Pins face
+======  ==========  ==============  ==============  ==========================
+0       0           MY              R180            east, the west region
+1       1           MY              R180            east, the centre region
+2       2           R0              MX              west, the centre region
+3       3           R0              MX              west, the east region
+======  ==========  ==============  ==============  ==========================
+
+At three lanes every lane serves every beam over a subcarrier, so a lane
+is tied to no column. Lane ``l`` works in region ``l`` (west, centre and
+east), and its step memory stands under the set 0 bank nearest that region,
+turned as that bank, so that its pins face the region. For the centre lane
+columns 1 and 2 are equally near, and column 1 keeps lanes 0 and 1 in
+release 1.0's columns, so that only lane 2 moves. The map is
+``lane_columns`` in the part's layout values, and is below.
+
+======  ==========  =====================  ===========================
+Lane    Region      Step memory under      Orientation
+======  ==========  =====================  ===========================
+0       west        ``u_ckpt_b0_s0``       MY, pins east
+1       centre      ``u_ckpt_b1_s0``       MY, pins east
+2       east        ``u_ckpt_b3_s0``       R0, pins west
+======  ==========  =====================  ===========================
+
+The lane logic is placed freely, as release 1.0 placed it. A trial with a
+full-height exclusive region for each lane left no rows for the other
+logic, and the placer stopped. After global placement the registers of
+lane 0 centre at about x = 78 um, those of lane 1 at about 82 um and those
+of lane 2 at about 175 um, so lanes 0 and 1 share the west and centre
+regions, as they shared the west half at four lanes. Sample staging sits at
+the north centre, the beam tree in the channel near the centre, output
+rounding at the south centre, and the bus stages in release 1.0's two
+16 um regions at the channel's ends.
+
+The pins keep release 1.3's sides and, along every edge, release 1.3's
+order, read from grade_1125/slot_pins.txt, at new positions on the shorter
+edges. The west and east edges hold 257 bus pins each. M4 pins take every
+second track of the channel clear of the step memories, and M6 pins every
+second track there and over the bank rows, whose obstructions end at M4.
+Both are thinned evenly to 80% of their places. The floorplan widens the M6
+stretch over the bank rows in steps of 0.128 um until the pins fit, which
+gives 122 M4 and 135 M6 pins on each side, with the M6 stretch reaching
+3.6 um into the bank rows. North and south pins take every second M5 track
+off the bank stretches. A run of pins that stood together in release 1.3
+keeps its spacing, centred at its place relative to the die, and closes up
+only where its stretch is short.
+
+The spare stage places release 1.2's groups by the rules of section 14.
+The part's inventory, part_3lane/inventory.tsv, holds 35 groups, and the
+final layout at a7443ca has 637 spare and tie cells.
+
+17.4 Channel
+------------
+
+The channel clear of the step memories runs from y = 43.08 to 61.70 um.
+Its 18.62 um hold 517 M2, 387 M4 and 290 M6 tracks, where release 1.0's
+outline had 511 M4 and 383 M6 tracks over 24.56 um. At release 1.0's
+busiest cut (x = 170 um) 48.3% of M4 and 64.8% of M6 were in use, 495 of
+894 tracks. With the bus keeping its 257 tracks and the straps scaling with
+the die, the same use would reach about 66% of M4 and M6 together in the
+part, and about 76% of M6 alone, beyond the 75% that the router leaves
+after its 0.25 adjustment.
+
+The channel keeps release 1.0's M6 strap pitch of 4.32 um, which puts 36
+strap tracks in it, and the bus takes M6 over the banks as well (section
+17.3). Both were set before the first placement. The global route's track
+use at the cuts, below, stayed under 75% on every layer, so the drop margin
+was not spent on thinning the M6 straps. That margin is 1.22% of the supply
+at 1.25 times against 3%, scaled from release 1.3's sign-off at 332bbe6.
+
+The track use at release 1.0's four cuts, scaled to the part's die, is
+below in percent, from ``make p3-channel`` on the layout of a7443ca.
+The global route figures are read from the route guides, with the 36 strap
+tracks counted on M6, and the routed figures from the wires of the filled
+layout.
+
+============================  ========  ========  ========  ========
+Cut at x                      9.5 um    66.5 um   161.4 um  218.4 um
+============================  ========  ========  ========  ========
+Global route, M2              29.6      46.6      40.2      15.5
+Global route, M4              57.1      58.4      56.8      36.2
+Global route, M6              57.9      64.5      62.8      39.0
+Global route, M4 and M6       57.5      61.0      59.4      37.4
+Routed, M2                    25.0      43.1      33.3      12.6
+Routed, M4                    56.3      56.3      50.4      29.2
+Routed, M6                    54.5      71.4      70.0      50.3
+============================  ========  ========  ========  ========
+
+Global routing left no gcell edge short of tracks. It put 272 tracks over
+the derated capacity on 211 gcell edges (106 gcells), all but a few at the
+inner edges of the bus stage regions (x = 16 and 206 um), where release
+1.0 had 171 tracks over on 140 edges.
+
+17.5 Bumps and grid
+-------------------
+
+The die is narrower than 235 um, so the bumps of section 11.1 stand in four
+columns, at x = 25, 75, 125 and 175 um, and two rows, at y = 25 and 75 um.
+The part has 8 bumps, four VDD and four VSS, which are below.
+
+=========  =========  =========  =========  =========
+y \\ x     25 um      75 um      125 um     175 um
+=========  =========  =========  =========  =========
+75 um      VSS        VDD        VSS        VDD
+25 um      VDD        VSS        VDD        VSS
+=========  =========  =========  =========  =========
+
+The pad at x = 175 um reaches 185 um, inside the die. The east bus stage
+stands farthest from a bump column, so the drop maps are read there. The
+grid keeps release 1.0's layers, widths, pitches and via stacks. Its
+straps, vias and bumps as built, and the current of each bump, are listed
+in *Chives-DBF three-lane part power grid* (doc/power_grid_3lane.rst),
+which ``make p3-bumps`` and ``make p3-drop`` write. The drop analysis
+counts 27 mW of SRAM power, 3 mW for each bank and 1 mW for each step
+memory.
+
+17.6 Build and checks
+---------------------
+
+The part builds in build/chives_dbf_3lane. ``make p3-STEP`` runs release
+1.0's layout target STEP there with the part's RTL, layout values,
+floorplan script and check, pin table and bump file (part_3lane/part.mk),
+and part_3lane/checks.mk holds the own checks. The targets are below.
+
+=============================  ===================================================================
+Target                         Does
+=============================  ===================================================================
+``make p3-src``                Sources and bench of section 17.1.
+``make p3-gds``                Synthesis at 941 ps, layout, spares, hold, fill and GDS.
+``make p3-check-floorplan``    The part's floorplan check, and its eight bad floorplans
+                               (``p3-test-check-floorplan``).
+``make check-p3-part``         Fails unless the build's package sets ``LANES = 3``, the
+                               synthesized netlist holds exactly 8 banks and 3 step memories,
+                               and its cell count lies within 20% of the lane study's 35,203
+                               and equals the synthesis log's. ``make test-check-p3-part``
+                               feeds it 12 bad inputs, release 1.3's four-lane package and
+                               netlist among them.
+``make p3-checks``             ``check-p3-part``, then scan shift through the nine chains, the
+                               reset-known run with a bench copy that shifts the 13-bit
+                               MBIST_STATUS (part_3lane/checks.patch), step reads at three
+                               lanes, clock-pin slew, and targets with the 51.5 to 52.5% band
+                               and the SLVT share, each with its bad cases.
+``make p3-inventory``          Spare inventory and reach check, with
+                               ``check-p3-inventory-file``, ``test-p3-inventory``,
+                               ``check-p3-spares-db`` and ``test-p3-spares-db``.
+``make p3-final-equivalence``  Final netlist against the part's patched RTL, ``scan_en`` at 0,
+                               which covers the IDCODE's capture value.
+``make p3-views``              Hand-off views in build/chives_dbf_3lane/views and the view
+                               check.
+``make p3-chip``               Chip-level session on the views at 941 ps.
+``make p3-drop``               Drop of both rails at 1.25 times the part's own workload power,
+                               with the maps runs/drop_vdd_125_3lane.png and
+                               runs/drop_vss_125_3lane.png, read out at the east bus stage.
+``make p3-channel``            Track use at the four cuts of section 17.4.
+``make p3-early``              Early sign-off of the placed layout.
+=============================  ===================================================================
+
+The sign-off lets synthesized cells reach 1.5 times the cell ceiling of
+94,000, which a four- or six-lane netlist would also meet, so
+``check-p3-part`` holds the build to three lanes.
+
+The floorplan check fails on an outline other than 2:1, a utilization
+outside 48.2 to 50.2% after global placement or 50.9 to 52.9% on the filled
+layout, a bank off its edge or column, turned or facing away from its lane
+region, lane regions that differ by more than two sites, a step memory off
+the column that ``lane_columns`` gives or turned unlike its bank, sample
+staging outside the north half of the centre third, the beam tree or output
+rounding outside the south half of the centre third, a bus stage outside
+its region, a row or placed cell in a macro keep-out, a port off its edge or
+off M2 to M7, a pin shape outside the die or short of its edge, pins out of
+release 1.3's order, a signal wire on M8 or M9, and a broken scan chain. Each of its bad floorplans, below, must fail with
+its own message (part_3lane/cases/run.sh).
+
+=================  ================================================================
+Bad floorplan      Fault
+=================  ================================================================
+step_moved         Lane 1's step memory under the set 0 bank of column 2
+bank_turned        Bank ``u_ckpt_b1_s0`` turned to R0, with its pins facing west
+bus_pin_east       ``dlb_in_data[5]`` moved to the east edge
+pin_outside        ``dlb_out_data[9]`` moved 1 nm past the east edge
+pins_swapped       ``smp_data[0]`` and ``smp_data[1]`` swapped on the north edge
+staging_moved      Sample staging moved 60 um east, out of the centre third
+outline_tall       An outline other than 2:1 (release 1.0's case)
+chain_broken       Scan chain 3 broken (release 1.0's case)
+=================  ================================================================
 
