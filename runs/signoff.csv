@@ -33,6 +33,23 @@ chives_dbf_1125,subcarrier_rate_mps,140.766
 chives_dbf_1125,synth_cells,43882
 chives_dbf_1125,timed_endpoints,59895
 chives_dbf_1125,wire_length_um,412686
+chives_dbf_3lane,bench_latency_cycles,20
+chives_dbf_3lane,bench_subcarrier_cycles,11
+chives_dbf_3lane,cell_area_um2,6657.37
+chives_dbf_3lane,core_area_um2,24269.9
+chives_dbf_3lane,die_area_um2,24998.5
+chives_dbf_3lane,excepted_endpoints,1066
+chives_dbf_3lane,exceptions,19
+chives_dbf_3lane,hold_slack_ns,0.012446
+chives_dbf_3lane,latency_over_interval_cycles,9
+chives_dbf_3lane,max_delays_ns,10.941
+chives_dbf_3lane,period_ns,0.941
+chives_dbf_3lane,power_mw,52.3971
+chives_dbf_3lane,setup_slack_ns,0.030593
+chives_dbf_3lane,subcarrier_rate_mps,96.609
+chives_dbf_3lane,synth_cells,34029
+chives_dbf_3lane,timed_endpoints,51709
+chives_dbf_3lane,wire_length_um,367976
 chives_dbf_fullscale,bench_latency_cycles,17
 chives_dbf_fullscale,bench_subcarrier_cycles,8
 chives_dbf_fullscale,cell_area_um2,7982.43
