@@ -17,7 +17,10 @@ in the layout's own timing, with ideal clocks and before repair. (3) ended
 in SIGNOFF OPEN, with release 1.3's bench's ``test=overflow`` run open at
 888 ps, and (4) in SIGNOFF FAIL on the same open items under the release
 bars. (5) ran release 2.0's patched bench (grade_1125/tb.patch) on its RTL
-in the simulator, not a layout.
+in the simulator, not a layout. (6) ended in SIGNOFF FAIL on its crossings
+check, and overlapped a rebuild of its layout, so its other figures are
+not used. (7) is the layout's own timing after global placement, with
+ideal clocks and before repair.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -88,6 +91,14 @@ clean make signoff    sign-off (3)    +26.0      0        +11.0      0          
 sign-off b2886ea      sign-off        +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 release 445ccca       sign-off        +26.0      0        +11.0      0            0      8,165       release_2_0.rst
 clean make signoff    sign-off        +26.0      0        +11.0      0            0      8,165       release_2_0.rst
+3.0 bench a4cc572     bench           n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
+3.0 pass 222 x 111    GDS             +14.2      0        +11.2      0            0      6,721       release_3_0.rst
+sign-off 1f9c359      sign-off (6)    n/a        n/a      n/a        0            0      n/a         release_3_0.rst
+sign-off dc37b69      sign-off        +28.2      0        +10.4      0            0      6,587       release_3_0.rst
+3.0 place a7443ca     global place    +17.0 (7)  n/a      -6.3 (7)   n/a          n/a    n/a         release_3_0.rst
+3.0 pass a7443ca      GDS             +21.9      0        +12.7      0            0      6,744       release_3_0.rst
+sign-off a8d456d      sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
+3.0 own checks        own check       n/a        n/a      n/a        0            0      6,744       release_3_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
@@ -144,6 +155,11 @@ Target                                                     What it does         
 ``make overflow-paths``                                    the layout's own timing of the changed and sample input paths,    2 min
                                                            releases 1.2 and 1.3
 ``make overflow-bench-sim``, ``make overflow-step-reads``  release 1.3's bench runs and step read count in the simulator     3 min
+``make p3-layout-picture``                                 the picture of release 3.0's final layout, its cells by           1 min
+                                                           threshold flavour
+``make p3-channel``                                        release 3.0's channel track use at four cuts, from the route      1 min
+                                                           guides and the filled layout
+``make p3-classes-STAGE``                                  the worst path of each path class of release 3.0 on a stage       1 min
 ``make test-g2-bench-align``                               release 2.0's bench correction: both set-against-clear tests at   1 min
                                                            20 periods from 0.85 to 1.0 ns with a probe of the crossing, and
                                                            its bad cases (eight cores)

@@ -352,8 +352,11 @@ first subcarrier (1,200, 2,915 and 347 errors), since the load's step
 words then overwrite the first 32 checkpoint words of beam 0. In the
 sign-off's mutant run the same bench passes ``test=workload`` with the
 mutant on (its own command with ``+signoff_mutant=0``). The cause of the
-difference was not found, and no bench change was made for it; it is
-listed in section 6.
+difference was not found then, and no bench change was made for it; it is
+listed in section 6. It was found with release 3.0's mutant 1, the same
+change: the sign-off's mutant alters only bank 4's copy of the write
+enable (beam 2, set 0), which no step word reaches, while the hand-applied
+change alters all eight copies (runs/release_3_0.rst, section 7).
 
 ``make g2-checks`` at b2886ea passed every own check at 888 ps with the
 patched bench copy: scan shift, reset-known on the RTL and the netlist,
@@ -503,7 +506,9 @@ hold only grid straps and the macros' own LEF shapes.
   sign-off's Verilator; the sign-off ran the patched bench at 888 ps only.
 - Mutants 0 and 97 survive, as in release 1.3's sign-off (section 3.5).
   Mutant 0 fails the bench in the simulator when applied by hand to the
-  RTL, but survives in the sign-off's mutant run, for a cause not found.
+  RTL, but survives in the sign-off's mutant run, which changes only one of
+  the eight copies of the write enable, one that no step word reaches
+  (section 3.5).
   Neither has a better test, so both stand as a row of the project's own
   in signoff/pending (``g2-mutants:survivors:0,97``), which the sign-off
   does not judge.
