@@ -158,7 +158,9 @@ Target                                                     What it does         
 ``make p3-layout-picture``                                 the picture of release 3.0's final layout, its cells by           1 min
                                                            threshold flavour
 ``make p3-channel``                                        release 3.0's channel track use at four cuts, from the route      1 min
-                                                           guides and the filled layout
+                                                           guides and the filled layout (``make test-p3-channel`` runs its
+                                                           bad inputs)
+``make p3-congestion-map``                                 release 3.0's global route demand map, runs/congestion_3lane.png  1 min
 ``make p3-classes-STAGE``                                  the worst path of each path class of release 3.0 on a stage       1 min
 ``make test-g2-bench-align``                               release 2.0's bench correction: both set-against-clear tests at   1 min
                                                            20 periods from 0.85 to 1.0 ns with a probe of the crossing, and

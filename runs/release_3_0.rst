@@ -109,8 +109,8 @@ decisions were made before the first placement. The M6 straps keep release
 1.0's 4.32 um pitch, which puts 36 strap tracks in the channel, because
 release 1.3's drop (0.975% at 1x, 1.22% at 1.25x against 3%) leaves room
 only if the bump count is kept, and the part has 8 bumps against 10. The
-bus may run on M6 over the banks, where the rows hold no cells, and its M6
-pins over the bank rows start it there. Both were then read at global
+bus may run on M6 over the banks, where the rows hold no cells, and part of
+its M6 pins stand over the bank rows. Both were then read at global
 route at release 1.0's four cuts, scaled to the die (``make p3-channel``,
 part_3lane/guide_cuts.py for the route guides and scripts/channel_usage.py
 for the filled layout). The figures of the layout at a7443ca are below, in
@@ -135,6 +135,17 @@ of tracks, with 272 tracks over the derated capacity on 211 gcell edges;
 the tightest gcells lie at the inner edge of the west bus stage (x = 15
 to 17 um, 110% of what detailed routing can fill), as at release 1.0, and
 0.1% of the die is above 100%. Detailed routing ended with no violation.
+
+The congestion map below (``make p3-congestion-map``, part_3lane/
+congestion_map.py) shades each 0.57 um gcell by the nets of the route
+guides on M2 to M7 against its tracks, with the gcells over the derated
+capacity in magenta and the macros outlined in white. The channel is the
+busiest band, and the gcells over capacity sit at the inner edges of the
+two bus stages. Little routes over the banks: 182 nets cross the north bank
+of column 1 on M6, most of them lane wiring between the west and centre
+regions, so the bus stays in the channel.
+
+.. image:: congestion_3lane.png
 
 4 Floorplan
 ===========
