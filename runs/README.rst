@@ -99,6 +99,8 @@ sign-off dc37b69      sign-off        +28.2      0        +10.4      0          
 3.0 pass a7443ca      GDS             +21.9      0        +12.7      0            0      6,744       release_3_0.rst
 sign-off a8d456d      sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
 3.0 own checks        own check       n/a        n/a      n/a        0            0      6,744       release_3_0.rst
+3.0 CI rehearsal      CI              n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
+clean make signoff    sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

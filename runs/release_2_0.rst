@@ -356,7 +356,7 @@ difference was not found then, and no bench change was made for it; it is
 listed in section 6. It was found with release 3.0's mutant 1, the same
 change: the sign-off's mutant alters only bank 4's copy of the write
 enable (beam 2, set 0), which no step word reaches, while the hand-applied
-change alters all eight copies (runs/release_3_0.rst, section 7).
+change alters all eight copies (runs/release_3_0.rst, section 8).
 
 ``make g2-checks`` at b2886ea passed every own check at 888 ps with the
 patched bench copy: scan shift, reset-known on the RTL and the netlist,

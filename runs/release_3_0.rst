@@ -332,7 +332,26 @@ The drop is 0.13 points above release 2.0's at 1.25 times (1.21% and
 share of the die. The bump currents are in section 4 of
 doc/power_grid_3lane.rst.
 
-7 Open and unchecked
+7 CI and make signoff
+=====================
+
+CI runs the part's lock, design and bench checks, its flow through global
+placement with the floorplan checks and their bad floorplans, equivalence
+and the early sign-off in a make of its own beside the other releases'
+steps (``make ci-3lane``). ``.ci/run`` in a fresh clone of 0e47b51 with an
+empty HOME passed in 559 s.
+
+``make signoff`` in a fresh clone of 652cc42 under the project's folder
+built and signed off releases 1.0 to 1.3, 2.0 and 3.0 in 6,127 s (102
+minutes) and exited with 0: all six runs ended in SIGNOFF PASS, the part's
+with 29 checks passed (its record check compared the figures of
+a8d456d), every lock check passed, and every own check and bad case of the
+six passed (runs/excerpts/make_signoff_652cc42.txt). The filled DEFs of
+releases 1.0 to 2.0 were byte-identical to those that were signed off
+(2eb9e6ad, f4f6105f, 2be875f8, b9a2b804, 3a02ef66), release 3.0's to the
+layout of a7443ca (c7ec40cc), and the clone's git status stayed clean.
+
+8 Open and unchecked
 ====================
 
 - The part is not signed off. The die area is not yet a goal of its limits,

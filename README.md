@@ -9,15 +9,15 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7, with 12 SRAM macros, full scan,
 memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring. Releases
 1.0 to 1.3 are the 1.0625 GHz grade. Release 2.0, a new base-layer revision
-in release 1.3's slot, is the 1.125 GHz grade.
+in release 1.3's slot, is the 1.125 GHz grade. Release 3.0, not yet signed
+off, is a three-lane part of the same slice on an outline of its own.
 
 ![Release 2.0 layout](runs/chives_dbf_1125.png)
 
-The picture shows the filled layout of release 2.0 at 9b24fb7 (`make
-g2-picture`): SLVT cells in red, LVT in blue, RVT in grey, the spare groups
-in green and the SRAM banks in dark grey. The checkpoint banks are at the
-north and south edges, the bus stages at the ends of the channel between
-them, and the step memories below the north banks.
+The picture shows release 2.0's filled layout at 9b24fb7 (`make
+g2-picture`): SLVT cells red, LVT blue, RVT grey, spare groups green, the
+checkpoint banks at the north and south edges in dark grey, and the bus
+stages at the ends of the channel between them.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes and hand-off
@@ -37,6 +37,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.2 | 04b984d | 941 ps | 31 groups of spare cells, 562 cells with their ties, added to release 1.1's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_spares_04b984d.txt)) |
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
 | 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
+| 3.0 | not released | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52%; first full pass | not signed off; with `--record` SIGNOFF PASS at a8d456d ([excerpt](runs/excerpts/signoff_3lane_a8d456d.txt)) |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
@@ -46,38 +47,36 @@ release 2.0 in section 1 down to release 1.0 in section 5.
 
 Release 1.3 at commit 3677743 is the signed-off hand-off of the 1.0625 GHz
 grade, and release 2.0 at commit 445ccca that of the 1.125 GHz grade.
-Release 1.3's bench failed its `test=overflow` run at 888 ps on the
-unchanged RTL, because its set-against-clear trials aligned the CLEAR
-frame on the ring edge of its data byte, 20 ns before the CLEAR crosses
-into the core domain; release 2.0 corrects that alignment with a bench
-patch of its own, grade_1125/tb.patch, with every expectation kept
-([runs/release_2_0.rst](runs/release_2_0.rst), section 3). On the patched
-bench the sign-off runs with `--record` at b2886ea
-([excerpt](runs/excerpts/signoff_1125_b2886ea.txt)) and with `--release`
-at 445ccca ([excerpt](runs/excerpts/release_1125_445ccca.txt)) ended in
-SIGNOFF PASS. signoff/pending holds one row of the project's own: mutants
-0 and 97 survive without a better test, as in 1.3. `.ci/run` passed on a
-fresh clone of 445ccca with an empty HOME in 12 minutes.
+Release 2.0's bench is release 1.3's with the CLEAR alignment of the
+set-against-clear trials corrected (grade_1125/tb.patch, every expectation
+kept, [runs/release_2_0.rst](runs/release_2_0.rst), section 3), and its
+runs with `--record` at b2886ea and `--release` at 445ccca
+([excerpt](runs/excerpts/release_1125_445ccca.txt)) ended in SIGNOFF PASS.
+
+Release 3.0, the three-lane part, has had its first full pass to GDS
+([runs/release_3_0.rst](runs/release_3_0.rst)): its sign-off with
+`--record` at a8d456d ended in SIGNOFF PASS (setup +30.6 ps, hold +12.4
+ps), and every own check passed. It is not signed off: the die area is not
+yet a goal of its limits, and closure and its release run follow.
+signoff/pending holds two rows of the project's own, the mutants that
+survive release 2.0's and 3.0's sign-off, none of which changes a port.
+`.ci/run` passed on a fresh clone of 0e47b51 with an empty HOME in 9 min.
 
 The release 2.0 figures below come from its sign-off runs at 9b24fb7,
-b2886ea and 445ccca, which gave the same figures on the same layout, and
-from `make g2-checks`, `make g2-chip`, `make g2-drop` and `make
-g2-final-equivalence` in `make signoff` of a fresh clone of 445ccca
-([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.3's come from its
-run with `--record` at 332bbe6 and `make overflow-checks`. The weight error
-is that of the lane arithmetic (model/check_error.py,
-[runs/weight_error.rst](runs/weight_error.rst)), which no release changed.
-Figures that rest on typical-only SRAM views are estimates. What each
-release's checks left out is in [doc/releases.rst](doc/releases.rst).
+b2886ea and 445ccca (the same figures on the same layout) and its own
+checks in `make signoff` of a fresh clone of 445ccca
+([runs/release_2_0.rst](runs/release_2_0.rst)), release 1.3's from its run
+at 332bbe6 and `make overflow-checks`. The weight error is that of the lane
+arithmetic ([runs/weight_error.rst](runs/weight_error.rst)). Figures that
+rest on typical-only SRAM views are estimates.
 
-`make signoff` in a fresh clone of 445ccca built releases 1.0 to 1.3 and
-then release 2.0 in 87 minutes, ended in SIGNOFF PASS for all five with
-every own check passed, and exited with 0. The filled layouts of all five
-and release 1.3's bench are byte-identical to those that were signed off
-([runs/excerpts/make_signoff_445ccca.txt](runs/excerpts/make_signoff_445ccca.txt));
-the clone lay outside the project's folder, so its lock checks had no lock
-to compare. `make signoff` exits with 0 when every sign-off and own check
-passes, and with 2 (make's code for a failed recipe) otherwise.
+`make signoff` in a fresh clone of 652cc42 built releases 1.0 to 1.3, 2.0
+and 3.0 in 102 minutes, ended in SIGNOFF PASS for all six with every own
+check passed, and exited with 0
+([excerpt](runs/excerpts/make_signoff_652cc42.txt)). The filled layouts of
+releases 1.0 to 2.0 are byte-identical to those that were signed off, and
+release 3.0's to that of its run at a8d456d. `make signoff` exits with 0
+when every sign-off and own check passes, and with 2 otherwise.
 
 Each target, release 2.0's figure and release 1.3's are below.
 
@@ -115,19 +114,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model checks, the four-state reset run and the step read count
-of the RTL, the sign-off command's lock, design, bench, coverage and mutant
-checks, the layout flow through global placement with stitched scan chains,
-the equivalence check of that netlist against the RTL, the early sign-off of
-the placed design and the floorplan checks, and for release 1.1 the lock,
-design and bench checks on the patched copy. For release 1.2, whose sources
-are release 1.1's, CI only reads its sign-off configuration (`signoff
-validate`). For release 1.3, CI runs the lock, design and bench checks on
-its patched copy and the small cases of the mask list and DRC window
-reader. For release 2.0, CI reads its sign-off configuration, runs the
-lock, design and bench checks on its patched bench, its flow at 888 ps
-through global placement, its early sign-off and its floorplan checks with
-their bad floorplans.
+For release 1.0 it runs the model checks, the four-state reset run and the
+step read count of the RTL, the sign-off command's lock, design, bench,
+coverage and mutant checks, the layout flow through global placement with
+stitched scan chains, the equivalence of that netlist with the RTL, the
+early sign-off of the placed design and the floorplan checks. Releases 1.1
+and 1.3 get the lock, design and bench checks on their patched copies,
+release 1.3 also the small cases of the mask list and DRC window reader,
+and release 1.2 a read of its configuration (`signoff validate`). Release
+2.0 gets the same checks on its patched bench, its flow at 888 ps through
+global placement, its early sign-off and its floorplan checks. Release
+3.0's lock, design and bench checks, flow through global placement,
+floorplan checks, equivalence and early sign-off run beside the others
+(`make ci-3lane`).
 
 `make signoff` rebuilds the block from the RTL to the GDS, runs the whole
 sign-off and then the project's own checks (scan shift through every chain,
@@ -142,9 +141,9 @@ the wiring comparison, inventory, `dont_touch` check and mask list). Last it
 synthesizes and lays out release 2.0 at 888 ps and runs its sign-off, own
 checks, clock-pin slew, spare checks, final equivalence, pin table check,
 views, chip-level session and drop (`make signoff-1125`), and checks that
-release 1.3's bench came through release 2.0's build byte-identical. It
-exits with 0 only if every step passed, else with 2. The parts that each
-release hands off are listed in [doc/releases.rst](doc/releases.rst).
+release 1.3's bench came through release 2.0's build byte-identical, and
+last builds release 3.0 with its sign-off, floorplan and own checks (`make
+signoff-3lane`). What each release hands off is in doc/releases.rst.
 
 Targets that run outside CI, such as the pictures, the chip-level sessions
 and the proofs, are listed in [runs/README.rst](runs/README.rst), section 3.
@@ -172,6 +171,7 @@ The build needs these installed tools:
 | flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, release 1.2 spare groups, release 1.3 metal change (patch, held-net routing, cut and splice), views, chip-level session |
 | eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts; release 1.2: spare stage make file, control unit list, spare inventory and its generator; release 1.3: patches of the RTL, model and testbench, design file, patch list, mask list, spare inventory and their make files |
 | grade_1125/ | release 2.0: design file, make file, layout settings, pin table of release 1.3's slot, spare inventory |
+| part_3lane/ | release 3.0: patches, design file, make files, layout settings, floorplan script and check with bad floorplans, targets check, spare inventory |
 | scripts/ | own checks, clock-pin slew, drop analysis, GDS layer XOR, DRC window count, slack moves between sign-off runs, pin table, pictures |
 | formal/ | ring handshake proof harness and job |
 | signoff/ | sign-off configuration, the specification's limits, bump feed points, pending items |
