@@ -99,8 +99,9 @@ groups in green and the SRAMs in dark grey.
 ------------
 
 The hand-off of release 2.0 and the command that builds each part are
-below. ``make signoff`` builds releases 1.0, 1.1, 1.2 and 1.3 and then
-release 2.0, and runs the sign-off of all five.
+below. ``make signoff`` builds releases 1.0, 1.1, 1.2 and 1.3, release 2.0
+and then release 3.0, the three-lane part, which is not yet signed off
+(runs/release_3_0.rst), and runs the sign-off of all six.
 
 =============================================================  ================================  ===========================================================
 Deliverable                                                    Built by                          Where
