@@ -1842,7 +1842,7 @@ rounding outside the south half of the centre third, a bus stage outside
 its region, a row or placed cell in a macro keep-out, a port off its edge or
 off M2 to M7, a pin shape outside the die or short of its edge, pins out of
 release 1.3's order, a signal wire on M8 or M9, and a broken scan chain. Each of its bad floorplans, below, must fail with
-its own message (part_3lane/cases/run.sh).
+its own message (part_3lane/cases/cases.txt).
 
 =================  ================================================================
 Bad floorplan      Fault

@@ -48,11 +48,12 @@ stage_hash = $(call content_hash,$(BUILD)/stamps/$1.hash,$(FLOW_LIB) $2,$(PNR_VE
 # ============================================================================
 
 # A grade in another release's slot names its pin table here, and a part
-# with an outline of its own names its floorplan script and check
+# with an outline of its own names its floorplan script and check, and the
+# list of the check's bad floorplans
 FLOORPLAN_INPUTS ?=
 FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
 FLOORPLAN_CHECK  ?= scripts/check_floorplan.tcl
-FLOORPLAN_CASES  ?= tests/cases/check_floorplan/run.sh
+FLOORPLAN_CASES  ?=
 
 $(BUILD)/stamps/2_floorplan.hash: FORCE $(SYNTH_NETLIST)
 	$(call stage_hash,2_floorplan,$(FLOORPLAN_SCRIPT) $(FLOW_DIR)/scan.tcl $(SYNTH_NETLIST) $(FLOW_SDCS) $(FLOORPLAN_INPUTS))
@@ -256,17 +257,17 @@ define floorplan_check
 	@cat $@
 endef
 
-$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb $(FLOORPLAN_CHECK) $(FLOW_LIB)
+$(BUILD)/reports/check_floorplan.txt: $(BUILD)/4_1_gplace.odb $(FLOORPLAN_CHECK) $(FLOORPLAN_INPUTS) $(FLOW_LIB)
 	$(call floorplan_check,$(BUILD)/4_1_gplace.odb,0,check_floorplan)
 
 # The same check on the filled layout, with every cell held to the keep-outs
-$(BUILD)/reports/check_layout.txt: $(BUILD)/7_1_fill.odb $(FLOORPLAN_CHECK) $(FLOW_LIB)
+$(BUILD)/reports/check_layout.txt: $(BUILD)/7_1_fill.odb $(FLOORPLAN_CHECK) $(FLOORPLAN_INPUTS) $(FLOW_LIB)
 	$(call floorplan_check,$(BUILD)/7_1_fill.odb,1,check_layout)
 
 # The bad floorplans of tests/cases/check_floorplan must each fail the check
 .PHONY: test-check-floorplan
 test-check-floorplan: $(BUILD)/4_1_gplace.odb
-	@bash $(FLOORPLAN_CASES) "taskset -c $(FLOW_CPUS) $(PNR)" $(BUILD)
+	@bash tests/cases/check_floorplan/run.sh "taskset -c $(FLOW_CPUS) $(PNR)" $(BUILD) $(FLOORPLAN_CHECK) $(FLOORPLAN_CASES)
 
 $(PICTURE): $(BUILD)/4_2_place.odb $(FLOW_DIR)/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/4_2_place.def PICTURE_PNG=$@ \

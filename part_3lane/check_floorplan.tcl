@@ -309,51 +309,9 @@ if {$misplaced == 0} {
 }
 
 # Along each edge the pins keep release 1.3's order
-proc table_order {path} {
-  set in [open $path]
-  set rows {}
-  set units ""
-  foreach line [split [read $in] "\n"] {
-    if {[regexp {^units (\d+)$} $line - units]} {
-      continue
-    }
-    if {[regexp {^(\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line - name layer x0 y0 x1 y1]} {
-      lappend rows [list $name $x0 $y0 $x1 $y1]
-    } elseif {$line ne "" && [string index $line 0] ne "#"} {
-      close $in
-      error "check_floorplan: unread line in $path: $line"
-    }
-  }
-  close $in
-  set width 0
-  set height 0
-  foreach row $rows {
-    set width  [expr {max($width, [lindex $row 3])}]
-    set height [expr {max($height, [lindex $row 4])}]
-  }
-  foreach side {west east south north} {
-    set order($side) {}
-  }
-  foreach row $rows {
-    lassign $row name x0 y0 x1 y1
-    if {$x0 <= 0} {
-      lappend order(west) [list $name [expr {$y0 + $y1}]]
-    } elseif {$x1 >= $width} {
-      lappend order(east) [list $name [expr {$y0 + $y1}]]
-    } elseif {$y0 <= 0} {
-      lappend order(south) [list $name [expr {$x0 + $x1}]]
-    } else {
-      lappend order(north) [list $name [expr {$x0 + $x1}]]
-    }
-  }
-  set result {}
-  foreach side {west east south north} {
-    dict set result $side [lmap pin [lsort -integer -index 1 $order($side)] {lindex $pin 0}]
-  }
-  return $result
-}
-
-set wanted [table_order $pin_order_table]
+source [file join [file dirname [file normalize [info script]]] pin_order.tcl]
+lassign [read_pin_order $pin_order_table] - - table_sides
+set wanted [dict map {side pins} $table_sides {lmap pin $pins {lindex $pin 0}}]
 set out_of_order 0
 foreach side {west east south north} {
   set pins {}

@@ -52,8 +52,8 @@ p3-src: $(P3_SRC)/applied overflow-src
 
 # $(call p3_make,TARGETS) runs release 1.0's stages in the part's build
 p3_make = $(MAKE) --no-print-directory BUILD=$(P3_BUILD) RTL='$(P3_RTL)' \
-  FLOW_SETTINGS=$(P3_SETTINGS) FLOORPLAN_SCRIPT=$(P3_FLOORPLAN) FLOORPLAN_INPUTS=grade_1125/slot_pins.txt \
-  FLOORPLAN_CHECK=$(P3_CHECK) FLOORPLAN_CASES=part_3lane/cases/run.sh \
+  FLOW_SETTINGS=$(P3_SETTINGS) FLOORPLAN_SCRIPT=$(P3_FLOORPLAN) FLOORPLAN_INPUTS='grade_1125/slot_pins.txt part_3lane/pin_order.tcl' \
+  FLOORPLAN_CHECK=$(P3_CHECK) FLOORPLAN_CASES=part_3lane/cases/cases.txt \
   BUMPS_FILE=$(P3_BUMPS) GRID_TABLE=$(P3_GRID) GRID_NOTES=part_3lane/grid_notes.rst \
   FLOW_SPARE_UNITS=eco/spares/units.txt PICTURE=$(P3_BUILD)/place.png $1
 

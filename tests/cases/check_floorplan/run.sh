@@ -6,25 +6,34 @@ set -u
 
 runner=$1
 build=$2
+check_script=${3:-scripts/check_floorplan.tcl}
+case_list=${4:-}
 here=$(dirname "$0")
 work=$build/check_floorplan_cases
 mkdir -p "$work"
 
-cases=(
-  "bank_off_edge|not on the north core edge"
-  "bank_turned|pins face away from lane 2"
-  "pin_wrong_side|port dlb_in_data\[5\] is on the north edge"
-  "chain_broken|chain 3 does not reach"
-  "scan_enable_open|SE is not driven from scan_en"
-  "outline_tall|not 2:1"
-  "cells_removed|utilization"
-)
+# A case is RECIPE|MESSAGE, the recipe a path without .tcl. Another
+# floorplan check names its own list, one case a line.
+if [ -n "$case_list" ]; then
+  mapfile -t cases < <(grep -v -e '^#' -e '^$' "$case_list")
+  [ ${#cases[@]} -gt 0 ] || { echo "$case_list holds no case"; exit 1; }
+else
+  cases=(
+    "$here/bank_off_edge|not on the north core edge"
+    "$here/bank_turned|pins face away from lane 2"
+    "$here/pin_wrong_side|port dlb_in_data\[5\] is on the north edge"
+    "$here/chain_broken|chain 3 does not reach"
+    "$here/scan_enable_open|SE is not driven from scan_en"
+    "$here/outline_tall|not 2:1"
+    "$here/cells_removed|utilization"
+  )
+fi
 
 passed=0
 failed=0
 
 check() {
-  CHECK_ODB=$1 CHECK_LEGAL=0 $runner scripts/check_floorplan.tcl > "$2" 2>&1
+  CHECK_ODB=$1 CHECK_LEGAL=0 $runner "$check_script" > "$2" 2>&1
 }
 
 if check "$build/4_1_gplace.odb" "$work/clean.log"; then
@@ -36,9 +45,10 @@ else
 fi
 
 for entry in "${cases[@]}"; do
-  name=${entry%%|*}
+  recipe=${entry%%|*}
   expected=${entry#*|}
-  MUTATE_SOURCE=$build/4_1_gplace.odb MUTATE_RECIPE=$here/$name.tcl \
+  name=$(basename "$recipe")
+  MUTATE_SOURCE=$build/4_1_gplace.odb MUTATE_RECIPE=$recipe.tcl \
     MUTATE_TARGET=$work/$name.odb $runner "$here/mutate.tcl" > "$work/$name.mutate.log" 2>&1
   if [ $? -ne 0 ]; then
     echo "$name: the recipe did not apply, see $work/$name.mutate.log"
