@@ -1743,17 +1743,16 @@ at 1.25 times against 3%, scaled from release 1.3's sign-off at 332bbe6.
 
 The track use at release 1.0's four cuts, scaled to the part's die, is
 below in percent, from ``make p3-channel`` on the layout of a7443ca.
-The global route figures are read from the route guides, with the 36 strap
-tracks counted on M6, and the routed figures from the wires of the filled
-layout.
+The global route figures are read from the route guides and the routed
+figures from the wires of the filled layout, both by scripts/channel_usage.py
+with the 36 M6 strap tracks and the M2 rail tracks counted.
 
 ============================  ========  ========  ========  ========
 Cut at x                      9.5 um    66.5 um   161.4 um  218.4 um
 ============================  ========  ========  ========  ========
-Global route, M2              29.6      46.6      40.2      15.5
+Global route, M2              35.0      52.0      47.0      20.9
 Global route, M4              57.1      58.4      56.8      36.2
 Global route, M6              57.9      64.5      62.8      39.0
-Global route, M4 and M6       57.5      61.0      59.4      37.4
 Routed, M2                    25.0      43.1      33.3      12.6
 Routed, M4                    56.3      56.3      50.4      29.2
 Routed, M6                    54.5      71.4      70.0      50.3

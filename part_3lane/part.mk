@@ -91,25 +91,28 @@ $(P3_BUILD)/6_1_groute.guide: $(P3_BUILD)/6_1_groute.odb part_3lane/write_guides
 
 .PHONY: p3-channel
 p3-channel: $(P3_BUILD)/6_1_groute.guide
-	python3 part_3lane/guide_cuts.py $< $(P3_BUILD)/4_1_gplace.def --cuts $(P3_CUTS) $(P3_CHANNEL)
-	@for cut in $(P3_CUTS); do python3 scripts/channel_usage.py $(P3_BUILD)/7_1_fill.def --cut $$cut $(P3_CHANNEL) || exit 1; done
+	@for cut in $(P3_CUTS); do \
+	  echo "global route:"; python3 scripts/channel_usage.py $(P3_BUILD)/7_1_fill.def --cut $$cut $(P3_CHANNEL) --guides $< || exit 1; \
+	  echo "routed:"; python3 scripts/channel_usage.py $(P3_BUILD)/7_1_fill.def --cut $$cut $(P3_CHANNEL) || exit 1; \
+	done
 
 # Guides with an unread line or none at all, and a DEF without its supply
 # straps, must each stop the cut reading
 P3_CHANNEL_TEST := $(P3_BUILD)/test_channel
+P3_CHANNEL_READ  = python3 scripts/channel_usage.py --cut $(word 3,$(P3_CUTS)) $(P3_CHANNEL)
 
 .PHONY: test-p3-channel
 test-p3-channel: $(P3_BUILD)/6_1_groute.guide
 	@mkdir -p $(P3_CHANNEL_TEST)
 	@{ head -n 5 $<; echo 'stray words'; } > $(P3_CHANNEL_TEST)/unread.guide
 	@bash scripts/expect_fail.sh unread_guide 'unread line 6' $(P3_CHANNEL_TEST)/unread.log \
-	  python3 part_3lane/guide_cuts.py $(P3_CHANNEL_TEST)/unread.guide $(P3_BUILD)/4_1_gplace.def --cuts $(P3_CUTS) $(P3_CHANNEL)
+	  $(P3_CHANNEL_READ) $(P3_BUILD)/7_1_fill.def --guides $(P3_CHANNEL_TEST)/unread.guide
 	@: > $(P3_CHANNEL_TEST)/empty.guide
 	@bash scripts/expect_fail.sh empty_guide 'holds no guide' $(P3_CHANNEL_TEST)/empty.log \
-	  python3 part_3lane/guide_cuts.py $(P3_CHANNEL_TEST)/empty.guide $(P3_BUILD)/4_1_gplace.def --cuts $(P3_CUTS) $(P3_CHANNEL)
-	@sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(P3_BUILD)/4_1_gplace.def > $(P3_CHANNEL_TEST)/no_straps.def
+	  $(P3_CHANNEL_READ) $(P3_BUILD)/7_1_fill.def --guides $(P3_CHANNEL_TEST)/empty.guide
+	@sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(P3_BUILD)/7_1_fill.def > $(P3_CHANNEL_TEST)/no_straps.def
 	@bash scripts/expect_fail.sh no_straps 'has no SPECIALNETS section' $(P3_CHANNEL_TEST)/no_straps.log \
-	  python3 part_3lane/guide_cuts.py $< $(P3_CHANNEL_TEST)/no_straps.def --cuts $(P3_CUTS) $(P3_CHANNEL)
+	  $(P3_CHANNEL_READ) $(P3_CHANNEL_TEST)/no_straps.def --guides $<
 
 # Global route demand of each gcell on M2 to M7, with the gcells over the
 # router's derated capacity

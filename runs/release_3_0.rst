@@ -111,24 +111,23 @@ release 1.3's drop (0.975% at 1x, 1.22% at 1.25x against 3%) leaves room
 only if the bump count is kept, and the part has 8 bumps against 10. The
 bus may run on M6 over the banks, where the rows hold no cells, and part of
 its M6 pins stand over the bank rows. Both were then read at global
-route at release 1.0's four cuts, scaled to the die (``make p3-channel``,
-part_3lane/guide_cuts.py for the route guides and scripts/channel_usage.py
-for the filled layout). The figures of the layout at a7443ca are below, in
-percent with the strap tracks counted.
+route at release 1.0's four cuts, scaled to the die (``make p3-channel``:
+scripts/channel_usage.py on the route guides and on the filled layout's
+wires). The figures of the layout at a7443ca are below, in percent with the
+M6 strap and M2 rail tracks counted.
 
 ==========================  ========  ========  ========  ========
 Cut at x                    9.5 um    66.5 um   161.4 um  218.4 um
 ==========================  ========  ========  ========  ========
-Global route, M2            29.6      46.6      40.2      15.5
+Global route, M2            35.0      52.0      47.0      20.9
 Global route, M4            57.1      58.4      56.8      36.2
 Global route, M6            57.9      64.5      62.8      39.0
-Global route, M4 and M6     57.5      61.0      59.4      37.4
 Routed, M2                  25.0      43.1      33.3      12.6
 Routed, M4                  56.3      56.3      50.4      29.2
 Routed, M6                  54.5      71.4      70.0      50.3
 ==========================  ========  ========  ========  ========
 
-Global route stays under 65% on every layer. Detailed routing puts more on
+Global route stays under 65% on every layer (M2 at most 52%, counting its rails). Detailed routing puts more on
 M6 than the guides give, 70 to 71% at the two inner cuts, inside the 75%
 but with less margin than M4 has. Global routing left no gcell edge short
 of tracks, with 272 tracks over the derated capacity on 211 gcell edges;
