@@ -338,7 +338,7 @@ CI runs the part's lock, design and bench checks, its flow through global
 placement with the floorplan checks and their bad floorplans, equivalence
 and the early sign-off in a make of its own beside the other releases'
 steps (``make ci-3lane``). ``.ci/run`` in a fresh clone with an empty HOME
-passed in 559 s at 0e47b51 and again in 559 s at 2634711.
+passed in 559 s at 0e47b51 and 2634711, and in 557 s at 995d9bc.
 
 ``make signoff`` in a fresh clone of 652cc42 under the project's folder
 built and signed off releases 1.0 to 1.3, 2.0 and 3.0 in 6,127 s (102

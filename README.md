@@ -60,7 +60,7 @@ ps), and every own check passed. It is not signed off: the die area is not
 yet a goal of its limits, and closure and its release run follow.
 signoff/pending holds two rows of the project's own, the mutants that
 survive release 2.0's and 3.0's sign-off, none of which changes a port.
-`.ci/run` passed on a fresh clone of 2634711 with an empty HOME in 9 min.
+`.ci/run` passed on a fresh clone of 995d9bc with an empty HOME in 9 min.
 
 The release 2.0 figures below come from its sign-off runs at 9b24fb7,
 b2886ea and 445ccca (the same figures on the same layout) and its own
