@@ -144,3 +144,12 @@ max    = 10.0
 [[goal]]
 figure = "bench_subcarrier_cycles"
 max    = 11.0
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+# 52% utilization: 6,744 um2 of placed cells with taps and spares and
+# 5,881 um2 of macros need a 24,270 um2 core, a 2:1 die of 223.6 x 111.8 um
+[[goal]]
+figure = "die_area_um2"
+max    = 25050.0
