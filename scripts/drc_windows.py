@@ -3,8 +3,12 @@
 # drc_windows.py - die windows covered by sign-off DRC draws
 # ----------------------------------------------------------------------
 """Reads the window GDS files that each DRC draw of the sign-off leaves,
-maps every window to its tile of the die's 24 x 12 grid, and counts the
+maps every window to its tile of the die's grid, and counts the
 tiles and standard cells of the filled DEF that the draws together cover.
+
+The deck splits the die evenly into as many columns and rows as 10 um
+windows need to span it: 24 x 12 on a 235.6 x 117.8 um die (9.82 um
+square), 23 x 12 on a 223.6 x 111.8 um die (9.72 x 9.32 um).
 
 A window file keeps every shape that it touches whole, so its extent is
 read from the long shapes of the routing layers: x from the vertical
@@ -26,8 +30,7 @@ import sys
 
 import klayout.db as kdb
 
-COLUMNS = 24
-ROWS = 12
+WINDOW_UM = 10
 VERTICAL_LAYERS = ((30, 0), (50, 0), (70, 0), (90, 0))
 HORIZONTAL_LAYERS = ((20, 0), (40, 0), (60, 0), (80, 0))
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED|FIRM)\S+\s+\S+\s+)*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -110,7 +113,11 @@ def main():
     if not die:
         sys.exit("drc_windows: no DIEAREA in the DEF")
     width, height = int(die.group(1)) / units, int(die.group(2)) / units
-    pitch_x, pitch_y = width / COLUMNS, height / ROWS
+    # In database units, so that 240.0 um gives 24 columns and not 25
+    window_dbu = WINDOW_UM * units
+    columns = -(-int(die.group(1)) // window_dbu)
+    rows = -(-int(die.group(2)) // window_dbu)
+    pitch_x, pitch_y = width / columns, height / rows
     changed = read_boxes(args.boxes, width, height) if args.boxes else None
     count_cells = changed is None or args.cells is not None
 
@@ -146,7 +153,7 @@ def main():
     def tile_of(box):
         centre_x = (box[0] + box[2]) / 2
         centre_y = (box[1] + box[3]) / 2
-        return min(COLUMNS - 1, int(centre_x / pitch_x)), min(ROWS - 1, int(centre_y / pitch_y))
+        return min(columns - 1, int(centre_x / pitch_x)), min(rows - 1, int(centre_y / pitch_y))
 
     def tile_box(tile):
         return (tile[0] * pitch_x, tile[1] * pitch_y, (tile[0] + 1) * pitch_x, (tile[1] + 1) * pitch_y)
@@ -154,17 +161,17 @@ def main():
     def overlaps(a, b):
         return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
-    cell_tiles = {(column, row) for column in range(COLUMNS) for row in range(ROWS)
+    cell_tiles = {(column, row) for column in range(columns) for row in range(rows)
                   if count_cells and any(overlaps(cell, tile_box((column, row))) for cell in cells)}
 
     covered_tiles = set()
     drawn = []
     drawn_seeds = []
     if count_cells:
-        print(f"die {width:.1f} x {height:.1f} um, {COLUMNS * ROWS} windows, {len(cell_tiles)} with standard cells, {len(cells)} cells")
+        print(f"die {width:.1f} x {height:.1f} um, {columns * rows} windows, {len(cell_tiles)} with standard cells, {len(cells)} cells")
     else:
         box_tiles = {tile_of(box) for _, box in changed}
-        print(f"die {width:.1f} x {height:.1f} um, {COLUMNS * ROWS} windows, {len(box_tiles)} with boxes, {len(changed)} boxes")
+        print(f"die {width:.1f} x {height:.1f} um, {columns * rows} windows, {len(box_tiles)} with boxes, {len(changed)} boxes")
     print("draw      windows  new  tiles covered")
     for entry in args.draws:
         seed, folder = entry.split("=", 1)
@@ -185,7 +192,7 @@ def main():
         missing_tiles = sorted(cell_tiles - covered_tiles)
         uncovered = [cell for cell in cells if not inside(cell)]
         print(f"tiles with cells never drawn: {len(missing_tiles)} {missing_tiles}")
-        print(f"tiles without cells, never drawn: {COLUMNS * ROWS - len(cell_tiles) - len(covered_tiles - cell_tiles)}")
+        print(f"tiles without cells, never drawn: {columns * rows - len(cell_tiles) - len(covered_tiles - cell_tiles)}")
         print(f"cells outside every drawn window: {len(uncovered)} of {len(cells)}")
         for cell in uncovered[:20]:
             print(f"  cell at ({cell[0]:.3f}, {cell[1]:.3f}) to ({cell[2]:.3f}, {cell[3]:.3f})")

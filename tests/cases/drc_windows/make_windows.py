@@ -2,7 +2,9 @@
 # make_windows.py - small die, cells and DRC window files
 # ----------------------------------------------------------------------
 """Writes a 240 x 120 um die with two cells, a LEF with their size, and the
-window files of three draws, into the folder given."""
+window files of three draws, into the folder given; with a second argument
+'narrow', a 223.6 x 111.8 um die (23 x 12 windows of 9.722 x 9.317 um) with
+one cell in each of the last two columns and one draw of their windows."""
 
 import os
 import sys
@@ -36,6 +38,23 @@ END INVx2_ASAP7_75t_L
 """
 
 
+# The narrow die: windows of columns 21 and 22 on row 0, a cell in each
+NARROW_DRAWS = {
+    "d": [(204.1652, 0.0, 213.8870, 9.3167), (213.8870, 0.0, 223.6, 9.3167)],
+}
+
+NARROW_DEF_TEXT = """VERSION 5.8 ;
+DESIGN chives_dbf ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 223600 111800 ) ;
+COMPONENTS 2 ;
+    - u_first INVx2_ASAP7_75t_L + PLACED ( 206000 2000 ) N ;
+    - u_second INVx2_ASAP7_75t_L + PLACED ( 222000 2000 ) N ;
+END COMPONENTS
+END DESIGN
+"""
+
+
 def window(path, box):
     """Long wires at the window's edges, as the deck's window files keep
     every routing shape that they touch whole."""
@@ -54,12 +73,15 @@ def window(path, box):
 
 def main():
     folder = sys.argv[1]
+    narrow = sys.argv[2:] == ["narrow"]
+    if sys.argv[2:] and not narrow:
+        sys.exit(f"make_windows: unknown die {sys.argv[2]}")
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "layout.def"), "w") as stream:
-        stream.write(DEF_TEXT)
+        stream.write(NARROW_DEF_TEXT if narrow else DEF_TEXT)
     with open(os.path.join(folder, "cells.lef"), "w") as stream:
         stream.write(LEF_TEXT)
-    for seed, boxes in DRAWS.items():
+    for seed, boxes in (NARROW_DRAWS if narrow else DRAWS).items():
         os.makedirs(os.path.join(folder, seed, "drc"), exist_ok=True)
         for number, box in enumerate(boxes):
             window(os.path.join(folder, seed, "drc", f"window{number}.gds"), box)

@@ -70,6 +70,36 @@ else
   failed=$((failed + 1))
 fi
 
+# A die of 223.6 x 111.8 um has 23 x 12 windows of 9.72 x 9.32 um: the
+# last two columns' windows each hold their cell
+if ! $python tests/cases/drc_windows/make_windows.py "$work/narrow" narrow > "$work/make_narrow.log" 2>&1; then
+  echo "make_windows narrow: FAIL, see $work/make_narrow.log"
+  exit 1
+fi
+if $python scripts/drc_windows.py --def "$work/narrow/layout.def" --lef "$work/narrow/cells.lef" \
+    "d=$work/narrow/d" > "$work/narrow.out" 2>&1; then
+  echo "narrow: passes as it must"
+  passed=$((passed + 1))
+else
+  echo "narrow: FAIL, see $work/narrow.out"
+  failed=$((failed + 1))
+fi
+cat > "$work/narrow.expected" <<'END'
+die 223.6 x 111.8 um, 276 windows, 2 with standard cells, 2 cells
+draw      windows  new  tiles covered
+d               2    2    2
+tiles with cells never drawn: 0 []
+tiles without cells, never drawn: 274
+cells outside every drawn window: 0 of 2
+END
+if cmp -s "$work/narrow.expected" "$work/narrow.out"; then
+  echo "narrow_report: 276 windows, the two drawn ones hold the cells"
+  passed=$((passed + 1))
+else
+  echo "narrow_report: FAIL, the report differs from $work/narrow.expected (see $work/narrow.out)"
+  failed=$((failed + 1))
+fi
+
 # Every box inside a window
 boxes covered "# changed wires and used spares" \
   "net_first 11.0 11.0 15.0 11.072" \
