@@ -96,6 +96,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/drop.mk
 include formal/formal.mk
+include formal/mutants_3lane.mk
 include eco/change.mk
 include eco/eco.mk
 include eco/spares.mk

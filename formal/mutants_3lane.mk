@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# mutants_3lane.mk - proofs for release 3.0's surviving mutants
+# ----------------------------------------------------------------------------
+
+P3_PROOF_BUILD   := $(FORMAL_BUILD)/mutants_3lane
+P3_PROOF_DIR     := formal/mutants_3lane
+P3_PROOF_CPUS    ?= 0-2
+P3_PROOF_THREADS ?= 2
+
+P3_PROOF_RTL     := chives_pkg sram_ckpt coef_mem
+P3_PROOF_MODELS  := fakeram_256x64
+P3_PROOF_FILES   := $(wildcard $(P3_PROOF_DIR)/*.sv $(P3_PROOF_DIR)/*.v $(P3_PROOF_DIR)/*.sby)
+
+# ============================================================================
+# Jobs
+# ============================================================================
+
+# Mutant 1: step word write index bounds, coef_mem alone
+P3_PROOF_JOBS := write_index
+
+p3_tasks_write_index := write_index_kind write_index_pdr
+
+# $(call p3_proof_tree,DIR,FILE,EDIT) copies the part's sources, models and
+# jobs into DIR and applies EDIT to rtl/FILE.sv when given
+define p3_proof_tree
+	@test -f $(P3_SRC)/applied || { echo "p3-proof: $(P3_SRC) is missing, run make p3-src"; exit 1; }
+	@rm -rf $1 && mkdir -p $1/rtl $1/tb/models $1/$(P3_PROOF_DIR)
+	@cp $(foreach file,$(P3_PROOF_RTL),$(P3_SRC)/rtl/$(file).sv) $1/rtl/
+	@cp $(foreach file,$(P3_PROOF_MODELS),$(P3_SRC)/tb/models/$(file).sv) $1/tb/models/
+	@cp $(P3_PROOF_FILES) $1/$(P3_PROOF_DIR)/
+	$(if $3,@sed -i -e "$3" $1/rtl/$2.sv)
+	$(if $3,@! cmp -s $(P3_SRC)/rtl/$2.sv $1/rtl/$2.sv || { echo "p3-proof: the edit left $2.sv unchanged"; exit 1; })
+endef
+
+# $(call p3_proof_sby,DIR,JOB,TASKS) runs the job's tasks in DIR on the
+# proof cores; the result is read from each task's status file
+p3_proof_sby = cd $1 && { taskset -c $(P3_PROOF_CPUS) sby -f -j $(P3_PROOF_THREADS) --prefix run $(P3_PROOF_DIR)/$2.sby $3 > run.log 2>&1 || true; }
+
+# ============================================================================
+# Proofs
+# ============================================================================
+
+# $(call p3_proof_job,JOB) passes only if every task ends in PASS. A missing
+# tool, an error, a time-out or an undecided proof fails.
+define p3_proof_job
+	$(call formal_tools,p3-proof)
+	$(call p3_proof_tree,$(P3_PROOF_BUILD)/$1)
+	@echo "p3-proof: $(P3_PROOF_DIR)/$1.sby -> $(P3_PROOF_BUILD)/$1"
+	@$(call p3_proof_sby,$(P3_PROOF_BUILD)/$1,$1,$(p3_tasks_$1))
+	@fail=0; \
+	for task in $(p3_tasks_$1); do \
+	  status=$$(cut -d ' ' -f 1 $(P3_PROOF_BUILD)/$1/run_$$task/status 2> /dev/null || echo MISSING); \
+	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $(P3_PROOF_BUILD)/$1/run_$$task/logfile.txt 2> /dev/null | tail -n 1 || true); \
+	  printf 'p3-proof: %-18s %-8s %5s s\n' $$task $$status "$${seconds:-?}"; \
+	  [ "$$status" = PASS ] || fail=1; \
+	done; \
+	[ $$fail = 0 ] || { echo "p3-proof: $1 FAIL, see $(P3_PROOF_BUILD)/$1/run.log"; exit 1; }
+endef
+
+.PHONY: p3-proof-mutants $(addprefix p3-proof-,$(P3_PROOF_JOBS))
+$(addprefix p3-proof-,$(P3_PROOF_JOBS)): p3-proof-%: p3-src
+	$(call p3_proof_job,$*)
+
+p3-proof-mutants: $(addprefix p3-proof-,$(P3_PROOF_JOBS))
+	@echo "p3-proof: PASS, mutant 1"
+
+# ============================================================================
+# Bad cases
+# ============================================================================
+
+# Each bad case edits one file of the part and runs one task of the
+# unchanged job. It passes only if the copy changed and the task ends in
+# FAIL with a counterexample trace.
+P3_PROOF_BREAKS := count_reset step_index_high
+
+# A step word after reset, at index 1280
+break_count_reset     := s/^      load_count <= '0;$$/      load_count <= 11'h500;/
+file_count_reset      := coef_mem
+job_count_reset       := write_index
+task_count_reset      := write_index_pdr
+
+# Step words 1024 to 1055 set write_index[9]
+break_step_index_high := s/^    write_index <= load_count;$$/    write_index <= {load_count[10], load_count[10] | load_count[9], load_count[8:0]};/
+file_step_index_high  := coef_mem
+job_step_index_high   := write_index
+task_step_index_high  := write_index_pdr
+
+.PHONY: test-p3-proof-mutants $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS))
+$(addprefix test-p3-proof-,$(P3_PROOF_BREAKS)): test-p3-proof-%: p3-src
+	$(call formal_tools,test-p3-proof)
+	$(call p3_proof_tree,$(P3_PROOF_BUILD)/test/$*,$(file_$*),$(break_$*))
+	@$(call p3_proof_sby,$(P3_PROOF_BUILD)/test/$*,$(job_$*),$(task_$*))
+	@status=$$(cut -d ' ' -f 1 $(P3_PROOF_BUILD)/test/$*/run_$(task_$*)/status 2> /dev/null || echo MISSING); \
+	trace=$$(ls $(P3_PROOF_BUILD)/test/$*/run_$(task_$*)/engine_0/trace.vcd 2> /dev/null || true); \
+	seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $(P3_PROOF_BUILD)/test/$*/run_$(task_$*)/logfile.txt 2> /dev/null | tail -n 1 || true); \
+	printf 'test-p3-proof: %-20s %-16s %-8s %5s s %s\n' $* $(task_$*) $$status "$${seconds:-?}" "$${trace:-no trace}"; \
+	[ "$$status" = FAIL ] && [ -n "$$trace" ] || { echo "test-p3-proof: $* was not caught"; exit 1; }
+
+test-p3-proof-mutants: $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS))
+	@echo "test-p3-proof: PASS, $(words $(P3_PROOF_BREAKS)) bad cases caught"
