@@ -196,6 +196,31 @@ test-p3-drop-east:
 	  $(P3_BUILD)/checks/test_drop_east
 
 # ============================================================================
+# DRC draws
+# ============================================================================
+
+# The sign-off's default draw and the seeds below, chosen from 260 screened
+# draws so that together they check every window that holds a cell but
+# one, which came up in none of them
+P3_DRC_SEEDS := 29 46 21 1 39 14 31 32 60 170 97 191 2 17 44 110 153
+P3_DRC_CPUS  ?= 7-10
+
+# make p3-drc-draws runs the seeded draws that are missing, four cores each
+.PHONY: p3-drc-draws p3-drc-windows
+p3-drc-draws:
+	@for seed in $(P3_DRC_SEEDS); do \
+	  [ -f build/signoff/$(P3_NAME)-drc-$$seed/report.json ] && continue; \
+	  taskset -c $(P3_DRC_CPUS) signoff run signoff/$(P3_NAME).toml -j 4 --only drc --seed $$seed \
+	    --out build/signoff/$(P3_NAME)-drc-$$seed || exit 1; \
+	done
+
+# Every window with cells checked by the default draw of the sign-off run
+# and the seeded draws together
+p3-drc-windows:
+	$(PYTHON_GDS) scripts/drc_windows.py --def $(P3_BUILD)/7_1_fill.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  default=$(P3_SIGNOFF_OUT) $(foreach seed,$(P3_DRC_SEEDS),$(seed)=build/signoff/$(P3_NAME)-drc-$(seed))
+
+# ============================================================================
 # After the sign-off run
 # ============================================================================
 
