@@ -7,8 +7,8 @@ P3_PROOF_DIR     := formal/mutants_3lane
 P3_PROOF_CPUS    ?= 0-2
 P3_PROOF_THREADS ?= 2
 
-P3_PROOF_RTL     := chives_pkg sram_ckpt coef_mem
-P3_PROOF_MODELS  := fakeram_256x64
+P3_PROOF_RTL     := chives_pkg sram_ckpt sram_step coef_mem rot_lane mac_lane beam_tree
+P3_PROOF_MODELS  := fakeram_256x64 fakeram7_64x28
 P3_PROOF_FILES   := $(wildcard $(P3_PROOF_DIR)/*.sv $(P3_PROOF_DIR)/*.v $(P3_PROOF_DIR)/*.sby)
 
 # ============================================================================
@@ -16,12 +16,21 @@ P3_PROOF_FILES   := $(wildcard $(P3_PROOF_DIR)/*.sv $(P3_PROOF_DIR)/*.v $(P3_PRO
 # ============================================================================
 
 # Mutant 1: step word write index bounds, coef_mem alone
-P3_PROOF_JOBS := write_index
+# Mutant 2: lane 2 done reset value, lanes 0 and 2 in the beam trees
+P3_PROOF_JOBS := write_index lane_done
 
 p3_tasks_write_index := write_index_kind write_index_pdr
+p3_tasks_lane_done   := lane_core_kind lane_done_kind
+
+# Each mutant is a sed edit of a renamed copy of the part's file, which must
+# change exactly the module line and the mutated line
+p3_mutant_files := mac_lane
+
+p3_mutant_mac_lane := s/^      done      <= 1'b0;$$/      done      <= 1'b1;/
 
 # $(call p3_proof_tree,DIR,FILE,EDIT) copies the part's sources, models and
-# jobs into DIR and applies EDIT to rtl/FILE.sv when given
+# jobs into DIR, applies EDIT to rtl/FILE.sv when given, and then writes the
+# mutant copies
 define p3_proof_tree
 	@test -f $(P3_SRC)/applied || { echo "p3-proof: $(P3_SRC) is missing, run make p3-src"; exit 1; }
 	@rm -rf $1 && mkdir -p $1/rtl $1/tb/models $1/$(P3_PROOF_DIR)
@@ -30,6 +39,14 @@ define p3_proof_tree
 	@cp $(P3_PROOF_FILES) $1/$(P3_PROOF_DIR)/
 	$(if $3,@sed -i -e "$3" $1/rtl/$2.sv)
 	$(if $3,@! cmp -s $(P3_SRC)/rtl/$2.sv $1/rtl/$2.sv || { echo "p3-proof: the edit left $2.sv unchanged"; exit 1; })
+	@for file in $(p3_mutant_files); do \
+	  case $$file in \
+	    mac_lane) edit="$(p3_mutant_mac_lane)" ;; \
+	  esac; \
+	  sed -e "s/^module $$file$$/module $${file}_mutant/" -e "$$edit" $1/rtl/$$file.sv > $1/rtl/$${file}_mutant.sv; \
+	  changed=$$(diff $1/rtl/$$file.sv $1/rtl/$${file}_mutant.sv | grep -c '^>' || true); \
+	  [ "$$changed" = 2 ] || { echo "p3-proof: mutant copy of $$file.sv changed $$changed lines, not 2"; exit 1; }; \
+	done
 endef
 
 # $(call p3_proof_sby,DIR,JOB,TASKS) runs the job's tasks in DIR on the
@@ -62,16 +79,16 @@ $(addprefix p3-proof-,$(P3_PROOF_JOBS)): p3-proof-%: p3-src
 	$(call p3_proof_job,$*)
 
 p3-proof-mutants: $(addprefix p3-proof-,$(P3_PROOF_JOBS))
-	@echo "p3-proof: PASS, mutant 1"
+	@echo "p3-proof: PASS, mutants 1 and 2"
 
 # ============================================================================
 # Bad cases
 # ============================================================================
 
-# Each bad case edits one file of the part and runs one task of the
-# unchanged job. It passes only if the copy changed and the task ends in
-# FAIL with a counterexample trace.
-P3_PROOF_BREAKS := count_reset step_index_high
+# Each bad case edits one file of the part before the mutant copies are
+# written, and runs one task of the unchanged job. It passes only if the copy
+# changed and the task ends in FAIL with a counterexample trace.
+P3_PROOF_BREAKS := count_reset step_index_high tree_samples_always
 
 # A step word after reset, at index 1280
 break_count_reset     := s/^      load_count <= '0;$$/      load_count <= 11'h500;/
@@ -84,6 +101,12 @@ break_step_index_high := s/^    write_index <= load_count;$$/    write_index <= 
 file_step_index_high  := coef_mem
 job_step_index_high   := write_index
 task_step_index_high  := write_index_pdr
+
+# The beam tree takes the lane sums in every cycle
+break_tree_samples_always := s/^    \.en      (lane_valid),$$/    .en      (1'b1),/
+file_tree_samples_always  := beam_tree
+job_tree_samples_always   := lane_done
+task_tree_samples_always  := lane_done_kind
 
 .PHONY: test-p3-proof-mutants $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS))
 $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS)): test-p3-proof-%: p3-src
