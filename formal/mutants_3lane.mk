@@ -17,16 +17,19 @@ P3_PROOF_FILES   := $(wildcard $(P3_PROOF_DIR)/*.sv $(P3_PROOF_DIR)/*.v $(P3_PRO
 
 # Mutant 1: step word write index bounds, coef_mem alone
 # Mutant 2: lane 2 done reset value, lanes 0 and 2 in the beam trees
-P3_PROOF_JOBS := write_index lane_done
+# Mutant 29: bank 2 chip enable held on, two copies of coef_mem
+P3_PROOF_JOBS := write_index lane_done bank_enable
 
 p3_tasks_write_index := write_index_kind write_index_pdr
 p3_tasks_lane_done   := lane_core_kind lane_done_kind
+p3_tasks_bank_enable := bank_enable_kind
 
 # Each mutant is a sed edit of a renamed copy of the part's file, which must
 # change exactly the module line and the mutated line
-p3_mutant_files := mac_lane
+p3_mutant_files := mac_lane coef_mem
 
 p3_mutant_mac_lane := s/^      done      <= 1'b0;$$/      done      <= 1'b1;/
+p3_mutant_coef_mem := s/^        bank_ce\[2\*b + s\]   = bank_read\[2\*b + s\] | bank_we\[2\*b + s\];$$/        bank_ce[2*b + s]   = bank_read[2*b + s] | (2*b + s == 2 ? 1'b1 : bank_we[2*b + s]);/
 
 # $(call p3_proof_tree,DIR,FILE,EDIT) copies the part's sources, models and
 # jobs into DIR, applies EDIT to rtl/FILE.sv when given, and then writes the
@@ -42,6 +45,7 @@ define p3_proof_tree
 	@for file in $(p3_mutant_files); do \
 	  case $$file in \
 	    mac_lane) edit="$(p3_mutant_mac_lane)" ;; \
+	    coef_mem) edit="$(p3_mutant_coef_mem)" ;; \
 	  esac; \
 	  sed -e "s/^module $$file$$/module $${file}_mutant/" -e "$$edit" $1/rtl/$$file.sv > $1/rtl/$${file}_mutant.sv; \
 	  changed=$$(diff $1/rtl/$$file.sv $1/rtl/$${file}_mutant.sv | grep -c '^>' || true); \
@@ -79,7 +83,7 @@ $(addprefix p3-proof-,$(P3_PROOF_JOBS)): p3-proof-%: p3-src
 	$(call p3_proof_job,$*)
 
 p3-proof-mutants: $(addprefix p3-proof-,$(P3_PROOF_JOBS))
-	@echo "p3-proof: PASS, mutants 1 and 2"
+	@echo "p3-proof: PASS, mutants 1, 2 and 29"
 
 # ============================================================================
 # Bad cases
@@ -88,7 +92,7 @@ p3-proof-mutants: $(addprefix p3-proof-,$(P3_PROOF_JOBS))
 # Each bad case edits one file of the part before the mutant copies are
 # written, and runs one task of the unchanged job. It passes only if the copy
 # changed and the task ends in FAIL with a counterexample trace.
-P3_PROOF_BREAKS := count_reset step_index_high tree_samples_always
+P3_PROOF_BREAKS := count_reset step_index_high tree_samples_always fetch_unmasked
 
 # A step word after reset, at index 1280
 break_count_reset     := s/^      load_count <= '0;$$/      load_count <= 11'h500;/
@@ -107,6 +111,12 @@ break_tree_samples_always := s/^    \.en      (lane_valid),$$/    .en      (1'b1
 file_tree_samples_always  := beam_tree
 job_tree_samples_always   := lane_done
 task_tree_samples_always  := lane_done_kind
+
+# The fetch stage passes bank words that it did not read
+break_fetch_unmasked := s/({64{fetch_read\[2\*b\]}} & bank_rdata\[2\*b\])/bank_rdata[2*b]/
+file_fetch_unmasked  := coef_mem
+job_fetch_unmasked   := bank_enable
+task_fetch_unmasked  := bank_enable_kind
 
 .PHONY: test-p3-proof-mutants $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS))
 $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS)): test-p3-proof-%: p3-src
