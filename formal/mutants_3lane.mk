@@ -31,17 +31,17 @@ p3_mutant_files := mac_lane coef_mem
 p3_mutant_mac_lane := s/^      done      <= 1'b0;$$/      done      <= 1'b1;/
 p3_mutant_coef_mem := s/^        bank_ce\[2\*b + s\]   = bank_read\[2\*b + s\] | bank_we\[2\*b + s\];$$/        bank_ce[2*b + s]   = bank_read[2*b + s] | (2*b + s == 2 ? 1'b1 : bank_we[2*b + s]);/
 
-# $(call p3_proof_tree,DIR,FILE,EDIT) copies the part's sources, models and
-# jobs into DIR, applies EDIT to rtl/FILE.sv when given, and then writes the
-# mutant copies
+# $(call p3_proof_tree,DIR,FILE,EDIT,SRC) copies the sources and models of
+# SRC (the part's by default) and the jobs into DIR, applies EDIT to
+# rtl/FILE.sv when given, and then writes the mutant copies
 define p3_proof_tree
-	@test -f $(P3_SRC)/applied || { echo "p3-proof: $(P3_SRC) is missing, run make p3-src"; exit 1; }
+	@test -f $(or $4,$(P3_SRC))/applied || { echo "p3-proof: $(or $4,$(P3_SRC)) is missing, run its make src target"; exit 1; }
 	@rm -rf $1 && mkdir -p $1/rtl $1/tb/models $1/$(P3_PROOF_DIR)
-	@cp $(foreach file,$(P3_PROOF_RTL),$(P3_SRC)/rtl/$(file).sv) $1/rtl/
-	@cp $(foreach file,$(P3_PROOF_MODELS),$(P3_SRC)/tb/models/$(file).sv) $1/tb/models/
+	@cp $(foreach file,$(P3_PROOF_RTL),$(or $4,$(P3_SRC))/rtl/$(file).sv) $1/rtl/
+	@cp $(foreach file,$(P3_PROOF_MODELS),$(or $4,$(P3_SRC))/tb/models/$(file).sv) $1/tb/models/
 	@cp $(P3_PROOF_FILES) $1/$(P3_PROOF_DIR)/
 	$(if $3,@sed -i -e "$3" $1/rtl/$2.sv)
-	$(if $3,@! cmp -s $(P3_SRC)/rtl/$2.sv $1/rtl/$2.sv || { echo "p3-proof: the edit left $2.sv unchanged"; exit 1; })
+	$(if $3,@! cmp -s $(or $4,$(P3_SRC))/rtl/$2.sv $1/rtl/$2.sv || { echo "p3-proof: the edit left $2.sv unchanged"; exit 1; })
 	@for file in $(p3_mutant_files); do \
 	  case $$file in \
 	    mac_lane) edit="$(p3_mutant_mac_lane)" ;; \
@@ -61,29 +61,36 @@ p3_proof_sby = cd $1 && { taskset -c $(P3_PROOF_CPUS) sby -f -j $(P3_PROOF_THREA
 # Proofs
 # ============================================================================
 
-# $(call p3_proof_job,JOB) passes only if every task ends in PASS. A missing
+# $(call p3_proof_job,JOB,DIR,SRC) runs JOB in DIR on the sources of SRC
+# (the part's by default) and passes only if every task ends in PASS. A missing
 # tool, an error, a time-out or an undecided proof fails.
 define p3_proof_job
 	$(call formal_tools,p3-proof)
-	$(call p3_proof_tree,$(P3_PROOF_BUILD)/$1)
-	@echo "p3-proof: $(P3_PROOF_DIR)/$1.sby -> $(P3_PROOF_BUILD)/$1"
-	@$(call p3_proof_sby,$(P3_PROOF_BUILD)/$1,$1,$(p3_tasks_$1))
+	$(call p3_proof_tree,$2,,,$3)
+	@echo "p3-proof: $(P3_PROOF_DIR)/$1.sby -> $2"
+	@$(call p3_proof_sby,$2,$1,$(p3_tasks_$1))
 	@fail=0; \
 	for task in $(p3_tasks_$1); do \
-	  status=$$(cut -d ' ' -f 1 $(P3_PROOF_BUILD)/$1/run_$$task/status 2> /dev/null || echo MISSING); \
-	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $(P3_PROOF_BUILD)/$1/run_$$task/logfile.txt 2> /dev/null | tail -n 1 || true); \
+	  status=$$(cut -d ' ' -f 1 $2/run_$$task/status 2> /dev/null || echo MISSING); \
+	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $2/run_$$task/logfile.txt 2> /dev/null | tail -n 1 || true); \
 	  printf 'p3-proof: %-18s %-8s %5s s\n' $$task $$status "$${seconds:-?}"; \
 	  [ "$$status" = PASS ] || fail=1; \
 	done; \
-	[ $$fail = 0 ] || { echo "p3-proof: $1 FAIL, see $(P3_PROOF_BUILD)/$1/run.log"; exit 1; }
+	[ $$fail = 0 ] || { echo "p3-proof: $1 FAIL, see $2/run.log"; exit 1; }
 endef
 
 .PHONY: p3-proof-mutants $(addprefix p3-proof-,$(P3_PROOF_JOBS))
 $(addprefix p3-proof-,$(P3_PROOF_JOBS)): p3-proof-%: p3-src
-	$(call p3_proof_job,$*)
+	$(call p3_proof_job,$*,$(P3_PROOF_BUILD)/$*)
 
 p3-proof-mutants: $(addprefix p3-proof-,$(P3_PROOF_JOBS))
 	@echo "p3-proof: PASS, mutants 1, 2 and 29"
+
+# Release 2.0's mutant 0 is the same change of bank 4's write enable, on
+# the same coef_mem with the four-lane package
+.PHONY: g2-proof-write_index
+g2-proof-write_index: g2-src
+	$(call p3_proof_job,write_index,$(FORMAL_BUILD)/mutants_1125/write_index,$(G2_SRC))
 
 # ============================================================================
 # Bad cases
