@@ -199,7 +199,7 @@ test-p3-drop-east:
 # DRC draws
 # ============================================================================
 
-# The sign-off's default draw and the seeds below, chosen from 260 screened
+# The sign-off's default draw and the seeds below, chosen from 261 screened
 # draws so that together they check every window that holds a cell but
 # one, which came up in none of them
 P3_DRC_SEEDS := 29 46 21 1 39 14 31 32 60 170 97 191 2 17 44 110 153
