@@ -101,6 +101,12 @@ sign-off a8d456d      sign-off        +30.6      0        +12.4      0          
 3.0 own checks        own check       n/a        n/a      n/a        0            0      6,744       release_3_0.rst
 3.0 CI rehearsal      CI              n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
 clean make signoff    sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
+sign-off 04c09e1      sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
+3.0 DRC, 17 draws     drc             n/a        n/a      n/a        n/a          0      n/a         release_3_0.rst
+release 00984db       sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
+3.0 mutant proofs     proof           n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
+make signoff 00984db  sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
+3.0 CI rehearsal      CI              n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
@@ -164,6 +170,11 @@ Target                                                     What it does         
                                                            bad inputs)
 ``make p3-congestion-map``                                 release 3.0's global route demand map, runs/congestion_3lane.png  1 min
 ``make p3-classes-STAGE``                                  the worst path of each path class of release 3.0 on a stage       1 min
+``make p3-drc-draws``, ``p3-drc-windows``                  release 3.0's 17 seeded DRC draws, four cores each, and the       80 min
+                                                           windows with cells that they and the sign-off's draw check
+``make p3-proof-mutants``                                  proofs that release 3.0's mutants 1, 2 and 29 change no output    15 min
+                                                           (``make test-p3-proof-mutants`` runs four bad cases, 12 min)
+``make g2-proof-write_index``                              the same proof for release 2.0's mutant 0                         1 min
 ``make test-g2-bench-align``                               release 2.0's bench correction: both set-against-clear tests at   1 min
                                                            20 periods from 0.85 to 1.0 ns with a probe of the crossing, and
                                                            its bad cases (eight cores)

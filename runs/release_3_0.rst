@@ -1,6 +1,6 @@
-============================================
-Release 3.0: the three-lane part, first pass
-============================================
+=================================
+Release 3.0: the three-lane part
+=================================
 
 Release 3.0 is release 1.3's function with ``LANES = 3``: one subcarrier
 every 11 cycles (96.6 M/s at 941 ps), a latency of 20 cycles, 11 SRAM
@@ -14,10 +14,11 @@ part's own floorplan script and check, and release 1.2's spare stage and
 the routed hold stage of release 2.0's build. The whole flow takes about
 three minutes on eight threads.
 
-This record covers the first step: sources and bench, outline, floorplan
-and the first full pass to GDS with its sign-off runs. The die area is not
-yet a goal of the part's limits, and closure, the release run and the
-hand-off follow. The part is not signed off.
+Sections 1 to 7 record the first step: sources and bench, outline,
+floorplan and the first full pass to GDS with its sign-off runs. Section 8
+records the release: the die area as a goal of the part's limits, the
+seeded DRC draws, the proofs for the surviving mutants, the release run,
+the hand-off and ``make signoff``. The first layout is the released one.
 
 1 Sources and bench
 ===================
@@ -350,40 +351,301 @@ releases 1.0 to 2.0 were byte-identical to those that were signed off
 (2eb9e6ad, f4f6105f, 2be875f8, b9a2b804, 3a02ef66), release 3.0's to the
 layout of a7443ca (c7ec40cc), and the clone's git status stayed clean.
 
-8 Open and unchecked
+8 Release
+=========
+
+8.1 Outline goal and sign-off
+-----------------------------
+
+The part's limits now hold the outline as a goal, ``die_area_um2`` at most
+25,050 um2, for the 223.6 x 111.8 um die of section 2 (24,998 um2). The
+layout was not changed: ``make p3-gds`` rebuilt the filled DEF of a7443ca
+byte for byte (c7ec40cc). ``signoff run signoff/chives_dbf_3lane.toml -j 8
+--record`` at 04c09e1 ended in SIGNOFF PASS with 28 checks passed, and its
+goals check counted the die (runs/excerpts/signoff_3lane_04c09e1.txt).
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+           goal: die_area_um2 24998 (at most 25050)
+   SIGNOFF PASS chives_dbf_3lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 17 figures equal those of the run at a8d456d, so runs/signoff.csv did
+not change. The worst paths are in the table below, from its report.
+
+==========================  ==========  ==================================================================
+Check                       Slack       Path
+==========================  ==========  ==================================================================
+Setup, func, SS             +30.6 ps    ``g_lane[2].u_rot_lane.op_step[5]`` to ``part_ii_low[24]``
+Output setup, func, SS      +92.8 ps    ``u_out_round.fill[0]`` to ``bm_data[106]``
+Hold, func, SS              +34.4 ps    ``g_lane[0].u_mac_lane.prod_index[0]`` to lane 1's ``acc_i[1][7]`` (SI)
+Hold, func, FF              +12.4 ps    ``g_lane[2].u_mac_lane.acc_q[0][17]`` to lane 2's ``entry_word[27]`` (SI)
+Setup, shift, SS            +721.1 ps   ``u_mbist_ctrl.bist_fail[8]`` to ``u_tap_ctrl.fail_held[8]``
+Removal, func, FF           +21.3 ps    ``tap_trst_n`` to ``u_tap_ctrl.ir_shift[2]``
+==========================  ==========  ==================================================================
+
+8.2 DRC draws
+-------------
+
+The DRC deck checks 56 of the die's 276 windows in each draw. The die is
+split evenly into 23 x 12 windows of 9.72 x 9.32 um, so
+``scripts/drc_windows.py`` now takes the grid from the die, where it had
+release 1.0's 24 x 12 fixed (74d1ec8; release 2.0's count reads as
+before, and a narrow-die case fails on the fixed grid). Windows were
+screened as in runs/drc_windows.rst: a draw was started for each of seeds
+1 to 261, stopped once its window files were written, and the tiles of its
+windows kept. Seeds were then taken in turn by the tiles with cells that
+they added, and each chosen draw was run to the end, ``signoff run
+signoff/chives_dbf_3lane.toml -j 4 --only drc --seed N`` into its own
+folder (``make p3-drc-draws``). Every draw passed, with no marker in a rule
+that stock blocks keep clean. The draws, in the order that ``make
+p3-drc-windows`` counts them, are below. The default draw is that of the
+record run at 04c09e1.
+
+=======  =======  =========  =============  ===================================
+Seed     Windows  New tiles  Tiles checked  Markers in rules stock blocks break
+=======  =======  =========  =============  ===================================
+default  56       56         56             165,994 in 16 rules
+29       56       43         99             169,429 in 16 rules
+46       56       24         123            166,838 in 16 rules
+21       56       24         147            166,433 in 16 rules
+1        56       8          155            167,443 in 16 rules
+39       56       10         165            166,348 in 16 rules
+14       56       12         177            166,120 in 16 rules
+31       56       9          186            168,948 in 16 rules
+32       56       7          193            166,455 in 16 rules
+60       56       6          199            166,547 in 16 rules
+170      56       5          204            165,177 in 15 rules
+97       56       4          208            164,907 in 16 rules
+191      56       2          210            165,542 in 16 rules
+2        56       1          211            166,840 in 16 rules
+17       56       3          214            164,445 in 16 rules
+44       56       2          216            166,886 in 16 rules
+110      56       3          219            166,012 in 16 rules
+153      56       2          221            167,152 in 15 rules
+=======  =======  =========  =============  ===================================
+
+The stock-rule markers are counted by the sign-off and not judged. The last
+lines of the window count read as follows.
+
+.. code-block:: text
+
+   die 223.6 x 111.8 um, 276 windows, 206 with standard cells, 109539 cells
+   tiles with cells never drawn: 1 [(17, 1)]
+   tiles without cells, never drawn: 54
+   cells outside every drawn window: 199 of 109539
+
+Of the 206 windows that hold standard cells, 205 were checked. Window
+(17, 1), at x = 165.3 to 175.0 um and y = 9.3 to 18.6 um in the channel
+between the south banks of beams 2 and 3, came up in none of the 261
+screened draws. It holds 293 decap and filler cells and, along its north
+edge, six other cells: two lane 2 flops, an inverter and three spares of
+group g05. As in release 1.0's screen, windows with few shapes came up
+rarely, and the decap rows there have few. The six other cells lie wholly
+inside windows drawn by their neighbours (``drc_windows.py --cells`` with
+those six: 0 of 6 outside), so the 199 cells left unchecked are all decap
+and filler cells of the kit's library. ``make p3-drc-windows`` exits with
+1 on that window. The 70 windows without a standard cell all lie over the
+banks and step memories, whose interiors hold only grid straps and the
+macros' own LEF shapes, and 54 of them were never drawn.
+
+8.3 Surviving mutants
+---------------------
+
+The same four mutants survive the part's sign-off in the runs at 04c09e1
+and 00984db. Three are now proved unobservable on the unit that
+holds them, by ``make p3-proof-mutants`` (formal/mutants_3lane.mk). Each
+mutant is a sed edit of a renamed copy of the part's file, which must
+change exactly the module line and the mutated line, and each job passes
+only if every task ends in PASS. ``make test-p3-proof-mutants`` runs one
+edit of the design for each job that must end in FAIL with a trace. The
+runs at 1755127, on three cores with two threads a job, are below.
+
+=========  ================================  ====================  ==========  ==============================================
+Mutant     Job and task                      Engine                Result      Bad case and result
+=========  ================================  ====================  ==========  ==============================================
+1          write_index, kind and pdr         smtbmc z3, abc pdr    PASS, 0 s   load count reset to 1280: FAIL (1 s); step
+                                             with aigsmt z3                    words set write_index[9]: FAIL (413 s)
+2          lane_done, lane_core_kind and     smtbmc z3, depth 8    PASS,       beam tree takes the lane sums in every cycle:
+           lane_done_kind                    and 6                 883, 504 s  FAIL (79 s)
+29         bank_enable, bank_enable_kind     smtbmc z3, depth 4    PASS, 26 s  fetch stage passes bank 2's word unmasked:
+                                                                               FAIL (1 s)
+=========  ================================  ====================  ==========  ==============================================
+
+The proof target took 912 s and the bad cases 499 s, each bad case with a
+counterexample trace.
+
+Mutant 1 removes ``~write_index[10]`` from bank 4's copy of the write
+enable (beam 2, set 0). The job proves on ``coef_mem`` alone, with every
+input and the clock free after a power-up reset, that ``load_count`` never
+exceeds 1,055. A step word is therefore written only at indexes 1,024 to
+1,055, ``write_index[9:8]`` is 0 whenever ``write_index[10]`` is set, and
+bank 4's enable is the same with or without the term. Release 2.0's
+mutant 0 is the same change on the same ``coef_mem`` with the four-lane
+package, and ``make g2-proof-write_index`` proves it on release 2.0's
+sources in the same way.
+
+Mutant 2 resets lane 2's ``done`` to 1, so lane 2 takes its accumulators
+into its sum register on the first edge after reset and raises its
+``sum_valid`` once. The beam tree reads only lane 0's ``sum_valid`` and
+``sum_first``, and takes the lane sums only on edges where lane 0's
+``sum_valid`` is high. Lane 2's ``done`` is high on the same edges as lane
+0's, so the early value is always rewritten before the tree reads it. The
+first record's reason, an early capture in slot 10 where lane 2 has no
+pair, was beside the point, because ``last_slot`` does not depend on lane
+2 having a pair. The job is a miter of lane 2 and its mutant beside lane
+0, the fetch registers of rotation lanes 0 and 2 and a beam tree behind
+each lane 2, with the sequencer, weights, samples and lane 1's sum free.
+Its first task proves lane 2's accumulators and pipeline equal in both
+copies, and its second that both trees give the same valid, first and
+sums in every cycle.
+
+Mutant 29 holds bank 2's chip enable on, so the bank reads in every cycle
+that it does not write. The job is a miter of ``coef_mem`` and its mutant
+on a macro model that reads and writes one tracked address exactly, at
+any value fixed from power-up, and returns any word elsewhere. It proves
+``ckpt_word``, ``ckpt_held`` and ``bist_mismatch`` equal whenever their
+source word came from the tracked address, and every other output equal
+in every cycle. The extra reads change only bank 2's read word, which the
+fetch stage masks unless it read that bank in the cycle before. With the
+read word itself asserted equal, the job fails at step 1, so the mutant
+does change it.
+
+The proofs rest on these assumptions, which are not proved:
+
+- Mutant 2 is proved in the functional mode, with ``scan_en`` at 0. With
+  scan enabled the tree's clock gate opens in every cycle.
+- Mutant 29 is proved with ``test_mode`` at 0, since test mode disables
+  every macro, and with no BIST select while the sequencer is active. The
+  second comes from reading ``mbist_ctrl`` (the select waits for the data
+  path to be idle) and ``smp_stage`` (no subcarrier starts while BIST is
+  requested); without it the job fails, because a fetch during a BIST
+  select takes a stale word in the design too.
+- The unit's own RTL assertions (the read and write collision check of
+  ``coef_mem`` and the step write grant of ``rot_lane``) are left out of
+  the jobs, because the logic that holds them lies outside the unit.
+- No cover task shows the proved states reachable; only the bad cases show
+  that each property can fail.
+
+Mutant 98 makes lane 1 read step words before a reload, which the reload
+overwrites. It changes no port in any bench run, and the own step read
+check catches it (``make p3-checks``). It stays listed in signoff/pending
+as row p3-mutants, and release 2.0's mutant 97, the same change at four
+lanes, as row g2-mutants.
+
+8.4 Release run
+---------------
+
+``signoff run signoff/chives_dbf_3lane.toml -j 8 --release`` at 00984db,
+after the DRC draws, ended in SIGNOFF PASS with 29 checks passed, the
+record check among them with 19 of 19 items, and nothing open
+(runs/excerpts/release_3lane_00984db.txt). Its figures equal those of the
+record run, and the gate runs on the final netlist passed all twelve bench
+runs from four starting states each, ``test=tap`` and ``test=bist`` among
+them. Release 3.0 is signed off at 00984db.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1016 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chives_dbf_3lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+8.5 Hand-off
+------------
+
+The part's own checks ran on the released layout in ``make signoff`` of a
+fresh clone of 00984db, with the commands of ``make signoff-3lane`` after
+its sign-off (section 8.6). Each passed and each bad input failed as it
+must, with the figures of section 6 unchanged, and the generated grid
+document, bump file, inventory and drop maps came out unchanged. The views
+in build/chives_dbf_3lane/views/ are those of section 2 of *Chives-DBF
+Integration Notes*: GDS, LEF, Liberty and SPEF at SS, TT and FF, each
+timing model written in a session that holds its corner alone, the final
+netlist with scan and BIST with and without supply pins, and the SDC of
+the func, mbist and shift modes. The view check passed with its 14 bad
+cases, and the worst clock-to-output delay falls from 930.9 ps at SS to
+641.1 ps at TT and 482.1 ps at FF. The chip-level session read the views
+at 941 ps, with the worst port at the chip's budget at +87.4 ps setup
+(``smp_valid``) and +58.3 ps hold (``ld_valid``) at SS. MBIST and the TAP
+passed on the final netlist in the release run's gate simulations
+(``test=bist`` and ``test=tap``, section 8.4).
+
+The grid's straps per layer, via stacks and the 8-bump assignment are in
+sections 1 to 3 of doc/power_grid_3lane.rst, and the static drop of both
+rails at 1.25 times the part's own workload power (65.50 mW) in its
+section 4: 1.280% on VDD and 1.291% on VSS against 3%, with the east bus
+stage at 1.184% and 1.159%.
+
+8.6 make signoff and CI
+-----------------------
+
+``make signoff`` in a fresh clone of 00984db under the project's folder
+built and signed off releases 1.0 to 1.3, 2.0 and 3.0 in 6,944 s (116
+minutes) and exited with 0: all six runs ended in SIGNOFF PASS, the part's
+with 29 checks passed, every lock check passed, and every own check and
+bad case of the six passed (runs/excerpts/make_signoff_00984db.txt). The
+filled DEFs of releases 1.0 to 2.0 were byte-identical to those that were
+released (2eb9e6ad, f4f6105f, 2be875f8, b9a2b804, 3a02ef66), release 3.0's
+to the layout of its release run (c7ec40cc), and the clone's git status
+stayed clean. The run took 14 minutes longer than that of 652cc42; for
+its first hour the proof runs of section 8.3 shared cores 0 to 2, where
+synthesis and equivalence run.
+
+``.ci/run`` in a fresh clone of 92649da, the last commit that changes a
+build file, with an empty HOME, passed in 577 s. It ran the small cases of
+the DRC window reader with the narrow die among them (19 of 19 passed).
+
+8.7 Before and after
+--------------------
+
+The layout did not change between the first pass and the release, and the
+table below sets the release's figures beside the first pass's.
+
+====================================  ==========================  ==========================
+Figure                                First pass, a8d456d         Release, 00984db
+====================================  ==========================  ==========================
+Sign-off verdict                      SIGNOFF PASS, 28 passed     SIGNOFF PASS, 29 passed
+                                      (``--record``)              (``--release``)
+Goals                                 3 of 3, no die goal         4 of 4, die 24,998 um2
+                                                                  (at most 25,050)
+Setup at SS, hold at FF               +30.6 ps, +12.4 ps          +30.6 ps, +12.4 ps
+Workload power                        52.40 mW                    52.40 mW
+Windows with cells checked by DRC     55 of 206 (default draw)    205 of 206 (18 draws)
+Survivors without a proof or test     1, 2, 29, 98                98 (caught by the own step
+                                                                  read check)
+Filled DEF (sha256, first 8)          c7ec40cc                    c7ec40cc
+====================================  ==========================  ==========================
+
+9 Open and unchecked
 ====================
 
-- The part is not signed off. The die area is not yet a goal of its limits,
-  and closure, the release run and the hand-off follow.
-- Four mutants survive (runs/excerpts/signoff_3lane_a8d456d.txt), and none
-  changes a port in any run, so no better test could be added to the
-  part's bench patch. Each was applied by hand to a copy of the RTL and run
-  in the simulator in every bench run, four-state and from three random
-  two-state starts, with every port change logged: the logs equal the
-  design's. Mutant 1 changes only bank 4's copy of the write enable (beam
-  2, set 0), and no step word reaches it, because ``write_index[9:8]`` is
-  0 for every step word; a k-induction proof of that on ``coef_mem`` alone
-  passed in a scratch run that is not committed. The same change applied
-  to all eight copies fails workload, sets and short with 1,200, 2,915 and
-  347 errors, which explains release 2.0's mutant 0. Mutant 2 inverts lane
-  2's ``done``, whose flags the beam tree does not read, and whose early
-  capture falls in slot 10, where lane 2 has no pair. Mutant 29 holds bank
-  2's enable on, adding idle reads that nothing uses. Mutant 98 adds lane 1
-  step reads before a reload, which the reload overwrites; the own step
-  read check catches it. They are listed in signoff/pending.
+- Window (17, 1) of the DRC grid, which holds cells, came up in none of
+  the 261 screened draws, so 199 decap and filler cells there were never
+  checked by the deck; every other cell was (section 8.2). ``make
+  p3-drc-windows`` exits with 1 on it, and signoff/pending lists it as row
+  p3-drc-windows.
+- Mutant 98 survives without a better test; the own step read check
+  catches it. Mutants 1, 2 and 29 are proved unobservable under the
+  assumptions of section 8.3, which are not proved themselves: functional
+  mode for mutant 2, and for mutant 29 no test mode and no BIST select
+  while the sequencer is active. The jobs leave out the units' own RTL
+  assertions and have no cover tasks.
 - The first sign-off run overlapped a rebuild of the layout that it read,
   and its figures other than the crossings failure are not used.
 - Detailed routing used 70 to 71% of M6 at the two inner cuts, inside the
-  router's 75% but with little margin for closure changes in the channel.
+  router's 75% but with little margin for later changes in the channel.
 - The lanes are not held to their regions; lanes 0 and 1 share the west
   and centre regions.
-- Only the sign-off's default DRC draw ran; no seeded draws were made.
-- The chip-level session reads neither the IDCODE nor MBIST_STATUS; the
-  bench's TAP and BIST runs, the final equivalence and ``check-p3-part``
-  cover them.
+- The chip-level session reads neither the IDCODE nor MBIST_STATUS. The
+  bench's TAP and BIST runs check both on the RTL and on the final
+  netlist, and the final equivalence and ``check-p3-part`` hold the
+  netlist to the part's RTL and package.
 - The count band of ``check-p3-part`` rejects release 1.3's netlist by 1.7
   points only (42,849 cells, +21.7%); its lane and macro conditions reject
   it as well.
 - The reset bench's MBIST_STATUS length was changed from 14 to 13 bits
   without a case that fails on the old length, because that run does not
   compare TDO.
+- Power, drop and the paths through the SRAMs rest on typical-only macro
+  views and are estimates.
