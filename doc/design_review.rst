@@ -793,5 +793,6 @@ full pass at 223.6 x 111.8 um: the part's floorplan check with its eight
 bad floorplans, ``make p3-channel``, ``make check-p3-part`` and ``make
 test-check-p3-part``, with the rebuild of releases 1.0 to 2.0 after the
 shared scan.tcl change of 68f214a. The part's sign-off runs are recorded in
-runs/release_3_0.rst, and the part is not yet signed off.
+runs/release_3_0.rst. The part is signed off as release 3.0 at 00984db,
+on the same layout, with its die area as a goal of its limits.
 

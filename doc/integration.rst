@@ -21,11 +21,12 @@ what the chip needs to place, connect, time, supply and test the block.
 Release 1.1 at commit 2f73d20 adds the full-scale flags as a change of that
 layout; what it changes for the chip is in section 11. Release 1.2 at
 commit 04b984d adds spare cells to release 1.1's layout for later changes
-in metal only (section 12). Release 1.3, the current hand-off, changes the
-overflow rule and the IDCODE in metal only on release 1.2's layout
-(section 13). Release 3.0 is a second part of the slice, with three lanes,
-11 SRAM macros and a 223.6 x 111.8 um outline, which is not yet signed off
-(section 15).
+in metal only (section 12). Release 1.3, the current four-lane hand-off
+at 941 ps, changes the overflow rule and the IDCODE in metal only on
+release 1.2's layout (section 13). Release 2.0 is the 1.125 GHz grade in
+release 1.3's slot (section 14). Release 3.0 at commit 00984db is a second
+part of the slice, with three lanes, 11 SRAM macros and a 223.6 x 111.8 um
+outline (section 15).
 
 
 2 Views
@@ -624,14 +625,29 @@ Release 3.0 is a part of the slice with three lanes (*Chives-DBF
 Specification*, section 17). Its function, ports, registers and port
 budgets are release 1.3's, at 941 ps, and it gives one subcarrier every 11
 cycles with a latency of 20 cycles, where the four-lane part gives 8 and 17.
-The part is not yet signed off, and its first full pass is recorded in
+The part is signed off at commit 00984db, and its runs are recorded in
 runs/release_3_0.rst.
 
 A chip holds one of the two parts. Both have the module name
 ``chives_dbf``, and their views carry the same file, cell and library names,
 so one chip netlist or timing session cannot hold both. The parts also
 differ in die, pins and bumps, so the slice's place in the chip floorplan
-is drawn for one of them.
+is drawn for one of them. The table below gives what tells the two parts
+apart and where the views of each are built.
+
+================================  ====================================  ====================================
+Item                              Four-lane part (releases 1.3, 2.0)    Three-lane part (release 3.0)
+================================  ====================================  ====================================
+Views                             build/chives_dbf_overflow/views/      build/chives_dbf_3lane/views/
+                                  (1.3), build/chives_dbf_1125/views/   (``make p3-views``)
+                                  (2.0)
+Die                               235.6 x 117.8 um                      223.6 x 111.8 um
+SRAM macros                       12                                    11
+Supply bumps                      10                                    8
+IDCODE                            ``0x1DB40001``                        ``0x0DB30001``
+MBIST_STATUS length               14 bits                               13 bits
+Subcarrier interval, latency      8 and 17 cycles                       11 and 20 cycles
+================================  ====================================  ====================================
 
 15.1 Die, pins and bumps
 ------------------------
@@ -670,11 +686,13 @@ register and one-bit BYPASS path.
 The chip-level session times the views at the chip's budgets and does not
 read the IDCODE or MBIST_STATUS, because its chip netlist leaves the TAP
 unconnected, as it does for release 2.0. The part's IDCODE and 13-bit
-MBIST_STATUS are checked by the bench's TAP and BIST runs, which passed in
-the sign-off's bench check at a4cc572, and the netlist is held to them by
-the final equivalence of the layout with the part's patched RTL and by
-``make check-p3-part``, which holds the package to three lanes.
+MBIST_STATUS are checked by the bench's TAP and BIST runs, on the RTL and
+on the final netlist with scan and BIST (``test=tap`` and ``test=bist``
+from four starting states each, in the sign-off's bench and gate
+simulation checks of the release run at 00984db). The netlist is also held
+to them by the final equivalence of the layout with the part's patched RTL
+and by ``make check-p3-part``, which holds the package to three lanes.
 
-The part's scan chains are its own. In the first full pass, chains 0 to 7
-on ``core_clk`` hold 989 or 990 flops and chain 8 on ``ring_clk`` holds 66,
-as flushed by the scan shift run of ``make p3-checks``.
+The part's scan chains are its own. Chains 0 to 7 on ``core_clk`` hold
+989 or 990 flops and chain 8 on ``ring_clk`` holds 66, as flushed by the
+scan shift run of ``make p3-checks`` on the released layout.

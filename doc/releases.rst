@@ -11,15 +11,136 @@ releases. Releases 1.0 to 1.3 are the 1.0625 GHz part, with ``core_clk`` at
 941 ps. Release 1.0 is built from the RTL, and each later 1.x release is a
 change of the routed layout of the release before it, so the ports, pins,
 pin order and outline stay those of release 1.0. Release 2.0 is the
-1.125 GHz grade, a new base-layer revision in release 1.3's slot. The run
+1.125 GHz grade, a new base-layer revision in release 1.3's slot, and
+release 3.0 is the three-lane part on an outline of its own. The run
 that made each figure is named beside it, and the run records are in
 runs/.
 
 
-1 Release 2.0
+1 Release 3.0
 =============
 
 1.1 Change and sign-off
+-----------------------
+
+Release 3.0 is the three-lane part of the slice, a cost-reduced part with
+one lane and one step memory fewer than the four-lane part (*Chives-DBF
+Specification*, section 17). Its function is release 1.3's
+with ``LANES = 3``: one subcarrier every 11 cycles (96.6 M/s at 941 ps) and
+a latency of 20 cycles, where the four-lane part gives 8 and 17. It has 11
+SRAM macros (8 banks and 3 step memories), IDCODE ``0x0DB30001`` and a
+13-bit MBIST_STATUS. Its die of 223.6 x 111.8 um (24,998 um2) is the 2:1
+outline that 52% utilization gives, and it joined the part's limits as the
+goal ``die_area_um2`` at most 25,050 um2. Pins keep release 1.3's sides
+and order on a layout of their own, and the part has 8 bumps.
+
+The part is built from rtl/ with release 1.1's and 1.3's RTL patches and
+part_3lane/rtl.patch, synthesized at 941 ps and laid out by release 1.0's
+stages with its own floorplan script and check, release 1.2's spare stage
+and the routed hold stage of release 2.0's build. Its bench is release
+1.3's with release 2.0's alignment patch and part_3lane/tb.patch (the
+IDCODE). The first layout met setup and hold at sign-off, and it is the
+released layout; no RTL change and no physical fix was needed. Its runs
+are recorded in runs/release_3_0.rst.
+
+The sign-off run with ``--record`` at 04c09e1, the first with the die goal,
+ended in SIGNOFF PASS with 28 checks passed and the goals at 4 of 4 with
+the die at 24,998 um2 (runs/excerpts/signoff_3lane_04c09e1.txt). The
+default DRC draw and 17 seeded draws, chosen from 261 screened seeds,
+checked 205 of the 206 windows that hold cells with no marker in a judged
+rule. The one window left, of decap and filler cells between the south
+banks, came up in no draw. The run with ``--release`` at 00984db ended in
+SIGNOFF PASS with 29 checks passed, the record check among them
+(runs/excerpts/release_3lane_00984db.txt), so release 3.0 is signed off
+at 00984db. ``make signoff`` in a fresh clone of 00984db built and
+signed off all six builds with SIGNOFF PASS and every own check in 116
+minutes and exited with 0, with all six filled layouts byte-identical to
+the signed-off builds (runs/excerpts/make_signoff_00984db.txt). The
+sign-off's four surviving mutants are discussed in
+runs/release_3_0.rst, section 8.3: mutants 1, 2 and 29 are proved
+unobservable (``make p3-proof-mutants``), and mutant 98 is caught by the
+own step read check.
+
+1.2 Figures
+-----------
+
+The part's figures against the targets, with release 1.3's beside them,
+are below. Release 3.0's come from its sign-off runs at 04c09e1 and
+00984db, which gave the same figures, and from its own checks in ``make
+signoff`` of a fresh clone of 00984db (``make signoff-3lane``). The
+figures of release 1.3 are those of section 3.2 and the README.
+
+==================================  ============================  ==========================  ==========================  ==============================  ============
+Target                              Limit                         Release 1.3                 Release 3.0                 Source                          Status
+==================================  ============================  ==========================  ==========================  ==============================  ============
+Setup at SS                         slack >= 0                    +23.1 ps                    +30.6 ps                    sign-off slack, 00984db         met
+Hold at SS and FF                   slack >= 0                    +32.4 ps, +11.3 ps          +34.4 ps, +12.4 ps          sign-off slack, 00984db         met
+Shift setup                         slack >= 0                    +716.0 ps                   +721.1 ps                   sign-off slack, 00984db         met
+Worst port at the chip's budget     slack >= 0                    +61.5 ps (smp_valid)        +87.4 ps (smp_valid)        make p3-chip                    met
+Clock-pin slew at TT                <= 60 ps                      27.6 ps                     31.8 ps                     sign-off clocks, 00984db        met
+Static drop at 1x                   <= 2.4% per rail              0.975%, 0.820%              1.106%, 1.051%              sign-off ir, 00984db            met
+Static drop at 1.25x                <= 3% per rail                1.14%, 0.95% (1.0's         1.280%, 1.291%              make p3-drop                    met
+                                                                  layout)
+Workload power                      none                          58.96 mW                    52.40 mW                    sign-off power, 00984db         recorded
+Subcarrier rate                     at least 92 M/s               132.8 M/s (8 cycles)        96.6 M/s (11 cycles)        sign-off goals, 00984db         met
+Latency over the interval           at most 10 cycles             9 (17 cycles)               9 (20 cycles)               sign-off goals, 00984db         met
+Die area                            3.0: at most 25,050 um2       27,754 um2                  24,998 um2                  sign-off goals, 00984db         met
+Utilization                         52% at RTL freeze             52.4%                       52.0%                       make p3-checks                  met
+SLVT share                          <= 35% of cells               12.4%                       6.9%                        make p3-checks                  met
+Bumps and feed points               50 um checkerboard            10, 90                      8, 72                       make p3-checks                  met
+DRC                                 no marker in a judged rule    0 in 3 draws over every     0 in 18 draws over 205 of   sign-off drc, make p3-drc-      met, one
+                                                                  change                      206 windows with cells      windows                         window not
+                                                                                                                                                          drawn
+LVS, equivalence                    every pin on its net; equal   7 of 7; equal               7 of 7; equal, scan_en at   sign-off lvs, equiv, rtl,       met
+                                                                                              0                           00984db
+Bench on RTL and netlists           every run passes              12 of 12, 24 of 24          12 of 12, 24 of 24          sign-off bench and gatesim,     met
+                                                                                                                          00984db
+Coverage, mutants                   90% lines and branches; 85%   99.5%, 95.9%; 96.7%, 95%    99.5%, 96.6%; 90%, 95%      sign-off coverage and mutants,  met
+                                    and 70% caught                                                                        00984db
+Scan chains                         9 chains flush                1,157 to 1,166, 66          989 or 990, 66              make p3-checks                  met
+Cells                               about 53,000 at four lanes    42,837, 55,771 with taps    34,040, 46,189 with taps    synthesis, make p3-checks       recorded
+==================================  ============================  ==========================  ==========================  ==============================  ============
+
+.. image:: ../runs/chives_dbf_3lane.png
+
+The picture shows release 3.0's filled layout at a7443ca (``make
+p3-layout-picture``): SLVT cells in red, LVT in blue, RVT in grey and the
+spare groups in green, with the banks at the north and south edges and the
+bus stages at the ends of the channel between them.
+
+1.3 Hand-off
+------------
+
+The hand-off of release 3.0 and the command that builds each part are
+below. A chip holds either the four-lane part or this one, since both have
+the module name ``chives_dbf`` (*Chives-DBF Integration Notes*, section
+15).
+
+=============================================================  ================================  ===========================================================
+Deliverable                                                    Built by                          Where
+=============================================================  ================================  ===========================================================
+GDS                                                            ``make p3-gds`` (copied by        build/chives_dbf_3lane/7_2_gds.gds,
+                                                               ``make p3-views``)                build/chives_dbf_3lane/views/chives_dbf.gds
+Final netlist with scan and BIST, with and without supply      ``make p3-views``                 build/chives_dbf_3lane/views/ (the file names of release
+pins, LEF, Liberty and SPEF per corner, SDC per mode at 941                                      1.0)
+ps
+Filled database                                                ``make p3-gds``                   build/chives_dbf_3lane/7_1_fill.odb
+Spare inventory                                                ``make p3-inventory``,            build/chives_dbf_3lane/reports/spares_inventory.tsv,
+                                                               ``make p3-inventory-file``        part_3lane/inventory.tsv
+Grid: straps per layer, via stacks, 8-bump assignment          written by the power grid stage   doc/power_grid_3lane.rst, sections 1 to 3
+Drop maps and bump currents at 1.25 times                      ``make p3-drop``                  runs/drop_vdd_125_3lane.png, runs/drop_vss_125_3lane.png,
+                                                                                                 doc/power_grid_3lane.rst, section 4
+Chip-level session on the views at 941 ps                      ``make p3-chip``                  build/chives_dbf_3lane/chip/chip_session.txt
+Testbench of release 3.0, release 1.3's with                   ``make p3-src``                   build/chives_dbf_3lane/src/tb/
+grade_1125/tb.patch and part_3lane/tb.patch
+Integration notes                                              written from the runs             doc/integration.rst, section 15
+=============================================================  ================================  ===========================================================
+
+
+2 Release 2.0
+=============
+
+2.1 Change and sign-off
 -----------------------
 
 Release 2.0 is the 1.125 GHz speed grade. It is a new base-layer revision of
@@ -77,7 +198,7 @@ layouts and release 1.3's bench byte-identical to the signed-off builds
 (runs/excerpts/make_signoff_445ccca.txt). The two mutants that survive, as in
 release 1.3's sign-off, are discussed in runs/release_2_0.rst, section 3.5.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Release 2.0's figures against every target, with release 1.3's beside
@@ -95,13 +216,13 @@ The picture shows release 2.0's filled layout at 9b24fb7 (``make
 g2-picture``): SLVT cells in red, LVT in blue, RVT in grey, the spare
 groups in green and the SRAMs in dark grey.
 
-1.3 Hand-off
+2.3 Hand-off
 ------------
 
 The hand-off of release 2.0 and the command that builds each part are
 below. ``make signoff`` builds releases 1.0, 1.1, 1.2 and 1.3, release 2.0
-and then release 3.0, the three-lane part, which is not yet signed off
-(runs/release_3_0.rst), and runs the sign-off of all six.
+and then release 3.0, the three-lane part, and runs the sign-off of all
+six.
 
 =============================================================  ================================  ===========================================================
 Deliverable                                                    Built by                          Where
@@ -124,10 +245,10 @@ Integration notes                                              written from the 
 =============================================================  ================================  ===========================================================
 
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Change and sign-off
+3.1 Change and sign-off
 -----------------------
 
 Release 1.3 is commit 3677743, the current hand-off of the 1.0625 GHz part.
@@ -164,7 +285,7 @@ SIGNOFF PASS, own checks, inventories, mask list and views included, in 62
 minutes, with filled layouts byte-identical to those runs
 (runs/excerpts/make_signoff_1ee035b.txt).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.3 against release 1.2's are below.
@@ -226,7 +347,7 @@ change added (magenta) and cut (orange) on release 1.2's standard cells
 of g28 stand beside the sample staging with the 47 um branch south to the
 overflow register, and the spare of g23 beside the TAP.
 
-2.3 Hand-off
+3.3 Hand-off
 ------------
 
 The hand-off of release 1.3 and the command that builds each part are
@@ -253,10 +374,10 @@ Integration notes                                              written from the 
 =============================================================  ================================  ===========================================================
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change and sign-off
+4.1 Change and sign-off
 -----------------------
 
 Release 1.2 is commit 04b984d. It adds 31 groups of spare cells, 562 cells
@@ -286,7 +407,7 @@ filled layouts byte-identical to those runs
 (runs/excerpts/make_signoff_f3b5b2a.txt). The first such run, of e62d51f,
 is in runs/excerpts/make_signoff_e62d51f.txt.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.2 against release 1.1's are below.
@@ -349,7 +470,7 @@ The picture shows the spare groups (``make spares-picture``) on release
 groups are red, the 6 control groups blue and the 4 TAP groups, each with a
 reset-capable flop, green.
 
-3.3 Hand-off
+4.3 Hand-off
 ------------
 
 The hand-off of release 1.2 and the command that builds each part are
@@ -371,10 +492,10 @@ Integration notes                                              written from the 
 =============================================================  ==============================  =========================================================
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change and sign-off
+5.1 Change and sign-off
 -----------------------
 
 Release 1.1 is commit 2f73d20. It adds four sticky full-scale flags, one
@@ -397,7 +518,7 @@ fresh clone of ecea931 built both releases and signed off both with SIGNOFF
 PASS, own checks and views included, with layouts byte-identical to those
 runs (runs/excerpts/make_signoff_ecea931.txt).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.1 against release 1.0's are below.
@@ -448,7 +569,7 @@ standard cells (light grey) and the banks (dark grey) of release 1.0. The
 flag logic stands beside the rounding register and the ring node south of
 the channel.
 
-4.3 Hand-off
+5.3 Hand-off
 ------------
 
 The hand-off of release 1.1 and the command that builds each part are
@@ -468,10 +589,10 @@ Integration notes                                              written from the 
 =============================================================  ==============================  ============================================================
 
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 Release 1.0 is commit 25d8d94. The block is signed off on the
@@ -491,7 +612,7 @@ SIGNOFF PASS with the same figures, the record check included
 release 1.0 are kept unchanged, and ``make signoff`` still builds and signs
 off its layout before the later changes.
 
-5.2 Targets
+6.2 Targets
 -----------
 
 Each target of release 1.0 and its measured figure are below.
@@ -563,14 +684,14 @@ banks are at the north and south edges, the bus stages at the west and
 east ends of the channel between them, and the step memories below the
 north banks.
 
-5.3 Hand-off
+6.3 Hand-off
 ------------
 
 The hand-off of release 1.0 (commit 25d8d94) and the command that builds
 each part are below. ``make signoff`` from a clean checkout builds all of
 them but the drop at 1.25 times, which ``make drop-125`` adds after it. The
 SRAM timing, SRAM power and drop figures of the hand-off are the estimates
-of section 5.2.
+of section 6.2.
 
 ==============================================================  =======================  ========================================================
 Deliverable                                                     Built by                 Where

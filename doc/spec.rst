@@ -1547,8 +1547,9 @@ of sections 1 to 12 hold for the part, with release 1.2's spare groups
 (section 14) and release 2.0's bench (section 16.4). Where an earlier
 section gives a figure at four lanes, the part's figure is the one in this
 section.
-The part is not yet signed off. Its first full pass and sign-off runs are
-recorded in runs/release_3_0.rst.
+The part is signed off as release 3.0 at commit 00984db, with its die
+area of 24,998 um2 as a goal of its limits (at most 25,050 um2). Its runs
+are recorded in runs/release_3_0.rst.
 
 The part's main figures are below, beside those of release 1.3, whose
 function it takes.
