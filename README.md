@@ -9,8 +9,8 @@ bus crosses the block west to east through two register stages. The block is
 one flat level, `chives_dbf`, in ASAP7, with 12 SRAM macros, full scan,
 memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring. Releases
 1.0 to 1.3 are the 1.0625 GHz grade. Release 2.0, a new base-layer revision
-in release 1.3's slot, is the 1.125 GHz grade. Release 3.0, not yet signed
-off, is a three-lane part of the same slice on an outline of its own.
+in release 1.3's slot, is the 1.125 GHz grade. Release 3.0 is a three-lane
+part of the same slice on an outline of its own.
 
 ![Release 2.0 layout](runs/chives_dbf_1125.png)
 
@@ -37,76 +37,76 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.2 | 04b984d | 941 ps | 31 groups of spare cells, 562 cells with their ties, added to release 1.1's routed layout | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_spares_04b984d.txt)) |
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
 | 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
-| 3.0 | not released | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52%; first full pass | not signed off; with `--record` SIGNOFF PASS at a8d456d ([excerpt](runs/excerpts/signoff_3lane_a8d456d.txt)) |
+| 3.0 | 00984db | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52% with its die goal | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_3lane_00984db.txt)) |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
-release 2.0 in section 1 down to release 1.0 in section 5.
+release 3.0 in section 1 down to release 1.0 in section 6.
 
 ## Status
 
 Release 1.3 at commit 3677743 is the signed-off hand-off of the 1.0625 GHz
-grade, and release 2.0 at commit 445ccca that of the 1.125 GHz grade.
-Release 2.0's bench is release 1.3's with the CLEAR alignment of the
-set-against-clear trials corrected (grade_1125/tb.patch, every expectation
-kept, [runs/release_2_0.rst](runs/release_2_0.rst), section 3), and its
-runs with `--record` at b2886ea and `--release` at 445ccca
-([excerpt](runs/excerpts/release_1125_445ccca.txt)) ended in SIGNOFF PASS.
+grade, release 2.0 at commit 445ccca that of the 1.125 GHz grade, and
+release 3.0 at commit 00984db that of the three-lane part. Release 2.0's
+bench is release 1.3's with the CLEAR alignment of the set-against-clear
+trials corrected (grade_1125/tb.patch, [runs/release_2_0.rst](runs/release_2_0.rst),
+section 3). Release 3.0's runs with `--record` at 04c09e1, the first with
+its die goal of 25,050 um2, and `--release` at 00984db ended in SIGNOFF
+PASS ([runs/release_3_0.rst](runs/release_3_0.rst), section 8).
 
-Release 3.0, the three-lane part, has had its first full pass to GDS
-([runs/release_3_0.rst](runs/release_3_0.rst)): its sign-off with
-`--record` at a8d456d ended in SIGNOFF PASS (setup +30.6 ps, hold +12.4
-ps), and every own check passed. It is not signed off: the die area is not
-yet a goal of its limits, and closure and its release run follow.
-signoff/pending holds two rows of the project's own, the mutants that
-survive release 2.0's and 3.0's sign-off, none of which changes a port.
-`.ci/run` passed on a fresh clone of 995d9bc with an empty HOME in 9 min.
+Open items, in signoff/pending as rows of the project's own: one of the
+part's 206 DRC windows with cells, where only decap and filler cells lie
+outside its neighbours' windows, came up in none of 261 seeded draws;
+mutant 98 of the part and 97 of release 2.0 survive without a better test
+and are caught by the own step read check. The other survivors, the
+part's 1, 2 and 29 and release 2.0's 0, are proved unobservable (`make
+p3-proof-mutants`, `make g2-proof-write_index`). `.ci/run` passed on a
+fresh clone of 92649da with an empty HOME in 577 s.
 
-The release 2.0 figures below come from its sign-off runs at 9b24fb7,
-b2886ea and 445ccca (the same figures on the same layout) and its own
-checks in `make signoff` of a fresh clone of 445ccca
-([runs/release_2_0.rst](runs/release_2_0.rst)), release 1.3's from its run
-at 332bbe6 and `make overflow-checks`. The weight error is that of the lane
-arithmetic ([runs/weight_error.rst](runs/weight_error.rst)). Figures that
-rest on typical-only SRAM views are estimates.
+The release 3.0 figures below come from its runs at 04c09e1 and 00984db
+and its own checks in `make signoff` of a fresh clone of 00984db, release
+2.0's from its runs at 9b24fb7, b2886ea and 445ccca and `make signoff` of
+445ccca, release 1.3's from its run at 332bbe6 and `make
+overflow-checks`. The weight error is that of the lane arithmetic
+([runs/weight_error.rst](runs/weight_error.rst)). Figures that rest on
+typical-only SRAM views are estimates.
 
-`make signoff` in a fresh clone of 652cc42 built releases 1.0 to 1.3, 2.0
-and 3.0 in 102 minutes, ended in SIGNOFF PASS for all six with every own
+`make signoff` in a fresh clone of 00984db built releases 1.0 to 1.3, 2.0
+and 3.0 in 116 minutes, ended in SIGNOFF PASS for all six with every own
 check passed, and exited with 0
-([excerpt](runs/excerpts/make_signoff_652cc42.txt)). The filled layouts of
-releases 1.0 to 2.0 are byte-identical to those that were signed off, and
-release 3.0's to that of its run at a8d456d. `make signoff` exits with 0
-when every sign-off and own check passes, and with 2 otherwise.
+([excerpt](runs/excerpts/make_signoff_00984db.txt)). All six filled layouts
+are byte-identical to those of the signed-off runs. `make signoff` exits
+with 0 when every sign-off and own check passes, and with 2 otherwise.
 
-Each target, release 2.0's figure and release 1.3's are below.
+Each target and the figures of releases 3.0, 2.0 and 1.3 are below.
 
-| Target | Limit | Release 2.0, 888 ps | Release 1.3, 941 ps | Status of 2.0 |
-|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0, func and mbist | +26.0 ps | +23.1 ps | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +33.1 ps (SS), +11.0 ps (FF) | +32.4 ps, +11.3 ps | met |
-| Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +646.8 ps | +716.0 ps | met |
-| Port budgets, drivers, loads, derates, modes | the chip's budgets in ps | 31 of 31 items; worst port +90.7 ps at the chip's budget (`smp_first`, chip session) | 31 of 31; +61.5 ps (`smp_valid`) | met |
-| Subcarrier rate | >= 140 M/s at 2.0, >= 92 M/s at 1.x | 140.8 M/s (8 cycles) | 132.8 M/s | met |
-| Latency over the subcarrier interval | <= 10 cycles | 9 (17 cycles) | 9 | met |
-| Weight error between reloads | < -40 dB | -54.8 dB | -54.8 dB | met |
-| Clock-pin slew | <= 60 ps | 34.1 ps at TT (sign-off); 35.6, 24.8, 19.5 ps at SS, TT, FF in every mode (`make g2-checks`) | 27.6 ps at TT | met |
-| Static drop at 1x workload power (3% at 1.25x) | <= 2.4% per rail | VDD 1.029%, VSS 0.868% | 0.975%, 0.820% | met |
-| Static drop at 1.25x workload power | <= 3% per rail | VDD 1.21%, VSS 1.01% (router, `make g2-drop`) | 1.14%, 0.95% on release 1.0's layout | met |
-| Workload power | none | 62.56 mW, of it 8 x 3.18 mW and 4 x 1.06 mW SRAM | 58.96 mW | recorded |
-| Outline | 2:1, die area <= 27,760 um2 at 2.0 | 235.6 x 117.8 um, 27,754 um2; ports, pins, pin order and outline of release 1.3 (frozen, 4 of 4) | same | met |
-| Utilization | 52% at RTL freeze; 2.0's band 52.3 to 53.3% | 52.8% | 52.4% | met |
-| SLVT share | <= 35% of cells | 13.0% (7,374 of 56,860) | 12.4% | met |
-| Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | same | met |
-| Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | same | met |
-| Routing and DRC | no marker | 6 of 6 routing items; no DRC marker in a judged rule in 16 draws that checked every window with cells (217 of 288, `make g2-drc-windows`) | 0 in 3 draws over every change | met |
-| LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | 7 of 7 | met |
-| Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0 (sign-off equiv and rtl, `make g2-final-equivalence`) | equal | met |
-| Scan, 9 chains | chains flush | 8 x 1,158 or 1,159 and 1 x 66 flops | 1,157 to 1,166, 66 | met |
-| Control outputs known after reset | no X | none X, RTL and netlist (bench clock 941 ps) | none X | met |
-| Bench on RTL and netlists | every run passes | 12 of 12 runs (17 of 17 items), 24 of 24 gate runs, on the patched bench | 12 of 12, 24 of 24 | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5%, 95.9%; 96.7%, 95% (survivors 0 and 97, as in 1.3) | 99.5%, 95.9%; 96.7%, 95% | met |
-| Spare groups | release 1.2's kinds, ties and reach | 600 spare and tie cells, 72 tie nets, every unit within reach (`make g2-inventory`) | 557 free cells | met |
-| Cells | about 53,000 | 43,882 from synthesis, 56,860 with taps | 42,837, 55,771 | met |
+| Target | Limit | Release 3.0, 941 ps | Release 2.0, 888 ps | Release 1.3, 941 ps | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0, func and mbist | +30.6 ps | +26.0 ps | +23.1 ps | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +34.4 ps (SS), +12.4 ps (FF) | +33.1 ps, +11.0 ps | +32.4 ps, +11.3 ps | met |
+| Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +721.1 ps | +646.8 ps | +716.0 ps | met |
+| Port budgets, drivers, loads, derates, modes | the chip's budgets in ps | 31 of 31 items; worst port +87.4 ps (`smp_valid`, chip session) | 31 of 31; +90.7 ps (`smp_first`) | 31 of 31; +61.5 ps (`smp_valid`) | met |
+| Subcarrier rate | >= 92 M/s at 1.x and 3.0, >= 140 M/s at 2.0 | 96.6 M/s (11 cycles) | 140.8 M/s (8 cycles) | 132.8 M/s | met |
+| Latency over the subcarrier interval | <= 10 cycles | 9 (20 cycles) | 9 (17 cycles) | 9 | met |
+| Weight error between reloads | < -40 dB | -54.8 dB (same lane) | -54.8 dB | -54.8 dB | met |
+| Clock-pin slew | <= 60 ps | 31.8 ps at TT (sign-off); 33.5, 23.3, 18.3 ps at SS, TT, FF | 34.1 ps; 35.6, 24.8, 19.5 ps | 27.6 ps at TT | met |
+| Static drop at 1x workload power | <= 2.4% per rail | VDD 1.106%, VSS 1.051% | 1.029%, 0.868% | 0.975%, 0.820% | met |
+| Static drop at 1.25x workload power | <= 3% per rail | VDD 1.280%, VSS 1.291% (router) | 1.21%, 1.01% | 1.14%, 0.95% (1.0's layout) | met |
+| Workload power | none | 52.40 mW | 62.56 mW | 58.96 mW | recorded |
+| Outline | 2:1; die area <= 25,050 um2 at 3.0, <= 27,760 um2 at 2.0 | 223.6 x 111.8 um, 24,998 um2 (goal) | 235.6 x 117.8 um, 27,754 um2, release 1.3's slot (frozen) | same | met |
+| Utilization | 52% at RTL freeze; 3.0's band 51.5 to 52.5%, 2.0's 52.3 to 53.3% | 52.0% | 52.8% | 52.4% | met |
+| SLVT share | <= 35% of cells | 6.9% (3,196 of 46,189) | 13.0% (7,374 of 56,860) | 12.4% | met |
+| Bumps, 50 um checkerboard, pads inside the die | as the specification | 8 bumps, 72 feed points | 10 bumps, 90 feed points | same | met |
+| Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | same | same | met |
+| Routing and DRC | no marker | 6 of 6 routing items; none in 18 draws over 205 of 206 windows with cells (`make p3-drc-windows`; one window of decap cells not drawn) | 6 of 6; none in 16 draws over every window with cells (217 of 288) | 0 in 3 draws over every change | met; at 3.0 one window unchecked |
+| LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | 7 of 7 | 7 of 7 | met |
+| Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0 | equal | equal | met |
+| Scan, 9 chains | chains flush | 8 x 989 or 990 and 1 x 66 flops | 8 x 1,158 or 1,159, 1 x 66 | 1,157 to 1,166, 66 | met |
+| Control outputs known after reset | no X | none X, RTL and netlist | none X | none X | met |
+| Bench on RTL and netlists | every run passes | 12 of 12 runs (17 of 17 items), 24 of 24 gate runs | same | same | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5%, 96.6%; 90%, 95% (survivors 1, 2, 29, 98) | 99.5%, 95.9%; 96.7%, 95% | same as 2.0 | met |
+| Spare groups | release 1.2's kinds, ties and reach | 637 spare and tie cells, worst reach 24.3 um | 600 cells, 72 tie nets | 557 free cells | met |
+| Cells | about 53,000 at four lanes | 34,040 from synthesis, 46,189 with taps | 43,882, 56,860 | 42,837, 55,771 | met |
 
 ## Building and testing
 
