@@ -27,15 +27,34 @@ boxes() {
   printf '%s\n' "$@" > "$work/$name.boxes"
 }
 
-# $1 name, then the options and draws
-expect_pass() {
+# $1 name, then the command
+run_pass() {
   local name=$1
   shift
-  if "${check[@]}" "$@" > "$work/$name.out" 2>&1; then
+  if "$@" > "$work/$name.out" 2>&1; then
     echo "$name: passes as it must"
     passed=$((passed + 1))
   else
     echo "$name: FAIL, see $work/$name.out"
+    failed=$((failed + 1))
+  fi
+}
+
+# $1 name, then the options and draws
+expect_pass() {
+  local name=$1
+  shift
+  run_pass "$name" "${check[@]}" "$@"
+}
+
+# $1 name, $2 what the report shows; the report must equal NAME.expected
+expect_report() {
+  local name=$1 text=$2
+  if cmp -s "$work/$name.expected" "$work/$name.out"; then
+    echo "${name}_report: $text"
+    passed=$((passed + 1))
+  else
+    echo "${name}_report: FAIL, the report differs from $work/$name.expected (see $work/$name.out)"
     failed=$((failed + 1))
   fi
 }
@@ -62,13 +81,7 @@ tiles with cells never drawn: 0 []
 tiles without cells, never drawn: 285
 cells outside every drawn window: 0 of 2
 END
-if cmp -s "$work/cells.expected" "$work/cells.out"; then
-  echo "cells_report: the report is the cell report alone"
-  passed=$((passed + 1))
-else
-  echo "cells_report: FAIL, the report differs from $work/cells.expected (see $work/cells.out)"
-  failed=$((failed + 1))
-fi
+expect_report cells "the report is the cell report alone"
 
 # A die of 223.6 x 111.8 um has 23 x 12 windows of 9.72 x 9.32 um: the
 # last two columns' windows each hold their cell
@@ -76,14 +89,8 @@ if ! $python tests/cases/drc_windows/make_windows.py "$work/narrow" narrow > "$w
   echo "make_windows narrow: FAIL, see $work/make_narrow.log"
   exit 1
 fi
-if $python scripts/drc_windows.py --def "$work/narrow/layout.def" --lef "$work/narrow/cells.lef" \
-    "d=$work/narrow/d" > "$work/narrow.out" 2>&1; then
-  echo "narrow: passes as it must"
-  passed=$((passed + 1))
-else
-  echo "narrow: FAIL, see $work/narrow.out"
-  failed=$((failed + 1))
-fi
+run_pass narrow $python scripts/drc_windows.py --def "$work/narrow/layout.def" --lef "$work/narrow/cells.lef" \
+  "d=$work/narrow/d"
 cat > "$work/narrow.expected" <<'END'
 die 223.6 x 111.8 um, 276 windows, 2 with standard cells, 2 cells
 draw      windows  new  tiles covered
@@ -92,13 +99,7 @@ tiles with cells never drawn: 0 []
 tiles without cells, never drawn: 274
 cells outside every drawn window: 0 of 2
 END
-if cmp -s "$work/narrow.expected" "$work/narrow.out"; then
-  echo "narrow_report: 276 windows, the two drawn ones hold the cells"
-  passed=$((passed + 1))
-else
-  echo "narrow_report: FAIL, the report differs from $work/narrow.expected (see $work/narrow.out)"
-  failed=$((failed + 1))
-fi
+expect_report narrow "276 windows, the two drawn ones hold the cells"
 
 # Every box inside a window
 boxes covered "# changed wires and used spares" \
