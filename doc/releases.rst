@@ -108,7 +108,21 @@ p3-layout-picture``): SLVT cells in red, LVT in blue, RVT in grey and the
 spare groups in green, with the banks at the north and south edges and the
 bus stages at the ends of the channel between them.
 
-1.3 Hand-off
+1.3 Caveats
+-----------
+
+One of the 206 DRC windows that hold cells, in the channel between the
+south banks of beams 2 and 3, came up in none of 261 seeded draws, so 199
+decap and filler cells there were not checked by the deck; every other
+cell was. Mutant 98 survives without a better test and is caught by the
+own step read check, and the proofs for mutants 1, 2 and 29 assume the
+functional mode, and for mutant 29 no BIST select while the sequencer is
+active. Routed M6 use at the inner channel cuts is 70 to 71%, which leaves
+little room for metal changes there. SRAM timing, power and drop rest on
+typical-only macro views and are estimates. All of these are listed in
+runs/release_3_0.rst, section 9.
+
+1.4 Hand-off
 ------------
 
 The hand-off of release 3.0 and the command that builds each part are
