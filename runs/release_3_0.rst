@@ -592,9 +592,10 @@ stayed clean. The run took 14 minutes longer than that of 652cc42; for
 its first hour the proof runs of section 8.3 shared cores 0 to 2, where
 synthesis and equivalence run.
 
-``.ci/run`` in a fresh clone of 92649da, the last commit that changes a
-build file, with an empty HOME, passed in 577 s. It ran the small cases of
-the DRC window reader with the narrow die among them (19 of 19 passed).
+``.ci/run`` in a fresh clone with an empty HOME passed in 577 s at
+92649da and in 563 s at c5e1de0, the last commit that changes a script.
+Both ran the small cases of the DRC window reader with the narrow die
+among them (19 of 19 passed).
 
 8.7 Before and after
 --------------------
