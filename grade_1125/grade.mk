@@ -286,14 +286,9 @@ G2_DRC_CPUS  ?= 7-10
 # make g2-drc-draws runs the seeded draws that are missing, four cores each
 .PHONY: g2-drc-draws g2-drc-windows
 g2-drc-draws:
-	@for seed in $(G2_DRC_SEEDS); do \
-	  [ -f build/signoff/$(G2_NAME)-drc-$$seed/report.json ] && continue; \
-	  taskset -c $(G2_DRC_CPUS) signoff run signoff/$(G2_NAME).toml -j 4 --only drc --seed $$seed \
-	    --out build/signoff/$(G2_NAME)-drc-$$seed || exit 1; \
-	done
+	$(call drc_draws,$(G2_NAME),$(G2_DRC_SEEDS),$(G2_DRC_CPUS))
 
 # Every window with cells checked by the default draw of the sign-off run
 # and the seeded draws together
 g2-drc-windows:
-	$(PYTHON_GDS) scripts/drc_windows.py --def $(G2_BUILD)/7_1_fill.def $(addprefix --lef ,$(GDS_LEFS)) \
-	  default=$(G2_SIGNOFF_OUT) $(foreach seed,$(G2_DRC_SEEDS),$(seed)=build/signoff/$(G2_NAME)-drc-$(seed))
+	$(call drc_windows,$(G2_NAME),$(G2_BUILD)/7_1_fill.def,$(G2_SIGNOFF_OUT),$(G2_DRC_SEEDS))

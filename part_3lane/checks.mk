@@ -208,17 +208,12 @@ P3_DRC_CPUS  ?= 7-10
 # make p3-drc-draws runs the seeded draws that are missing, four cores each
 .PHONY: p3-drc-draws p3-drc-windows
 p3-drc-draws:
-	@for seed in $(P3_DRC_SEEDS); do \
-	  [ -f build/signoff/$(P3_NAME)-drc-$$seed/report.json ] && continue; \
-	  taskset -c $(P3_DRC_CPUS) signoff run signoff/$(P3_NAME).toml -j 4 --only drc --seed $$seed \
-	    --out build/signoff/$(P3_NAME)-drc-$$seed || exit 1; \
-	done
+	$(call drc_draws,$(P3_NAME),$(P3_DRC_SEEDS),$(P3_DRC_CPUS))
 
 # Every window with cells checked by the default draw of the sign-off run
 # and the seeded draws together
 p3-drc-windows:
-	$(PYTHON_GDS) scripts/drc_windows.py --def $(P3_BUILD)/7_1_fill.def $(addprefix --lef ,$(GDS_LEFS)) \
-	  default=$(P3_SIGNOFF_OUT) $(foreach seed,$(P3_DRC_SEEDS),$(seed)=build/signoff/$(P3_NAME)-drc-$(seed))
+	$(call drc_windows,$(P3_NAME),$(P3_BUILD)/7_1_fill.def,$(P3_SIGNOFF_OUT),$(P3_DRC_SEEDS))
 
 # ============================================================================
 # After the sign-off run

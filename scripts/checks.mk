@@ -248,6 +248,27 @@ test-clock-pin-slew: scripts/clock_pin_slew.tcl
 	  SLEW_LIMIT_PS=20 SLEW_DIR=$(SLEW_DIR)/test
 
 # ============================================================================
+# Seeded DRC draws
+# ============================================================================
+
+# $(call drc_draws,NAME,SEEDS,CPUS) runs the sign-off's DRC alone for each
+# seed that has no report yet, four cores each, into build/signoff/NAME-drc-SEED
+define drc_draws
+	@for seed in $2; do \
+	  [ -f build/signoff/$1-drc-$$seed/report.json ] && continue; \
+	  taskset -c $3 signoff run signoff/$1.toml -j 4 --only drc --seed $$seed \
+	    --out build/signoff/$1-drc-$$seed || exit 1; \
+	done
+endef
+
+# $(call drc_windows,NAME,DEF,DEFAULT,SEEDS) counts the windows with cells
+# that the default draw in DEFAULT and the seeded draws check together
+define drc_windows
+	$(PYTHON_GDS) scripts/drc_windows.py --def $2 $(addprefix --lef ,$(GDS_LEFS)) \
+	  default=$3 $(foreach seed,$4,$(seed)=build/signoff/$1-drc-$(seed))
+endef
+
+# ============================================================================
 # All own checks
 # ============================================================================
 
