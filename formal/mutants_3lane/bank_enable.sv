@@ -167,19 +167,11 @@ module bank_enable
     assume (!(bist_sel && seq_active));
   end
 
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!reset_seen) begin
-      assume (!rst_n);
-    end
-  end
+  power_up_reset u_power_up_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen ()
+  );
 
   // ==========================================================================
   // Tracked address

@@ -164,19 +164,13 @@ module lane_done
     assume (!scan_en);
   end
 
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!reset_seen) begin
-      assume (!rst_n);
-    end
-  end
+  power_up_reset u_power_up_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   // ==========================================================================
   // Same start state

@@ -79,19 +79,13 @@ module write_index
 
   // The reset is held until the first clock edge and is free after it. The
   // clock is free as well, so the inputs may change between edges.
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!reset_seen) begin
-      assume (!rst_n);
-    end
-  end
+  power_up_reset u_power_up_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   // ==========================================================================
   // Properties
