@@ -473,7 +473,11 @@ Mutant     Job and task                      Engine                Result      B
 =========  ================================  ====================  ==========  ==============================================
 
 The proof target took 912 s and the bad cases 499 s, each bad case with a
-counterexample trace.
+counterexample trace. After the power-up reset rule of the three jobs was
+moved into one module (formal/mutants_3lane/power_up_reset.sv, 881896f), every
+task passed again (``make p3-proof-mutants g2-proof-write_index``, 934 s)
+and the four bad cases failed again with their traces (626 s, on three
+other cores).
 
 Mutant 1 removes ``~write_index[10]`` from bank 4's copy of the write
 enable (beam 2, set 0). The job proves on ``coef_mem`` alone, with every
