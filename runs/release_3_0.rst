@@ -515,6 +515,14 @@ fetch stage masks unless it read that bank in the cycle before. With the
 read word itself asserted equal, the job fails at step 1, so the mutant
 does change it.
 
+Two earlier forms of the jobs did not end and were stopped. Mutant 2 as
+one task, with the copies equal only at power-up, was still in its base
+case at step 10 after 28 minutes, so it was split into the two tasks
+above. Mutant 29 on the bench's full macro model, with an equality
+invariant for each of its 2,048 words, was still in its base case at step
+1 after several minutes, and the tracked-address model replaced it. The
+old scratch proof of mutant 1 on the installed Yices was not used.
+
 The proofs rest on these assumptions, which are not proved:
 
 - Mutant 2 is proved in the functional mode, with ``scan_en`` at 0. With
