@@ -605,7 +605,8 @@ its first hour the proof runs of section 8.3 shared cores 0 to 2, where
 synthesis and equivalence run.
 
 ``.ci/run`` in a fresh clone with an empty HOME passed in 577 s at
-92649da and in 563 s at c5e1de0, the last commit that changes a script.
+92649da, in 563 s at c5e1de0 and in 567 s at 75a1350, after the last
+change of a script.
 Both ran the small cases of the DRC window reader with the narrow die
 among them (19 of 19 passed).
 

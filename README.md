@@ -61,7 +61,7 @@ mutant 98 of the part and 97 of release 2.0 survive without a better test
 and are caught by the own step read check. The other survivors, the
 part's 1, 2 and 29 and release 2.0's 0, are proved unobservable (`make
 p3-proof-mutants`, `make g2-proof-write_index`). `.ci/run` passed on a
-fresh clone of c5e1de0 with an empty HOME in 563 s.
+fresh clone of 75a1350 with an empty HOME in 567 s.
 
 The release 3.0 figures below come from its runs at 04c09e1 and 00984db
 and its own checks in `make signoff` of a fresh clone of 00984db, release
