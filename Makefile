@@ -107,6 +107,7 @@ include eco/overflow_inventory.mk
 include eco/overflow_masks.mk
 include grade_1125/grade.mk
 include part_3lane/part.mk
+include lowpower/lowpower.mk
 
 
 # ============================================================================
