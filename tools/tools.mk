@@ -37,6 +37,11 @@ SIM_CPUS ?= 5
 # $(call simulate,TOP,FILE_LISTS,PLUSARGS)
 simulate = taskset -c $(SIM_CPUS) $(SIM) -nospecify --threads 1 --top $1 $(addprefix -f ,$2) $3
 
+# $(call simulate_activity,TOP,FILE_LISTS,PLUSARGS,SAIF,SCOPE) is the same
+# run, which also writes the switching activity of every net below SCOPE
+# over the whole run as SAIF
+simulate_activity = $(call simulate,$1,$2,$3) --activity $4 --activity-scope $5
+
 # ============================================================================
 # Synthesis
 # ============================================================================
