@@ -41,8 +41,20 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # tree's latency drops out of port paths. Ideal clocks time them that way.
 set_clock_latency 0 [all_clocks]
 
-# Clock gates come from the clk_gate wrapper only; keep every one of them.
+# Clock gates come from the clk_gate wrapper; keep every one of them.
 set_dont_touch [get_cells -hierarchical *.u_icg]
+
+# Where SYNTH_CLOCK_GATE names a gate cell, register enables become clock
+# gates of that cell too, for sets of at least SYNTH_CLOCK_GATE_MIN_BITS
+# bits, but for the registers of SYNTH_CLOCK_GATE_EXCEPT. Their test enable
+# is tied off here and joined to scan_en by the layout's scan stage.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set gating [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)]
+  if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+    lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  }
+  set_clock_gating {*}$gating
+}
 
 # The reset synchronizers' test bypass is one kit cell; keep it whole.
 set_dont_touch [get_cells -hierarchical *.u_bypass]

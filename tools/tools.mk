@@ -50,6 +50,13 @@ simulate_activity = $(call simulate,$1,$2,$3) --activity $4 --activity-scope $5
 SYNTH_CPUS    ?= 0-3
 SYNTH_THREADS ?= 4
 
+# Clock gates inferred from register enables: the gate cell, the fewest
+# bits of a set and the registers left out; none where the cell is empty
+SYNTH_CLOCK_GATE          ?=
+SYNTH_CLOCK_GATE_MIN_BITS ?= 4
+SYNTH_CLOCK_GATE_EXCEPT   ?=
+SYNTH_GATING               = $(if $(SYNTH_CLOCK_GATE),$(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_EXCEPT))
+
 # $(call run_synthesis,OUTPUT_DIR)
 define run_synthesis
 	@echo "synthesis: $(DESIGN) -> $1/synth.v"
@@ -62,6 +69,9 @@ define run_synthesis
 	SYNTH_SDC='$(SYNTH_SDC)' \
 	SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' \
+	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+	SYNTH_CLOCK_GATE_MIN_BITS='$(SYNTH_CLOCK_GATE_MIN_BITS)' \
+	SYNTH_CLOCK_GATE_EXCEPT='$(SYNTH_CLOCK_GATE_EXCEPT)' \
 	SYNTH_OUT='$1' \
 	taskset -c $(SYNTH_CPUS) gatesyn --no-guess --allow GUESS-109 tools/synth.tcl > $1/synth.log 2>&1 \
 	  || { tail -n 30 $1/synth.log; exit 1; }
