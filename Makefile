@@ -75,7 +75,7 @@ SYNTH_SDC     := $(call mode_sdc,flow)
 SYNTH_NETLIST := $(BUILD)/synth.v
 
 $(BUILD)/synth.hash: FORCE
-	$(call content_hash,$@,$(RTL) design.json tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS))
+	$(call content_hash,$@,$(RTL) design.json tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(DONT_USE) $(SYNTH_THREADS)$(if $(SYNTH_GATING), $(SYNTH_GATING)))
 
 $(SYNTH_NETLIST): $(BUILD)/synth.hash
 	$(call run_synthesis,$(BUILD))

@@ -10,7 +10,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
+# A grade may name delay cells for hold, which are barred elsewhere
+if {$hold_cells ne ""} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_cells ne ""} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement
 

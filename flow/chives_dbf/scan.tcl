@@ -133,6 +133,33 @@ proc scan_swap {} {
   }
 
   flow_metric scan_flops $swapped
+
+  # Clock gates that synthesis inferred from register enables come with
+  # their test enable tied low; scan_en holds them open in shift, as it
+  # holds the clk_gate wrapper's. A tie cell left without a load goes.
+  set joined 0
+  foreach inst [[block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq $scan_enable} {
+      continue
+    }
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      error "flow: the test enable of clock gate [$inst getName] is neither scan_en nor tied low"
+    }
+    $iterm disconnect
+    $iterm connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+    incr joined
+  }
+  flow_metric gate_test_enables $joined
   set total_kept 0
   dict for {kind count} $kept {
     puts "flow: not on a chain: $count x $kind"

@@ -49,6 +49,9 @@ set setup_margin           0
 set hold_margin            15
 set routed_hold_margin     10
 set routed_hold_buffer     BUFx2_ASAP7_75t_R
+# Cells that hold repair behind the tree may use beyond the flow's own;
+# none in release 1.0
+set hold_cells             {}
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -50,13 +50,19 @@ proc corner_copy {source corner} {
   return $target
 }
 
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# Timing reads the slow and fast corners; a script that needs others, such
+# as the power report at the typical one, sets flow_corners before it
+# sources this file
+if {![info exists flow_corners]} {
+  set flow_corners {ss SS ff FF}
+}
+define_corners {*}[dict keys $flow_corners]
+foreach {corner tag} $flow_corners {
   foreach lib [corner_libs $lib_dir $tag $vt_flavors] {
     read_liberty -corner $corner $lib
   }
   foreach master $macro_masters {
-    if {$corner eq "ss"} {
+    if {$corner eq [lindex $flow_corners 0]} {
       read_liberty -corner $corner $lib_dir/$master.lib
     } else {
       read_liberty -corner $corner [corner_copy $lib_dir/$master.lib $corner]

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# power.mk - power of a stage on the workload, and its classes
+# ----------------------------------------------------------------------------
+# The stage's netlist runs the bench's workload in the simulator, which
+# writes the activity of every net; the router reads it with the stage's
+# wires at the typical corner (flow/chives_dbf/report_power.tcl), and
+# scripts/power_breakdown.py splits the instance powers into classes that
+# add up. make lp-power-STAGE runs all of it on release 4.0's build.
+# Clocks are ideal before the tree, so clock measures are judged from
+# 5_2_cts on; routed stages read extracted wires.
+
+POWER_DIR     := $(BUILD)/power
+POWER_LIMITS  ?= signoff/$(LP_NAME).limits.toml
+POWER_RUN     := +test=workload +period_ns=0.941
+POWER_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+POWER_LEFS     = $(filter-out %/asap7_tech_1x_201209.lef,$(GDS_LEFS))
+
+# The SRAM figures of the limits' [power] table, as MASTER=MW
+power_macro_mw = $(shell python3 -c 'import tomllib, sys; \
+  print(" ".join(f"{k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_LIMITS))
+
+power_flags = $(if $(filter 5_% 6_% 7_%,$1),POWER_PROPAGATED=1) POWER_WIRES=$(if $(filter 6_2% 6_3% 6_4% 6_5% 7_%,$1),extracted,placement)
+
+$(POWER_DIR)/%.v: $(BUILD)/%.odb flow/chives_dbf/netlist.tcl scripts/sim_netlist.py
+	@mkdir -p $(POWER_DIR)
+	@NETLIST_DB=$< NETLIST_OUT=$@.written taskset -c $(FLOW_CPUS) $(PNR) flow/chives_dbf/netlist.tcl \
+	  > $(POWER_DIR)/$*_netlist.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*_netlist.log; exit 1; }
+	@python3 scripts/sim_netlist.py $(DESIGN) $@.written $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.v $(LP_BENCH) $(SRAM_MODELS)
+	@printf '%s\n' $(firstword $(RTL)) $(LP_BENCH) $< $(SRAM_MODELS) $(CELL_MODELS) > $(POWER_DIR)/$*.f
+	@echo "power: workload on the netlist of $*"
+	@$(call simulate_activity,chives_dbf_tb,$(POWER_DIR)/$*.f,$(POWER_RUN),$@.new,chives_dbf_tb.dut) \
+	  > $(POWER_DIR)/$*_sim.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*_sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/$*_sim.log || { echo "power: the workload failed on $*"; exit 1; }
+	@mv -f $@.new $@
+
+$(POWER_DIR)/%_instances.tsv: $(POWER_DIR)/%.saif $(BUILD)/%.odb $(FLOW_DIR)/report_power.tcl $(FLOW_LIB)
+	@POWER_STAGE=$* POWER_ACTIVITY=$< POWER_OUT=$(POWER_DIR)/$* $(call power_flags,$*) \
+	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*_power.log; exit 1; }
+
+$(POWER_DIR)/%_classes.tsv: $(POWER_DIR)/%_instances.tsv $(POWER_DIR)/%.saif $(BUILD)/%.odb scripts/power_breakdown.py
+	@python3 scripts/power_breakdown.py --instances $< --def $(BUILD)/$*.def --activity $(POWER_DIR)/$*.saif \
+	  --lef $(POWER_LEFS) --liberty $(POWER_SEQ_LIBS) --macro-mw $(call power_macro_mw) --output $@
+
+# make lp-power-STAGE: the classes of release 4.0's stage
+.PHONY: lp-power-%
+lp-power-%: lp-src
+	+$(call lp_make,$(LP_BUILD)/power/$*_classes.tsv)
+
+# The classes of a whole sign-off run's power folder on the layout that it
+# read: make lp-breakdown LP_BREAKDOWN_RUN=build/signoff/NAME
+LP_BREAKDOWN_RUN ?= build/signoff/$(LP_NAME)
+LP_BREAKDOWN_DEF ?= $(LP_BUILD)/7_1_fill.def
+
+.PHONY: lp-breakdown
+lp-breakdown:
+	@python3 scripts/power_breakdown.py --instances $(LP_BREAKDOWN_RUN)/power/instances.tsv --def $(LP_BREAKDOWN_DEF) \
+	  --activity $(LP_BREAKDOWN_RUN)/activity/activity.tcl --lef $(POWER_LEFS) --liberty $(POWER_SEQ_LIBS) \
+	  --macro-mw $(call power_macro_mw) --output $(LP_BREAKDOWN_RUN)/power_classes.tsv \
+	  --cells $(LP_BREAKDOWN_RUN)/power_cells.tsv
