@@ -19,6 +19,9 @@ POWER_LEFS     = $(filter-out %/asap7_tech_1x_201209.lef,$(GDS_LEFS))
 power_macro_mw = $(shell python3 -c 'import tomllib, sys; \
   print(" ".join(f"{k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_LIMITS))
 
+# The netlist and activity of a stage are kept for the next reports
+.PRECIOUS: $(POWER_DIR)/%.v $(POWER_DIR)/%.saif $(POWER_DIR)/%_activity.txt $(POWER_DIR)/%_instances.tsv
+
 power_flags = $(if $(filter 5_% 6_% 7_%,$1),POWER_PROPAGATED=1) POWER_WIRES=$(if $(filter 6_2% 6_3% 6_4% 6_5% 7_%,$1),extracted,placement)
 
 $(POWER_DIR)/%.v: $(BUILD)/%.odb flow/chives_dbf/netlist.tcl scripts/sim_netlist.py
@@ -35,7 +38,10 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.v $(LP_BENCH) $(SRAM_MODELS)
 	@grep -q '^BENCH PASS' $(POWER_DIR)/$*_sim.log || { echo "power: the workload failed on $*"; exit 1; }
 	@mv -f $@.new $@
 
-$(POWER_DIR)/%_instances.tsv: $(POWER_DIR)/%.saif $(BUILD)/%.odb $(FLOW_DIR)/report_power.tcl $(FLOW_LIB)
+$(POWER_DIR)/%_activity.txt: $(POWER_DIR)/%.saif scripts/saif_activity.py
+	@python3 scripts/saif_activity.py $< chives_dbf_tb/dut $@
+
+$(POWER_DIR)/%_instances.tsv: $(POWER_DIR)/%_activity.txt $(BUILD)/%.odb $(FLOW_DIR)/report_power.tcl $(FLOW_LIB)
 	@POWER_STAGE=$* POWER_ACTIVITY=$< POWER_OUT=$(POWER_DIR)/$* $(call power_flags,$*) \
 	  taskset -c $(FLOW_CPUS) $(PNR) $(FLOW_DIR)/report_power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/$*_power.log; exit 1; }

@@ -4,10 +4,9 @@
 # The stage's netlist runs the bench's workload in the simulator, which
 # writes the switching activity of every net as SAIF; this script reads
 # it at the typical corner, with the stage's wires, and writes the power
-# of every instance and the totals by group. The SRAMs count at the
-# specification's figures (POWER_MACRO_MW, milliwatts by master) plus the
-# switching of the nets that they drive, since the kit's SRAM views carry
-# power of their own.
+# of every instance and the totals by group. The kit's SRAM views carry
+# power of their own, which the breakdown replaces with the
+# specification's figures.
 
 set flow_corners {tt TT}
 source [file join [file dirname [info script]] setup.tcl]
@@ -15,7 +14,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage    [flow_env POWER_STAGE]
 set activity [flow_env POWER_ACTIVITY]
 set prefix   [flow_env POWER_OUT]
-set macro_mw [flow_env POWER_MACRO_MW]
 
 read_stage $stage
 set_wire_values
@@ -27,11 +25,35 @@ if {$propagated} {
 }
 switch [flow_env POWER_WIRES placement] {
   placement { estimate_parasitics -placement }
-  extracted { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
+  extracted { extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules }
   default   { error "flow: POWER_WIRES is placement or extracted" }
 }
 
-read_saif -scope chives_dbf_tb/dut $activity
+# One line of '{net} density duty' for each net of the run (transitions
+# per ns, share of time at 1), from scripts/saif_activity.py. Every pin of
+# the net and the port of the same name take its values; a net that the
+# design lacks stops the report.
+set_cmd_units -time ns
+set in [open $activity]
+set annotated 0
+while {[gets $in line] >= 0} {
+  lassign $line name density duty
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "flow: net $name of $activity is not in the design"
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] > 0} {
+    set_power_activity -pins $pins -density $density -duty $duty
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    set_power_activity -input_ports $port -density $density -duty $duty
+  }
+  incr annotated
+}
+close $in
+puts "flow: activity of $annotated nets from $activity"
 
 # Every leaf instance with a Liberty cell, fill and taps included
 set table [open ${prefix}_instances.tsv w]
@@ -40,11 +62,10 @@ set count 0
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
-  puts $table [join [list [get_full_name $inst] $cell $internal $switching $leakage $total] \t]
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell $internal $switching $leakage $total] \t]
   incr count
 }
 close $table
 puts "flow: $count instances in ${prefix}_instances.tsv"
 
 report_power -digits 4 > ${prefix}_groups.rpt
-puts "flow: SRAM figures $macro_mw mW"
