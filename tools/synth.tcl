@@ -46,14 +46,15 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # Where SYNTH_CLOCK_GATE names a gate cell, register enables become clock
 # gates of that cell too, for sets of at least SYNTH_CLOCK_GATE_MIN_BITS
-# bits, but for the registers of SYNTH_CLOCK_GATE_EXCEPT. Their test enable
-# is tied off here and joined to scan_en by the layout's scan stage.
+# bits: of the registers of SYNTH_CLOCK_GATE_REGISTERS (all where it is
+# empty) but for those of SYNTH_CLOCK_GATE_EXCEPT. Their test enable is
+# tied off here and joined to scan_en by the layout's scan stage.
 if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
   set gating [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)]
   if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
     lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
   }
-  set_clock_gating {*}$gating
+  set_clock_gating {*}$gating {*}$::env(SYNTH_CLOCK_GATE_REGISTERS)
 }
 
 # The reset synchronizers' test bypass is one kit cell; keep it whole.
@@ -63,7 +64,15 @@ set_dont_touch [get_cells -hierarchical *.u_bypass]
 # Build and reports
 # ============================================================================
 
-synthesize -stages $out/synth_stages
+# Where SYNTH_POWER gives a weight, power counts beside area (1% of power
+# worth SYNTH_POWER% of area), judged on the ports' activity of the VCD
+# that SYNTH_ACTIVITY names, below the scope SYNTH_ACTIVITY_SCOPE
+set synth_options [list -stages $out/synth_stages]
+if {[info exists ::env(SYNTH_POWER)] && $::env(SYNTH_POWER) ne ""} {
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+  lappend synth_options -power $::env(SYNTH_POWER)
+}
+synthesize {*}$synth_options
 
 report_results                         > $out/synth.results
 report_cell_usage                      > $out/synth.cells

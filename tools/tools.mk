@@ -42,6 +42,10 @@ simulate = taskset -c $(SIM_CPUS) $(SIM) -nospecify --threads 1 --top $1 $(addpr
 # over the whole run as SAIF
 simulate_activity = $(call simulate,$1,$2,$3) --activity $4 --activity-scope $5
 
+# $(call simulate_vcd,TOP,FILE_LISTS,PLUSARGS,VCD) is the same run, which
+# dumps every signal of the design as VCD
+simulate_vcd = $(call simulate,$1,$2,$3) -vcd $4
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -51,11 +55,13 @@ SYNTH_CPUS    ?= 0-3
 SYNTH_THREADS ?= 4
 
 # Clock gates inferred from register enables: the gate cell, the fewest
-# bits of a set and the registers left out; none where the cell is empty
-SYNTH_CLOCK_GATE          ?=
-SYNTH_CLOCK_GATE_MIN_BITS ?= 4
-SYNTH_CLOCK_GATE_EXCEPT   ?=
-SYNTH_GATING               = $(if $(SYNTH_CLOCK_GATE),$(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_EXCEPT))
+# bits of a set, the registers gated (all where empty) and those left out;
+# none where the cell is empty
+SYNTH_CLOCK_GATE           ?=
+SYNTH_CLOCK_GATE_MIN_BITS  ?= 4
+SYNTH_CLOCK_GATE_REGISTERS ?=
+SYNTH_CLOCK_GATE_EXCEPT    ?=
+SYNTH_GATING                = $(if $(SYNTH_CLOCK_GATE),$(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_REGISTERS) / $(SYNTH_CLOCK_GATE_EXCEPT))
 
 # $(call run_synthesis,OUTPUT_DIR)
 define run_synthesis
@@ -72,6 +78,8 @@ define run_synthesis
 	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
 	SYNTH_CLOCK_GATE_MIN_BITS='$(SYNTH_CLOCK_GATE_MIN_BITS)' \
 	SYNTH_CLOCK_GATE_EXCEPT='$(SYNTH_CLOCK_GATE_EXCEPT)' \
+	SYNTH_CLOCK_GATE_REGISTERS='$(SYNTH_CLOCK_GATE_REGISTERS)' \
+	SYNTH_POWER='$(SYNTH_POWER)' SYNTH_ACTIVITY='$(SYNTH_ACTIVITY)' SYNTH_ACTIVITY_SCOPE='$(SYNTH_ACTIVITY_SCOPE)' \
 	SYNTH_OUT='$1' \
 	taskset -c $(SYNTH_CPUS) gatesyn --no-guess --allow GUESS-109 tools/synth.tcl > $1/synth.log 2>&1 \
 	  || { tail -n 30 $1/synth.log; exit 1; }
@@ -126,6 +134,44 @@ define run_changed_points
 	  $3/pairs/in/release.v $3/points/in/release_cut.v $3/new_registers.txt
 	@status=0; cd $$(realpath $3/points) && { taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } \
 	  && python3 $(CURDIR)/tools/eqcheck_points.py differences report.json $$status ../changed_points.txt
+endef
+
+# Unit equivalence of an RTL change, in three proofs for each set of the
+# unit's parameters (NAME=VALUE): the release's RTL of the unit and the
+# changed RTL are each synthesized at UNIT_PERIOD_PS by tools/unit_synth.tcl
+# (registers kept by name and polarity; in the changed unit, the enables
+# of SYNTH_CLOCK_GATE_REGISTERS become gates of SYNTH_CLOCK_GATE) and each
+# proved equal to its RTL with the synthesis hints, as the top's job does;
+# then the two netlists are proved equal register by register, a clock
+# gate standing for the enable of its flip-flops. Only exit 0 passes.
+UNIT_PERIOD_PS ?= 941
+
+# $(call synthesize_unit,TOP,PARAMETERS,SOURCES,GATE,GATED_REGISTERS,DIR)
+define synthesize_unit
+	@rm -rf $6 && mkdir -p $6/in
+	@UNIT_TOP='$1' UNIT_PARAMETERS='$2' UNIT_RTL='$3' UNIT_OUT='$6/in/net.v' UNIT_STAGES='$6/in/hints' \
+	UNIT_PERIOD_PS='$(UNIT_PERIOD_PS)' UNIT_CLOCK_GATE='$4' UNIT_CLOCK_GATE_REGISTERS='$5' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+	  taskset -c $(SYNTH_CPUS) gatesyn --no-guess --allow GUESS-109 tools/unit_synth.tcl > $6/synth.log 2>&1 \
+	  || { tail -n 20 $6/synth.log; exit 1; }
+	@taskset -c $(SYNTH_CPUS) gatesyn ref --top $1 $(addprefix -G ,$2) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  -o $6/in/ref.v $3 > $6/ref.log 2>&1 || { tail -n 20 $6/ref.log; exit 1; }
+	@sed -e 's|@TOP@|$1|g' -e 's|@LIBS@|$(call yaml_list,$(EQUIV_LIBS))|' \
+	    -e "s|^clock: .*|clock: ['clk']|" tools/eqcheck.yaml > $6/job.yaml
+	@cd $$(realpath $6) && taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 20 eqcheck.out; exit 1; }
+	@echo "equivalence: $1 $2 RTL against its netlist: $$(grep -o 'Verdict: [A-Z-]*' $6/eqcheck.out)"
+endef
+
+# $(call prove_unit_pairs,TOP,GOLDEN_DIR,REVISED_DIR,WORK_DIR)
+define prove_unit_pairs
+	@rm -rf $4 && mkdir -p $4/in
+	@cp $2/in/net.v $4/in/golden.v
+	@cp $3/in/net.v $4/in/revised.v
+	@sed -e 's|@TOP@|$1|g' -e 's|@LIBS@|$(call yaml_list,$(EQUIV_LIBS))|' tools/eqcheck_units.yaml > $4/job.yaml
+	@cd $$(realpath $4) && taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 3 eqcheck.out; exit 1; }
+	@echo "equivalence: $1 register by register: $$(grep -o 'Verdict: .*' $4/eqcheck.out | cut -c1-160)"
 endef
 
 # $(call synthesize_module,TOP,SOURCES,NETLIST) maps a small module with no
