@@ -6,7 +6,11 @@ FLOW_DIR      := flow/$(DESIGN)
 # A speed grade other than release 1.0's names its settings file here
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
-FLOW_LIB      := flow/lib/common.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SETTINGS)
+# A grade whose placement and repair price the power of a test names its
+# VCD here; every stage then depends on its content
+FLOW_POWER_VCD ?=
+export FLOW_POWER_VCD
+FLOW_LIB      := flow/lib/common.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SETTINGS) $(FLOW_POWER_VCD)
 FLOW_SDCS     := $(FLOW_SDC) constraints/common.sdc
 MODE_SDCS     := $(call mode_sdc,func) $(call mode_sdc,mbist) constraints/common.sdc
 SHIFT_SDC     := $(call mode_sdc,shift)
@@ -187,6 +191,26 @@ $(BUILD)/reports/6_5_hold_%.rpt: $(BUILD)/6_5_hold.odb $(FLOW_DIR)/report_timing
 	$(call routed_report,6_5_hold,$*)
 else
 FILL_SOURCE := 6_3_hold
+endif
+
+# A grade that names a power recovery script here runs it as a change on
+# the database that fill would take, and fills the result
+FLOW_POWER_RECOVERY ?=
+ifneq ($(FLOW_POWER_RECOVERY),)
+POWER_SOURCE := $(FILL_SOURCE)
+FILL_SOURCE  := 6_6_power
+
+$(BUILD)/stamps/6_6_power.hash: FORCE $(BUILD)/$(POWER_SOURCE).odb
+	$(call stage_hash,6_6_power,$(FLOW_DIR)/eco.tcl $(FLOW_POWER_RECOVERY) $(FLOW_DIR)/hold_repair.tcl $(BUILD)/$(POWER_SOURCE).odb $(FLOW_SDCS))
+
+$(BUILD)/6_6_power.odb: private export ECO_SOURCE := $(POWER_SOURCE)
+$(BUILD)/6_6_power.odb: private export ECO_STAGE  := 6_6_power
+$(BUILD)/6_6_power.odb: private export ECO_SCRIPT := $(FLOW_POWER_RECOVERY)
+$(BUILD)/6_6_power.odb: $(BUILD)/stamps/6_6_power.hash
+	$(call run_stage,eco,6_6_power)
+
+$(BUILD)/reports/6_6_power_%.rpt: $(BUILD)/6_6_power.odb $(FLOW_DIR)/report_timing.tcl $(MODE_SDCS) $(SHIFT_SDC)
+	$(call routed_report,6_6_power,$*)
 endif
 
 $(BUILD)/stamps/7_1_fill.hash: FORCE $(BUILD)/$(FILL_SOURCE).odb

@@ -8,6 +8,13 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage 5_1_cts 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+if {$opt_settings ne ""} {
+  set_opt_config {*}$opt_settings
+}
+# and may have repairs price the power of a test (power_test)
+if {$power_test ne ""} {
+  set_power_test {*}$power_test
+}
 
 repair_timing -setup -setup_margin $setup_margin
 # A grade may name delay cells for hold, which are barred elsewhere

@@ -11,6 +11,15 @@ set sdc_misses [read_sdc_strict [flow_env FLOW_SDC]]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A grade may steer placement by set_opt_config (opt_settings) and have it
+# price the power of a test (power_test); release 1.0 has neither
+if {$opt_settings ne ""} {
+  set_opt_config {*}$opt_settings
+}
+if {$power_test ne ""} {
+  set_power_test {*}$power_test
+}
+
 # ----------------------------------------------------------------------
 # First placement and chains
 # ----------------------------------------------------------------------

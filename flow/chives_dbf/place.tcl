@@ -9,6 +9,16 @@ load_stage 4_1_gplace
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# A grade may steer sizing and buffering, such as giving spare slack to
+# power (opt_settings); release 1.0 keeps the defaults
+if {$opt_settings ne ""} {
+  set_opt_config {*}$opt_settings
+}
+# and may have repairs price the power of a test (power_test)
+if {$power_test ne ""} {
+  set_power_test {*}$power_test
+}
+
 # ----------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------

@@ -48,10 +48,18 @@ set cap_margin             10
 set setup_margin           0
 set hold_margin            15
 set routed_hold_margin     10
+# Options of set_opt_config for placement and repair; none in release 1.0
+set opt_settings           {}
+# Options of set_power_test for placement and repair; none in release 1.0
+set power_test             {}
 set routed_hold_buffer     BUFx2_ASAP7_75t_R
 # Cells that hold repair behind the tree may use beyond the flow's own;
 # none in release 1.0
 set hold_cells             {}
+# Power recovery on the routed database, where a grade runs it: the share
+# of paths with slack that it works on, and the setup slack kept in hand
+set recover_power_pct      100
+set recover_setup_margin   20
 
 # ----------------------------------------------------------------------
 # Power grid
