@@ -48,21 +48,37 @@ lp-src: $(LP_SRC)/applied overflow-src
 # Layout
 # ============================================================================
 
+# Placement and repair price the power of the bench's workload: its port
+# traffic on release 4.0's RTL, as VCD
+LP_POWER_VCD := $(LP_BUILD)/power/workload.vcd
+
+$(LP_BUILD)/stamps/workload_vcd.hash: FORCE $(LP_SRC)/applied
+	$(call content_hash,$@,$(LP_RTL) $(LP_BENCH) $(SRAM_MODELS),$(SIM_VERSION))
+
+$(LP_POWER_VCD): $(LP_BUILD)/stamps/workload_vcd.hash
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LP_RTL) $(LP_BENCH) $(SRAM_MODELS) $(CELL_MODELS) > $(@D)/workload_rtl.f
+	@echo "lowpower: workload on release 4.0's RTL -> $@"
+	@$(call simulate_vcd,chives_dbf_tb,$(@D)/workload_rtl.f,+test=workload +period_ns=0.941,$@.new) \
+	  > $(@D)/workload_rtl.log 2>&1 || { tail -n 20 $(@D)/workload_rtl.log; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/workload_rtl.log || { echo "lowpower: the workload failed on the RTL"; exit 1; }
+	@mv -f $@.new $@
+
 # $(call lp_make,TARGETS) runs release 1.0's stages in release 4.0's build
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL='$(LP_RTL)' \
-  FLOW_SETTINGS=$(LP_SETTINGS) FLOORPLAN_INPUTS=$(LP_PINS) \
+  FLOW_SETTINGS=$(LP_SETTINGS) FLOORPLAN_INPUTS=$(LP_PINS) FLOW_POWER_VCD=$(LP_POWER_VCD) \
   FLOW_SPARE_UNITS=eco/spares/units.txt PICTURE=$(LP_BUILD)/place.png $1
 
 LP_STEPS := synth floorplan pdn place-global place place-timing cts groute route route-timing fill gds \
             check-floorplan check-layout test-check-floorplan equivalence
 
 .PHONY: $(addprefix lp-,$(LP_STEPS))
-$(addprefix lp-,$(LP_STEPS)): lp-%: lp-src
+$(addprefix lp-,$(LP_STEPS)): lp-%: lp-src $(LP_POWER_VCD)
 	+$(call lp_make,$*)
 
 # make lp-classes-STAGE: the worst path of each class on that stage
 .PHONY: lp-classes-%
-lp-classes-%: lp-src
+lp-classes-%: lp-src $(LP_POWER_VCD)
 	+$(call lp_make,$(LP_BUILD)/reports/$*_classes.tsv)
 
 # Early sign-off of the placed layout
@@ -72,3 +88,4 @@ LP_EARLY_OUT ?= build/signoff/$(LP_NAME).early
 lp-early: lp-place-global
 	signoff run signoff/$(LP_NAME).toml --early $(LP_BUILD)/4_1_gplace.def --out $(LP_EARLY_OUT)
 include lowpower/power.mk
+include lowpower/units.mk

@@ -52,7 +52,7 @@ $(POWER_DIR)/%_classes.tsv: $(POWER_DIR)/%_instances.tsv $(POWER_DIR)/%.saif $(B
 
 # make lp-power-STAGE: the classes of release 4.0's stage
 .PHONY: lp-power-%
-lp-power-%: lp-src
+lp-power-%: lp-src $(LP_POWER_VCD)
 	+$(call lp_make,$(LP_BUILD)/power/$*_classes.tsv)
 
 # The classes of a whole sign-off run's power folder on the layout that it
@@ -66,3 +66,12 @@ lp-breakdown:
 	  --activity $(LP_BREAKDOWN_RUN)/activity/activity.tcl --lef $(POWER_LEFS) --liberty $(POWER_SEQ_LIBS) \
 	  --macro-mw $(call power_macro_mw) --output $(LP_BREAKDOWN_RUN)/power_classes.tsv \
 	  --cells $(LP_BREAKDOWN_RUN)/power_cells.tsv
+
+# Bad copies of a sign-off run's inputs (a register of no unit, a row that
+# the DEF lacks, a register without clock activity, a cut row) must each
+# fail the breakdown, and the good inputs must pass
+.PHONY: test-lp-breakdown
+test-lp-breakdown:
+	@bash tests/cases/power_breakdown/run.sh $(LP_BREAKDOWN_RUN)/power/instances.tsv $(LP_BREAKDOWN_DEF) \
+	  $(LP_BREAKDOWN_RUN)/activity/activity.tcl $(LP_BUILD)/checks/test_breakdown -- --lef $(POWER_LEFS) \
+	  --liberty $(POWER_SEQ_LIBS) --macro-mw $(call power_macro_mw)

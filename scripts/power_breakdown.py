@@ -324,6 +324,30 @@ def main():
     sequential = {name for name, master in masters.items() if SEQUENTIAL.match(master)}
     macros = {name for name, master in masters.items() if MACRO.match(master)}
 
+    # A clock gate that synthesis inferred has a generated name: it counts
+    # for the unit of the registers behind it, through the tree's cells
+    gate_units = {}
+
+    def unit_of_sink(sink):
+        unit = unit_of(sink)
+        if unit or not masters[sink].startswith("ICG"):
+            return unit
+        if sink not in gate_units:
+            found = set()
+            stack, seen = [sink], set()
+            while stack:
+                inst = stack.pop()
+                for load, pin in loads.get(inst, []):
+                    if load == "PORT" or load in seen:
+                        continue
+                    seen.add(load)
+                    if load in sequential:
+                        found.add(unit_of(load))
+                    elif CLOCK_NAME.match(load) or masters[load].startswith(("BUF", "INV")):
+                        stack.append(load)
+            gate_units[sink] = found.pop() if len(found) == 1 and None not in found else None
+        return gate_units[sink]
+
     # Units reached by each combinational cell's cone
     reach = {}
 
@@ -339,7 +363,7 @@ def main():
                     if sink == "PORT":
                         found.add("ports")
                     elif sink in sequential or sink in macros:
-                        unit = unit_of(sink)
+                        unit = unit_of_sink(sink)
                         found.add(unit if unit else "top:" + sink)
                     else:
                         found |= reach.get(sink, set())
