@@ -16,6 +16,12 @@ LP_RTL      := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(BASE_RTL))
 LP_BENCH    := $(LP_SRC)/tb/chives_dbf_tb.sv
 LP_SETTINGS := lowpower/settings.tcl
 LP_PINS     := grade_1125/slot_pins.txt
+LP_SIGNOFF_OUT ?= build/signoff/$(LP_NAME)
+
+# The band of the targets check, a half point either side of the filled
+# layout's 50.8% on which the chosen measures stand, fixed once with the
+# floorplan check's bands in lowpower/settings.tcl
+LP_UTILIZATION_BAND := 50.3 51.3
 
 # ============================================================================
 # Sources
@@ -89,3 +95,4 @@ lp-early: lp-place-global
 	signoff run signoff/$(LP_NAME).toml --early $(LP_BUILD)/4_1_gplace.def --out $(LP_EARLY_OUT)
 include lowpower/power.mk
 include lowpower/units.mk
+include lowpower/checks.mk

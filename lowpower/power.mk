@@ -57,7 +57,7 @@ lp-power-%: lp-src $(LP_POWER_VCD)
 
 # The classes of a whole sign-off run's power folder on the layout that it
 # read: make lp-breakdown LP_BREAKDOWN_RUN=build/signoff/NAME
-LP_BREAKDOWN_RUN ?= build/signoff/$(LP_NAME)
+LP_BREAKDOWN_RUN ?= $(LP_SIGNOFF_OUT)
 LP_BREAKDOWN_DEF ?= $(LP_BUILD)/7_1_fill.def
 
 .PHONY: lp-breakdown

@@ -8,11 +8,13 @@
 # The slot's pins, as release 1.3's filled layout has them
 set pin_table              grade_1125/slot_pins.txt
 
-# Utilization bands of the floorplan check: release 2.0's, which hold
-# release 1.3's logic with its spares, until the layout of the chosen
-# measures fixes release 4.0's own
-set utilization_band       {51.8 53.8}
-set placed_band            {49.3 51.3}
+# Utilization bands of the floorplan check, fixed once from the layout on
+# which the chosen measures stand (48.9% after global placement, 50.8%
+# filled, make lp-check-floorplan and lp-check-layout at 5e46832 with the
+# packed accumulators), a point either side. Gating, the dropped operand
+# copies and the delay cells for hold took release 2.0's bands' 2 points.
+set utilization_band       {49.8 51.8}
+set placed_band            {47.9 49.9}
 
 # Clock tree: sink clusters of up to 40 registers within 50 um, against
 # release 1.0's 24 within 30 um
