@@ -158,10 +158,11 @@ model-check:
 	python3 model/gen_cases.py --check
 	python3 model/check_error.py
 
-# make ci runs release 3.0's steps (ci-3lane) beside those of the other
-# releases (ci-levels), in a make of its own whose log follows theirs. Its
-# sources are made first, and its makes leave every source stamp alone, so
-# the two never write the same file.
+# make ci runs release 3.0's steps (ci-3lane) and release 4.0's
+# (ci-lowpower) beside those of the other releases (ci-levels), each in a
+# make of its own whose log follows theirs. Their sources are made first,
+# and their makes leave every source stamp alone, so no two write the same
+# file.
 #
 # In ci-levels each step stops the run when it fails: the model checks,
 # the four-state reset run and the step read count of the RTL, the bench,
@@ -174,14 +175,17 @@ model-check:
 # placed DEF, then the floorplan and scan checks, and last release 2.0's
 # configuration read without a run, its flow through global placement at
 # 888 ps, its early sign-off and its floorplan checks.
-.PHONY: ci ci-levels ci-3lane
+.PHONY: ci ci-levels ci-3lane ci-lowpower
 ci: sram-libs
-	$(MAKE) --no-print-directory overflow-src p3-src
+	$(MAKE) --no-print-directory overflow-src p3-src lp-src
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-3lane > $(CI_OUT)/ci-3lane.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory ci-lowpower > $(CI_OUT)/ci-lowpower.log 2>&1 & grade=$$!; \
 	status=0; $(MAKE) --no-print-directory ci-levels || status=1; \
 	wait $$part || { echo "ci: release 3.0's steps failed"; status=1; }; \
-	echo "ci: release 3.0's steps:"; cat $(CI_OUT)/ci-3lane.log; exit $$status
+	wait $$grade || { echo "ci: release 4.0's steps failed"; status=1; }; \
+	echo "ci: release 3.0's steps:"; cat $(CI_OUT)/ci-3lane.log; \
+	echo "ci: release 4.0's steps:"; cat $(CI_OUT)/ci-lowpower.log; exit $$status
 
 ci-levels: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
@@ -211,6 +215,19 @@ ci-3lane:
 	signoff run signoff/$(P3_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-3lane
 	+$(call p3_make,$(P3_CI_KEEP) place-global check-floorplan test-check-floorplan equivalence)
 	signoff run signoff/$(P3_NAME).toml --early $(P3_BUILD)/4_1_gplace.def --out $(CI_OUT)/ci-early-3lane
+
+# Release 4.0: lock, design and bench checks, the workload's port traffic
+# on its RTL, its flow through global placement with stitched chains,
+# floorplan checks with their bad floorplans, equivalence and the early
+# sign-off. Its sources are made before, and left alone here.
+LP_CI_KEEP := -o $(OV_SRC)/applied -o $(LP_SRC)/applied
+
+ci-lowpower:
+	signoff validate signoff/$(LP_NAME).toml
+	signoff run signoff/$(LP_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-lowpower
+	$(MAKE) --no-print-directory $(LP_CI_KEEP) $(LP_POWER_VCD)
+	+$(call lp_make,$(LP_CI_KEEP) place-global check-floorplan test-check-floorplan equivalence)
+	signoff run signoff/$(LP_NAME).toml --early $(LP_BUILD)/4_1_gplace.def --out $(CI_OUT)/ci-early-lowpower
 
 # ============================================================================
 # Sign-off
@@ -246,11 +263,12 @@ G2_SIGNOFF_OUT ?= build/signoff/$(G2_NAME)
 # then the release 1.1 change on its routed database, the release 1.2
 # spares on release 1.1's and the release 1.3 metal change on release
 # 1.2's filled database, release 2.0, the 1.125 GHz grade, laid out again
-# from synthesis, and last release 3.0, the three-lane part, each with its
-# own sign-off run, checks and views.
+# from synthesis, release 3.0, the three-lane part, and last release 4.0,
+# the power-recovered 1.0625 GHz grade, each with its own sign-off run,
+# checks and views.
 # Each step runs even when one before it is open or fails, and make fails
 # if any step failed.
-.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow signoff-1125 signoff-3lane
+.PHONY: signoff signoff-release signoff-fullscale signoff-spares signoff-overflow signoff-1125 signoff-3lane signoff-lowpower
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
@@ -259,6 +277,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-overflow || status=1; \
 	$(MAKE) --no-print-directory signoff-1125 || status=1; \
 	$(MAKE) --no-print-directory signoff-3lane || status=1; \
+	$(MAKE) --no-print-directory signoff-lowpower || status=1; \
 	exit $$status
 
 signoff-release: sram-libs
@@ -317,5 +336,16 @@ signoff-3lane: sram-libs
 	status=0; \
 	signoff run signoff/$(P3_NAME).toml --out $(P3_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k p3-check-floorplan p3-test-check-floorplan p3-check-layout $(P3_OWN_CHECKS) \
+	  || status=1; \
+	exit $$status
+
+# Release 4.0 from its power-recovered synthesis in release 1.3's slot,
+# with its sign-off, floorplan checks, own checks, spare checks, final and
+# unit equivalence, views, chip session, drop and power breakdown
+signoff-lowpower: sram-libs
+	$(MAKE) --no-print-directory lp-gds lp-src
+	status=0; \
+	signoff run signoff/$(LP_NAME).toml --out $(LP_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k lp-check-floorplan lp-test-check-floorplan $(LP_OWN_CHECKS) \
 	  || status=1; \
 	exit $$status
