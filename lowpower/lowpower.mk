@@ -17,6 +17,9 @@ LP_BENCH    := $(LP_SRC)/tb/chives_dbf_tb.sv
 LP_SETTINGS := lowpower/settings.tcl
 LP_PINS     := grade_1125/slot_pins.txt
 LP_SIGNOFF_OUT ?= build/signoff/$(LP_NAME)
+# The grid is release 1.0's, with the shared bump file; release 4.0's own
+# document holds its table and the bump currents at its own power
+LP_GRID     := doc/power_grid_lowpower.rst
 
 # The band of the targets check, a half point either side of the filled
 # layout's 50.8% on which the chosen measures stand, fixed once with the
@@ -73,9 +76,9 @@ $(LP_POWER_VCD): $(LP_BUILD)/stamps/workload_vcd.hash
 # $(call lp_make,TARGETS) runs release 1.0's stages in release 4.0's build
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL='$(LP_RTL)' \
   FLOW_SETTINGS=$(LP_SETTINGS) FLOORPLAN_INPUTS=$(LP_PINS) FLOW_POWER_VCD=$(LP_POWER_VCD) \
-  FLOW_SPARE_UNITS=eco/spares/units.txt PICTURE=$(LP_BUILD)/place.png $1
+  GRID_TABLE=$(LP_GRID) GRID_NOTES=lowpower/grid_notes.rst FLOW_SPARE_UNITS=eco/spares/units.txt PICTURE=$(LP_BUILD)/place.png $1
 
-LP_STEPS := synth floorplan pdn place-global place place-timing cts groute route route-timing fill gds \
+LP_STEPS := synth floorplan pdn bumps place-global place place-timing cts groute route route-timing fill gds \
             check-floorplan check-layout test-check-floorplan equivalence
 
 .PHONY: $(addprefix lp-,$(LP_STEPS))

@@ -67,6 +67,23 @@ chives_dbf_fullscale,subcarrier_rate_mps,132.837
 chives_dbf_fullscale,synth_cells,43141
 chives_dbf_fullscale,timed_endpoints,59895
 chives_dbf_fullscale,wire_length_um,413765
+chives_dbf_lowpower,bench_latency_cycles,17
+chives_dbf_lowpower,bench_subcarrier_cycles,8
+chives_dbf_lowpower,cell_area_um2,7625.89
+chives_dbf_lowpower,core_area_um2,26970.3
+chives_dbf_lowpower,die_area_um2,27753.7
+chives_dbf_lowpower,excepted_endpoints,1082
+chives_dbf_lowpower,exceptions,19
+chives_dbf_lowpower,hold_slack_ns,0.012792
+chives_dbf_lowpower,latency_over_interval_cycles,9
+chives_dbf_lowpower,max_delays_ns,10.941
+chives_dbf_lowpower,period_ns,0.941
+chives_dbf_lowpower,power_mw,55.8825
+chives_dbf_lowpower,setup_slack_ns,0.022256
+chives_dbf_lowpower,subcarrier_rate_mps,132.837
+chives_dbf_lowpower,synth_cells,40966
+chives_dbf_lowpower,timed_endpoints,57255
+chives_dbf_lowpower,wire_length_um,414286
 chives_dbf_overflow,bench_latency_cycles,17
 chives_dbf_overflow,bench_subcarrier_cycles,8
 chives_dbf_overflow,cell_area_um2,8050.92
