@@ -138,3 +138,15 @@ $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS)): test-p3-proof-%: p3-src
 
 test-p3-proof-mutants: $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS))
 	@echo "test-p3-proof: PASS, $(words $(P3_PROOF_BREAKS)) bad cases caught"
+
+# Release 4.0's mutant 30 holds bank 2's chip enable on, as the part's
+# mutant 29 does, on release 1.3's coef_mem with the four-lane package,
+# which release 4.0 keeps unchanged
+.PHONY: lp-proof-bank_enable
+lp-proof-bank_enable: lp-src
+	$(call p3_proof_job,bank_enable,$(FORMAL_BUILD)/mutants_lowpower/bank_enable,$(LP_SRC))
+
+# Release 4.0's mutant 0 is release 2.0's, on the same coef_mem
+.PHONY: lp-proof-write_index
+lp-proof-write_index: lp-src
+	$(call p3_proof_job,write_index,$(FORMAL_BUILD)/mutants_lowpower/write_index,$(LP_SRC))
