@@ -747,7 +747,90 @@ and not those of section 2.
      - fixed and tested: columns 0 and 1 stand MY and R180 with pins east, columns 2 and 3 R0 and MX with pins west; the check passes and the turned bank fails
 
 
-8 Status of the checks
+8 Release 4.0 review
+====================
+
+Release 4.0 is release 1.3's function at 941 ps in release 1.3's slot with
+its peak-workload power at most 56.0 mW. The plan (a base layout of the
+grade's own flow, a breakdown of its power by class, then clock gating,
+the clock tree, sizing and hold, and RTL last, each judged by the power
+report at the first stage where its saving exists) was reviewed against
+the requirements, the limits and release 1.3's power run. The faults
+found are below; their IDs P1 to P4 are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 23 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The breakdown by unit cannot be read from names. The netlist is
+       flat, and only registers, clock gates, tree, hold and spare cells
+       keep readable names; release 1.3's combinational cells are
+       ``_49160_`` and the like, so no lane or tree gate can be classed,
+       and an RTL change on a reason from the breakdown has no figure
+       behind it.
+     - serious
+     - Each combinational cell goes to the unit of the registers in its
+       fan-out cone, traced on the base layout's DEF; cones that reach
+       several units are shared; the classes must add up to
+       ``power_mw``.
+     - scripts/power_breakdown.py on the base run (59.171 mW in 22
+       classes, runs/release_4_0.rst section 2), and ``make
+       test-lp-breakdown``: a register renamed out of every unit, a row
+       that the DEF lacks, a register without clock activity and a cut
+       row each fail
+     - fixed and tested
+   * - P2
+     - The base was to be release 1.3's layout, which release 4.0 does
+       not build. Release 4.0 runs release 2.0's flow at 941 ps, never run
+       at that period, whose logic power differs by a few tenths of a
+       milliwatt, and clocks are ideal at placement.
+     - medium
+     - A base run of release 4.0's own flow with no measure, through a
+       sign-off power run; savings counted from it; clock measures judged
+       after the tree.
+     - The base's sign-off run at a6fcba0 (59.171 mW, 0.21 mW above
+       release 1.3) and its breakdown; each measure's flow report at
+       5_2_cts or the filled layout against it (runs/release_4_0.rst
+       sections 1 to 4)
+     - fixed and tested
+   * - P3
+     - A unit miter with k-induction cannot close on held registers: two
+       copies whose held state differs agree at the ports for any number
+       of idle cycles, so the step stays open at every depth.
+     - medium
+     - Each changed unit is proved by the equivalence checker against
+       release 1.3's RTL of that unit, register by register with clock
+       gates as enables, with a bad copy that must fail; registers that
+       cannot be paired are left to a proof that lets them merge.
+     - ``make lp-unit-equivalence`` (mac_lane and rot_lane in each of the
+       four lanes: each RTL proved against its netlist, where release
+       1.3's operand copies merge with the registers that they copy, then
+       the netlists register by register) and ``make
+       test-lp-unit-equivalence`` (a MAC lane with the valid term out of
+       the gates' enable and a rotation lane with a wrong product operand
+       fail in every lane)
+     - fixed and tested
+   * - P4
+     - The utilization band was to come from the first routed layout,
+       before the measures that lower area; 0.5% of the core is 135 um2,
+       about what gating, downsizing and fewer buffers remove.
+     - medium
+     - The band is fixed once, from the layout on which the chosen
+       measures stand and before the sign-off with ``--record``, with its
+       reason.
+     - lowpower/settings.tcl and lowpower/lowpower.mk at 139eaad (48.9%
+       placed, 50.8% filled; bands 47.9 to 49.9, 49.8 to 51.8 and 50.3
+       to 51.3%), the targets check of ``make lp-checks``
+     - fixed and tested: release 2.0's bands failed on this layout (48.9% against 49.3 to 51.3%); the new ones pass
+
+9 Status of the checks
 ======================
 
 The model checks have been run: model/check_error.py passes with -54.8 dB

@@ -26,7 +26,9 @@ at 941 ps, changes the overflow rule and the IDCODE in metal only on
 release 1.2's layout (section 13). Release 2.0 is the 1.125 GHz grade in
 release 1.3's slot (section 14). Release 3.0 at commit 00984db is a second
 part of the slice, with three lanes, 11 SRAM macros and a 223.6 x 111.8 um
-outline (section 15).
+outline (section 15). Release 4.0 is the 1.0625 GHz grade again, a new
+base-layer revision in release 1.3's slot that draws less power on the
+peak workload (section 16).
 
 
 2 Views
@@ -696,3 +698,49 @@ and by ``make check-p3-part``, which holds the package to three lanes.
 The part's scan chains are its own. Chains 0 to 7 on ``core_clk`` hold
 989 or 990 flops and chain 8 on ``ring_clk`` holds 66, as flushed by the
 scan shift run of ``make p3-checks`` on the released layout.
+
+
+16 Release 4.0, the power-recovered grade
+=========================================
+
+Release 4.0 is release 1.3's function at 941 ps, laid out again from
+synthesis in release 1.3's slot. Its IDCODE (``0x1DB40001``), ports,
+registers, port budgets and modes are release 1.3's, its outline is
+release 1.3's 235.6 x 117.8 um, its pins have release 1.3's shapes, places
+and order (the sign-off's frozen check compares them with release 1.3's
+filled layout), and its bumps and grid are the same, so a chip that holds
+release 1.3 takes release 4.0 by swapping the views. Every port behaves as
+in release 1.3, cycle for cycle; the units that changed inside, the MAC
+and rotation lanes, are proved equal to release 1.3's
+(runs/release_4_0.rst, section 6).
+
+16.1 Power
+----------
+
+The slice draws 55.88 mW on the bench's peak workload at the sign-off's
+typical corner (sign-off with ``--record`` at 139eaad), against release
+1.3's 58.96 mW; the 12 SRAMs and the nets that they drive are 28.1 mW of
+both. With 16 slices the chip saves about 49 mW. The saving comes from clock gates on each beam's accumulators,
+the removal of the operand copies in the MAC and rotation lanes, delay
+cells for hold, a clock tree of larger clusters, and placement that prices
+the workload's power (runs/release_4_0.rst, section 4). The static drop at
+1.25 times this power is given in doc/power_grid_lowpower.rst, section 4, and
+below.
+
+16.2 Views and chip-level session
+---------------------------------
+
+``make lp-views`` writes release 4.0's views into
+build/chives_dbf_lowpower/views/ with the file names and checks of section
+2, from the layout that ``make lp-gds`` builds; the view check passed all
+14 of its items. The constraints are release 1.0's at 941 ps. The scan
+chains are release 4.0's own: chains 0 to 7 on ``core_clk`` hold 1,102 or
+1,103 flops and chain 8 on ``ring_clk`` holds 66, 8,885 scan flops in all
+(448 fewer than release 1.3's, the operand copies that release 4.0 drops).
+A chip's scan patterns for release 1.3 do not serve release 4.0.
+
+``make lp-chip`` reads the views into the session of section 10 at 941 ps.
+The worst slack at the chip's budget over the 26 port bits that the
+session times is +69.2 ps setup at SS (``smp_first``, against +61.5 ps for
+``smp_valid`` at release 1.3) and +27.6 ps hold at FF
+(``dlb_in_data[255]``).

@@ -11,16 +11,136 @@ releases. Releases 1.0 to 1.3 are the 1.0625 GHz part, with ``core_clk`` at
 941 ps. Release 1.0 is built from the RTL, and each later 1.x release is a
 change of the routed layout of the release before it, so the ports, pins,
 pin order and outline stay those of release 1.0. Release 2.0 is the
-1.125 GHz grade, a new base-layer revision in release 1.3's slot, and
-release 3.0 is the three-lane part on an outline of its own. The run
-that made each figure is named beside it, and the run records are in
-runs/.
+1.125 GHz grade, a new base-layer revision in release 1.3's slot,
+release 3.0 is the three-lane part on an outline of its own, and release
+4.0 is the 1.0625 GHz grade again, a new base-layer revision in release
+1.3's slot that draws 5.2% less power on the peak workload. The run that
+made each figure is named beside it, and the run records are in runs/.
 
 
-1 Release 3.0
+1 Release 4.0
 =============
 
 1.1 Change and sign-off
+-----------------------
+
+Release 4.0 is release 1.3's function at 941 ps, synthesized and laid out
+again in release 1.3's slot (outline, pins, pin order, bumps), with its
+peak-workload power at most 56.0 mW, which its limits hold as a goal
+(signoff/chives_dbf_lowpower.limits.toml). Its IDCODE is release 1.3's
+``0x1DB40001``, its bench release 2.0's, unchanged. The base, release 2.0's
+flow at 941 ps with no power measure, drew 59.171 mW at its sign-off
+(a6fcba0). The measures, each chosen from the base's breakdown by class
+and judged first with the flow's own power report (runs/release_4_0.rst,
+sections 2 to 4), are:
+
+- a clock gate per beam on the MAC lanes' accumulators, which open only on
+  the slots that clear or add to that beam, and the removal of the MAC
+  and rotation lanes' operand copies (lowpower/rtl.patch, proved against
+  release 1.3's units by ``make lp-unit-equivalence``);
+- the kit's delay cells for hold repair behind the tree;
+- sink clusters of 40 registers within 50 um in the clock tree;
+- placement and repair that price the workload's port traffic.
+
+Clock gating inferred by synthesis from the existing enables, power
+recovery on the routed database, slack spent on area, a power weight in
+synthesis, smaller tree buffers, larger clusters, a wider skew and
+smaller SRAM clock buffers were tried and not kept; their figures are in
+runs/release_4_0.rst, section 4.
+
+The run with ``--record`` at 139eaad ended in SIGNOFF PASS with 29 checks
+passed and the goals at 5 of 5, power 55.882 mW
+(runs/excerpts/signoff_lowpower_139eaad.txt). The run with ``--release``
+at b146b41 is recorded in runs/release_4_0.rst, section 8, with its
+excerpt. Every own check of release 2.0 passed on the same layout
+(section 1.2).
+
+1.2 Figures
+-----------
+
+Release 4.0's figures against release 1.3's and the base's. Release 4.0's
+come from its run with ``--record`` at 139eaad and its own checks on the
+same layout (runs/release_4_0.rst, section 8).
+
+==================================  ===================  ===================  ===================  ==============================  ========
+Target                              Release 1.3          Base (a6fcba0)       Release 4.0          Source                          Status
+==================================  ===================  ===================  ===================  ==============================  ========
+Workload power                      58.96 mW             59.171 mW            55.882 mW            sign-off power                  met
+                                                                                                   (at most 56.0)
+Logic (power less SRAMs and nets)   30.83 mW             31.041 mW            27.787 mW            make lp-breakdown               recorded
+Setup at SS                         +23.1 ps             +26.8 ps             +22.3 ps             sign-off slack                  met
+Hold at SS and FF                   +32.4, +11.3 ps      +31.5, +13.4 ps      +32.0, +12.8 ps      sign-off slack                  met
+Shift setup                         +716.0 ps            +713.1 ps            +682.7 ps            sign-off slack                  met
+Worst port at the chip's budget     +61.5 ps             -                    +69.2 ps             make lp-chip                    met
+                                    (smp_valid)                               (smp_first)
+Clock-pin slew at SS                -                    -                    38.5 ps              make lp-checks                  met
+Static drop at 1x                   0.975%, 0.820%       -                    0.923%, 0.774%       sign-off ir, make lp-drop       met
+Static drop at 1.25x                1.14%, 0.95%         -                    1.085%, 0.913%       make lp-drop                    met
+Die area                            27,754 um2           27,754 um2           27,754 um2           sign-off goals                  met
+Utilization (band 50.3 to 51.3%)    52.4%                52.4%                50.8%                make lp-checks                  met
+SLVT share                          12.4%                -                    9.6%                 make lp-checks                  met
+Scan chains                         1,157 to 1,166, 66   -                    1,102 or 1,103, 66   make lp-checks                  met
+Coverage, mutants                   99.5%, 95.9%;        -                    99.5%, 95.9%;        sign-off coverage, mutants      met
+                                    96.7%, 95%                                90%, 95%
+Cells from synthesis                42,837               42,837               40,966               sign-off size                   recorded
+==================================  ===================  ===================  ===================  ==============================  ========
+
+.. image:: ../runs/chives_dbf_lowpower.png
+
+The picture shows release 4.0's filled layout at 139eaad (``make
+lp-picture``): SLVT cells in red, LVT in blue, RVT in grey and the spare
+groups in green.
+
+1.3 Caveats
+-----------
+
+The goal is met by 0.12 mW. Between otherwise equal trial runs the flow's
+power report moved by up to 0.2 mW, so a later rebuild with another tool
+version could land on either side of 56.0 mW; ``make signoff`` checks that
+the layout rebuilds byte-identical. The power is that of the zero-delay
+workload run at the typical corner, without glitches, and the SRAM figures
+are the specification's. Mutants 13 (an accumulator gate's enable stuck
+at 1) and 30 (bank 2's chip enable held on) survive without a better test
+or a proof, and the rotation lanes' logic rose by 0.4 mW for the loads of
+the dropped copies. The unit proof takes the copy registers by the
+equivalence checker's own free-register step, not by a miter with
+invariants written here. The scan chains are release 4.0's own, 448 flops
+shorter than release 1.3's, so scan patterns must be generated again. All
+of these are listed in runs/release_4_0.rst, section 10.
+
+1.4 Hand-off
+------------
+
+Release 4.0 drops into release 1.3's slot with the same IDCODE; the chip
+swaps the views (*Chives-DBF Integration Notes*, section 16).
+
+=============================================================  ================================  ===========================================================
+Deliverable                                                    Built by                          Where
+=============================================================  ================================  ===========================================================
+GDS                                                            ``make lp-gds`` (copied by        build/chives_dbf_lowpower/7_2_gds.gds,
+                                                               ``make lp-views``)                build/chives_dbf_lowpower/views/chives_dbf.gds
+Final netlist with scan and BIST, with and without supply      ``make lp-views``                 build/chives_dbf_lowpower/views/ (the file names of
+pins, LEF, Liberty and SPEF per corner, SDC per mode at 941                                      release 1.0)
+ps
+Filled database                                                ``make lp-gds``                   build/chives_dbf_lowpower/7_1_fill.odb
+Spare inventory                                                ``make lp-inventory``,            build/chives_dbf_lowpower/reports/spares_inventory.tsv,
+                                                               ``make lp-inventory-file``        lowpower/inventory.tsv
+Grid: straps per layer, via stacks, bump assignment            ``make lp-bumps``                 doc/power_grid_lowpower.rst, sections 1 to 3
+Drop maps and bump currents at 1.25 times                      ``make lp-drop``                  runs/drop_vdd_125_lowpower.png,
+                                                                                                 runs/drop_vss_125_lowpower.png,
+                                                                                                 doc/power_grid_lowpower.rst, section 4
+Power by class of the sign-off run                             ``make lp-breakdown``             build/signoff/chives_dbf_lowpower/power_classes.tsv
+Chip-level session on the views at 941 ps                      ``make lp-chip``                  build/chives_dbf_lowpower/chip/chip_session.txt
+Testbench of release 4.0, release 1.3's with                   ``make lp-src``                   build/chives_dbf_lowpower/src/tb/
+grade_1125/tb.patch
+Integration notes                                              written from the runs             doc/integration.rst, section 16
+=============================================================  ================================  ===========================================================
+
+
+2 Release 3.0
+=============
+
+2.1 Change and sign-off
 -----------------------
 
 Release 3.0 is the three-lane part of the slice, a cost-reduced part with
@@ -61,14 +181,14 @@ runs/release_3_0.rst, section 8.3: mutants 1, 2 and 29 are proved
 unobservable (``make p3-proof-mutants``), and mutant 98 is caught by the
 own step read check.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The part's figures against the targets, with release 1.3's beside them,
 are below. Release 3.0's come from its sign-off runs at 04c09e1 and
 00984db, which gave the same figures, and from its own checks in ``make
 signoff`` of a fresh clone of 00984db (``make signoff-3lane``). The
-figures of release 1.3 are those of section 3.2 and the README.
+figures of release 1.3 are those of section 4.2 and the README.
 
 ==================================  ============================  ==========================  ==========================  ==============================  ============
 Target                              Limit                         Release 1.3                 Release 3.0                 Source                          Status
@@ -108,7 +228,7 @@ p3-layout-picture``): SLVT cells in red, LVT in blue, RVT in grey and the
 spare groups in green, with the banks at the north and south edges and the
 bus stages at the ends of the channel between them.
 
-1.3 Caveats
+2.3 Caveats
 -----------
 
 One of the 206 DRC windows that hold cells, in the channel between the
@@ -122,7 +242,7 @@ little room for metal changes there. SRAM timing, power and drop rest on
 typical-only macro views and are estimates. All of these are listed in
 runs/release_3_0.rst, section 9.
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 The hand-off of release 3.0 and the command that builds each part are
@@ -151,10 +271,10 @@ Integration notes                                              written from the 
 =============================================================  ================================  ===========================================================
 
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Change and sign-off
+3.1 Change and sign-off
 -----------------------
 
 Release 2.0 is the 1.125 GHz speed grade. It is a new base-layer revision of
@@ -212,7 +332,7 @@ layouts and release 1.3's bench byte-identical to the signed-off builds
 (runs/excerpts/make_signoff_445ccca.txt). The two mutants that survive, as in
 release 1.3's sign-off, are discussed in runs/release_2_0.rst, section 3.5.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Release 2.0's figures against every target, with release 1.3's beside
@@ -230,7 +350,7 @@ The picture shows release 2.0's filled layout at 9b24fb7 (``make
 g2-picture``): SLVT cells in red, LVT in blue, RVT in grey, the spare
 groups in green and the SRAMs in dark grey.
 
-2.3 Hand-off
+3.3 Hand-off
 ------------
 
 The hand-off of release 2.0 and the command that builds each part are
@@ -259,10 +379,10 @@ Integration notes                                              written from the 
 =============================================================  ================================  ===========================================================
 
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change and sign-off
+4.1 Change and sign-off
 -----------------------
 
 Release 1.3 is commit 3677743, the current hand-off of the 1.0625 GHz part.
@@ -299,7 +419,7 @@ SIGNOFF PASS, own checks, inventories, mask list and views included, in 62
 minutes, with filled layouts byte-identical to those runs
 (runs/excerpts/make_signoff_1ee035b.txt).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.3 against release 1.2's are below.
@@ -361,7 +481,7 @@ change added (magenta) and cut (orange) on release 1.2's standard cells
 of g28 stand beside the sample staging with the 47 um branch south to the
 overflow register, and the spare of g23 beside the TAP.
 
-3.3 Hand-off
+4.3 Hand-off
 ------------
 
 The hand-off of release 1.3 and the command that builds each part are
@@ -388,10 +508,10 @@ Integration notes                                              written from the 
 =============================================================  ================================  ===========================================================
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change and sign-off
+5.1 Change and sign-off
 -----------------------
 
 Release 1.2 is commit 04b984d. It adds 31 groups of spare cells, 562 cells
@@ -421,7 +541,7 @@ filled layouts byte-identical to those runs
 (runs/excerpts/make_signoff_f3b5b2a.txt). The first such run, of e62d51f,
 is in runs/excerpts/make_signoff_e62d51f.txt.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.2 against release 1.1's are below.
@@ -484,7 +604,7 @@ The picture shows the spare groups (``make spares-picture``) on release
 groups are red, the 6 control groups blue and the 4 TAP groups, each with a
 reset-capable flop, green.
 
-4.3 Hand-off
+5.3 Hand-off
 ------------
 
 The hand-off of release 1.2 and the command that builds each part are
@@ -506,10 +626,10 @@ Integration notes                                              written from the 
 =============================================================  ==============================  =========================================================
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change and sign-off
+6.1 Change and sign-off
 -----------------------
 
 Release 1.1 is commit 2f73d20. It adds four sticky full-scale flags, one
@@ -532,7 +652,7 @@ fresh clone of ecea931 built both releases and signed off both with SIGNOFF
 PASS, own checks and views included, with layouts byte-identical to those
 runs (runs/excerpts/make_signoff_ecea931.txt).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of release 1.1 against release 1.0's are below.
@@ -583,7 +703,7 @@ standard cells (light grey) and the banks (dark grey) of release 1.0. The
 flag logic stands beside the rounding register and the ring node south of
 the channel.
 
-5.3 Hand-off
+6.3 Hand-off
 ------------
 
 The hand-off of release 1.1 and the command that builds each part are
@@ -603,10 +723,10 @@ Integration notes                                              written from the 
 =============================================================  ==============================  ============================================================
 
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Sign-off
+7.1 Sign-off
 ------------
 
 Release 1.0 is commit 25d8d94. The block is signed off on the
@@ -626,7 +746,7 @@ SIGNOFF PASS with the same figures, the record check included
 release 1.0 are kept unchanged, and ``make signoff`` still builds and signs
 off its layout before the later changes.
 
-6.2 Targets
+7.2 Targets
 -----------
 
 Each target of release 1.0 and its measured figure are below.
@@ -698,7 +818,7 @@ banks are at the north and south edges, the bus stages at the west and
 east ends of the channel between them, and the step memories below the
 north banks.
 
-6.3 Hand-off
+7.3 Hand-off
 ------------
 
 The hand-off of release 1.0 (commit 25d8d94) and the command that builds

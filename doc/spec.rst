@@ -1857,3 +1857,63 @@ outline_tall       An outline other than 2:1 (release 1.0's case)
 chain_broken       Scan chain 3 broken (release 1.0's case)
 =================  ================================================================
 
+
+
+18 Release 4.0, the power-recovered grade
+=========================================
+
+Release 4.0 is a new base-layer revision of the slice with release 1.3's
+function, ports and IDCODE (``0x1DB40001``) at 941 ps, in release 1.3's
+slot: the 235.6 x 117.8 um outline, release 1.3's pin shapes and order and
+the same bumps. Its limits (signoff/chives_dbf_lowpower.limits.toml) are
+release 1.0's with the slot's die area of at most 27,760 um2 and a
+peak-workload power of at most 56.0 mW, against release 1.3's 58.96 mW.
+Every other rule of this specification holds, with the changes below.
+
+18.1 RTL
+--------
+
+lowpower/rtl.patch, applied after release 1.1's and 1.3's patches,
+changes two units. Every port of both behaves as in release 1.3, cycle for
+cycle.
+
+- MAC lane: each beam's accumulators (``acc_i`` and ``acc_q``, 56 bits)
+  are clocked through a ``clk_gate`` of their own, whose enable is
+  ``prod_valid & (beam_clear | beam_add)`` for that beam. On the valid
+  slots that neither clear nor add to a beam, release 1.3 loaded the
+  beam's own value plus zero, so every value is as before. The gate's
+  test enable is ``scan_en``, as for every clock gate (section 6). The
+  accumulators are packed arrays, since each beam's word is written by a
+  process of its own.
+- MAC and rotation lanes: the operand copies (``mul_xi_copy``,
+  ``mul_xq_copy``, ``mul_wi_copy``, ``mul_wq_copy``, ``op_weight_copy``,
+  ``op_step_copy``), which held the same value as the register that each
+  copied, are gone; each operand register feeds all its multipliers, and
+  the layout buffers the loads. The scan chains are 448 flops shorter.
+
+Each changed unit is proved against release 1.3's RTL of that unit for
+each lane by ``make lp-unit-equivalence``: register by register, with the
+clock gates as enables, after each RTL is proved equal to its netlist,
+where release 1.3's copies merge with the registers that they copy.
+
+18.2 Layout
+-----------
+
+The layout stages are release 2.0's at 941 ps with release 1.0's
+constraints. lowpower/settings.tcl lets hold repair behind the tree use the
+kit's delay cells (HB1xp67 to HB4xp67), builds the tree with sink clusters
+of up to 40 registers within 50 um, and has placement and repair price
+the power of the bench's workload, from a VCD of its port traffic on
+release 4.0's RTL (``FLOW_POWER_VCD``), at 1% of power against 1% of area.
+The floorplan check's bands are 47.9 to 49.9% after global placement and
+49.8 to 51.8% on the filled layout, and the targets check's 50.3 to
+51.3%, fixed from the layout on which these measures stand.
+
+18.3 Power
+----------
+
+The power of a stage on the workload is read with the router's report
+(``make lp-power-STAGE``), and the sign-off's power folder is split by
+class and by unit by scripts/power_breakdown.py (``make lp-breakdown``),
+whose classes add up to ``power_mw``. The base, measures and figures are
+in runs/release_4_0.rst.

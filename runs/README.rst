@@ -20,7 +20,10 @@ bars. (5) ran release 2.0's patched bench (grade_1125/tb.patch) on its RTL
 in the simulator, not a layout. (6) ended in SIGNOFF FAIL on its crossings
 check, and overlapped a rebuild of its layout, so its other figures are
 not used. (7) is the layout's own timing after global placement, with
-ideal clocks and before repair.
+ideal clocks and before repair. (8) is release 4.0's base with no power
+measure, SIGNOFF FAIL on its power goal (59.171 mW) and the missing
+record. (9) ended in SIGNOFF FAIL on its power goal (56.089 mW) and its
+RTL check, which read the unpacked accumulators as a memory.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -107,6 +110,12 @@ release 00984db       sign-off        +30.6      0        +12.4      0          
 3.0 mutant proofs     proof           n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
 make signoff 00984db  sign-off        +30.6      0        +12.4      0            0      6,657       release_3_0.rst
 3.0 CI rehearsal      CI              n/a        n/a      n/a        n/a          n/a    n/a         release_3_0.rst
+4.0 base a6fcba0      sign-off (8)    +26.8      0        +13.4      0            0      8,052       release_4_0.rst
+4.0 trials            power report    n/a        n/a      n/a        0            n/a    n/a         release_4_0.rst
+sign-off 5e46832      sign-off (9)    +20.0      0        +12.8      0            0      7,659       release_4_0.rst
+4.0 unit proofs       proof           n/a        n/a      n/a        n/a          n/a    n/a         release_4_0.rst
+sign-off 139eaad      sign-off        +22.3      0        +12.8      0            0      7,626       release_4_0.rst
+4.0 own checks        own check       n/a        n/a      n/a        0            0      7,626       release_4_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
@@ -175,6 +184,13 @@ Target                                                     What it does         
 ``make p3-proof-mutants``                                  proofs that release 3.0's mutants 1, 2 and 29 change no output    15 min
                                                            (``make test-p3-proof-mutants`` runs four bad cases, 12 min)
 ``make g2-proof-write_index``                              the same proof for release 2.0's mutant 0                         1 min
+``make lp-power-STAGE``                                    release 4.0's power on the workload at a stage, by class, from    1 min
+                                                           the router's report (flow/chives_dbf/report_power.tcl)
+``make lp-picture``                                        the picture of release 4.0's final layout, its cells by           1 min
+                                                           threshold flavour
+``make lp-classes-STAGE``                                  the worst path of each path class of release 4.0 on a stage       1 min
+``make lp-drc-draws``, ``lp-drc-windows``                  release 4.0's 15 seeded DRC draws, four cores each, and the       60 min
+                                                           windows with cells that they and the sign-off's draw check
 ``make test-g2-bench-align``                               release 2.0's bench correction: both set-against-clear tests at   1 min
                                                            20 periods from 0.85 to 1.0 ns with a probe of the crossing, and
                                                            its bad cases (eight cores)

@@ -10,12 +10,13 @@ one flat level, `chives_dbf`, in ASAP7, with 12 SRAM macros, full scan,
 memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring. Releases
 1.0 to 1.3 are the 1.0625 GHz grade. Release 2.0, a new base-layer revision
 in release 1.3's slot, is the 1.125 GHz grade. Release 3.0 is a three-lane
-part of the same slice on an outline of its own.
+part of the same slice on an outline of its own. Release 4.0 is the 1.0625
+GHz grade again in release 1.3's slot, with 3.1 mW less power.
 
-![Release 2.0 layout](runs/chives_dbf_1125.png)
+![Release 4.0 layout](runs/chives_dbf_lowpower.png)
 
-The picture shows release 2.0's filled layout at 9b24fb7 (`make
-g2-picture`): SLVT cells red, LVT blue, RVT grey, spare groups green, the
+The picture shows release 4.0's filled layout at 139eaad (`make
+lp-picture`): SLVT cells red, LVT blue, RVT grey, spare groups green, the
 checkpoint banks at the north and south edges in dark grey, and the bus
 stages at the ends of the channel between them.
 
@@ -38,76 +39,74 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
 | 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
 | 3.0 | 00984db | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52% with its die goal | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_3lane_00984db.txt)) |
+| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 55.88 mW against 58.96 | SIGNOFF PASS, record run ([excerpt](runs/excerpts/signoff_lowpower_139eaad.txt)); release run @RELEASE@ |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
-release 3.0 in section 1 down to release 1.0 in section 6.
+release 4.0 in section 1 down to release 1.0 in section 7.
 
 ## Status
 
-Release 1.3 at commit 3677743 is the signed-off hand-off of the 1.0625 GHz
-grade, release 2.0 at commit 445ccca that of the 1.125 GHz grade, and
-release 3.0 at commit 00984db that of the three-lane part. Release 2.0's
-bench is release 1.3's with the CLEAR alignment of the set-against-clear
-trials corrected (grade_1125/tb.patch, [runs/release_2_0.rst](runs/release_2_0.rst),
-section 3). Release 3.0's runs with `--record` at 04c09e1, the first with
-its die goal of 25,050 um2, and `--release` at 00984db ended in SIGNOFF
-PASS ([runs/release_3_0.rst](runs/release_3_0.rst), section 8).
+Release 4.0 at commit b146b41 is the signed-off hand-off of the 1.0625 GHz
+grade, in release 1.3's slot with release 1.3's IDCODE; release 1.3 at
+3677743 stays signed off. Release 2.0 at 445ccca is that of the 1.125 GHz
+grade and release 3.0 at 00984db that of the three-lane part. Release
+4.0's runs with `--record` at 139eaad and `--release` at b146b41 ended in
+SIGNOFF PASS, with 55.882 mW against its goal of 56.0 and its base's
+59.171 ([runs/release_4_0.rst](runs/release_4_0.rst)); release 3.0's at
+04c09e1 and 00984db ([runs/release_3_0.rst](runs/release_3_0.rst),
+section 8), and release 2.0's with its bench's CLEAR alignment corrected
+([runs/release_2_0.rst](runs/release_2_0.rst), section 3).
 
-Open items, in signoff/pending as rows of the project's own: one of the
-part's 206 DRC windows with cells, where only decap and filler cells lie
-outside its neighbours' windows, came up in none of 261 seeded draws;
-mutant 98 of the part and 97 of release 2.0 survive without a better test
-and are caught by the own step read check. The other survivors, the
-part's 1, 2 and 29 and release 2.0's 0, are proved unobservable (`make
-p3-proof-mutants`, `make g2-proof-write_index`). `.ci/run` passed on a
-fresh clone of 75a1350 with an empty HOME in 567 s.
+Open items, in signoff/pending as rows of the project's own: release 4.0's
+mutant 13 survives without a test or proof, and 97 of releases 2.0 and 4.0
+and 98 of the part are caught only by the own step read check; one of the
+part's 206 DRC windows with cells, of decap and filler cells alone, came
+up in none of 261 seeded draws. @DRCOPEN@ The other survivors are proved
+unobservable (`make p3-proof-mutants`, `make g2-proof-write_index`, `make
+lp-proof-write_index`, `make lp-proof-bank_enable`). `.ci/run` passed on
+a fresh clone of @CI@.
 
-The release 3.0 figures below come from its runs at 04c09e1 and 00984db
-and its own checks in `make signoff` of a fresh clone of 00984db, release
-2.0's from its runs at 9b24fb7, b2886ea and 445ccca and `make signoff` of
-445ccca, release 1.3's from its run at 332bbe6 and `make
+Release 4.0's figures below come from its run at 139eaad and its own
+checks on that layout (`make lp-checks`, `lp-chip`, `lp-drop`), release
+3.0's from its runs at 04c09e1 and 00984db and `make signoff` of 00984db,
+release 2.0's from its runs at 9b24fb7, b2886ea and 445ccca and `make
+signoff` of 445ccca, release 1.3's from its run at 332bbe6 and `make
 overflow-checks`. The weight error is that of the lane arithmetic
 ([runs/weight_error.rst](runs/weight_error.rst)). Figures that rest on
 typical-only SRAM views are estimates.
 
-`make signoff` in a fresh clone of 00984db built releases 1.0 to 1.3, 2.0
-and 3.0 in 116 minutes, ended in SIGNOFF PASS for all six with every own
-check passed, and exited with 0
-([excerpt](runs/excerpts/make_signoff_00984db.txt)). All six filled layouts
-are byte-identical to those of the signed-off runs. `make signoff` exits
-with 0 when every sign-off and own check passes, and with 2 otherwise.
+@MAKESIGNOFF@
 
-Each target and the figures of releases 3.0, 2.0 and 1.3 are below.
+Each target and the figures of releases 4.0, 3.0, 2.0 and 1.3 are below.
 
-| Target | Limit | Release 3.0, 941 ps | Release 2.0, 888 ps | Release 1.3, 941 ps | Status |
-|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0, func and mbist | +30.6 ps | +26.0 ps | +23.1 ps | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +34.4 ps (SS), +12.4 ps (FF) | +33.1 ps, +11.0 ps | +32.4 ps, +11.3 ps | met |
-| Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +721.1 ps | +646.8 ps | +716.0 ps | met |
-| Port budgets, drivers, loads, derates, modes | the chip's budgets in ps | 31 of 31 items; worst port +87.4 ps (`smp_valid`, chip session) | 31 of 31; +90.7 ps (`smp_first`) | 31 of 31; +61.5 ps (`smp_valid`) | met |
-| Subcarrier rate | >= 92 M/s at 1.x and 3.0, >= 140 M/s at 2.0 | 96.6 M/s (11 cycles) | 140.8 M/s (8 cycles) | 132.8 M/s | met |
-| Latency over the subcarrier interval | <= 10 cycles | 9 (20 cycles) | 9 (17 cycles) | 9 | met |
-| Weight error between reloads | < -40 dB | -54.8 dB (same lane) | -54.8 dB | -54.8 dB | met |
-| Clock-pin slew | <= 60 ps | 31.8 ps at TT (sign-off); 33.5, 23.3, 18.3 ps at SS, TT, FF | 34.1 ps; 35.6, 24.8, 19.5 ps | 27.6 ps at TT | met |
-| Static drop at 1x workload power | <= 2.4% per rail | VDD 1.106%, VSS 1.051% | 1.029%, 0.868% | 0.975%, 0.820% | met |
-| Static drop at 1.25x workload power | <= 3% per rail | VDD 1.280%, VSS 1.291% (router) | 1.21%, 1.01% | 1.14%, 0.95% (1.0's layout) | met |
-| Workload power | none | 52.40 mW | 62.56 mW | 58.96 mW | recorded |
-| Outline | 2:1; die area <= 25,050 um2 at 3.0, <= 27,760 um2 at 2.0 | 223.6 x 111.8 um, 24,998 um2 (goal) | 235.6 x 117.8 um, 27,754 um2, release 1.3's slot (frozen) | same | met |
-| Utilization | 52% at RTL freeze; 3.0's band 51.5 to 52.5%, 2.0's 52.3 to 53.3% | 52.0% | 52.8% | 52.4% | met |
-| SLVT share | <= 35% of cells | 6.9% (3,196 of 46,189) | 13.0% (7,374 of 56,860) | 12.4% | met |
-| Bumps, 50 um checkerboard, pads inside the die | as the specification | 8 bumps, 72 feed points | 10 bumps, 90 feed points | same | met |
-| Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | same | same | met |
-| Routing and DRC | no marker | 6 of 6 routing items; none in 18 draws over 205 of 206 windows with cells (`make p3-drc-windows`; one window of decap cells not drawn) | 6 of 6; none in 16 draws over every window with cells (217 of 288) | 0 in 3 draws over every change | met; at 3.0 one window unchecked |
-| LVS | every pin on its net | 7 of 7 items (metal traced, no devices) | 7 of 7 | 7 of 7 | met |
-| Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0 | equal | equal | met |
-| Scan, 9 chains | chains flush | 8 x 989 or 990 and 1 x 66 flops | 8 x 1,158 or 1,159, 1 x 66 | 1,157 to 1,166, 66 | met |
-| Control outputs known after reset | no X | none X, RTL and netlist | none X | none X | met |
-| Bench on RTL and netlists | every run passes | 12 of 12 runs (17 of 17 items), 24 of 24 gate runs | same | same | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5%, 96.6%; 90%, 95% (survivors 1, 2, 29, 98) | 99.5%, 95.9%; 96.7%, 95% | same as 2.0 | met |
-| Spare groups | release 1.2's kinds, ties and reach | 637 spare and tie cells, worst reach 24.3 um | 600 cells, 72 tie nets | 557 free cells | met |
-| Cells | about 53,000 at four lanes | 34,040 from synthesis, 46,189 with taps | 43,882, 56,860 | 42,837, 55,771 | met |
-
+| Target | Limit | Release 4.0, 941 ps | Release 3.0, 941 ps | Release 2.0, 888 ps | Release 1.3, 941 ps | Status |
+|---|---|---|---|---|---| | ---
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0, func and mbist | +22.3 ps | +30.6 ps | +26.0 ps | +23.1 ps | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +32.0 ps (SS), +12.8 ps (FF) | +34.4 ps (SS), +12.4 ps (FF) | +33.1 ps, +11.0 ps | +32.4 ps, +11.3 ps | met |
+| Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +682.7 ps | shift setup +721.1 ps | +646.8 ps | +716.0 ps | met |
+| Port budgets, drivers, loads, derates, modes | the chip's budgets in ps | 31 of 31 items; worst port +69.2 ps (`smp_first`, chip session) | 31 of 31 items; worst port +87.4 ps (`smp_valid`, chip session) | 31 of 31; +90.7 ps (`smp_first`) | 31 of 31; +61.5 ps (`smp_valid`) | met |
+| Subcarrier rate | >= 92 M/s at 1.x and 3.0, >= 140 M/s at 2.0 | 132.8 M/s (8 cycles) | 96.6 M/s (11 cycles) | 140.8 M/s (8 cycles) | 132.8 M/s | met |
+| Latency over the subcarrier interval | <= 10 cycles | 9 (17 cycles) | 9 (20 cycles) | 9 (17 cycles) | 9 | met |
+| Weight error between reloads | < -40 dB | -54.8 dB | -54.8 dB (same lane) | -54.8 dB | -54.8 dB | met |
+| Clock-pin slew | <= 60 ps | 33.5 ps at TT (sign-off); 38.5, 27.3, 22.0 ps at SS, TT, FF | 31.8 ps at TT (sign-off); 33.5, 23.3, 18.3 ps at SS, TT, FF | 34.1 ps; 35.6, 24.8, 19.5 ps | 27.6 ps at TT | met |
+| Static drop at 1x workload power | <= 2.4% per rail | VDD 0.923%, VSS 0.774% | VDD 1.106%, VSS 1.051% | 1.029%, 0.868% | 0.975%, 0.820% | met |
+| Static drop at 1.25x workload power | <= 3% per rail | VDD 1.085%, VSS 0.913% (router) | VDD 1.280%, VSS 1.291% (router) | 1.21%, 1.01% | 1.14%, 0.95% (1.0's layout) | met |
+| Workload power | <= 56.0 mW at 4.0, none before | 55.88 mW (goal <= 56.0) | 52.40 mW | 62.56 mW | 58.96 mW | met at 4.0 |
+| Outline | 2:1; die area <= 25,050 um2 at 3.0, <= 27,760 um2 at 2.0 | release 1.3's slot, 27,754 um2 (frozen) | 223.6 x 111.8 um, 24,998 um2 (goal) | 235.6 x 117.8 um, 27,754 um2, release 1.3's slot (frozen) | same | met |
+| Utilization | 52% at RTL freeze; 3.0's band 51.5 to 52.5%, 2.0's 52.3 to 53.3% | 50.8% (band 50.3 to 51.3%) | 52.0% | 52.8% | 52.4% | met |
+| SLVT share | <= 35% of cells | 9.6% (5,100 of 53,273) | 6.9% (3,196 of 46,189) | 13.0% (7,374 of 56,860) | 12.4% | met |
+| Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | 8 bumps, 72 feed points | 10 bumps, 90 feed points | same | met |
+| Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | no signal above M7 | same | same | met |
+| Routing and DRC | no marker | 6 of 6 routing items; @DRC@ | 6 of 6 routing items; none in 18 draws over 205 of 206 windows with cells (`make p3-drc-windows`; one window of decap cells not drawn) | 6 of 6; none in 16 draws over every window with cells (217 of 288) | 0 in 3 draws over every change | met; at 3.0 one window unchecked |
+| LVS | every pin on its net | 7 of 7 items | 7 of 7 items (metal traced, no devices) | 7 of 7 | 7 of 7 | met |
+| Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0; MAC and rotation lanes equal to release 1.3's | equal, scan_en at 0 | equal | equal | met |
+| Scan, 9 chains | chains flush | 8 x 1,102 or 1,103 and 1 x 66 flops | 8 x 989 or 990 and 1 x 66 flops | 8 x 1,158 or 1,159, 1 x 66 | 1,157 to 1,166, 66 | met |
+| Control outputs known after reset | no X | none X | none X, RTL and netlist | none X | none X | met |
+| Bench on RTL and netlists | every run passes | 12 of 12 runs, 24 of 24 gate runs | 12 of 12 runs (17 of 17 items), 24 of 24 gate runs | same | same | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.5%, 95.9%; 90%, 95% (survivors 0, 13, 30, 97) | 99.5%, 96.6%; 90%, 95% (survivors 1, 2, 29, 98) | 99.5%, 95.9%; 96.7%, 95% | same as 2.0 | met |
+| Spare groups | release 1.2's kinds, ties and reach | 619 spare and tie cells in 34 groups | 637 spare and tie cells, worst reach 24.3 um | 600 cells, 72 tie nets | 557 free cells | met |
+| Cells | about 53,000 at four lanes | 40,966, 53,273 | 34,040 from synthesis, 46,189 with taps | 43,882, 56,860 | 42,837, 55,771 | met |
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -124,26 +123,21 @@ release 1.3 also the small cases of the mask list and DRC window reader,
 and release 1.2 a read of its configuration (`signoff validate`). Release
 2.0 gets the same checks on its patched bench, its flow at 888 ps through
 global placement, its early sign-off and its floorplan checks. Release
-3.0's lock, design and bench checks, flow through global placement,
-floorplan checks, equivalence and early sign-off run beside the others
-(`make ci-3lane`).
+3.0's and 4.0's lock, design and bench checks, flows through global
+placement, floorplan checks, equivalence and early sign-off run beside the
+others (`make ci-3lane`, `make ci-lowpower`).
 
 `make signoff` rebuilds the block from the RTL to the GDS, runs the whole
-sign-off and then the project's own checks (scan shift through every chain,
-control outputs known after reset, step memory reads, outline, utilization,
-bumps and SLVT share, each with its bad inputs), and builds the hand-off
-views under build/chives_dbf/views with `make views`, which checks them
-against the layout. It then builds releases 1.1, 1.2 and 1.3 in turn, each
-on the layout of the one before, and runs the sign-off, equivalence, own
-checks and views of each with their bad inputs (`make signoff-fullscale`,
-`make signoff-spares` with the spare inventory, `make signoff-overflow` with
-the wiring comparison, inventory, `dont_touch` check and mask list). Last it
-synthesizes and lays out release 2.0 at 888 ps and runs its sign-off, own
-checks, clock-pin slew, spare checks, final equivalence, pin table check,
-views, chip-level session and drop (`make signoff-1125`), and checks that
-release 1.3's bench came through release 2.0's build byte-identical, and
-last builds release 3.0 with its sign-off, floorplan and own checks (`make
-signoff-3lane`). What each release hands off is in doc/releases.rst.
+sign-off, the own checks (scan shift through every chain, control outputs
+known after reset, step memory reads, outline, utilization, bumps and SLVT
+share, each with its bad inputs) and the views (`make views`). It then
+builds releases 1.1, 1.2 and 1.3 on the layout of the one before, with the
+sign-off, equivalence, own checks and views of each and the spare, wiring
+and mask checks; release 2.0 at 888 ps with its own checks, clock-pin slew,
+spare checks, pin table, views, chip session and drop; release 3.0 with its
+floorplan and own checks; and last release 4.0 with its own checks, unit
+proofs and power breakdown (`make signoff-1125`, `signoff-3lane`,
+`signoff-lowpower`). What each release hands off is in doc/releases.rst.
 
 Targets that run outside CI, such as the pictures, the chip-level sessions
 and the proofs, are listed in [runs/README.rst](runs/README.rst), section 3.
@@ -171,6 +165,7 @@ The build needs these installed tools:
 | flow/ | layout flow: setup, floorplan, power grid, placement, scan, clock tree, routing, routed hold repair, ECO, release 1.1 change, release 1.2 spare groups, release 1.3 metal change (patch, held-net routing, cut and splice), views, chip-level session |
 | eco/ | release 1.1: patches of the RTL and testbench, design file, patch list, read term, change stage make file and scripts; release 1.2: spare stage make file, control unit list, spare inventory and its generator; release 1.3: patches of the RTL, model and testbench, design file, patch list, mask list, spare inventory and their make files |
 | grade_1125/ | release 2.0: design file, make file, layout settings, pin table of release 1.3's slot, spare inventory |
+| lowpower/ | release 4.0: RTL patch, design file, make files (power report and breakdown, unit proofs, own checks), layout settings, grid notes, spare inventory |
 | part_3lane/ | release 3.0: patches, design file, make files, layout settings, floorplan script and check with bad floorplans, targets check, spare inventory |
 | scripts/ | own checks, clock-pin slew, drop analysis, GDS layer XOR, DRC window count, slack moves between sign-off runs, pin table, pictures |
 | formal/ | ring handshake proof harness and job |
