@@ -284,12 +284,13 @@ Total                       59.171        55.883 (-3.288)
 ==========================  ============  ============================
 
 The clock network's tree fell from 3.738 to 3.019 mW and its registers'
-clock pins from 6.300 to 4.967 mW (8,885 scan registers, of which 896 are
-now gated), with 0.057 mW in the 69 gates. The rotation lanes' logic and
-the shared cones rose by 0.53 mW for the buffers that the dropped copies'
-loads take. The logic is 27.787 mW against the base's 31.041 (-10.5%).
-The flow's report on the same layout gave 56.425 mW; the sign-off's is
-0.54 mW lower, as the base's was 0.62 mW lower.
+clock pins from 6.300 to 4.967 mW (8,885 scan registers, 896 more of them
+behind gates than in the base), with 0.057 mW in the 69 gates. The
+rotation lanes' logic and the shared cones rose by 0.53 mW for the
+buffers that the dropped copies' loads take. The logic is 27.787 mW
+against the base's 31.041 (-10.5%). The flow's report on the same layout
+gave 56.425 mW; the sign-off's is 0.54 mW lower, as the base's was 0.62
+mW lower.
 
 6 Unit equivalence
 ==================
