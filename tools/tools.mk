@@ -146,6 +146,12 @@ endef
 # gate standing for the enable of its flip-flops. Only exit 0 passes.
 UNIT_PERIOD_PS ?= 941
 
+# The files of a unit proof, the proof's verdict when the units differ, and
+# the log of the register by register step in a work folder
+UNIT_EQUIV_FILES   := tools/unit_synth.tcl tools/eqcheck_units.yaml tools/eqcheck.yaml
+UNIT_DIFFERS       := NOT-EQUIVALENT
+unit_pairs_log      = $1/eqcheck.out
+
 # $(call synthesize_unit,TOP,PARAMETERS,SOURCES,GATE,GATED_REGISTERS,DIR)
 define synthesize_unit
 	@rm -rf $6 && mkdir -p $6/in
