@@ -24,7 +24,7 @@ lp_unit_revised = $(addprefix $(LP_SRC)/,$(LP_UNIT_FILES_$1))
 
 $(LP_UNIT_DIR)/stamps/units.hash: FORCE $(LP_SRC)/applied
 	$(call content_hash,$@,$(foreach unit,$(LP_UNITS),$(call lp_unit_golden,$(unit)) $(call lp_unit_revised,$(unit))) \
-	  tools/unit_synth.tcl tools/eqcheck_units.yaml tools/eqcheck.yaml,$(SYNTH_VERSION) $(EQUIV_VERSION) $(UNIT_PERIOD_PS))
+	  $(UNIT_EQUIV_FILES),$(SYNTH_VERSION) $(EQUIV_VERSION) $(UNIT_PERIOD_PS))
 
 # $(LP_UNIT_DIR)/UNIT_LANE/pass
 define lp_unit_rule
@@ -57,7 +57,7 @@ $(LP_UNIT_TEST)/%/rtl.sv: $(LP_SRC)/applied
 define lp_unit_test_rule
 $(LP_UNIT_TEST)/$1_%/fails: $(LP_UNIT_TEST)/$1/rtl.sv $(LP_UNIT_DIR)/$1_%/pass
 	@mkdir -p $$(@D)
-	@bash scripts/expect_fail.sh bad_$1_$$* 'NOT-EQUIVALENT' $$(@D)/pairs/eqcheck.out \
+	@bash scripts/expect_fail.sh bad_$1_$$* '$$(UNIT_DIFFERS)' $$(call unit_pairs_log,$$(@D)/pairs) \
 	  $$(MAKE) --no-print-directory $$(LP_UNIT_TEST)/$1_$$*/pairs/pass
 	@touch $$@
 

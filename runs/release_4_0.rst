@@ -313,13 +313,13 @@ of that unit for LANE 0 to 3:
    stands for the enable of its 56 registers, and release 1.3's
    accumulators with their ``prod_valid`` enable pair with them.
 
-All 24 proofs passed at 139eaad (eqcheck's verdicts EQUIVALENT, the
-register-by-register ones "mode strict, register by register, assuming
-inputs held at constants: scan_en=0; clock_gates: as_enables"), in 66 s
-on four cores. ``make test-lp-unit-equivalence`` proves two bad copies in
-every lane, each of which must end in NOT-EQUIVALENT: a MAC lane whose
-gates open without the valid term (``beam_load = beam_clear |
-beam_add``), which fails with a trace, and a rotation lane whose
+All 24 proofs passed at 139eaad, the register-by-register ones in mode
+strict with the registers paired, scan_en held at 0 and the clock gates as
+enables, in about a minute on four cores. ``make
+test-lp-unit-equivalence`` proves two bad copies in every lane, each of
+which must end in a verdict of not equivalent: a MAC lane whose gates open
+without the valid term (``beam_load = beam_clear | beam_add``), which
+fails with a trace, and a rotation lane whose
 imaginary products take the step's low half for its high half; all eight
 failed. The step of item 2 for the copies is the equivalence checker's
 own, not a miter with invariants written here; it claims equality of
