@@ -51,9 +51,10 @@ runs/release_4_0.rst, section 4.
 The run with ``--record`` at 139eaad ended in SIGNOFF PASS with 29 checks
 passed and the goals at 5 of 5, power 55.882 mW
 (runs/excerpts/signoff_lowpower_139eaad.txt). The run with ``--release``
-at b146b41 is recorded in runs/release_4_0.rst, section 8, with its
-excerpt. Every own check of release 2.0 passed on the same layout
-(section 1.2).
+at b146b41 ended in SIGNOFF PASS with 30 checks passed, the record check
+among them (runs/excerpts/release_lowpower_b146b41.txt), so release 4.0 is
+signed off at b146b41. Every own check of release 2.0 passed on the same
+layout (section 1.2).
 
 1.2 Figures
 -----------

@@ -348,7 +348,9 @@ reads 50.8% and passes.
 The run with ``--record`` at 139eaad ended in SIGNOFF PASS with 29 checks
 passed and the goals at 5 of 5, power 55.882 mW and the die at 27,754 um2
 (runs/excerpts/signoff_lowpower_139eaad.txt); its 17 figures are in
-runs/signoff.csv. Figures of the run: setup +22.3 ps at SS, hold +32.0 ps
+runs/signoff.csv. The run with ``--release`` at b146b41, on the same
+layout, ended in SIGNOFF PASS with 30 checks passed, the record check at
+19 of 19 items (runs/excerpts/release_lowpower_b146b41.txt). Figures of the run: setup +22.3 ps at SS, hold +32.0 ps
 at SS and +12.8 ps at FF, shift setup +682.7 ps, static drop 0.923% at 1x,
 lines 99.5% and branches 95.9%, mutants 90% of all (27 of 30) and 95% of
 control (19 of 20), 24 of 24 gate runs.
@@ -413,6 +415,8 @@ Record run, 139eaad                sign-off          SIGNOFF PASS, 29 passed, po
 Own checks, 139eaad                own checks        ``make lp-checks``, final equivalence, spares, views,
                                                      chip session, drop, breakdown: all pass (section 8)
 Mutant proofs, 94e5717             proof             mutants 0 and 30 change no output
+Release run, b146b41               sign-off          SIGNOFF PASS, 30 passed, record 19 of 19
+                                                     (runs/excerpts/release_lowpower_b146b41.txt)
 @RUNROWS@
 =================================  ================  =========================================================
 

@@ -39,7 +39,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
 | 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
 | 3.0 | 00984db | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52% with its die goal | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_3lane_00984db.txt)) |
-| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 55.88 mW against 58.96 | SIGNOFF PASS, record run ([excerpt](runs/excerpts/signoff_lowpower_139eaad.txt)); release run @RELEASE@ |
+| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 55.88 mW against 58.96 | SIGNOFF PASS, record run ([excerpt](runs/excerpts/signoff_lowpower_139eaad.txt)); release run ([excerpt](runs/excerpts/release_lowpower_b146b41.txt)) |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
