@@ -417,6 +417,10 @@ Own checks, 139eaad                own checks        ``make lp-checks``, final e
 Mutant proofs, 94e5717             proof             mutants 0 and 30 change no output
 Release run, b146b41               sign-off          SIGNOFF PASS, 30 passed, record 19 of 19
                                                      (runs/excerpts/release_lowpower_b146b41.txt)
+CI rehearsal, 4831d25              CI                ``.ci/run`` in a fresh clone with an empty HOME, with
+                                                     release 4.0's lock, design and bench checks, flow to
+                                                     global placement, floorplan checks, equivalence and
+                                                     early sign-off: passed in 561 s
 @RUNROWS@
 =================================  ================  =========================================================
 

@@ -65,7 +65,8 @@ part's 206 DRC windows with cells, of decap and filler cells alone, came
 up in none of 261 seeded draws. @DRCOPEN@ The other survivors are proved
 unobservable (`make p3-proof-mutants`, `make g2-proof-write_index`, `make
 lp-proof-write_index`, `make lp-proof-bank_enable`). `.ci/run` passed on
-a fresh clone of @CI@.
+a fresh clone of 4831d25 with an empty HOME in 561 s, release 4.0's steps
+included.
 
 Release 4.0's figures below come from its run at 139eaad and its own
 checks on that layout (`make lp-checks`, `lp-chip`, `lp-drop`), release
