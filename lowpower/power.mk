@@ -75,3 +75,8 @@ test-lp-breakdown:
 	@bash tests/cases/power_breakdown/run.sh $(LP_BREAKDOWN_RUN)/power/instances.tsv $(LP_BREAKDOWN_DEF) \
 	  $(LP_BREAKDOWN_RUN)/activity/activity.tcl $(LP_BUILD)/checks/test_breakdown -- --lef $(POWER_LEFS) \
 	  --liberty $(POWER_SEQ_LIBS) --macro-mw $(call power_macro_mw)
+
+# The net activity reader on a small file and its bad copies
+.PHONY: test-lp-saif
+test-lp-saif:
+	@bash tests/cases/saif_activity/run.sh $(LP_BUILD)/checks/test_saif
