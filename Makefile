@@ -218,9 +218,9 @@ ci-3lane:
 
 # Release 4.0: the net activity reader's cases, lock, design and bench
 # checks, the workload's port traffic on its RTL, its flow through global
-# placement with stitched chains,
-# floorplan checks with their bad floorplans, equivalence and the early
-# sign-off. Its sources are made before, and left alone here.
+# placement with stitched chains, floorplan checks with their bad
+# floorplans, equivalence and the early sign-off. Its sources are made
+# before, and left alone here.
 LP_CI_KEEP := -o $(OV_SRC)/applied -o $(LP_SRC)/applied
 
 ci-lowpower:
