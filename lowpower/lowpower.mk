@@ -10,8 +10,7 @@
 LP_NAME     := $(DESIGN)_lowpower
 LP_BUILD    := build/$(LP_NAME)
 LP_SRC      := $(LP_BUILD)/src
-LP_RTL_PATCH := $(wildcard lowpower/rtl.patch)
-LP_PATCHES  := grade_1125/tb.patch $(LP_RTL_PATCH)
+LP_PATCHES  := grade_1125/tb.patch lowpower/rtl.patch
 LP_RTL      := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(BASE_RTL))
 LP_BENCH    := $(LP_SRC)/tb/chives_dbf_tb.sv
 LP_SETTINGS := lowpower/settings.tcl
