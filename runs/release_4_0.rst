@@ -161,14 +161,14 @@ they save.
 Target: clock network (tree 3.7 mW) and the hold buffers that skew asks
 for. Expected: some tenths of a milliwatt from fewer and smaller buffers.
 
-=========================================  ============  ==============  =========================
-Trial (flow report)                        5_2_cts       Filled          Classes
-=========================================  ============  ==============  =========================
-Clusters of 40 within 50 um (24 within 30) 58.443        59.211          clock +0.011, hold -0.486
-                                           (-0.217)      (-0.575)
-Buffers BUFx2 to BUFx6f, root BUFx12f      -             59.456          clock +0.051, hold -0.309
-                                                         (-0.331)
-=========================================  ============  ==============  =========================
+==========================================  ============  ==============  =========================
+Trial (flow report)                         5_2_cts       Filled          Classes
+==========================================  ============  ==============  =========================
+Clusters of 40 within 50 um (24 within 30)  58.443        59.211          clock +0.011, hold -0.486
+                                            (-0.217)      (-0.575)
+Buffers BUFx2 to BUFx6f, root BUFx12f       -             59.456          clock +0.051, hold -0.309
+                                                          (-0.331)
+==========================================  ============  ==============  =========================
 
 Larger clusters gave 424 tree cells for 683 but the same clock power:
 the leaf buffers became BUFx8 in place of BUFx4, and the tree's power is
