@@ -82,7 +82,7 @@ typical-only SRAM views are estimates.
 Each target and the figures of releases 4.0, 3.0, 2.0 and 1.3 are below.
 
 | Target | Limit | Release 4.0, 941 ps | Release 3.0, 941 ps | Release 2.0, 888 ps | Release 1.3, 941 ps | Status |
-|---|---|---|---|---|---| | ---
+|---|---|---|---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0, func and mbist | +22.3 ps | +30.6 ps | +26.0 ps | +23.1 ps | met |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +32.0 ps (SS), +12.8 ps (FF) | +34.4 ps (SS), +12.4 ps (FF) | +33.1 ps, +11.0 ps | +32.4 ps, +11.3 ps | met |
 | Ring clock 100 MHz, TCK 50 MHz, scan shift 100 MHz | slack >= 0 | shift setup +682.7 ps | shift setup +721.1 ps | +646.8 ps | +716.0 ps | met |
