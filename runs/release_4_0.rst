@@ -390,10 +390,10 @@ not again for release 4.0's. Mutant 97 changes no port, as in releases
 1.3 and 2.0, and the own step read check catches it. Mutant 13 clocks one
 beam on every edge; on valid slots that neither clear nor add to the beam
 the sum is unchanged, so it differs only in cycles without a valid
-product. In the bench those come between subcarriers, before the beam's
-next clear, and no port shows them; whether the sequencer can leave such a
-cycle inside a subcarrier's slots was not proved, and no test was added,
-since the bench is release 2.0's, unchanged. Mutants 13 and 97 are listed
+product. No bench run shows it at a port; whether such a cycle can fall
+between a beam's clear and the capture of its sum was not checked or
+proved, and no test was added, since the bench is release 2.0's,
+unchanged. Mutants 13 and 97 are listed
 in signoff/pending.
 
 9 Runs
