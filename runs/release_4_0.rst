@@ -323,7 +323,12 @@ fails with a trace, and a rotation lane whose
 imaginary products take the step's low half for its high half; all eight
 failed. The step of item 2 for the copies is the equivalence checker's
 own, not a miter with invariants written here; it claims equality of
-ports and paired registers from power-up with the registers free.
+ports and paired registers from power-up with the registers free. A miter
+of the two MAC lanes with the register correspondence (each copy to the
+register that it copies) assumed in the first state and asserted after,
+run by k-induction with z3, ran out its 30 minutes in the induction step
+of lane 1 (the base case passed), with the products of the multiply stage
+in the step's logic; it was not kept.
 
 The final netlist is proved equal to release 4.0's RTL by ``make
 lp-final-equivalence`` and by the sign-off's equiv check, both with
@@ -421,6 +426,12 @@ CI rehearsal, 4831d25              CI                ``.ci/run`` in a fresh clon
                                                      release 4.0's lock, design and bench checks, flow to
                                                      global placement, floorplan checks, equivalence and
                                                      early sign-off: passed in 561 s
+Clean make signoff, b146b41,       stopped           release 1.0 SIGNOFF PASS; release 1.1's changed-points
+first try                                            job ended with its list of differences marked as cut
+                                                     short (the same four differences as before) while DRC
+                                                     draws shared its four cores, so releases 1.1 to 1.3
+                                                     and release 2.0's frozen check failed; stopped and
+                                                     started again with those cores left to it
 @RUNROWS@
 =================================  ================  =========================================================
 
