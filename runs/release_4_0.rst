@@ -86,7 +86,7 @@ SRAMs                       28.130  28 mW of macros, 0.13 mW of their nets
 Clock network               10.078  tree 3.738, gates 0.039, register clock
                                     pins 6.300
 Register data               5.719
-Hold buffers                1.289   4,596 cells: 1,582 BUFx4 (0.90 mW),
+Hold buffers                1.289   4,597 cells: 1,582 BUFx4 (0.90 mW),
                                     3,015 BUFx2
 Leakage                     0.063
 Port buffers                1.064
