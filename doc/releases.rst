@@ -83,6 +83,9 @@ SLVT share                          12.4%                -                    9.
 Scan chains                         1,157 to 1,166, 66   -                    1,102 or 1,103, 66   make lp-checks                  met
 Coverage, mutants                   99.5%, 95.9%;        -                    99.5%, 95.9%;        sign-off coverage, mutants      met
                                     96.7%, 95%                                90%, 95%
+DRC                                 0 in 3 draws over    -                    0 in 16 draws over   sign-off drc, make              met, five
+                                    every change                              212 of 217 windows   lp-drc-windows                  windows not
+                                                                              with cells                                           drawn
 Cells from synthesis                42,837               42,837               40,966               sign-off size                   recorded
 ==================================  ===================  ===================  ===================  ==============================  ========
 
@@ -105,7 +108,10 @@ at 1) and 30 (bank 2's chip enable held on) survive without a better test
 or a proof, and the rotation lanes' logic rose by 0.4 mW for the loads of
 the dropped copies. The unit proof takes the copy registers by the
 equivalence checker's own free-register step, not by a miter with
-invariants written here. The scan chains are release 4.0's own, 448 flops
+invariants written here. Five of the 217 DRC windows with cells, at the
+die's north and south edges, came up in none of the 16 draws, so 975
+cells, about 40 of them logic cells, were not checked by the deck. The
+scan chains are release 4.0's own, 448 flops
 shorter than release 1.3's, so scan patterns must be generated again. All
 of these are listed in runs/release_4_0.rst, section 10.
 

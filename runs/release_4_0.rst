@@ -381,6 +381,15 @@ Own checks on the same layout, all passing:
 - ``make lp-breakdown`` and ``test-lp-breakdown``: 55.8825 mW in classes,
   and the four bad copies fail.
 
+DRC: the sign-off's default draw and release 2.0's 15 seeds (``make
+lp-drc-draws``, four cores each) found no marker in a judged rule. Together
+they drew 212 of the 217 windows that hold cells (``make lp-drc-windows``,
+which exits 1): windows (2, 11), (5, 0), (19, 0), (21, 0) and (21, 11) at
+the north and south edges came up in none, and 975 cells lie in no drawn
+window, mostly decap, filler and tap cells with about 40 logic cells among
+them. The same seeds had drawn every window with cells of release 2.0's
+layout; no further seeds were screened.
+
 Surviving mutants: 0 (coef_mem.sv:257, write_index[10] stuck at 0 in
 bank 4's write enable), 13 (lane 0 beam 3's accumulator gate enable stuck
 at 1), 30 (bank 2's chip enable held on by its write term) and 97
@@ -432,6 +441,7 @@ first try                                            job ended with its list of 
                                                      draws shared its four cores, so releases 1.1 to 1.3
                                                      and release 2.0's frozen check failed; stopped and
                                                      started again with those cores left to it
+DRC draws, 15 seeds, b146b41       drc               no judged marker; 212 of 217 windows with cells drawn
 @RUNROWS@
 =================================  ================  =========================================================
 
@@ -461,4 +471,6 @@ first try                                            job ended with its list of 
   whether that gains.
 - The scan chains are release 4.0's own, so a chip's scan patterns for
   release 1.3 must be generated again.
-@OPEN@
+- Five of the 217 DRC windows with cells, at the north and south edges,
+  came up in none of the 16 draws; 975 cells, about 40 of them logic
+  cells, were not checked by the deck (signoff/pending, lp-drc-windows).

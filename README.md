@@ -62,7 +62,8 @@ Open items, in signoff/pending as rows of the project's own: release 4.0's
 mutant 13 survives without a test or proof, and 97 of releases 2.0 and 4.0
 and 98 of the part are caught only by the own step read check; one of the
 part's 206 DRC windows with cells, of decap and filler cells alone, came
-up in none of 261 seeded draws. @DRCOPEN@ The other survivors are proved
+up in none of 261 seeded draws, and five of release 4.0's 217, at the die's
+edges, in none of its 16. The other survivors are proved
 unobservable (`make p3-proof-mutants`, `make g2-proof-write_index`, `make
 lp-proof-write_index`, `make lp-proof-bank_enable`). `.ci/run` passed on
 a fresh clone of 4831d25 with an empty HOME in 561 s, release 4.0's steps
@@ -99,7 +100,7 @@ Each target and the figures of releases 4.0, 3.0, 2.0 and 1.3 are below.
 | SLVT share | <= 35% of cells | 9.6% (5,100 of 53,273) | 6.9% (3,196 of 46,189) | 13.0% (7,374 of 56,860) | 12.4% | met |
 | Bumps, 50 um checkerboard, pads inside the die | as the specification | 10 bumps, 90 feed points | 8 bumps, 72 feed points | 10 bumps, 90 feed points | same | met |
 | Signal layers | M1 to M7, M8 and M9 supply only | no signal above M7 | no signal above M7 | same | same | met |
-| Routing and DRC | no marker | 6 of 6 routing items; @DRC@ | 6 of 6 routing items; none in 18 draws over 205 of 206 windows with cells (`make p3-drc-windows`; one window of decap cells not drawn) | 6 of 6; none in 16 draws over every window with cells (217 of 288) | 0 in 3 draws over every change | met; at 3.0 one window unchecked |
+| Routing and DRC | no marker | 6 of 6 routing items; none in 16 draws over 212 of 217 windows with cells (`make lp-drc-windows`; five edge windows not drawn) | 6 of 6 routing items; none in 18 draws over 205 of 206 windows with cells (`make p3-drc-windows`; one window of decap cells not drawn) | 6 of 6; none in 16 draws over every window with cells (217 of 288) | 0 in 3 draws over every change | met; at 3.0 one and at 4.0 five windows unchecked |
 | LVS | every pin on its net | 7 of 7 items | 7 of 7 items (metal traced, no devices) | 7 of 7 | 7 of 7 | met |
 | Equivalence of the final netlist | equal to synthesis and RTL | equal, scan_en at 0; MAC and rotation lanes equal to release 1.3's | equal, scan_en at 0 | equal | equal | met |
 | Scan, 9 chains | chains flush | 8 x 1,102 or 1,103 and 1 x 66 flops | 8 x 989 or 990 and 1 x 66 flops | 8 x 1,158 or 1,159, 1 x 66 | 1,157 to 1,166, 66 | met |
