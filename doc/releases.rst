@@ -54,7 +54,11 @@ passed and the goals at 5 of 5, power 55.882 mW
 at b146b41 ended in SIGNOFF PASS with 30 checks passed, the record check
 among them (runs/excerpts/release_lowpower_b146b41.txt), so release 4.0 is
 signed off at b146b41. Every own check of release 2.0 passed on the same
-layout (section 1.2).
+layout (section 1.2). ``make signoff`` in a fresh clone of b146b41 built
+and signed off all seven builds with SIGNOFF PASS and every own check in
+131 minutes and exited with 0, with all seven filled layouts
+byte-identical to the signed-off builds
+(runs/excerpts/make_signoff_b146b41.txt).
 
 1.2 Figures
 -----------

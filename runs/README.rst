@@ -118,6 +118,8 @@ sign-off 139eaad      sign-off        +22.3      0        +12.8      0          
 4.0 own checks        own check       n/a        n/a      n/a        0            0      7,626       release_4_0.rst
 release b146b41       sign-off        +22.3      0        +12.8      0            0      7,626       release_4_0.rst
 4.0 CI rehearsal      CI              n/a        n/a      n/a        n/a          n/a    n/a         release_4_0.rst
+4.0 DRC, 15 draws     drc             n/a        n/a      n/a        n/a          0      n/a         release_4_0.rst
+make signoff b146b41  sign-off        +22.3      0        +12.8      0            0      7,626       release_4_0.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

@@ -442,7 +442,10 @@ first try                                            job ended with its list of 
                                                      and release 2.0's frozen check failed; stopped and
                                                      started again with those cores left to it
 DRC draws, 15 seeds, b146b41       drc               no judged marker; 212 of 217 windows with cells drawn
-@RUNROWS@
+Clean make signoff, b146b41        sign-off          releases 1.0 to 1.3, 2.0, 3.0 and 4.0 SIGNOFF PASS,
+                                                     every own check and bad case passed, exit 0 in 131
+                                                     minutes; all seven filled DEFs byte-identical
+                                                     (runs/excerpts/make_signoff_b146b41.txt)
 =================================  ================  =========================================================
 
 10 Open and unchecked

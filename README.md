@@ -48,14 +48,14 @@ release 4.0 in section 1 down to release 1.0 in section 7.
 ## Status
 
 Release 4.0 at commit b146b41 is the signed-off hand-off of the 1.0625 GHz
-grade, in release 1.3's slot with release 1.3's IDCODE; release 1.3 at
-3677743 stays signed off. Release 2.0 at 445ccca is that of the 1.125 GHz
-grade and release 3.0 at 00984db that of the three-lane part. Release
-4.0's runs with `--record` at 139eaad and `--release` at b146b41 ended in
-SIGNOFF PASS, with 55.882 mW against its goal of 56.0 and its base's
-59.171 ([runs/release_4_0.rst](runs/release_4_0.rst)); release 3.0's at
-04c09e1 and 00984db ([runs/release_3_0.rst](runs/release_3_0.rst),
-section 8), and release 2.0's with its bench's CLEAR alignment corrected
+grade, in release 1.3's slot with its IDCODE; release 1.3 (3677743) stays
+signed off. Release 2.0 at 445ccca is that of the 1.125 GHz grade and 3.0
+at 00984db that of the three-lane part. Release 4.0's runs with `--record`
+at 139eaad and `--release` at b146b41 ended in SIGNOFF PASS, 55.882 mW
+against its goal of 56.0 and its base's 59.171
+([runs/release_4_0.rst](runs/release_4_0.rst)); release 3.0's at 04c09e1
+and 00984db ([runs/release_3_0.rst](runs/release_3_0.rst), section 8), and
+release 2.0's with its bench's CLEAR alignment corrected
 ([runs/release_2_0.rst](runs/release_2_0.rst), section 3).
 
 Open items, in signoff/pending as rows of the project's own: release 4.0's
@@ -63,22 +63,25 @@ mutant 13 survives without a test or proof, and 97 of releases 2.0 and 4.0
 and 98 of the part are caught only by the own step read check; one of the
 part's 206 DRC windows with cells, of decap and filler cells alone, came
 up in none of 261 seeded draws, and five of release 4.0's 217, at the die's
-edges, in none of its 16. The other survivors are proved
-unobservable (`make p3-proof-mutants`, `make g2-proof-write_index`, `make
-lp-proof-write_index`, `make lp-proof-bank_enable`). `.ci/run` passed on
-a fresh clone of 4831d25 with an empty HOME in 561 s, release 4.0's steps
-included.
+edges, in none of its 16. The other survivors are proved unobservable
+(`make p3-proof-mutants`, `g2-proof-write_index`, `lp-proof-write_index`,
+`lp-proof-bank_enable`). `.ci/run` passed on a fresh clone of 4831d25 with
+an empty HOME in 561 s, release 4.0's steps included; the activity
+reader's cases joined CI after it (under a second).
 
 Release 4.0's figures below come from its run at 139eaad and its own
-checks on that layout (`make lp-checks`, `lp-chip`, `lp-drop`), release
-3.0's from its runs at 04c09e1 and 00984db and `make signoff` of 00984db,
-release 2.0's from its runs at 9b24fb7, b2886ea and 445ccca and `make
-signoff` of 445ccca, release 1.3's from its run at 332bbe6 and `make
-overflow-checks`. The weight error is that of the lane arithmetic
-([runs/weight_error.rst](runs/weight_error.rst)). Figures that rest on
-typical-only SRAM views are estimates.
+checks on that layout (`make lp-checks`, `lp-chip`, `lp-drop`), 3.0's from
+its runs at 04c09e1 and 00984db and `make signoff` of 00984db, 2.0's from
+its runs at 9b24fb7, b2886ea and 445ccca and `make signoff` of 445ccca,
+1.3's from its run at 332bbe6 and `make overflow-checks`. The weight error
+is that of the lane arithmetic ([runs/weight_error.rst](runs/weight_error.rst)).
+Figures that rest on typical-only SRAM views are estimates.
 
-@MAKESIGNOFF@
+`make signoff` in a fresh clone of b146b41 built releases 1.0 to 1.3, 2.0,
+3.0 and 4.0 in 131 minutes, ended in SIGNOFF PASS for all seven with every
+own check and bad case passing, and exited with 0 (2 on any failure;
+[excerpt](runs/excerpts/make_signoff_b146b41.txt)); all seven filled
+layouts are byte-identical to the signed-off ones.
 
 Each target and the figures of releases 4.0, 3.0, 2.0 and 1.3 are below.
 
