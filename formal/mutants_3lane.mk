@@ -96,7 +96,8 @@ g2-proof-write_index: g2-src
 # Bad cases
 # ============================================================================
 
-# Each bad case edits one file of the part before the mutant copies are
+# Each bad case edits one file of the part (or of P3_PROOF_SRC, where a
+# release's own proof names its sources) before the mutant copies are
 # written, and runs one task of the unchanged job. It passes only if the copy
 # changed and the task ends in FAIL with a counterexample trace.
 P3_PROOF_BREAKS := count_reset step_index_high tree_samples_always fetch_unmasked
@@ -128,7 +129,7 @@ task_fetch_unmasked  := bank_enable_kind
 .PHONY: test-p3-proof-mutants $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS))
 $(addprefix test-p3-proof-,$(P3_PROOF_BREAKS)): test-p3-proof-%: p3-src
 	$(call formal_tools,test-p3-proof)
-	$(call p3_proof_tree,$(P3_PROOF_BUILD)/test/$*,$(file_$*),$(break_$*))
+	$(call p3_proof_tree,$(P3_PROOF_BUILD)/test/$*,$(file_$*),$(break_$*),$(P3_PROOF_SRC))
 	@$(call p3_proof_sby,$(P3_PROOF_BUILD)/test/$*,$(job_$*),$(task_$*))
 	@status=$$(cut -d ' ' -f 1 $(P3_PROOF_BUILD)/test/$*/run_$(task_$*)/status 2> /dev/null || echo MISSING); \
 	trace=$$(ls $(P3_PROOF_BUILD)/test/$*/run_$(task_$*)/engine_0/trace.vcd 2> /dev/null || true); \
@@ -150,3 +151,10 @@ lp-proof-bank_enable: lp-src
 .PHONY: lp-proof-write_index
 lp-proof-write_index: lp-src
 	$(call p3_proof_job,write_index,$(FORMAL_BUILD)/mutants_lowpower/write_index,$(LP_SRC))
+
+# The bank enable job's bad case, on release 4.0's sources: the fetch
+# stage passing bank words that it did not read must be caught
+.PHONY: test-lp-proof-bank_enable
+test-lp-proof-bank_enable: lp-src
+	+$(MAKE) --no-print-directory test-p3-proof-fetch_unmasked P3_PROOF_SRC=$(LP_SRC) \
+	  P3_PROOF_BUILD=$(FORMAL_BUILD)/mutants_lowpower
