@@ -398,9 +398,11 @@ unchanged, and release 3.0's proof jobs ran on it with release 4.0's
 sources (``make lp-proof-write_index``: k-induction and PDR pass;
 ``make lp-proof-bank_enable``: k-induction passes in 13 s, assuming the
 functional mode and no BIST select while the sequencer is active, as for
-the part's mutant 29), so mutants 0 and 30 change no output. Their bad
-cases were run for the part's sources (``make test-p3-proof-mutants``),
-not again for release 4.0's. Mutant 97 changes no port, as in releases
+the part's mutant 29), so mutants 0 and 30 change no output. The bank
+enable job's bad case, a fetch stage that passes bank words it did not
+read, fails with a trace on release 4.0's sources as well (``make
+test-lp-proof-bank_enable``); the write index job's bad cases were run for
+the part's sources only (``make test-p3-proof-mutants``). Mutant 97 changes no port, as in releases
 1.3 and 2.0, and the own step read check catches it. Mutant 13 clocks one
 beam on every edge; on valid slots that neither clear nor add to the beam
 the sum is unchanged, so it differs only in cycles without a valid
@@ -429,6 +431,7 @@ Record run, 139eaad                sign-off          SIGNOFF PASS, 29 passed, po
 Own checks, 139eaad                own checks        ``make lp-checks``, final equivalence, spares, views,
                                                      chip session, drop, breakdown: all pass (section 8)
 Mutant proofs, 94e5717             proof             mutants 0 and 30 change no output
+Bank enable bad case, 1424921      proof             fails with a trace on release 4.0's sources
 Release run, b146b41               sign-off          SIGNOFF PASS, 30 passed, record 19 of 19
                                                      (runs/excerpts/release_lowpower_b146b41.txt)
 CI rehearsal, 4831d25              CI                ``.ci/run`` in a fresh clone with an empty HOME, with
@@ -462,8 +465,8 @@ Clean make signoff, b146b41        sign-off          releases 1.0 to 1.3, 2.0, 3
   register-correspondence invariants written here; the proof of the
   changed registers is register by register.
 - Mutant 30's proof assumes the functional mode and no BIST select while
-  the sequencer is active; its bad cases were run for the part's sources
-  only.
+  the sequencer is active. The write index job's bad cases (mutant 0's
+  proof) were run for the part's sources only.
 - The power is that of the zero-delay workload run at the typical corner,
   without glitches; the SRAMs count at the specification's figures.
 - The flow's power report is the router's at the typical corner with its
