@@ -195,8 +195,8 @@ Target                                                     What it does         
 ``make lp-classes-STAGE``                                  the worst path of each path class of release 4.0 on a stage       1 min
 ``make lp-drc-draws``, ``lp-drc-windows``                  release 4.0's 15 seeded DRC draws, four cores each, and the       60 min
                                                            windows with cells that they and the sign-off's draw check
-``make lp-proof-write_index``, ``lp-proof-bank_enable``     proofs that release 4.0's mutants 0 and 30 change no output       1 min
-                                                           (``make test-lp-proof-bank_enable`` runs its bad case)
+``make lp-proof-write_index``,                             proofs that release 4.0's mutants 0 and 30 change no output       1 min
+``lp-proof-bank_enable``                                   (``make test-lp-proof-bank_enable`` runs its bad case)
 ``make test-g2-bench-align``                               release 2.0's bench correction: both set-against-clear tests at   1 min
                                                            20 periods from 0.85 to 1.0 ns with a probe of the crossing, and
                                                            its bad cases (eight cores)
