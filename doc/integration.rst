@@ -293,10 +293,12 @@ executed by slice ``n``, counting the first slice as 0, and comes back as a
 response. A frame whose hop count is 16 or more returns with the response
 flag clear. Each node delays every byte by two ``ring_clk`` edges, so a
 frame takes 32 edges through the ring. The budgets of 4.5 ns out and 4.5 ns
-in leave 1 ns of the 10 ns period for each link's wire and clock skew. After
-``ring_rst_n`` is released, ``ring_in_valid`` of the first slice must be low
-for one cycle before the first frame. The frame and register formats are
-given in *Chives-DBF Interface*, section 4.
+in leave 1 ns of the 10 ns period for each link's wire and clock skew.
+``ring_in_valid`` of the first slice must be low at the first three
+``ring_clk`` edges after ``ring_rst_n`` is released, and at the fourth where
+the release is not timed to ``ring_clk``. The first frame can start at the
+next edge. The frame and register formats are given in *Chives-DBF
+Interface*, section 4.
 
 
 9 Estimates and limits

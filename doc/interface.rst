@@ -109,7 +109,8 @@ No set active (after reset or BIST)                            a set load comple
 CTRL enable 0, or not yet received after a core reset          ring writes enable 1, or its value arrives
 BIST requested or running                                      BIST done
 Four subcarriers are inside the block (sample beat moved,      a beam beat moves
-beam beat not yet moved) and no beam beat moves in this cycle
+beam beat not yet moved), counted after the moves at the edge
+that starts the cycle
 Fewer than SLOTS edges since the previous beat moved           edge ``E + SLOTS``
 =============================================================  =============================================
 
@@ -157,12 +158,15 @@ memories is assured, and never on the same edge as a sample beat (section 6).
 =============================================================  =============================================
 Condition                                                      Ends
 =============================================================  =============================================
-``core_rst_n`` low, or its release not yet synchronized        not before the second ``core_clk`` edge
-                                                               after release
+``core_rst_n`` low, or its release not yet synchronized        ``ld_ready`` rises at the third ``core_clk``
+                                                               edge after release, one edge later where
+                                                               the release is not timed to ``core_clk``
 A swap is pending (the inactive set is valid)                  next ``smp_first`` beat, or at once when no
                                                                set is active
-After a swap, the old set's last checkpoint and step reads     those reads are done
-not yet done
+After a swap, the old set's last checkpoint and step reads     ``ld_ready`` rises at the edge after the
+not yet done                                                   swap. The reads end by the swap, which
+                                                               moves at least SLOTS edges after the old
+                                                               set's last beat.
 BIST requested or running                                      BIST done
 Next word is a step word and no step write cycle is assured    a free step cycle (at most 76 subcarriers at
                                                                full rate with 3,276-subcarrier symbols)
@@ -172,7 +176,8 @@ was word 1,055
 
 A set becomes valid, and ``ld_ready`` falls for the pending swap, on the edge
 at which word 1,055 moves with ``ld_last``. When no set is active the new set
-becomes active on that edge, and ``smp_ready`` can rise after it.
+becomes active on that edge, and ``smp_ready`` can rise at the next edge at
+the earliest.
 
 ``ld_last`` on another word, or word 1,055 without ``ld_last``, sets the
 ``load_error`` flag. The set stays invalid and the next word moved is word 0 of
@@ -198,9 +203,11 @@ The ring carries frames of three bytes, one byte per ``ring_clk`` cycle while
 ``ring_in_valid`` is high. A node counts the bytes of a frame from the first
 byte after ``ring_in_valid`` was low, or after the third byte of the previous
 frame. Frames may follow each other without a gap. After ``ring_rst_n`` is
-released a node ignores ``ring_in_valid`` until it has seen it low for one
-cycle, so that the tail of a frame cut by the reset is neither executed nor
-forwarded. The bytes are below.
+released a node stays in reset through the first two ``ring_clk`` edges,
+because of its reset synchronizer, or through three where the release is not
+timed to ``ring_clk``. It then ignores ``ring_in_valid`` until it has seen it
+low at an edge, so that the tail of a frame cut by the reset is neither
+executed nor forwarded. The bytes are below.
 
 ======  ==============  ========================================================
 Byte    Bits            Content
@@ -257,7 +264,8 @@ beat without ``smp_first`` moves at ``k`` = 4,095 (section 3.2).
 
 CTRL, SHIFT and the clear requests reach the core through a handshake that
 runs continuously, so that the core always converges to the ring's current
-values. A write reaches the core within 6 ``ring_clk`` cycles of its byte 2.
+values. A write reaches the core within 6 ``ring_clk`` cycles of the edge at
+which its byte 2 arrives.
 STATUS and FULLSCALE *(release 1.1)* follow the core's flags in the same way,
 in one transfer, within 6 ``ring_clk`` cycles of a change. The ring takes the flags of a transfer only after its request has
 passed a two-flop synchronizer, so a read whose byte 2 arrives on the first or
@@ -348,7 +356,15 @@ Bit       Content
 10 to 13  fail of the step memory of lane ``l``, bit ``10 + l``
 ========  ============================================================================
 
-The fail bits read 0 while done is 0.
+The fail bits read 0 while done is 0. Running passes a two-flop synchronizer
+to ``tap_tck``. Done passes one too and then three ``tap_tck`` flops, because
+the fail bits are taken on its synchronized rise. A Capture-DR therefore
+shows a change of running from the third rising ``tap_tck`` edge after the
+``core_clk`` edge of the change, a rise of done with its fail bits from the
+sixth and a fall of done from the fourth, each one edge later where a
+synchronizer settles late. After running falls, running and done can both
+read 0 for three ``tap_tck`` cycles, as in a part that has never run, so
+completion is polled on done.
 
 The slice comes as two parts, the four-lane part of releases 1.0 to 2.0 and
 the three-lane part of release 3.0 (*Chives-DBF Specification*, section
@@ -389,7 +405,10 @@ the bit must be cleared and set again. The sequence of a run is in
 *Chives-DBF Specification*, section 6.4. March C- takes 2,560 core cycles, one
 memory operation in each. When the drain ends with a beam beat that moves at
 edge ``D``, a load word offered from then on moves at edge ``D + 2,566``,
-about 2.4 us later. Completion is seen as done in MBIST_STATUS or as
+about 2.4 us later. With nothing in flight, a load word offered from the
+falling ``tap_tck`` edge in Update-DR that sets the start bit moves at the
+2,570th ``core_clk`` edge after it, or one edge later where the synchronizer
+settles late. Completion is seen as done in MBIST_STATUS or as
 ``bist_done`` in STATUS, after the crossing to their clocks.
 
 
@@ -436,7 +455,11 @@ testbench must accept both.
        moved on the edge before, and the symbol that the beat starts runs on
        the new set. After a cycle without a load word the beat moves first,
        its symbol runs on the old set, and the word waits for a free cycle of
-       that symbol.
+       that symbol. A load word offered while word 1,023 or a later word is
+       next counts as a step word, also when it carries ``ld_last`` or is
+       word 1,055, with or without a load error. ``smp_ready`` is then low in
+       the cycle after the word moves, unless a sample beat was offered with
+       it.
    * - Load completion with no set active
      - The set becomes active on the ``ld_last`` edge. The first beat after it
        must carry ``smp_first``, or it is discarded (section 3.2).
@@ -551,13 +574,14 @@ below. A reset shorter than its minimum has no specified effect.
 Reset         Minimum length                   After release
 ============  ===============================  ======================================================
 core_rst_n    4 ``ring_clk`` cycles (40 ns,    ``smp_ready`` and ``ld_ready`` stay low for at least
-              43 ``core_clk`` cycles), with    two ``core_clk`` edges. ``smp_ready`` stays low
-              ``core_clk`` and ``ring_clk``    until a set is active and the ring's enable has
-              running                          arrived.
-ring_rst_n    2 ``ring_clk`` cycles (20 ns),   The node takes the first frame that starts after
-              with ``ring_clk`` and            ``ring_in_valid`` was low, at the earliest two
-              ``core_clk`` running             ``ring_clk`` edges after release. Reset values reach
-                                               the core within 6 ``ring_clk`` cycles.
+              43 ``core_clk`` cycles), with    two ``core_clk`` edges, and ``ld_ready`` rises as
+              ``core_clk`` and ``ring_clk``    section 3.4 gives. ``smp_ready`` stays low until a
+              running                          set is active and the ring's enable has arrived.
+ring_rst_n    2 ``ring_clk`` cycles (20 ns),   ``ring_in_valid`` must be low at the first three
+              with ``ring_clk`` and            ``ring_clk`` edges after release, and at the fourth
+              ``core_clk`` running             where the release is not timed to ``ring_clk``. The
+                                               first frame can start at the next edge. Reset
+                                               values reach the core within 6 ``ring_clk`` cycles.
 tap_trst_n    10 ns, with or without           TMS taken from the first ``tap_tck`` edge. Release
               ``tap_tck``                      at most 9 ns after a rising edge of ``tap_tck``.
 ============  ===============================  ======================================================

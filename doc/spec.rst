@@ -524,9 +524,10 @@ CTRL, SHIFT, clear requests   ring_clk        core_clk        toggle handshake, 
 Status flags, full-scale      core_clk        ring_clk        toggle handshake, data held until acknowledged
 flags *(release 1.1)*
 BIST start bit                tap_tck         core_clk        ``sync_2ff`` without reset, counted on a rise
-BIST done, running            core_clk        tap_tck         ``sync_2ff``
+BIST running                  core_clk        tap_tck         ``sync_2ff``
+BIST done                     core_clk        tap_tck         ``sync_2ff``, then three ``tap_tck`` flops
 BIST fail flags               core_clk        tap_tck         held stable, taken on the rise of synchronized
-                                                              done
+                                                              done, shown with done
 core_rst_n, ring_rst_n        pin             own clock       ``rst_sync``, asynchronous assertion
 ============================  ==============  ==============  ===============================================
 
