@@ -42,6 +42,11 @@ simulate = taskset -c $(SIM_CPUS) $(SIM) -nospecify --threads 1 --top $1 $(addpr
 # over the whole run as SAIF
 simulate_activity = $(call simulate,$1,$2,$3) --activity $4 --activity-scope $5
 
+# $(call simulate_activity_from,TOP,FILE_LISTS,PLUSARGS,SAIF,SCOPE,FROM_PS)
+# writes it from time FROM_PS to the end of the run; the benches' time
+# precision is 1 ps, so a tick is a picosecond
+simulate_activity_from = $(call simulate_activity,$1,$2,$3,$4,$5) --activity-from $6
+
 # $(call simulate_vcd,TOP,FILE_LISTS,PLUSARGS,VCD) is the same run, which
 # dumps every signal of the design as VCD
 simulate_vcd = $(call simulate,$1,$2,$3) -vcd $4
