@@ -108,6 +108,7 @@ include eco/overflow_masks.mk
 include grade_1125/grade.mk
 include part_3lane/part.mk
 include lowpower/lowpower.mk
+include scripts/span.mk
 
 
 # ============================================================================

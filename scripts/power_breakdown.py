@@ -8,7 +8,8 @@ Inputs: a table of instance powers (instance, cell, internal, switching,
 leakage and total in watts), the layout's DEF for its connections, the cell
 and macro LEFs for pin directions, the typical-corner Liberty files for the
 clock-pin energy of the registers, the switching activity of the run
-(SAIF, or a Tcl file of pin densities) and the SRAM figures.
+(SAIF, a Tcl file of pin densities, or the net lines of
+scripts/saif_activity.py) and the SRAM figures.
 
 Classes:
   SRAMs             the specification's figures and the nets that they drive
@@ -235,6 +236,16 @@ def read_activity(path):
         seconds = float(duration.group(1)) * int(scale.group(1)) * unit
         for name, toggles in re.findall(r"\((\S+) \(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC (\d+)\)", text):
             density[name.replace("\\", "")] = int(toggles) / seconds
+        kind = "net"
+    elif path.endswith(".txt"):
+        # scripts/saif_activity.py: '{net} density duty', transitions per ns
+        pattern = re.compile(r"^\{(\S+)\} (\S+) (\S+)$")
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                match = pattern.match(line.rstrip("\n"))
+                if not match:
+                    fail(f"unread line {number} of {path}")
+                density[match.group(1).replace("\\", "")] = float(match.group(2)) * 1e9
         kind = "net"
     else:
         # One line of density and duty for each pin, then the loop that

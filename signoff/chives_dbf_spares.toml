@@ -40,3 +40,17 @@ max    = 572
 [[goal]]
 figure = "nets_rerouted"
 max    = 240
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# The specification's peak-power workload has every lane busy. The bench's
+# workload run holds its sample stream until set A and half of set B's
+# checkpoint words have moved, so every lane is idle for its first 15%.
+# Power, and the drop at that power, are taken from the rising core_clk
+# edge at which the first sample beat moves to the one at which the last
+# beam beat moves; make power-window-NAME measures both edges on the bench
+# and fails where they differ from these.
+[power]
+from_ns = 1557.592
+to_ns   = 10599.661
