@@ -167,7 +167,8 @@ model-check:
 #
 # In ci-levels each step stops the run when it fails: the model checks,
 # the four-state reset run and the step read count of the RTL, the bench,
-# coverage and mutants, the release 1.1 patches with their bench, the
+# coverage and mutants, release 1.0's power window against its measured
+# span, the release 1.1 patches with their bench, the
 # release 1.2 sign-off configuration read without a run (its sources are
 # release 1.1's, and its layout needs the routed release), the release 1.3
 # patches with their bench, the mask list's and DRC window reader's small
@@ -190,6 +191,7 @@ ci: sram-libs
 
 ci-levels: model-check reset-known-rtl step-reads test-step-reads sram-libs test-sram-libs
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-bench
+	$(MAKE) --no-print-directory SPAN_SRC_MAKE= power-window-$(DESIGN)
 	$(MAKE) --no-print-directory fullscale-src
 	signoff run signoff/$(FS_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-fullscale
 	signoff validate signoff/$(SP_NAME).toml
@@ -217,8 +219,9 @@ ci-3lane:
 	+$(call p3_make,$(P3_CI_KEEP) place-global check-floorplan test-check-floorplan equivalence)
 	signoff run signoff/$(P3_NAME).toml --early $(P3_BUILD)/4_1_gplace.def --out $(CI_OUT)/ci-early-3lane
 
-# Release 4.0: the net activity reader's cases, lock, design and bench
-# checks, the workload's port traffic on its RTL, its flow through global
+# Release 4.0: the net activity reader's cases, its power window against
+# its measured span with the window check's bad cases, lock, design and
+# bench checks, the workload's port traffic on its RTL, its flow through global
 # placement with stitched chains, floorplan checks with their bad
 # floorplans, equivalence and the early sign-off. Its sources are made
 # before, and left alone here.
@@ -227,6 +230,7 @@ LP_CI_KEEP := -o $(OV_SRC)/applied -o $(LP_SRC)/applied
 ci-lowpower:
 	signoff validate signoff/$(LP_NAME).toml
 	$(MAKE) --no-print-directory $(LP_CI_KEEP) test-lp-saif
+	$(MAKE) --no-print-directory $(LP_CI_KEEP) SPAN_SRC_MAKE= test-power-windows
 	signoff run signoff/$(LP_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-lowpower
 	$(MAKE) --no-print-directory $(LP_CI_KEEP) $(LP_POWER_VCD)
 	+$(call lp_make,$(LP_CI_KEEP) place-global check-floorplan test-check-floorplan equivalence)
@@ -287,21 +291,23 @@ signoff-release: sram-libs
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks test-own-checks views test-views || status=1; \
+	$(MAKE) --no-print-directory -k own-checks test-own-checks views test-views power-window-$(DESIGN) || status=1; \
 	exit $$status
 
 signoff-fullscale: sram-libs
 	$(MAKE) --no-print-directory fullscale-gds
 	status=0; \
 	signoff run signoff/$(FS_NAME).toml --out $(FS_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k fullscale-equivalence test-fullscale-patch fullscale-checks fullscale-views || status=1; \
+	$(MAKE) --no-print-directory -k fullscale-equivalence test-fullscale-patch fullscale-checks fullscale-views \
+	  power-window-$(FS_NAME) || status=1; \
 	exit $$status
 
 signoff-spares: sram-libs
 	$(MAKE) --no-print-directory spares-gds
 	status=0; \
 	signoff run signoff/$(SP_NAME).toml --out $(SP_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory check-spares-db test-check-spares-db spares-equivalence spares-checks spares-views || status=1; \
+	$(MAKE) --no-print-directory -k spares-inventory check-spares-inventory-file test-spares-inventory check-spares-db test-check-spares-db spares-equivalence spares-checks spares-views \
+	  power-window-$(SP_NAME) || status=1; \
 	exit $$status
 
 # Release 1.3's layout needs neither its patched sources nor their
@@ -313,7 +319,7 @@ signoff-overflow: sram-libs
 	$(MAKE) --no-print-directory -k overflow-equivalence check-overflow-wires test-overflow-wires \
 	  test-overflow-patch overflow-inventory check-overflow-inventory-file test-overflow-inventory check-overflow-db test-overflow-db \
 	  overflow-masks check-overflow-masks-file test-gds-layers test-drc-windows overflow-paths \
-	  overflow-checks overflow-views || status=1; \
+	  overflow-checks overflow-views power-window-$(OV_NAME) || status=1; \
 	exit $$status
 
 # Release 2.0 from synthesis at 888 ps, with its sign-off, own checks,
@@ -327,7 +333,7 @@ signoff-1125: sram-libs
 	signoff run signoff/$(G2_NAME).toml --out $(G2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k g2-final-equivalence g2-checks g2-inventory check-g2-inventory-file \
 	  test-g2-inventory check-g2-spares-db test-g2-spares-db check-g2-pins test-g2-pins g2-views g2-chip g2-drop \
-	  test-g2-bench-sums || status=1; \
+	  test-g2-bench-sums power-window-$(G2_NAME) || status=1; \
 	$(MAKE) --no-print-directory check-g2-bench-sums || status=1; \
 	exit $$status
 
@@ -339,7 +345,7 @@ signoff-3lane: sram-libs
 	status=0; \
 	signoff run signoff/$(P3_NAME).toml --out $(P3_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k p3-check-floorplan p3-test-check-floorplan p3-check-layout $(P3_OWN_CHECKS) \
-	  || status=1; \
+	  power-window-$(P3_NAME) || status=1; \
 	exit $$status
 
 # Release 4.0 from its power-recovered synthesis in release 1.3's slot,
@@ -350,5 +356,5 @@ signoff-lowpower: sram-libs
 	status=0; \
 	signoff run signoff/$(LP_NAME).toml --out $(LP_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k lp-check-floorplan lp-test-check-floorplan $(LP_OWN_CHECKS) \
-	  || status=1; \
+	  power-window-$(LP_NAME) test-power-windows || status=1; \
 	exit $$status

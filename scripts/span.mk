@@ -10,8 +10,8 @@
 # configuration's window differs from it (scripts/workload_span.py).
 
 SPAN_DIR     := build/span
-SPAN_CPUS    ?= 0-3
-SPAN_JOBS    := 4
+SPAN_CPUS    ?= 4-6
+SPAN_JOBS    := 3
 SPAN_MODELS  := $(SRAM_MODELS) $(filter-out %/empty.v,$(CELL_MODELS))
 SPAN_VERSION  = $(shell verilator --version 2>&1 | head -n 1)
 
@@ -44,10 +44,14 @@ $(SPAN_DIR)/%.json: $(SPAN_DIR)/%.hash
 	  --build $(SPAN_DIR)/$* --out $@.new --jobs $(SPAN_JOBS) --models $(SPAN_MODELS)
 	@mv -f $@.new $@
 
-# make power-window-NAME: the span of configuration NAME and its check
+# make power-window-NAME: the span of configuration NAME and its check.
+# SPAN_SRC_MAKE= leaves the patched sources alone, for a make beside
+# others that make them (CI)
+SPAN_SRC_MAKE ?= yes
+
 .PHONY: power-windows $(addprefix power-window-,$(SPAN_CONFIGS))
 $(addprefix power-window-,$(SPAN_CONFIGS)): power-window-%:
-	$(if $(span_src.$*),@$(MAKE) --no-print-directory $(span_src.$*))
+	$(if $(and $(SPAN_SRC_MAKE),$(span_src.$*)),@$(MAKE) --no-print-directory $(span_src.$*))
 	@$(MAKE) --no-print-directory $(SPAN_DIR)/$(call span_of,$*).json
 	@python3 scripts/workload_span.py check --span $(SPAN_DIR)/$(call span_of,$*).json --config signoff/$*.toml
 

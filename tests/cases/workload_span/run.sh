@@ -50,8 +50,11 @@ with open(sys.argv[2], "w") as f:
             f"first_beam_ns {d['first_beam_ns']:.3f} last_beam_ns {d['last_beam_ns']:.3f} "
             f"end_ns {d['end_ns']:.3f} samples {d['samples']} beams {d['beams']}\nBENCH PASS\n")
 PY
-python3 scripts/workload_span.py check --log "$out/run.log" --config "$config" > "$out/good_log.log" 2>&1 || {
-  echo "good_log: FAIL, a run log of the window did not pass (see $out/good_log.log)"; status=1; }
+if python3 scripts/workload_span.py check --log "$out/run.log" --config "$config" > "$out/good_log.log" 2>&1; then
+  echo "good_log: pass"
+else
+  echo "good_log: FAIL, a run log of the window did not pass (see $out/good_log.log)"; status=1
+fi
 grep -v '^BENCH PASS' "$out/run.log" > "$out/no_pass.log.in"
 bash scripts/expect_fail.sh log_no_pass 'does not hold BENCH PASS' "$out/no_pass.log" \
   python3 scripts/workload_span.py check --log "$out/no_pass.log.in" --config "$config" || status=1
