@@ -219,7 +219,7 @@ ci-3lane:
 	+$(call p3_make,$(P3_CI_KEEP) place-global check-floorplan test-check-floorplan equivalence)
 	signoff run signoff/$(P3_NAME).toml --early $(P3_BUILD)/4_1_gplace.def --out $(CI_OUT)/ci-early-3lane
 
-# Release 4.0: the net activity reader's cases, its power window against
+# Release 4.0: the net activity reader's and VCD cutter's cases, its power window against
 # its measured span with the window check's bad cases, lock, design and
 # bench checks, the workload's port traffic on its RTL, its flow through global
 # placement with stitched chains, floorplan checks with their bad
@@ -229,7 +229,7 @@ LP_CI_KEEP := -o $(OV_SRC)/applied -o $(LP_SRC)/applied
 
 ci-lowpower:
 	signoff validate signoff/$(LP_NAME).toml
-	$(MAKE) --no-print-directory $(LP_CI_KEEP) test-lp-saif
+	$(MAKE) --no-print-directory $(LP_CI_KEEP) test-lp-saif test-vcd-window
 	$(MAKE) --no-print-directory $(LP_CI_KEEP) SPAN_SRC_MAKE= test-power-windows
 	signoff run signoff/$(LP_NAME).toml --only $(FS_CI_CHECKS) --out $(CI_OUT)/ci-lowpower
 	$(MAKE) --no-print-directory $(LP_CI_KEEP) $(LP_POWER_VCD)

@@ -100,3 +100,9 @@ test-lp-breakdown:
 .PHONY: test-lp-saif
 test-lp-saif:
 	@bash tests/cases/saif_activity/run.sh $(LP_BUILD)/checks/test_saif
+
+# The VCD window cutter of the busy-span placement trial
+# (runs/power_window.rst, section 4) on a small file and its bad inputs
+.PHONY: test-vcd-window
+test-vcd-window:
+	@bash tests/cases/vcd_window/run.sh $(LP_BUILD)/checks/test_vcd_window
