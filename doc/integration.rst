@@ -199,27 +199,27 @@ as the supply pins (*Hand-off views of the e8e886a layout*, section 1).
 The drop inside the block adds to that of the package and the chip's own
 grid. The limit of *Chives-DBF Specification*, section 11.3, is 3% of the
 supply on each rail at 1.25 times the workload power, which is 2.4% at the
-workload's own power. The block takes the share below, measured at sign-off
-at e8e886a with ideal sources at the bumps' feed points and the workload
-power of 58.94 mW, of which 28.13 mW is SRAM (*Outline at 52% utilization*,
-section 5). The sign-off figures are scaled to 1.25 times, because static
-drop is proportional to current, and the share left to the chip is taken
-from them. The router's own analysis at 1.25 times every instance power
-stands beside them (*Static drop at 1.25 times workload power*, section 2,
-run again on the layout of e8e886a with the same figures in *Hand-off views
-of the e8e886a layout*, section 3).
+workload's own power; that power is taken over the span of the workload in
+which every lane is busy. The block takes the share below, measured on
+release 1.0's layout by its sign-off run at 448f253 with ideal sources at
+the bumps' feed points and a workload power of 61.31 mW over that span, of
+which 28.15 mW is SRAM (*Power over the span in which every lane is busy*,
+sections 2 and 3). The sign-off figures are scaled to 1.25 times, because
+static drop is proportional to current, and the share left to the chip is
+taken from them. The router's own analysis at 1.25 times every instance
+power (``make drop-125`` on the same run) stands beside them.
 
 =====  ============  =================  ============  ==================
 Rail   Sign-off, 1x  Sign-off, scaled   Router,       Left to the chip,
        power         to 1.25x power     1.25x power   1.25x power
 =====  ============  =================  ============  ==================
-VDD    0.975%        1.219%             1.139%        1.781%
-VSS    0.820%        1.024%             0.947%        1.976%
+VDD    1.000%        1.250%             1.170%        1.750%
+VSS    0.840%        1.050%             0.971%        1.950%
 =====  ============  =================  ============  ==================
 
 The router's analysis reads 6 to 8% below the sign-off's because the flow
 gives M8 and M9 a lower sheet resistance than the sign-off does. The
-sign-off judges the limit. Sixteen slices draw about 0.94 W at the
+sign-off judges the limit. Sixteen slices draw about 0.98 W at the
 workload.
 
 
@@ -439,9 +439,9 @@ the file names and checks of section 2, and ``make spares-chip`` reads them
 into the session of section 10.
 
 The spares are idle, so they add leakage only. Their Liberty leakage at TT
-sums to 0.35 uW, below the 0.01 mW to which the sign-off gives power, so
-release 1.2 reads 58.96 mW of workload power as release 1.1 does
-(runs/spares_eco.rst).
+sums to 0.35 uW. Over the workload's busy span release 1.2 reads 61.331 mW
+and release 1.1 61.329 mW at their sign-off runs at b67502d and 3e09f20
+(*Power over the span in which every lane is busy*, section 2).
 
 The chip may freeze the slice's base layers with release 1.2. Any later
 change to the slice is then made in metal only, with the spares in place.
@@ -719,10 +719,12 @@ and rotation lanes, are proved equal to release 1.3's
 16.1 Power
 ----------
 
-The slice draws 55.88 mW on the bench's peak workload at the sign-off's
-typical corner (sign-off with ``--record`` at 139eaad), against release
-1.3's 58.96 mW; the 12 SRAMs and the nets that they drive are 28.1 mW of
-both. With 16 slices the chip saves about 49 mW. The saving comes from clock gates on each beam's accumulators,
+Over the span of the bench's peak workload in which every lane is busy,
+the slice draws 58.31 mW at the sign-off's typical corner (sign-off with
+``--record`` at 448f253), against release 1.3's 61.33 mW (at b67502d); the
+12 SRAMs and the nets that they drive are 28.1 mW of both. With 16 slices
+the chip saves about 48 mW. The goal of 56.0 mW is not met, so release 4.0
+is not signed off (doc/releases.rst, section 1.1). The saving comes from clock gates on each beam's accumulators,
 the removal of the operand copies in the MAC and rotation lanes, delay
 cells for hold, a clock tree of larger clusters, and placement that prices
 the workload's power (runs/release_4_0.rst, section 4). The static drop at

@@ -14,7 +14,8 @@ pin order and outline stay those of release 1.0. Release 2.0 is the
 1.125 GHz grade, a new base-layer revision in release 1.3's slot,
 release 3.0 is the three-lane part on an outline of its own, and release
 4.0 is the 1.0625 GHz grade again, a new base-layer revision in release
-1.3's slot that draws 5.2% less power on the peak workload. The run that
+1.3's slot that draws 4.9% less power on the peak workload, short of its
+power goal, and is not signed off. The run that
 made each figure is named beside it, and the run records are in runs/.
 
 
@@ -27,12 +28,12 @@ made each figure is named beside it, and the run records are in runs/.
 Release 4.0 is release 1.3's function at 941 ps, synthesized and laid out
 again in release 1.3's slot (outline, pins, pin order, bumps), with its
 peak-workload power at most 56.0 mW, which its limits hold as a goal
-(signoff/chives_dbf_lowpower.limits.toml). Its IDCODE is release 1.3's
-``0x1DB40001``, its bench release 2.0's, unchanged. The base, release 2.0's
-flow at 941 ps with no power measure, drew 59.171 mW at its sign-off
-(a6fcba0). The measures, each chosen from the base's breakdown by class
-and judged first with the flow's own power report (runs/release_4_0.rst,
-sections 2 to 4), are:
+(signoff/chives_dbf_lowpower.limits.toml). The power is that of the span
+of the workload in which every lane is busy (*Chives-DBF Specification*,
+section 11.3). Its IDCODE is release 1.3's ``0x1DB40001``, its bench
+release 2.0's, unchanged. The measures, each chosen from a breakdown by
+class of a base layout with no measure and judged first with the flow's
+own power report (runs/release_4_0.rst, sections 2 to 4), are:
 
 - a clock gate per beam on the MAC lanes' accumulators, which open only on
   the slots that clear or add to that beam, and the removal of the MAC
@@ -48,50 +49,54 @@ synthesis, smaller tree buffers, larger clusters, a wider skew and
 smaller SRAM clock buffers were tried and not kept; their figures are in
 runs/release_4_0.rst, section 4.
 
-The run with ``--record`` at 139eaad ended in SIGNOFF PASS with 29 checks
-passed and the goals at 5 of 5, power 55.882 mW
-(runs/excerpts/signoff_lowpower_139eaad.txt). The run with ``--release``
-at b146b41 ended in SIGNOFF PASS with 30 checks passed, the record check
-among them (runs/excerpts/release_lowpower_b146b41.txt), so release 4.0 is
-signed off at b146b41. Every own check of release 2.0 passed on the same
-layout (section 1.2). ``make signoff`` in a fresh clone of b146b41 built
-and signed off all seven builds with SIGNOFF PASS and every own check in
-131 minutes and exited with 0, with all seven filled layouts
-byte-identical to the signed-off builds
-(runs/excerpts/make_signoff_b146b41.txt).
+The layout is that of commit b146b41 (filled DEF 051b7d16). Its run with
+``--record`` at 448f253 ended in SIGNOFF FAIL on the goals alone: 58.315
+mW over the busy span against at most 56.0, with every other check
+passing (runs/excerpts/signoff_window_lowpower_448f253.txt). Release 4.0
+is therefore not signed off, and ``chives_dbf_lowpower:goals:power_mw``
+stands in signoff/pending with the figure and its cause. The lanes' logic
+works on every slot inside the span, and the measures that were left
+moved the power by 0.3 mW or less each, against the 2.32 mW asked
+(runs/power_window.rst, section 4). Every own check of release 2.0 passed
+on the same layout (section 1.2), the drop and the breakdown on the
+busy-span run.
 
 1.2 Figures
 -----------
 
-Release 4.0's figures against release 1.3's and the base's. Release 4.0's
-come from its run with ``--record`` at 139eaad and its own checks on the
-same layout (runs/release_4_0.rst, section 8).
+Release 4.0's figures against release 1.3's. The power and drop figures
+of both come from their runs with ``--record`` over the busy span
+(release 1.3 at b67502d, release 4.0 at 448f253) and the own checks on
+those runs; the others from release 4.0's run with ``--record`` at
+139eaad and its own checks on the same layout (runs/release_4_0.rst,
+section 8), which the later run repeated.
 
-==================================  ===================  ===================  ===================  ==============================  ========
-Target                              Release 1.3          Base (a6fcba0)       Release 4.0          Source                          Status
-==================================  ===================  ===================  ===================  ==============================  ========
-Workload power                      58.96 mW             59.171 mW            55.882 mW            sign-off power                  met
-                                                                                                   (at most 56.0)
-Logic (power less SRAMs and nets)   30.83 mW             31.041 mW            27.787 mW            make lp-breakdown               recorded
-Setup at SS                         +23.1 ps             +26.8 ps             +22.3 ps             sign-off slack                  met
-Hold at SS and FF                   +32.4, +11.3 ps      +31.5, +13.4 ps      +32.0, +12.8 ps      sign-off slack                  met
-Shift setup                         +716.0 ps            +713.1 ps            +682.7 ps            sign-off slack                  met
-Worst port at the chip's budget     +61.5 ps             -                    +69.2 ps             make lp-chip                    met
-                                    (smp_valid)                               (smp_first)
-Clock-pin slew at SS                -                    -                    38.5 ps              make lp-checks                  met
-Static drop at 1x                   0.975%, 0.820%       -                    0.923%, 0.774%       sign-off ir, make lp-drop       met
-Static drop at 1.25x                1.14%, 0.95%         -                    1.085%, 0.913%       make lp-drop                    met
-Die area                            27,754 um2           27,754 um2           27,754 um2           sign-off goals                  met
-Utilization (band 50.3 to 51.3%)    52.4%                52.4%                50.8%                make lp-checks                  met
-SLVT share                          12.4%                -                    9.6%                 make lp-checks                  met
-Scan chains                         1,157 to 1,166, 66   -                    1,102 or 1,103, 66   make lp-checks                  met
-Coverage, mutants                   99.5%, 95.9%;        -                    99.5%, 95.9%;        sign-off coverage, mutants      met
-                                    96.7%, 95%                                90%, 95%
-DRC                                 0 in 3 draws over    -                    0 in 16 draws over   sign-off drc, make              met, five
-                                    every change                              212 of 217 windows   lp-drc-windows                  windows not
-                                                                              with cells                                           drawn
-Cells from synthesis                42,837               42,837               40,966               sign-off size                   recorded
-==================================  ===================  ===================  ===================  ==============================  ========
+==================================  ===================  ===================  ==============================  ========
+Target                              Release 1.3          Release 4.0          Source                          Status
+==================================  ===================  ===================  ==============================  ========
+Workload power, busy span           61.333 mW            58.315 mW            sign-off power                  not met
+                                                         (at most 56.0)
+Logic (power less SRAMs and nets)   33.181 mW            30.202 mW            make lp-breakdown               recorded
+Setup at SS                         +23.1 ps             +22.3 ps             sign-off slack                  met
+Hold at SS and FF                   +32.4, +11.3 ps      +32.0, +12.8 ps      sign-off slack                  met
+Shift setup                         +716.0 ps            +682.7 ps            sign-off slack                  met
+Worst port at the chip's budget     +61.5 ps             +69.2 ps             make lp-chip                    met
+                                    (smp_valid)          (smp_first)
+Clock-pin slew at SS                -                    38.5 ps              make lp-checks                  met
+Static drop at 1x                   1.000%, 0.840%       0.947%, 0.795%       sign-off ir                     met
+Static drop at 1.25x                1.17%, 0.97%         1.115%, 0.938%       make drop-125 (release 1.0's    met
+                                    (1.0's layout)                            layout), make lp-drop
+Die area                            27,754 um2           27,754 um2           sign-off goals                  met
+Utilization (band 50.3 to 51.3%)    52.4%                50.8%                make lp-checks                  met
+SLVT share                          12.4%                9.6%                 make lp-checks                  met
+Scan chains                         1,157 to 1,166, 66   1,102 or 1,103, 66   make lp-checks                  met
+Coverage, mutants                   99.5%, 95.9%;        99.5%, 95.9%;        sign-off coverage, mutants      met
+                                    96.7%, 95%           90%, 95%
+DRC                                 0 in 3 draws over    0 in 16 draws over   sign-off drc, make              met, five
+                                    every change         212 of 217 windows   lp-drc-windows                  windows not
+                                                         with cells                                           drawn
+Cells from synthesis                42,837               40,966               sign-off size                   recorded
+==================================  ===================  ===================  ==============================  ========
 
 .. image:: ../runs/chives_dbf_lowpower.png
 
@@ -102,15 +107,14 @@ groups in green.
 1.3 Caveats
 -----------
 
-The goal is met by 0.12 mW. Between otherwise equal trial runs the flow's
-power report moved by up to 0.2 mW, so a later rebuild with another tool
-version could land on either side of 56.0 mW; ``make signoff`` checks that
-the layout rebuilds byte-identical. The power is that of the zero-delay
-workload run at the typical corner, without glitches, and the SRAM figures
-are the specification's. Mutants 13 (an accumulator gate's enable stuck
-at 1) and 30 (bank 2's chip enable held on) survive without a better test
-or a proof, and the rotation lanes' logic rose by 0.4 mW for the loads of
-the dropped copies. The unit proof takes the copy registers by the
+The power goal is missed by 2.32 mW over the busy span, so release 4.0
+is not signed off (section 1.1). Between otherwise equal trial runs the
+flow's power report moves by 0.2 to 0.3 mW. The power is that of the
+zero-delay workload run at the typical corner, without glitches, and the
+SRAM figures are the specification's. Mutant 13 (an accumulator gate's
+enable stuck at 1) survives without a better test or a proof, mutant 97
+is caught only by the own step read check, and the rotation lanes' logic
+rose by 0.4 mW for the loads of the dropped copies. The unit proof takes the copy registers by the
 equivalence checker's own free-register step, not by a miter with
 invariants written here. Five of the 217 DRC windows with cells, at the
 die's north and south edges, came up in none of the 16 draws, so 975
@@ -198,8 +202,10 @@ own step read check.
 The part's figures against the targets, with release 1.3's beside them,
 are below. Release 3.0's come from its sign-off runs at 04c09e1 and
 00984db, which gave the same figures, and from its own checks in ``make
-signoff`` of a fresh clone of 00984db (``make signoff-3lane``). The
-figures of release 1.3 are those of section 4.2 and the README.
+signoff`` of a fresh clone of 00984db (``make signoff-3lane``), its power
+and drop from its run with ``--record`` over the busy span at b67502d and
+``make p3-drop`` on it. The figures of release 1.3 are those of section
+4.2 and the README.
 
 ==================================  ============================  ==========================  ==========================  ==============================  ============
 Target                              Limit                         Release 1.3                 Release 3.0                 Source                          Status
@@ -209,10 +215,10 @@ Hold at SS and FF                   slack >= 0                    +32.4 ps, +11.
 Shift setup                         slack >= 0                    +716.0 ps                   +721.1 ps                   sign-off slack, 00984db         met
 Worst port at the chip's budget     slack >= 0                    +61.5 ps (smp_valid)        +87.4 ps (smp_valid)        make p3-chip                    met
 Clock-pin slew at TT                <= 60 ps                      27.6 ps                     31.8 ps                     sign-off clocks, 00984db        met
-Static drop at 1x                   <= 2.4% per rail              0.975%, 0.820%              1.106%, 1.051%              sign-off ir, 00984db            met
-Static drop at 1.25x                <= 3% per rail                1.14%, 0.95% (1.0's         1.280%, 1.291%              make p3-drop                    met
+Static drop at 1x                   <= 2.4% per rail              1.000%, 0.840%              1.122%, 1.067%              sign-off ir, b67502d            met
+Static drop at 1.25x                <= 3% per rail                1.17%, 0.97% (1.0's         1.298%, 1.312%              make p3-drop                    met
                                                                   layout)
-Workload power                      none                          58.96 mW                    52.40 mW                    sign-off power, 00984db         recorded
+Workload power                      none                          61.33 mW                    53.66 mW                    sign-off power, b67502d         recorded
 Subcarrier rate                     at least 92 M/s               132.8 M/s (8 cycles)        96.6 M/s (11 cycles)        sign-off goals, 00984db         met
 Latency over the interval           at most 10 cycles             9 (17 cycles)               9 (20 cycles)               sign-off goals, 00984db         met
 Die area                            3.0: at most 25,050 um2       27,754 um2                  24,998 um2                  sign-off goals, 00984db         met
@@ -445,9 +451,9 @@ Sample input paths, setup at SS                     slack >= 0                co
                                                                                                                          runs/overflow_eco.rst
 Sample input paths, hold at FF                      slack >= 0                resync +38.8 ps      resync +24.4 ps       sign-off slack, 332bbe6         met
 Clock-pin slew at TT                                <= 60 ps                  27.6 ps              27.6 ps               sign-off clocks, 332bbe6        met
-Static drop at 1x                                   <= 2.4% per rail          0.975%, 0.820%       0.975%, 0.820%        sign-off ir, 332bbe6            met
+Static drop at 1x                                   <= 2.4% per rail          1.000%, 0.840%       1.000%, 0.840%        sign-off ir, b67502d            met
                                                                                                    (estimates)
-Workload power                                      none                      58.96 mW             58.96 mW              sign-off power, 332bbe6         recorded
+Workload power                                      none                      61.33 mW             61.33 mW              sign-off power, b67502d         recorded
 Frozen start                                        ports, pins, pin order,   n/a                  0 changes in 17       sign-off frozen, 332bbe6        met
                                                     outline, base layers,                          items, no exception
                                                     clock tree, M5 to M9 and
@@ -564,9 +570,9 @@ Setup at SS                          slack >= 0               +23.1 ps          
 Hold at FF and SS                    slack >= 0               +11.3 ps, +32.4 ps   +11.3 ps, +32.4 ps    sign-off slack, d8f16df      met
 Shift setup                          slack >= 0               +716.0 ps            +716.0 ps             sign-off slack, d8f16df      met
 Clock-pin slew at TT                 <= 60 ps                 27.6 ps              27.6 ps               sign-off clocks, d8f16df     met
-Static drop at 1x                    <= 2.4% per rail         0.975%, 0.820%       0.975%, 0.820%        sign-off ir, d8f16df         met
+Static drop at 1x                    <= 2.4% per rail         1.000%, 0.840%       1.000%, 0.840%        sign-off ir, b67502d         met
                                                                                    (estimates)
-Workload power                       none                     58.96 mW             58.96 mW (spares      sign-off power, d8f16df      recorded
+Workload power                       none                     61.33 mW             61.33 mW (spares      sign-off power, b67502d      recorded
                                                                                    0.35 uW leakage,
                                                                                    Liberty at TT)
 Frozen start                         ports, pins, pin order,  n/a                  0 changes, spares     sign-off frozen, d8f16df     met
@@ -675,9 +681,9 @@ Setup at SS                       slack >= 0               +23.1 ps             
 Hold at FF and SS                 slack >= 0               +13.1 ps, +32.4 ps   +11.3 ps, +32.4 ps    sign-off slack, 8c91242      met
 Shift setup                       slack >= 0               +716.0 ps            +716.0 ps             sign-off slack, 8c91242      met
 Clock-pin slew at TT              <= 60 ps                 27.0 ps              27.6 ps               sign-off clocks, 8c91242     met
-Static drop at 1x                 <= 2.4% per rail         0.975%, 0.820%       0.975%, 0.820%        sign-off ir, 8c91242         met
+Static drop at 1x                 <= 2.4% per rail         1.000%, 0.840%       1.000%, 0.840%        sign-off ir, 3e09f20         met
                                                                                 (estimates)
-Workload power                    none                     58.94 mW             58.96 mW              sign-off power, 8c91242      recorded
+Workload power                    none                     61.31 mW             61.33 mW              sign-off power, 3e09f20      recorded
 Frozen start                      ports, pins, pin order,  n/a                  0 changes, 0 cells    sign-off frozen, 8c91242     met
                                   outline, placement                            moved or removed
 Cells added                       <= 220 (set before the   n/a                  182                   sign-off goals, 8c91242      met
@@ -777,12 +783,12 @@ Latency over the subcarrier interval                <= 10 cycles             9 (
                                                                                                              e8e886a
 Weight error between reloads                        < -40 dB                 -54.8 dB                        model/check_error.py          met
 Clock-pin slew at TT                                <= 60 ps                 27.0 ps                         sign-off clocks, e8e886a      met
-Static drop at 1x workload power (3% at 1.25x)      <= 2.4% per rail         VDD 0.975%, VSS 0.820%          sign-off ir, e8e886a          met
+Static drop at 1x workload power (3% at 1.25x)      <= 2.4% per rail         VDD 1.000%, VSS 0.840%          sign-off ir, 448f253          met
                                                                              (estimate, fixed SRAM power)
-Static drop at 1.25x workload power                 <= 3% per rail           VDD 1.22%, VSS 1.02% scaled;    sign-off ir scaled,           met
-                                                                             router 1.14% and 0.95%          make drop-125, e8e886a
+Static drop at 1.25x workload power                 <= 3% per rail           VDD 1.25%, VSS 1.05% scaled;    sign-off ir scaled,           met
+                                                                             router 1.17% and 0.97%          make drop-125, 448f253
                                                                              (estimates)
-Workload power                                      none                     58.94 mW, of it 8 x 3 mW and 4  sign-off power, e8e886a       recorded
+Workload power                                      none                     61.31 mW, of it 8 x 3 mW and 4  sign-off power, 448f253       recorded
                                                                              x 1 mW SRAM
 Outline                                             2:1, die area <= 27,810  235.6 x 117.8 um, 27,754 um2    sign-off goals,               met
                                                     um2                                                      make check-targets, e8e886a

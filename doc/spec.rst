@@ -873,7 +873,13 @@ The limit is 3% of the supply on each rail at 1.25 times the peak workload's
 power. Static drop is proportional to current, so it is checked as 2.4% of the
 TT supply (16.8 mV of 0.7 V) at the workload's own power. The workload is the testbench run
 ``test=workload``, with full-scale random samples, every lane busy, reloads, a
-concurrent set load and the bus toggling every cycle. The SRAMs are counted at
+concurrent set load and the bus toggling every cycle. Its power, and the drop
+at that power, are taken over the span in which every lane is busy, from the
+rising ``core_clk`` edge at which the first sample beat moves to the one at
+which the last beam beat moves; the run's head, in which the set load runs
+ahead of the samples, is left out. Each sign-off configuration gives that
+span as its power window, and ``make power-windows`` checks it against the
+bench. The SRAMs are counted at
 3 mW for each 256x64 and 1 mW for each 64x28, 28 mW in all. The kit's SRAM
 Liberty charges about 3 mW at this clock for either size, so the power
 analysis reads a run-time copy of it with its power set to zero and adds the
@@ -1868,7 +1874,7 @@ function, ports and IDCODE (``0x1DB40001``) at 941 ps, in release 1.3's
 slot: the 235.6 x 117.8 um outline, release 1.3's pin shapes and order and
 the same bumps. Its limits (signoff/chives_dbf_lowpower.limits.toml) are
 release 1.0's with the slot's die area of at most 27,760 um2 and a
-peak-workload power of at most 56.0 mW, against release 1.3's 58.96 mW.
+peak-workload power of at most 56.0 mW, against release 1.3's 61.33 mW.
 Every other rule of this specification holds, with the changes below.
 
 18.1 RTL
@@ -1913,8 +1919,9 @@ The floorplan check's bands are 47.9 to 49.9% after global placement and
 18.3 Power
 ----------
 
-The power of a stage on the workload is read with the router's report
-(``make lp-power-STAGE``), and the sign-off's power folder is split by
+The power of a stage on the workload, over the span of section 11.3, is
+read with the router's report (``make lp-power-STAGE``), and the sign-off's
+power folder is split by
 class and by unit by scripts/power_breakdown.py (``make lp-breakdown``),
 whose classes add up to ``power_mw``. The base, measures and figures are
 in runs/release_4_0.rst.

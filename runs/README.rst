@@ -23,7 +23,9 @@ not used. (7) is the layout's own timing after global placement, with
 ideal clocks and before repair. (8) is release 4.0's base with no power
 measure, SIGNOFF FAIL on its power goal (59.171 mW) and the missing
 record. (9) ended in SIGNOFF FAIL on its power goal (56.089 mW) and its
-RTL check, which read the unpacked accumulators as a memory.
+RTL check, which read the unpacked accumulators as a memory. The runs
+from ``power windows`` on take power over the span in which every lane
+is busy; (10) ended in SIGNOFF FAIL on its power goal alone (58.315 mW).
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -120,6 +122,16 @@ release b146b41       sign-off        +22.3      0        +12.8      0          
 4.0 CI rehearsal      CI              n/a        n/a      n/a        n/a          n/a    n/a         release_4_0.rst
 4.0 DRC, 15 draws     drc             n/a        n/a      n/a        n/a          0      n/a         release_4_0.rst
 make signoff b146b41  sign-off        +22.3      0        +12.8      0            0      7,626       release_4_0.rst
+power windows         own check       n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
+sign-off 448f253 4.0  sign-off (10)   +22.3      0        +12.8      0            0      7,626       power_window.rst
+sign-off 448f253 1.0  sign-off        +23.1      0        +13.1      0            0      7,961       power_window.rst
+4.0 busy-span trials  power report    n/a        n/a      n/a        0            n/a    n/a         power_window.rst
+sign-off 3e09f20 1.1  sign-off        +23.1      0        +11.3      0            0      7,982       power_window.rst
+sign-off b67502d 1.2  sign-off        +23.1      0        +11.3      0            0      8,051       power_window.rst
+sign-off b67502d 1.3  sign-off        +23.1      0        +11.3      0            0      8,051       power_window.rst
+sign-off b67502d 2.0  sign-off        +26.0      0        +11.0      0            0      8,165       power_window.rst
+sign-off b67502d 3.0  sign-off        +30.6      0        +12.4      0            0      6,657       power_window.rst
+drop, busy span       drop            n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 
@@ -188,8 +200,12 @@ Target                                                     What it does         
 ``make p3-proof-mutants``                                  proofs that release 3.0's mutants 1, 2 and 29 change no output    15 min
                                                            (``make test-p3-proof-mutants`` runs four bad cases, 12 min)
 ``make g2-proof-write_index``                              the same proof for release 2.0's mutant 0                         1 min
-``make lp-power-STAGE``                                    release 4.0's power on the workload at a stage, by class, from    1 min
-                                                           the router's report (flow/chives_dbf/report_power.tcl)
+``make lp-power-STAGE``                                    release 4.0's power on the workload's busy span at a stage, by    1 min
+                                                           class, from the router's report
+                                                           (flow/chives_dbf/report_power.tcl)
+``make power-windows``                                     every configuration's power window against the span measured on   10 min
+                                                           its bench (CI checks releases 1.0's and 4.0's; make signoff
+                                                           each after its run)
 ``make lp-picture``                                        the picture of release 4.0's final layout, its cells by           1 min
                                                            threshold flavour
 ``make lp-classes-STAGE``                                  the worst path of each path class of release 4.0 on a stage       1 min

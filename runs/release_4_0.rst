@@ -14,7 +14,9 @@ outline. The sources are rtl/ with release 1.1's and 1.3's RTL patches and
 release 4.0's own (lowpower/rtl.patch); the bench is release 2.0's
 (release 1.3's with grade_1125/tb.patch), with the model and vectors of
 release 1.3, unchanged. The power figure is the sign-off's ``power_mw`` of
-the bench's workload run.
+the bench's workload run, averaged over the whole run; over the span in
+which every lane is busy, where the specification takes it, the layout
+draws 58.315 mW and misses the goal (runs/power_window.rst).
 
 The layout stages are release 2.0's (build, spare groups, the routed hold
 stage again, fill), run by ``make lp-gds`` in build/chives_dbf_lowpower

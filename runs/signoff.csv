@@ -10,7 +10,7 @@ chives_dbf,hold_slack_ns,0.013053
 chives_dbf,latency_over_interval_cycles,9
 chives_dbf,max_delays_ns,10.941
 chives_dbf,period_ns,0.941
-chives_dbf,power_mw,58.9354
+chives_dbf,power_mw,61.3082
 chives_dbf,setup_slack_ns,0.023117
 chives_dbf,subcarrier_rate_mps,132.837
 chives_dbf,synth_cells,42562
@@ -27,7 +27,7 @@ chives_dbf_1125,hold_slack_ns,0.011029
 chives_dbf_1125,latency_over_interval_cycles,9
 chives_dbf_1125,max_delays_ns,10.888
 chives_dbf_1125,period_ns,0.888
-chives_dbf_1125,power_mw,62.5594
+chives_dbf_1125,power_mw,65.1552
 chives_dbf_1125,setup_slack_ns,0.026019
 chives_dbf_1125,subcarrier_rate_mps,140.766
 chives_dbf_1125,synth_cells,43882
@@ -44,7 +44,7 @@ chives_dbf_3lane,hold_slack_ns,0.012446
 chives_dbf_3lane,latency_over_interval_cycles,9
 chives_dbf_3lane,max_delays_ns,10.941
 chives_dbf_3lane,period_ns,0.941
-chives_dbf_3lane,power_mw,52.3971
+chives_dbf_3lane,power_mw,53.6549
 chives_dbf_3lane,setup_slack_ns,0.030593
 chives_dbf_3lane,subcarrier_rate_mps,96.609
 chives_dbf_3lane,synth_cells,34029
@@ -61,7 +61,7 @@ chives_dbf_fullscale,hold_slack_ns,0.011299
 chives_dbf_fullscale,latency_over_interval_cycles,9
 chives_dbf_fullscale,max_delays_ns,10.941
 chives_dbf_fullscale,period_ns,0.941
-chives_dbf_fullscale,power_mw,58.9556
+chives_dbf_fullscale,power_mw,61.329
 chives_dbf_fullscale,setup_slack_ns,0.023117
 chives_dbf_fullscale,subcarrier_rate_mps,132.837
 chives_dbf_fullscale,synth_cells,43141
@@ -78,7 +78,7 @@ chives_dbf_lowpower,hold_slack_ns,0.012792
 chives_dbf_lowpower,latency_over_interval_cycles,9
 chives_dbf_lowpower,max_delays_ns,10.941
 chives_dbf_lowpower,period_ns,0.941
-chives_dbf_lowpower,power_mw,55.8825
+chives_dbf_lowpower,power_mw,58.3149
 chives_dbf_lowpower,setup_slack_ns,0.022256
 chives_dbf_lowpower,subcarrier_rate_mps,132.837
 chives_dbf_lowpower,synth_cells,40966
@@ -95,7 +95,7 @@ chives_dbf_overflow,hold_slack_ns,0.011305
 chives_dbf_overflow,latency_over_interval_cycles,9
 chives_dbf_overflow,max_delays_ns,10.941
 chives_dbf_overflow,period_ns,0.941
-chives_dbf_overflow,power_mw,58.959
+chives_dbf_overflow,power_mw,61.3326
 chives_dbf_overflow,setup_slack_ns,0.023117
 chives_dbf_overflow,subcarrier_rate_mps,132.837
 chives_dbf_overflow,synth_cells,42837
@@ -112,7 +112,7 @@ chives_dbf_spares,hold_slack_ns,0.011304
 chives_dbf_spares,latency_over_interval_cycles,9
 chives_dbf_spares,max_delays_ns,10.941
 chives_dbf_spares,period_ns,0.941
-chives_dbf_spares,power_mw,58.958
+chives_dbf_spares,power_mw,61.3315
 chives_dbf_spares,setup_slack_ns,0.023117
 chives_dbf_spares,subcarrier_rate_mps,132.837
 chives_dbf_spares,synth_cells,43141

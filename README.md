@@ -11,7 +11,8 @@ memory BIST, an IEEE 1149.1 TAP and a byte-serial register ring. Releases
 1.0 to 1.3 are the 1.0625 GHz grade. Release 2.0, a new base-layer revision
 in release 1.3's slot, is the 1.125 GHz grade. Release 3.0 is a three-lane
 part of the same slice on an outline of its own. Release 4.0 is the 1.0625
-GHz grade again in release 1.3's slot, with 3.1 mW less power.
+GHz grade again in release 1.3's slot, with 3.0 mW less power than release
+1.3 but 2.3 mW over its power goal, and is not signed off.
 
 ![Release 4.0 layout](runs/chives_dbf_lowpower.png)
 
@@ -39,7 +40,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
 | 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
 | 3.0 | 00984db | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52% with its die goal | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_3lane_00984db.txt)) |
-| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 55.88 mW against 58.96 | SIGNOFF PASS, record run ([excerpt](runs/excerpts/signoff_lowpower_139eaad.txt)); release run ([excerpt](runs/excerpts/release_lowpower_b146b41.txt)) |
+| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 58.31 mW against release 1.3's 61.33 over the busy span, goal 56.0 | not signed off: SIGNOFF FAIL on its power goal alone, record run at 448f253 ([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)); listed in signoff/pending |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
@@ -47,41 +48,52 @@ release 4.0 in section 1 down to release 1.0 in section 7.
 
 ## Status
 
-Release 4.0 at commit b146b41 is the signed-off hand-off of the 1.0625 GHz
-grade, in release 1.3's slot with its IDCODE; release 1.3 (3677743) stays
-signed off. Release 2.0 at 445ccca is that of the 1.125 GHz grade and 3.0
-at 00984db that of the three-lane part. Release 4.0's runs with `--record`
-at 139eaad and `--release` at b146b41 ended in SIGNOFF PASS, 55.882 mW
-against its goal of 56.0 and its base's 59.171
-([runs/release_4_0.rst](runs/release_4_0.rst)); release 3.0's at 04c09e1
-and 00984db ([runs/release_3_0.rst](runs/release_3_0.rst), section 8), and
-release 2.0's with its bench's CLEAR alignment corrected
-([runs/release_2_0.rst](runs/release_2_0.rst), section 3).
+Release 4.0 at commit b146b41 is not signed off. The specification takes
+the peak workload's power over the span in which every lane is busy, from
+the first sample beat to the last beam beat, and over that span release
+4.0's layout draws 58.315 mW against its goal of at most 56.0 mW; its run
+with `--record` at 448f253 ended in SIGNOFF FAIL on that goal alone
+([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)), and the
+item stands in signoff/pending. The measures left moved the power by 0.3
+mW or less each, against the 2.3 mW asked
+([runs/power_window.rst](runs/power_window.rst), section 4). Release 1.3
+(3677743) is the signed-off hand-off of the 1.0625 GHz grade, release 2.0
+at 445ccca that of the 1.125 GHz grade and 3.0 at 00984db that of the
+three-lane part: their layouts, rebuilt byte-identical, ended in SIGNOFF
+PASS with `--record` over the busy span, as did releases 1.0 to 1.2
+([runs/power_window.rst](runs/power_window.rst), section 2). Every
+configuration sets that span as its power window, and `make
+power-windows` checks each against its bench.
 
-Open items, in signoff/pending as rows of the project's own: release 4.0's
-mutant 13 survives without a test or proof, and 97 of releases 2.0 and 4.0
-and 98 of the part are caught only by the own step read check; one of the
-part's 206 DRC windows with cells, of decap and filler cells alone, came
-up in none of 261 seeded draws, and five of release 4.0's 217, at the die's
-edges, in none of its 16. The other survivors are proved unobservable
-(`make p3-proof-mutants`, `g2-proof-write_index`, `lp-proof-write_index`,
+Open items, in signoff/pending: release 4.0's power goal (above), and as
+rows of the project's own, release 4.0's mutant 13 survives without a
+test or proof, and 97 of releases 2.0 and 4.0 and 98 of the part are
+caught only by the own step read check; one of the part's 206 DRC windows
+with cells, of decap and filler cells alone, came up in none of 261
+seeded draws, and five of release 4.0's 217, at the die's edges, in none
+of its 16. The other survivors are proved unobservable (`make
+p3-proof-mutants`, `g2-proof-write_index`, `lp-proof-write_index`,
 `lp-proof-bank_enable`). `.ci/run` passed on a fresh clone of 4831d25 with
-an empty HOME in 561 s, release 4.0's steps included; the activity
-reader's cases joined CI after it (under a second).
+an empty HOME in 561 s; the power window steps joined CI after it.
 
-Release 4.0's figures below come from its run at 139eaad and its own
-checks on that layout (`make lp-checks`, `lp-chip`, `lp-drop`), 3.0's from
-its runs at 04c09e1 and 00984db and `make signoff` of 00984db, 2.0's from
-its runs at 9b24fb7, b2886ea and 445ccca and `make signoff` of 445ccca,
-1.3's from its run at 332bbe6 and `make overflow-checks`. The weight error
-is that of the lane arithmetic ([runs/weight_error.rst](runs/weight_error.rst)).
-Figures that rest on typical-only SRAM views are estimates.
+The power and drop figures below come from the runs over the busy span
+(4.0 at 448f253, 3.0, 2.0 and 1.3 at b67502d) and the own drop checks on
+them (`make lp-drop`, `p3-drop`, `g2-drop`, and `make drop-125` on release
+1.0's layout for 1.3). The other figures of release 4.0 come from its run
+at 139eaad and its own checks on that layout (`make lp-checks`,
+`lp-chip`), 3.0's from its runs at 04c09e1 and 00984db and `make signoff`
+of 00984db, 2.0's from its runs at 9b24fb7, b2886ea and 445ccca and `make
+signoff` of 445ccca, 1.3's from its run at 332bbe6 and `make
+overflow-checks`; the runs over the busy span repeated every recorded
+figure but the power. The weight error is that of the lane arithmetic
+([runs/weight_error.rst](runs/weight_error.rst)). Figures that rest on
+typical-only SRAM views are estimates.
 
-`make signoff` in a fresh clone of b146b41 built releases 1.0 to 1.3, 2.0,
-3.0 and 4.0 in 131 minutes, ended in SIGNOFF PASS for all seven with every
-own check and bad case passing, and exited with 0 (2 on any failure;
-[excerpt](runs/excerpts/make_signoff_b146b41.txt)); all seven filled
-layouts are byte-identical to the signed-off ones.
+`make signoff` was last run whole in a fresh clone of b146b41, before the
+power window: it built releases 1.0 to 1.3, 2.0, 3.0 and 4.0 in 131
+minutes and exited with 0 ([excerpt](runs/excerpts/make_signoff_b146b41.txt)).
+The layouts built from this tree are byte-identical to those, and each
+sign-off run over the busy span was run on its own.
 
 Each target and the figures of releases 4.0, 3.0, 2.0 and 1.3 are below.
 
@@ -95,9 +107,9 @@ Each target and the figures of releases 4.0, 3.0, 2.0 and 1.3 are below.
 | Latency over the subcarrier interval | <= 10 cycles | 9 (17 cycles) | 9 (20 cycles) | 9 (17 cycles) | 9 | met |
 | Weight error between reloads | < -40 dB | -54.8 dB | -54.8 dB (same lane) | -54.8 dB | -54.8 dB | met |
 | Clock-pin slew | <= 60 ps | 33.5 ps at TT (sign-off); 38.5, 27.3, 22.0 ps at SS, TT, FF | 31.8 ps at TT (sign-off); 33.5, 23.3, 18.3 ps at SS, TT, FF | 34.1 ps; 35.6, 24.8, 19.5 ps | 27.6 ps at TT | met |
-| Static drop at 1x workload power | <= 2.4% per rail | VDD 0.923%, VSS 0.774% | VDD 1.106%, VSS 1.051% | 1.029%, 0.868% | 0.975%, 0.820% | met |
-| Static drop at 1.25x workload power | <= 3% per rail | VDD 1.085%, VSS 0.913% (router) | VDD 1.280%, VSS 1.291% (router) | 1.21%, 1.01% | 1.14%, 0.95% (1.0's layout) | met |
-| Workload power | <= 56.0 mW at 4.0, none before | 55.88 mW (goal <= 56.0) | 52.40 mW | 62.56 mW | 58.96 mW | met at 4.0 |
+| Static drop at 1x workload power, busy span | <= 2.4% per rail | VDD 0.947%, VSS 0.795% | VDD 1.122%, VSS 1.067% | 1.057%, 0.890% | 1.000%, 0.840% | met |
+| Static drop at 1.25x workload power, busy span | <= 3% per rail | VDD 1.115%, VSS 0.938% (router) | VDD 1.298%, VSS 1.312% (router) | 1.250%, 1.033% | 1.17%, 0.97% (1.0's layout) | met |
+| Workload power, busy span | <= 56.0 mW at 4.0, none before | 58.31 mW (goal <= 56.0) | 53.66 mW | 65.16 mW | 61.33 mW | not met at 4.0 |
 | Outline | 2:1; die area <= 25,050 um2 at 3.0, <= 27,760 um2 at 2.0 | release 1.3's slot, 27,754 um2 (frozen) | 223.6 x 111.8 um, 24,998 um2 (goal) | 235.6 x 117.8 um, 27,754 um2, release 1.3's slot (frozen) | same | met |
 | Utilization | 52% at RTL freeze; 3.0's band 51.5 to 52.5%, 2.0's 52.3 to 53.3% | 50.8% (band 50.3 to 51.3%) | 52.0% | 52.8% | 52.4% | met |
 | SLVT share | <= 35% of cells | 9.6% (5,100 of 53,273) | 6.9% (3,196 of 46,189) | 13.0% (7,374 of 56,860) | 12.4% | met |
@@ -120,7 +132,8 @@ The test command, which CI runs through `.ci/run`, is
 
 For release 1.0 it runs the model checks, the four-state reset run and the
 step read count of the RTL, the sign-off command's lock, design, bench,
-coverage and mutant checks, the layout flow through global placement with
+coverage and mutant checks, its power window against the span measured on
+its bench, the layout flow through global placement with
 stitched scan chains, the equivalence of that netlist with the RTL, the
 early sign-off of the placed design and the floorplan checks. Releases 1.1
 and 1.3 get the lock, design and bench checks on their patched copies,
@@ -130,7 +143,8 @@ and release 1.2 a read of its configuration (`signoff validate`). Release
 global placement, its early sign-off and its floorplan checks. Release
 3.0's and 4.0's lock, design and bench checks, flows through global
 placement, floorplan checks, equivalence and early sign-off run beside the
-others (`make ci-3lane`, `make ci-lowpower`).
+others (`make ci-3lane`, `make ci-lowpower`), with release 4.0's power
+window and the window check's bad cases.
 
 `make signoff` rebuilds the block from the RTL to the GDS, runs the whole
 sign-off, the own checks (scan shift through every chain, control outputs
@@ -142,7 +156,9 @@ and mask checks; release 2.0 at 888 ps with its own checks, clock-pin slew,
 spare checks, pin table, views, chip session and drop; release 3.0 with its
 floorplan and own checks; and last release 4.0 with its own checks, unit
 proofs and power breakdown (`make signoff-1125`, `signoff-3lane`,
-`signoff-lowpower`). What each release hands off is in doc/releases.rst.
+`signoff-lowpower`). After each sign-off run it checks that release's
+power window against its bench (`make power-window-NAME`). What each
+release hands off is in doc/releases.rst.
 
 Targets that run outside CI, such as the pictures, the chip-level sessions
 and the proofs, are listed in [runs/README.rst](runs/README.rst), section 3.
