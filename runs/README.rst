@@ -132,6 +132,7 @@ sign-off b67502d 1.3  sign-off        +23.1      0        +11.3      0          
 sign-off b67502d 2.0  sign-off        +26.0      0        +11.0      0            0      8,165       power_window.rst
 sign-off b67502d 3.0  sign-off        +30.6      0        +12.4      0            0      6,657       power_window.rst
 drop, busy span       drop            n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
+CI rehearsal c8bd3ee  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

@@ -195,7 +195,16 @@ with ``BUILD=build/lp_t1`` (or ``lp_t2``), ``FLOW_SETTINGS`` and
 ``FLOW_POWER_VCD`` set to the trial's files, to ``cts`` and
 ``build/lp_tN/power/5_2_cts_classes.tsv``.
 
-5 Not run
+5 CI
+====
+
+``.ci/run`` in a fresh clone of c8bd3ee with an empty HOME passed in 822
+s (561 s at 4831d25 before the window steps). It checked release 1.0's
+window in ci-levels and release 4.0's with the window check's bad cases,
+the activity reader's cases with the difference, and the VCD cutter's
+cases in ci-lowpower.
+
+6 Not run
 =========
 
 - ``make signoff`` was not run whole on this tree; the seven sign-off runs
