@@ -54,7 +54,9 @@ The layout is that of commit b146b41 (filled DEF 051b7d16). Its run with
 mW over the busy span against at most 56.0, with every other check
 passing (runs/excerpts/signoff_window_lowpower_448f253.txt). Release 4.0
 is therefore not signed off, and ``chives_dbf_lowpower:goals:power_mw``
-stands in signoff/pending with the figure and its cause. The lanes' logic
+stands in signoff/pending with the figure and its cause; with it, the run
+at c8bd3ee ended in SIGNOFF OPEN
+(runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt). The lanes' logic
 works on every slot inside the span, and the measures that were left
 moved the power by 0.3 mW or less each, against the 2.32 mW asked
 (runs/power_window.rst, section 4). Every own check of release 2.0 passed

@@ -25,7 +25,8 @@ measure, SIGNOFF FAIL on its power goal (59.171 mW) and the missing
 record. (9) ended in SIGNOFF FAIL on its power goal (56.089 mW) and its
 RTL check, which read the unpacked accumulators as a memory. The runs
 from ``power windows`` on take power over the span in which every lane
-is busy; (10) ended in SIGNOFF FAIL on its power goal alone (58.315 mW).
+is busy; (10) ended in SIGNOFF FAIL on its power goal alone (58.315 mW),
+and (11), with that goal in signoff/pending, in SIGNOFF OPEN.
 
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 Run                   Stage reached   WNS        TNS      Hold WNS   GR overflow  DRC    Area um2    Record
@@ -133,6 +134,7 @@ sign-off b67502d 2.0  sign-off        +26.0      0        +11.0      0          
 sign-off b67502d 3.0  sign-off        +30.6      0        +12.4      0            0      6,657       power_window.rst
 drop, busy span       drop            n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 CI rehearsal c8bd3ee  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
+sign-off c8bd3ee 4.0  sign-off (11)   +22.3      0        +12.8      0            0      7,626       power_window.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

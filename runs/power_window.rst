@@ -188,6 +188,10 @@ runs/release_4_0.rst, section 4, were each 0.2 mW or less, or raised the
 power. Together they stay far short of 2.32 mW, so no layout was run for
 the goal, and ``chives_dbf_lowpower:goals:power_mw`` is listed in
 signoff/pending with the figure and cause: release 4.0 is not signed off.
+With the row in place, a run without ``--record`` at c8bd3ee on the same
+layout ended in SIGNOFF OPEN with 29 checks passed, the goals open and the
+record check at 19 of 19 items
+(runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt).
 The trials' commands: the settings were lowpower/settings.tcl with
 ``power_test`` on the cut VCD (and for T2 ``cts_cluster_size 64``,
 ``cts_cluster_diameter 70``), run as ``lp_make`` runs release 4.0's stages

@@ -40,7 +40,7 @@ The releases and the verdict of the sign-off run of each are below.
 | 1.3 | 3677743 | 941 ps | overflow resynchronisation and IDCODE `0x1DB40001` in metal only, with five spares, masks M2 to M4 and V1 to V3 remade | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_overflow_3677743.txt)) |
 | 2.0 | 445ccca | 888 ps | the 1.125 GHz grade: release 1.3's function synthesized and laid out again in release 1.3's slot, with spare groups, judged by release 1.3's bench with its CLEAR alignment corrected (grade_1125/tb.patch) | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_1125_445ccca.txt)); before the bench patch SIGNOFF FAIL at 977db7e ([excerpt](runs/excerpts/release_1125_977db7e.txt)) |
 | 3.0 | 00984db | 941 ps | the three-lane part: release 1.3's function with `LANES = 3` and IDCODE `0x0DB30001`, 11 SRAMs, a 223.6 x 111.8 um outline at 52% with its die goal | SIGNOFF PASS, release run ([excerpt](runs/excerpts/release_3lane_00984db.txt)) |
-| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 58.31 mW against release 1.3's 61.33 over the busy span, goal 56.0 | not signed off: SIGNOFF FAIL on its power goal alone, record run at 448f253 ([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)); listed in signoff/pending |
+| 4.0 | b146b41 | 941 ps | power-recovered: release 1.3's function laid out again in its slot with accumulator clock gates, no operand copies, delay cells for hold, larger tree clusters and power-priced placement; 58.31 mW against release 1.3's 61.33 over the busy span, goal 56.0 | not signed off: SIGNOFF FAIL on its power goal alone, record run at 448f253 ([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)); SIGNOFF OPEN with the goal in signoff/pending at c8bd3ee ([excerpt](runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt)) |
 
 Each release's change, sign-off runs, figures against the release before it,
 caveats, pictures and hand-off are in [doc/releases.rst](doc/releases.rst),
@@ -53,8 +53,10 @@ the peak workload's power over the span in which every lane is busy, from
 the first sample beat to the last beam beat, and over that span release
 4.0's layout draws 58.315 mW against its goal of at most 56.0 mW; its run
 with `--record` at 448f253 ended in SIGNOFF FAIL on that goal alone
-([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)), and the
-item stands in signoff/pending. The measures left moved the power by 0.3
+([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)), and with
+the item in signoff/pending its run at c8bd3ee ended in SIGNOFF OPEN, 29
+checks passed and the record at 19 of 19
+([excerpt](runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt)). The measures left moved the power by 0.3
 mW or less each, against the 2.3 mW asked
 ([runs/power_window.rst](runs/power_window.rst), section 4). Release 1.3
 (3677743) is the signed-off hand-off of the 1.0625 GHz grade, release 2.0
