@@ -58,7 +58,7 @@ stands in signoff/pending with the figure and its cause; with it, the run
 at c8bd3ee ended in SIGNOFF OPEN
 (runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt). The lanes' logic
 works on every slot inside the span, and the measures that were left
-moved the power by 0.3 mW or less each, against the 2.32 mW asked
+moved the power by 0.2 mW or less each, against the 2.32 mW asked
 (runs/power_window.rst, section 4). Every own check of release 2.0 passed
 on the same layout (section 1.2), the drop and the breakdown on the
 busy-span run.
@@ -111,7 +111,7 @@ groups in green.
 
 The power goal is missed by 2.32 mW over the busy span, so release 4.0
 is not signed off (section 1.1). Between otherwise equal trial runs the
-flow's power report moves by 0.2 to 0.3 mW. The power is that of the
+flow's power report moved by up to 0.2 mW. The power is that of the
 zero-delay workload run at the typical corner, without glitches, and the
 SRAM figures are the specification's. Mutant 13 (an accumulator gate's
 enable stuck at 1) survives without a better test or a proof, mutant 97

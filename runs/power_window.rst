@@ -183,7 +183,7 @@ workload's VCD to the busy span (chives_dbf_tb.dut, 1,557,092 to
 the trial's settings named it in ``power_test``; it did not help. T2
 added the larger clusters, which had given -0.2 mW over the whole run
 (runs/release_4_0.rst, section 4). Both moved the report by less than the
-0.2 to 0.3 mW that equal trial runs move it, and the other measures of
+0.2 mW by which otherwise equal trial runs moved it, and the other measures of
 runs/release_4_0.rst, section 4, were each 0.2 mW or less, or raised the
 power. Together they stay far short of 2.32 mW, so no layout was run for
 the goal, and ``chives_dbf_lowpower:goals:power_mw`` is listed in

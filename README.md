@@ -56,7 +56,7 @@ with `--record` at 448f253 ended in SIGNOFF FAIL on that goal alone
 ([excerpt](runs/excerpts/signoff_window_lowpower_448f253.txt)), and with
 the item in signoff/pending its run at c8bd3ee ended in SIGNOFF OPEN, 29
 checks passed and the record at 19 of 19
-([excerpt](runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt)). The measures left moved the power by 0.3
+([excerpt](runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt)). The measures left moved the power by 0.2
 mW or less each, against the 2.3 mW asked
 ([runs/power_window.rst](runs/power_window.rst), section 4). Release 1.3
 (3677743) is the signed-off hand-off of the 1.0625 GHz grade, release 2.0
