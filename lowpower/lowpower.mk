@@ -96,5 +96,6 @@ LP_EARLY_OUT ?= build/signoff/$(LP_NAME).early
 lp-early: lp-place-global
 	signoff run signoff/$(LP_NAME).toml --early $(LP_BUILD)/4_1_gplace.def --out $(LP_EARLY_OUT)
 include lowpower/power.mk
+include lowpower/trials.mk
 include lowpower/units.mk
 include lowpower/checks.mk

@@ -206,6 +206,8 @@ Target                                                     What it does         
 ``make lp-power-STAGE``                                    release 4.0's power on the workload's busy span at a stage, by    1 min
                                                            class, from the router's report
                                                            (flow/chives_dbf/report_power.tcl)
+``make lp-trial-busy``, ``lp-trial-clusters``              release 4.0's trials to 5_2_cts on the busy span's traffic, and   5 min
+                                                           with larger tree clusters, with the stage power report each
 ``make power-windows``                                     every configuration's power window against the span measured on   10 min
                                                            its bench (CI checks releases 1.0's and 4.0's; make signoff
                                                            each after its run)

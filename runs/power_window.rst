@@ -163,8 +163,9 @@ in head and span. The cut that the goal asks is now 2.32 mW, 7.6% of the
 30.2 mW that is not SRAM.
 
 Two measures not tried before were judged at 5_2_cts with the flow's
-report over the span, each on its own trial build (build/lp_t1,
-build/lp_t2) against release 4.0's own 5_2_cts:
+report over the span, each on its own trial build (``make lp-trial-busy``
+and ``make lp-trial-clusters``, lowpower/trials.mk) against release 4.0's
+own 5_2_cts (``make lp-power-5_2_cts``):
 
 =================================================  ===========  ========
 Trial (release 4.0's RTL and flow, 5_2_cts)        Flow report  Change
@@ -180,24 +181,21 @@ of its VCD: release 4.0's VCD starts with the idle head, so placement
 priced mostly idle traffic. ``scripts/vcd_window.py`` cut the RTL
 workload's VCD to the busy span (chives_dbf_tb.dut, 1,557,092 to
 10,599,661 ps, from the falling edge before the first sample beat) and
-the trial's settings named it in ``power_test``; it did not help. T2
+the trial's flow took it as ``FLOW_POWER_VCD``; it did not help. T2
 added the larger clusters, which had given -0.2 mW over the whole run
 (runs/release_4_0.rst, section 4). Both moved the report by less than the
 0.2 mW by which otherwise equal trial runs moved it, and the other measures of
 runs/release_4_0.rst, section 4, were each 0.2 mW or less, or raised the
-power. Together they stay far short of 2.32 mW, so no layout was run for
-the goal, and ``chives_dbf_lowpower:goals:power_mw`` is listed in
-signoff/pending with the figure and cause: release 4.0 is not signed off.
+power. The trials ran first from hand-written settings and again from
+lowpower/trials.mk, which gave the same figures to the microwatt.
+Together they stay far short of 2.32 mW, so no layout was run through
+routing for the goal, and ``chives_dbf_lowpower:goals:power_mw`` is
+listed in signoff/pending with the figure and cause: release 4.0 is not
+signed off.
 With the row in place, a run without ``--record`` at c8bd3ee on the same
 layout ended in SIGNOFF OPEN with 29 checks passed, the goals open and the
 record check at 19 of 19 items
 (runs/excerpts/signoff_window_lowpower_open_c8bd3ee.txt).
-The trials' commands: the settings were lowpower/settings.tcl with
-``power_test`` on the cut VCD (and for T2 ``cts_cluster_size 64``,
-``cts_cluster_diameter 70``), run as ``lp_make`` runs release 4.0's stages
-with ``BUILD=build/lp_t1`` (or ``lp_t2``), ``FLOW_SETTINGS`` and
-``FLOW_POWER_VCD`` set to the trial's files, to ``cts`` and
-``build/lp_tN/power/5_2_cts_classes.tsv``.
 
 5 CI
 ====
