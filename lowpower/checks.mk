@@ -146,6 +146,12 @@ LP_DROP_VARS  = DROP_DIR=$(LP_BUILD)/drop_125 DROP_SIGNOFF=$(LP_SIGNOFF_OUT) \
 lp-drop: lp-src $(LP_POWER_VCD)
 	+$(call lp_check_make,drop-125 $(LP_DROP_VARS))
 
+# The drop analysis must refuse a sign-off report whose power is not that
+# of a window (scripts/drop.mk, test-drop-window)
+.PHONY: test-lp-drop-window
+test-lp-drop-window: lp-src $(LP_POWER_VCD)
+	+$(call lp_check_make,test-drop-window $(LP_DROP_VARS))
+
 # ============================================================================
 # DRC draws
 # ============================================================================
@@ -174,5 +180,5 @@ lp-drc-windows:
 # breakdown of the sign-off run and its bad cases and the unit proofs, for
 # a make -k after the whole sign-off run
 LP_OWN_CHECKS := lp-final-equivalence lp-checks lp-inventory check-lp-inventory-file test-lp-inventory \
-                 check-lp-spares-db test-lp-spares-db lp-views lp-chip lp-drop lp-breakdown test-lp-breakdown \
+                 check-lp-spares-db test-lp-spares-db lp-views lp-chip lp-drop test-lp-drop-window lp-breakdown test-lp-breakdown \
                  lp-unit-equivalence test-lp-unit-equivalence

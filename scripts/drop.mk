@@ -61,3 +61,15 @@ drop-125: $(DROP_DIR)/summary.tsv
 	@grep -q '^.. Section 4 is written by make drop-125' $(GRID_TABLE) \
 	  || { echo "drop-125: FAIL, $(GRID_TABLE) has no section 4"; exit 1; }
 	@echo "drop-125: PASS, $(DROP_DIR)/summary.tsv"
+
+# A copy of the sign-off report whose power check notes no window (power
+# over the whole run) must fail the analysis's first step
+.PHONY: test-drop-window
+test-drop-window: $(DROP_POWER) $(DROP_REPORT)
+	@mkdir -p $(DROP_DIR)/test_window
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  r["checks"]["power"]["notes"] = [n for n in r["checks"]["power"]["notes"] if "counted from" not in n]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(DROP_REPORT) $(DROP_DIR)/test_window/report.json
+	@bash scripts/expect_fail.sh whole_run 'notes no window' $(DROP_DIR)/test_window/whole_run.log \
+	  python3 scripts/drop_report.py prepare --power $(DROP_POWER) --report $(DROP_DIR)/test_window/report.json \
+	  --limits $(DROP_LIMITS) --scale $(DROP_SCALE) --out $(DROP_DIR)/test_window

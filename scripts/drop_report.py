@@ -23,6 +23,9 @@ VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 IR_ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)$")
+# The power check's note of its window: the drop is judged at the power of
+# the workload's busy span, so a run that counted the whole run is refused
+WINDOW_NOTE = re.compile(r"^activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)$")
 BUMP_ROW = re.compile(r"^#\s+(\d+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+(VDD|VSS)\s+[\d. ]+$")
 BUMP_PAD = re.compile(r"^#\s*([\d.]+) um pad at \d+ points")
 MAC_LANE = re.compile(r"^g_lane\[\d+\]\.u_mac_lane\.")
@@ -81,7 +84,8 @@ def read_toml(path):
 # ============================================================================
 
 def signoff_checks(path):
-    """The sign-off's total power and its 1x drop of each rail."""
+    """The sign-off's total power, its power window in ns and its 1x drop
+    of each rail."""
     try:
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
@@ -94,6 +98,11 @@ def signoff_checks(path):
         power_mw = float(checks["power"]["figures"]["power_mw"]["value"])
     except (KeyError, TypeError, ValueError):
         fail(f"{path} gives no power_mw figure")
+    windows = [WINDOW_NOTE.match(note) for note in checks["power"].get("notes", [])]
+    windows = [match for match in windows if match]
+    if len(windows) != 1:
+        fail(f"{path}: the power check notes no window of the workload run, so its power is not the busy span's")
+    window = (float(windows[0][1]), float(windows[0][2]))
     drops = {}
     for item in checks["ir"]["items"]:
         name = item.get("name", "")
@@ -109,7 +118,7 @@ def signoff_checks(path):
     for net in NETS:
         if net not in drops:
             fail(f"{path} gives no drop of {net}")
-    return power_mw, drops
+    return power_mw, window, drops
 
 
 def prepare(args):
@@ -117,7 +126,7 @@ def prepare(args):
     macro_mw = limits.get("power", {}).get("macro_mw", {})
     if not macro_mw:
         fail(f"{args.limits} gives no power.macro_mw")
-    power_mw, _ = signoff_checks(args.report)
+    power_mw, _, _ = signoff_checks(args.report)
 
     rows = read_rows(args.power, POWER_HEADER, "\t")
     total = 0.0
@@ -503,13 +512,13 @@ def drop_map(path, names, points, lanes, macros, die, bumps, pad, worst, scale_t
 # Report
 # ============================================================================
 
-def section(rails, bumps, currents, power_mw, args):
+def section(rails, bumps, currents, power_mw, window, args):
     """Section 4 of the power grid document."""
     lines = [SECTION_MARKER, "", "4 Bump currents", "===============", "",
              "The currents below come from the router's static drop analysis of the",
              f"{args.layout_name} at {args.scale:g} times the workload power of its sign-off run",
-             "over the span in which every lane is busy, from the first sample beat",
-             f"to the last beam beat ({power_mw:.2f} mW at 1x). Every instance's power is scaled, the SRAMs'",
+             f"over the span in which every lane is busy, {window[0]:g} to {window[1]:g} ns of the",
+             f"workload run ({power_mw:.2f} mW at 1x). Every instance's power is scaled, the SRAMs'",
              f"specification figures too, and the feed points of section 3 are held",
              f"at {args.supply:.2f} V and 0 V. The totals and worst drops of the two rails are",
              f"below, with each drop's share of the specification's {args.limit:g}% at that",
@@ -546,7 +555,7 @@ def report(args):
         fail(f"the analysis ran at {supply} V, not {args.supply} V")
     bumps, pad = read_bumps(args.bumps)
     die, macros = read_layout(f"{args.dir}/layout.tsv")
-    power_mw, signoff = signoff_checks(args.report)
+    power_mw, window, signoff = signoff_checks(args.report)
     limit_1x = read_toml(args.limits).get("limits", {}).get("ir_drop_pct")
     if not isinstance(limit_1x, (int, float)):
         fail(f"{args.limits} gives no limits.ir_drop_pct")
@@ -624,7 +633,7 @@ def report(args):
     start = text.find(SECTION_MARKER)
     head = text[:start] if start >= 0 else text.rstrip("\n") + "\n\n"
     with open(args.doc, "w") as stream:
-        stream.write(head + section(rails, bumps, currents, power_mw, args))
+        stream.write(head + section(rails, bumps, currents, power_mw, window, args))
     with open(f"{args.dir}/summary.tsv", "w") as stream:
         stream.write("\n".join(summary) + "\n")
     print(f"drop_report: wrote {args.doc} section 4 and {args.dir}/summary.tsv")

@@ -8,7 +8,7 @@ Inputs: a table of instance powers (instance, cell, internal, switching,
 leakage and total in watts), the layout's DEF for its connections, the cell
 and macro LEFs for pin directions, the typical-corner Liberty files for the
 clock-pin energy of the registers, the switching activity of the run
-(SAIF, a Tcl file of pin densities, or the net lines of
+(the sign-off's Tcl file of pin densities, or the net lines of
 scripts/saif_activity.py) and the SRAM figures.
 
 Classes:
@@ -225,19 +225,7 @@ def interpolate(xs, ys, x):
 def read_activity(path):
     """Transitions per second of every pin or net named by the file."""
     density = {}
-    if path.endswith(".saif"):
-        with open(path) as stream:
-            text = stream.read()
-        duration = re.search(r"\(DURATION (\d+(?:\.\d+)?)\)", text)
-        scale = re.search(r"\(TIMESCALE (\d+) (\w+)\)", text)
-        if not duration or not scale:
-            fail(f"{path} has no DURATION or TIMESCALE")
-        unit = {"s": 1, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}[scale.group(2)]
-        seconds = float(duration.group(1)) * int(scale.group(1)) * unit
-        for name, toggles in re.findall(r"\((\S+) \(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC (\d+)\)", text):
-            density[name.replace("\\", "")] = int(toggles) / seconds
-        kind = "net"
-    elif path.endswith(".txt"):
+    if path.endswith(".txt"):
         # scripts/saif_activity.py: '{net} density duty', transitions per ns
         pattern = re.compile(r"^\{(\S+)\} (\S+) (\S+)$")
         with open(path) as stream:

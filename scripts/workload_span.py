@@ -81,7 +81,8 @@ SPAN_RE = re.compile(
 
 
 def fail(message):
-    print(f"workload_span: FAIL, {message}")
+    # On stderr, so that a make $(shell) that reads the window gets nothing
+    print(f"workload_span: FAIL, {message}", file=sys.stderr)
     sys.exit(1)
 
 

@@ -11,15 +11,12 @@
 set -u
 out=$1
 mkdir -p "$out"
-cat > "$out/good.saif" <<'SAIF'
-(SAIFILE
-(SAIFVERSION "2.0")
-(DIRECTION "backward")
-(DESIGN )
-(PROGRAM_NAME "test")
-(DIVIDER / )
-(TIMESCALE 1 ps)
-(DURATION 10000)
+# The lines before the nets, with the file's DURATION in ps
+saif_head() {
+  printf '%s\n' '(SAIFILE' '(SAIFVERSION "2.0")' '(DIRECTION "backward")' '(DESIGN )' \
+    '(PROGRAM_NAME "test")' '(DIVIDER / )' '(TIMESCALE 1 ps)' "(DURATION $1)"
+}
+{ saif_head 10000; cat <<'SAIF'
 (INSTANCE tb
 (INSTANCE dut
 (NET
@@ -35,6 +32,7 @@ cat > "$out/good.saif" <<'SAIF'
 )
 )
 SAIF
+} > "$out/good.saif"
 status=0
 python3 scripts/saif_activity.py "$out/good.saif" tb/dut "$out/good.txt" > "$out/good.log" 2>&1 || status=1
 expected=$'{a\\[0\\]} 2 0.75\n{_001_} 0 0'
@@ -52,15 +50,7 @@ bash scripts/expect_fail.sh unread_net 'unread line' "$out/unread.log" \
   python3 scripts/saif_activity.py "$out/unread.saif" tb/dut "$out/unread.txt" || status=1
 bash scripts/expect_fail.sh other_scope 'has no nets in scope' "$out/scope.log" \
   python3 scripts/saif_activity.py "$out/good.saif" tb/other "$out/scope.txt" || status=1
-cat > "$out/later.saif" <<'SAIF'
-(SAIFILE
-(SAIFVERSION "2.0")
-(DIRECTION "backward")
-(DESIGN )
-(PROGRAM_NAME "test")
-(DIVIDER / )
-(TIMESCALE 1 ps)
-(DURATION 4000)
+{ saif_head 4000; cat <<'SAIF'
 (INSTANCE tb
 (INSTANCE dut
 (NET
@@ -71,6 +61,7 @@ cat > "$out/later.saif" <<'SAIF'
 )
 )
 SAIF
+} > "$out/later.saif"
 python3 scripts/saif_activity.py "$out/good.saif" tb/dut "$out/span.txt" --minus "$out/later.saif" --span-ns 6 \
   > "$out/span.log" 2>&1 || status=1
 if [ "$(cat "$out/span.txt" 2>/dev/null)" != "$expected" ]; then
