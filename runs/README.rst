@@ -135,6 +135,7 @@ sign-off b67502d 3.0  sign-off        +30.6      0        +12.4      0          
 drop, busy span       drop            n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 CI rehearsal c8bd3ee  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 sign-off c8bd3ee 4.0  sign-off (11)   +22.3      0        +12.8      0            0      7,626       power_window.rst
+CI rehearsal 284b9bb  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

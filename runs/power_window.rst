@@ -104,7 +104,10 @@ each sign-off run over the busy span (``make drop-125``, ``g2-drop``,
 to 1.3, whose changes are small; it was run with its section 4 and maps
 written to a scratch folder, since doc/power_grid.rst's section 4 is
 release 2.0's. The maps and section 4 of the other three power grid
-documents were written again.
+documents were written again. The analysis takes the window from the
+power check's note in the sign-off report that it reads and fails on a
+report without one (``make test-drop-window``, run for release 4.0 as
+``test-lp-drop-window``).
 
 =======  ===========  ==================  ==================  ===============
 Release  Sign-off     Sign-off, scaled    Router, 1.25x       Limit
@@ -201,7 +204,8 @@ record check at 19 of 19 items
 ====
 
 ``.ci/run`` in a fresh clone of c8bd3ee with an empty HOME passed in 822
-s (561 s at 4831d25 before the window steps). It checked release 1.0's
+s (561 s at 4831d25 before the window steps), and again at 284b9bb in 736
+s. It checked release 1.0's
 window in ci-levels and release 4.0's with the window check's bad cases,
 the activity reader's cases with the difference, and the VCD cutter's
 cases in ci-lowpower.
