@@ -346,7 +346,7 @@ The banks are single-port. ``ld_ready`` therefore stays low while a swap is
 pending and after a swap until the last subcarrier of the old set has made its
 checkpoint and step reads. A symbol that ends just after a reload subcarrier
 (``k`` = 64 or 128) followed by ``smp_first`` is the tightest case, because the
-reload still reads the old banks for up to SLOTS cycles after the swap.
+reload reads the old banks until just before the swap.
 
 5.2 Step writes
 ---------------
