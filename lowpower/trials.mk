@@ -4,15 +4,16 @@
 # The two trials of runs/power_window.rst, section 4, each in a build of its
 # own to 5_2_cts with the stage power report over the power window: the
 # placement's power test on the workload's VCD cut to the busy span (from
-# the falling core_clk edge before the first sample beat to the last beam
-# beat), and that with tree clusters of 64 registers within 70 um. They
+# 500 ps before the first sample beat's core_clk edge to the last beam
+# beat's), and that with tree clusters of 64 registers within 70 um. They
 # change neither the released layout nor its sign-off.
 
 LP_TRIAL_VCD  := $(LP_BUILD)/power/workload_busy.vcd
 LP_TRIAL_BUSY := build/$(LP_NAME)_trial_busy
 LP_TRIAL_CLUS := build/$(LP_NAME)_trial_clusters
 
-# The window's start less 500 ps, the falling edge before the first beat
+# The window's start less 500 ps, so that the cut holds the falling edge
+# 470 ps before the first beat's rising edge at 941 ps
 $(LP_TRIAL_VCD): $(LP_POWER_VCD) scripts/vcd_window.py $(POWER_CONFIG)
 	@test "$(word 1,$(power_window))" != FAIL || { echo "trials: $(POWER_CONFIG) has no window"; exit 1; }
 	@python3 scripts/vcd_window.py $< chives_dbf_tb.dut $$(( $(word 1,$(power_window)) - 500 )) \

@@ -183,7 +183,8 @@ T1 follows from the placement's power test, which plays the first cycles
 of its VCD: release 4.0's VCD starts with the idle head, so placement
 priced mostly idle traffic. ``scripts/vcd_window.py`` cut the RTL
 workload's VCD to the busy span (chives_dbf_tb.dut, 1,557,092 to
-10,599,661 ps, from the falling edge before the first sample beat) and
+10,599,661 ps, from 500 ps before the first sample beat's edge, which
+holds the falling edge 470 ps before it) and
 the trial's flow took it as ``FLOW_POWER_VCD``; it did not help. T2
 added the larger clusters, which had given -0.2 mW over the whole run
 (runs/release_4_0.rst, section 4). Both moved the report by less than the

@@ -8,9 +8,10 @@ chives_dbf_tb.dut), without those of the scopes below it, and writes
 their values at FROM_PS as the initial values, then every change up to
 TO_PS, with times shifted so that FROM_PS becomes 0. The placement's power
 test plays the first cycles of its VCD; the cut lets it play the span in
-which every lane is busy. A scope that the file lacks, a scope without
-variables, a window outside the file's times, a value change of an unknown
-code or a line that does not read stops the script.
+which every lane is busy. A timescale other than 1 ps (the times are read
+as ps), a scope that the file lacks, a scope without variables, a window
+outside the file's times, a value change of an unknown code or a line that
+does not read stops the script.
 """
 
 import sys
@@ -29,7 +30,7 @@ def main():
         fail(f"the window {start} to {end} ps is empty")
     wanted = scope.split(".")
 
-    header = []          # timescale line
+    timescale = None     # words between $timescale and $end
     variables = []       # (code, declaration line)
     codes = set()
     stack = []
@@ -39,15 +40,17 @@ def main():
     time = 0
     last_time = 0
     in_header = True
-    in_dumpvars = False
     with open(path) as stream:
         for number, raw in enumerate(stream, 1):
             line = raw.strip()
             if not line:
                 continue
             if in_header:
-                if line.startswith("$timescale"):
-                    header.append(line)
+                if timescale is not None and not timescale[-1:] == ["$end"]:
+                    # the rest of a $timescale block over several lines
+                    timescale += line.split()
+                elif line.startswith("$timescale"):
+                    timescale = line.split()
                 elif line.startswith("$scope"):
                     parts = line.split()
                     stack.append(parts[2])
@@ -63,6 +66,8 @@ def main():
                         codes.add(code)
                 elif line.startswith("$enddefinitions"):
                     in_header = False
+                    if timescale is None or timescale[-1] != "$end" or "".join(timescale[1:-1]) != "1ps":
+                        fail(f"{path} has no timescale of 1 ps: {' '.join(timescale or ['none'])}")
                     if not found_scope:
                         fail(f"{path} has no scope {scope}")
                     if not variables:
@@ -77,13 +82,8 @@ def main():
                 if time > end:
                     break
                 continue
-            if line.startswith("$dumpvars") or line.startswith("$dumpall") or line.startswith("$dumpon"):
-                in_dumpvars = True
-                continue
-            if line.startswith("$end"):
-                in_dumpvars = False
-                continue
             if line.startswith("$"):
+                # $dumpvars, $dumpall, $dumpon and their $end
                 continue
             # A value change: scalar 0x code, or vector/real bVALUE code
             if line[0] in "01xXzZ":
@@ -111,8 +111,7 @@ def main():
     with open(output, "w") as out:
         out.write("$comment cut by scripts/vcd_window.py: scope %s from %d to %d ps $end\n"
                   % (scope, start, end))
-        for line in header:
-            out.write(line + "\n")
+        out.write("$timescale 1 ps $end\n")
         for name in wanted:
             out.write(f"$scope module {name} $end\n")
         for _, line in variables:

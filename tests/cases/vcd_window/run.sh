@@ -5,7 +5,8 @@
 # run.sh OUT_DIR: a cut of scope tb.dut from 10 to 30 ps must hold its two
 # variables, not those of the scope below, with their values at 10 ps as
 # the initial values and the changes up to 30 ps shifted by 10 ps; a scope
-# that the file lacks and a window past the file's end must each fail.
+# that the file lacks, a window past the file's end and a file in ns must
+# each fail.
 set -u
 out=$1
 mkdir -p "$out"
@@ -74,4 +75,7 @@ bash scripts/expect_fail.sh other_scope 'has no scope' "$out/scope.log" \
   python3 scripts/vcd_window.py "$out/in.vcd" tb.other 10 30 "$out/scope.vcd" || status=1
 bash scripts/expect_fail.sh past_end 'before the window' "$out/end.log" \
   python3 scripts/vcd_window.py "$out/in.vcd" tb.dut 10 90 "$out/end.vcd" || status=1
+sed '1s/1 ps/1 ns/' "$out/in.vcd" > "$out/ns.vcd"
+bash scripts/expect_fail.sh in_ns 'no timescale of 1 ps' "$out/ns.log" \
+  python3 scripts/vcd_window.py "$out/ns.vcd" tb.dut 10 30 "$out/ns_cut.vcd" || status=1
 exit $status
