@@ -136,6 +136,7 @@ drop, busy span       drop            n/a        n/a      n/a        n/a        
 CI rehearsal c8bd3ee  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 sign-off c8bd3ee 4.0  sign-off (11)   +22.3      0        +12.8      0            0      7,626       power_window.rst
 CI rehearsal 284b9bb  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
+CI rehearsal 68d16ed  CI              n/a        n/a      n/a        n/a          n/a    n/a         power_window.rst
 ====================  ==============  =========  =======  =========  ===========  =====  ==========  ==========================
 
 

@@ -205,8 +205,9 @@ record check at 19 of 19 items
 ====
 
 ``.ci/run`` in a fresh clone of c8bd3ee with an empty HOME passed in 822
-s (561 s at 4831d25 before the window steps), and again at 284b9bb in 736
-s. It checked release 1.0's
+s (561 s at 4831d25 before the window steps), again at 284b9bb in 736
+s, and at 68d16ed, with the VCD cutter's timescale case, in 692 s. It
+checked release 1.0's
 window in ci-levels and release 4.0's with the window check's bad cases,
 the activity reader's cases with the difference, and the VCD cutter's
 cases in ci-lowpower.

@@ -75,8 +75,8 @@ with cells, of decap and filler cells alone, came up in none of 261
 seeded draws, and five of release 4.0's 217, at the die's edges, in none
 of its 16. The other survivors are proved unobservable (`make
 p3-proof-mutants`, `g2-proof-write_index`, `lp-proof-write_index`,
-`lp-proof-bank_enable`). `.ci/run` passed on a fresh clone of 284b9bb
-with an empty HOME in 736 s, the power window steps included.
+`lp-proof-bank_enable`). `.ci/run` passed on a fresh clone of 68d16ed
+with an empty HOME in 692 s, the power window steps included.
 
 The power and drop figures below come from the runs over the busy span
 (4.0 at 448f253, 3.0, 2.0 and 1.3 at b67502d) and the own drop checks on
