@@ -551,11 +551,27 @@ one ``core_clk`` edge in each ``ring_clk`` cycle
 ----------
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-synchronously through ``rst_sync`` in their own domain. All other flops of
-those domains take a synchronous reset from the synchronized reset, because
-ASAP7 has no scan flop with an asynchronous reset. The exceptions are the bus
-stages, the synchronizer flops and the BIST start synchronizer, which have no
-reset. ``tap_trst_n`` clears the TAP state, instruction register and TDO enable
+synchronously through ``rst_sync`` in their own domain. The flops that hold
+the state of those domains (valid and ready flags, counts, set state, state
+machines, the ring's registers and the ring crossing's request and
+acknowledge levels) take a synchronous reset from the synchronized reset, because ASAP7
+has no scan flop with an asynchronous reset. These flops have no reset:
+
+- the bus stages, the synchronizer flops and the BIST start synchronizer;
+- data and pipeline registers that are loaded before they are used, under a
+  flag that has a reset: the sample stage's staged data and its sequencer's
+  slot, set, point and flags, the rotation and MAC lanes' pipelines and
+  accumulators, the load's write stage and held checkpoint word, and the
+  ring crossing's held word and its request level, which a sender reset
+  leaves alone so that it never moves the data under a capture;
+- copies of a signal that has a reset, which follow it one or two
+  ``core_clk`` cycles later: the SRAM wrappers' BIST compare flags and the
+  rounding stage's copy of the shift.
+
+The four-state reset run (runs/reset_known.rst) saw no unknown value on a
+control output after any of the resets.
+
+``tap_trst_n`` clears the TAP state, instruction register and TDO enable
 directly, with recovery and removal timed against ``tap_tck``, so that it acts
 with ``tap_tck`` stopped.
 
